@@ -1,0 +1,127 @@
+Tubingenite-DLUR design review
+==============================
+
+The plan was worked through with concrete cases against the requirements and the kit's LEF and Liberty, and the
+budgets were recomputed. Findings R1 to R11 come from the plan's review and S1 to S5 from a second reading of the
+fixed plan. Each fix is part of the specification. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In mode A, NR bin 0 is RE 2 of word 409, so that word feeds the first entry and the last (bins 4094 and
+       4095). The word is cleared after its first read, so every NR symbol would end with two zero REs.
+     - high
+     - REs 0 and 1 of word 409 are held in a register from the first read to the last entry.
+     - ``+test=workload``, every RE of every mode A NR symbol checked against the model, with data in bins 4094
+       and 4095
+   * - R2
+     - A close arrives while PRBs of that slot are still in the writer's pipeline or skid entries, or a 273-PRB
+       section spans the close. The merger reads and clears words that are written afterwards, so the symbol
+       loses REs and the reopened slot carries stale ones into symbol n + 2.
+     - high
+     - The writer applies the close in stream order and counts later PRBs as late. The merger starts only after
+       the slot has drained. CLOSE_LEAD covers the drain, the merge and the output queue (default 6,144 cycles).
+     - ``+test=close_sweep``, the close at every offset across a section, then the next symbol of that slot
+       checked for stale REs
+   * - R3
+     - One bank select and read register served the merger and the writer's read-modify-write. Complementary
+       masked sections (0xAAA and 0x555) need three reads per PRB, which that path cannot give.
+     - high
+     - The read-modify-write is done in each bank's channel, and the select serves only the merger. Masked NR
+       PRBs go at one a cycle and masked LTE PRBs at one every two cycles.
+     - ``+test=masked``, complementary masked sections on both carriers, rate measured against the
+       specification
+   * - R4
+     - The bank budget left out the merger's clears. During an LTE merge two of three banks are busy every cycle,
+       and one skid register with no stall behind it loses accesses.
+     - medium
+     - One skid entry per bank, the expander and ingress read stall while any is full, and the hazard check
+       covers the skid entries.
+     - ``+test=masked``, a masked LTE section during a full-rate LTE merge
+   * - R5
+     - In mode B the merger reads only NR words 0 to 317. Checking range against 106 PRBs drops the next frame's
+       273-PRB sections written before a B to A switch, and checking against 273 leaves words 318 to 818 stale
+       for mode A.
+     - high
+     - Range is checked against 273 and 100 PRBs in both modes, PRBs beyond the active count are counted, and
+       the mode B merge clears words 318 to 818 before freeing the slot.
+     - ``+test=mux_switch`` (A to B and B to A, 273-PRB sections in the first frame after the switch) and
+       ``+test=mode_b`` (out-of-carrier PRBs)
+   * - R6
+     - A DFE reset alone cut a granted symbol against the full-length rule, left unread words in the grid, and
+       left the timer waiting up to 10 ms.
+     - high
+     - A DFE reset ends a granted symbol at once, all four slots are discarded, the grid is swept again and the
+       timer restarts at the next frame pulse. The full-length rule holds for fabric and core resets.
+     - ``+test=resets``, a DFE reset mid-symbol, then the next frame's symbols checked for foreign REs
+   * - R7
+     - An AHB write in the first cycle after ``rst_fab_n`` is released was lost while the register logic was
+       still in reset. Uplink beats just after a DFE reset were dropped by the valid register's reset.
+     - high
+     - The address phase is captured by registers reset directly by ``rst_fab_n``, with wait states until the
+       register logic is released. The uplink registers have no reset.
+     - ``+test=resets`` and ``+test=ahb_uplink``, an AHB write and read in the first cycle after each reset,
+       uplink beats in every cycle around a DFE reset
+   * - R8
+     - With the macros in R0 or MY their clock pins are about 260 um of route from the mux, and a three-level mux
+       brought clk_core's insertion delay to about 480 ps against 420 ps.
+     - medium
+     - The pairs are R180 and MX so the clock pins face the logic, and the mux has two gate levels with the
+       bypass folded into the gate enables.
+     - Insertion delay and skew script on the clock tree and the final layout, in both modes
+   * - R9
+     - A 2 x 2 block of FIFO macros with every pin facing east leaves the west column's 422 pins a 0.2 um gap.
+     - low
+     - Two columns face to face with a 10 um channel.
+     - CI floorplan check of channel width and orientation, and legal placement
+   * - R10
+     - The realignment is not one shift throughout. LTE's lower half needs none and its upper half one RE, so a
+       single shift moves 600 REs by a bin.
+     - low
+     - The specification tabulates the shift by carrier, mode and half.
+     - ``+test=workload`` and ``+test=mode_b``, both halves of every carrier in both modes
+   * - R11
+     - Running counters alone cannot start a section at an arbitrary PRB.
+     - low
+     - The start bank and row come from a multiply by 2341 and a shift by 14, exact for every word index.
+     - ``+test=workload``, sections at every start PRB residue modulo 7
+   * - S1
+     - In scan shift the test enable opened both mux gates, so clk_core was clk_a OR clk_b.
+     - high
+     - ``test_mode`` drives only ``u_gate_a``'s test enable. ``u_gate_b``'s is tied low and its functional
+       enable is forced low while ``test_mode`` is high.
+     - Scan shift simulation through every chain, and scan-shift timing with clk_core from clk_a
+   * - S2
+     - An asynchronous reset assertion into synchronous-reset registers clears a Gray pointer's bits at
+       different edges, and the other domain can sample a wrong pointer.
+     - high
+     - Assertion is synchronised as well as release, and a FIFO side stops the other with a request and
+       acknowledge before clearing pointers. The 64 ns minimum includes the handshake.
+     - ``+test=resets``, each reset at its minimum length, alone and together, from a random start state and in
+       every cycle of a transfer between clocks
+   * - S3
+     - AHB capture registers released by an unsynchronised reset can capture half an address phase.
+     - medium
+     - ``rst_fab_n`` is synchronous to ``clk_fab`` for assertion and release, with a 900 ps input delay timed to
+       every register it reaches.
+     - Timing sign-off of ``rst_fab_n`` as a constrained input, and ``+test=resets`` with an access in the first
+       cycle after release
+   * - S4
+     - A core reset could withdraw ``dfe_sym_req`` in the cycle the DFE grants it.
+     - high
+     - Request and carrier are held until the grant through a core or fabric reset, and a flushed symbol is sent
+       in full as zeros with ``m_axis_tuser[2]`` set.
+     - ``+test=resets``, grants in every cycle around a core and a fabric reset
+   * - S5
+     - After a core reset alone the mux select and NR PRB count were undefined or returned to mode A in
+       mid-frame.
+     - medium
+     - The applied mode sits in a register that only a chip reset clears. A core reset keeps the mode.
+     - ``+test=resets`` (core reset in mode B) and ``+test=mux_switch``

@@ -1,0 +1,554 @@
+Tubingenite-DLUR specification
+==============================
+
+Tubingenite-DLUR (``dlur``) is the downlink U-plane receiver for one antenna of an 8T8R multi-RAT radio unit. It
+takes O-RAN 7.2x sections for one NR 100 MHz carrier (30 kHz, 273 PRBs) and one LTE 20 MHz carrier (15 kHz,
+100 PRBs) from the fabric, places them in frequency-domain grids, and hands each symbol to the DFE's shared IFFT in
+bin order. The block is hardened flat in ASAP7, and the chip holds eight copies. The ports, registers, drop rules
+and reset behaviour seen from outside are in the interface document (Tubingenite-DLUR interface). This document
+gives the structure and derives the sizes, rates and margins.
+
+Figures that rest on the kit's fakeram timing are estimates, because those macros have a typical-corner Liberty
+only. They are marked (est.).
+
+Data flow
+---------
+
+=================== ================ ===================================================================
+Unit                Clock            Function
+=================== ================ ===================================================================
+ahb_regs            clk_fab          AHB-Lite slave, configuration, counters, mode request
+section_parser      clk_fab          Header decoding and checks, pushes descriptors and PRBs
+ingress_fifo        clk_fab, core    128 entries of 256 bits in four 128x64 two-clock macros
+prb_expander        clk_core         LANES lanes of block floating point expansion to 16-bit I/Q
+grid_writer         clk_core         PRB to bank and row, read-modify-write under the RE mask, hazards
+grid_banks          clk_core         Ten 256x128 macros, bank channels, bank select, read register
+symbol_scheduler    clk_core         Slots, close order, drain, mode switch
+grid_merger         clk_core         Bin-order reads, guard and DC fill, realignment, gain, clears
+prefetch_fifo       clk_core, dfe    16 flop entries of 128 bits plus tags
+symbol_timer        clk_dfe          Frame pulse to symbol starts and close events
+output_ctrl         clk_dfe          Request and grant, output stream, zero fill
+uplink_pipe         clk_dfe          Two register stages of 513 bits, south to north
+clock_mux           clk_a, clk_b     Glitch-free clk_core source select with scan bypass
+=================== ================ ===================================================================
+
+The section parser checks each header and pushes a descriptor entry followed by one entry per PRB into the ingress
+FIFO. The core reads one entry per cycle. The expander turns a PRB into twelve 32-bit REs, and the writer places
+them as three grid words. When the timer closes a symbol, the writer drains that slot, the merger reads the symbol
+word by word in bin order, applies the gain, and fills the prefetch FIFO, clearing every word behind it. The output
+controller asks the DFE for a grant and streams the symbol. The core units are grouped in ``dlur_core``.
+
+Clocks
+------
+
+The SDC periods are the nominal periods rounded down to 0.1 ps, so they are slightly tighter than nominal.
+
+========== ============== ============== ========== ========== ===========================
+Clock      Frequency      Period (SDC)   Setup unc. Hold unc.  Domain
+========== ============== ============== ========== ========== ===========================
+clk_a      1105.92 MHz    0.9042 ns      30 ps      8 ps       core source, mode A
+clk_b      737.28 MHz     1.3563 ns      40 ps      8 ps       core source, mode B
+clk_core   clk_a or clk_b as its source                         generated at the mux output
+clk_dfe    983.04 MHz     1.0172 ns      30 ps      8 ps       timer, output, uplink
+clk_fab    500 MHz        2.0000 ns      60 ps      8 ps       AHB, parser, ingress write
+========== ============== ============== ========== ========== ===========================
+
+1/1105.92 MHz is 0.904225 ns, 1/737.28 MHz is 1.356337 ns and 1/983.04 MHz is 1.017253 ns. In scan shift every
+clock runs at 10 ns. ``clk_core`` is created on ``u_clock_mux/u_core_clock_or/Y`` with ``clk_a`` as master in
+mode A and scan shift and ``clk_b`` in mode B. The four clocks are asynchronous to each other. Every crossing goes
+through a ``sync_cell`` or a Gray-coded pointer of a two-clock FIFO.
+
+Ingress
+-------
+
+The ingress stream carries 500 M beats/s. A header beat becomes a descriptor entry (symbol n, startPrbu, numPrbu,
+reMask, carrier, sectionId). A PRB beat becomes a PRB entry (mantissas, exponent, last-PRB flag). The checks and
+the drop rules are those of the interface document. The ingress FIFO has 128 entries, enough for a 100-PRB LTE
+section plus its descriptor or for 127 NR PRBs, and is read first-word fall-through on ``clk_core``.
+
+Expansion
+---------
+
+Each lane computes ``sat16(sext9(m) << e)`` for one I or Q component. The shift by up to 15 of a 9-bit value spans
+24 bits. The result saturates when bits [23:15] are not all equal. With e <= 7 the largest magnitude is
+256 x 128 = 32,768, which fits (-32,768 itself is representable), so saturation needs e >= 8. Twelve lanes do a
+whole PRB (24 components in pairs) per core cycle. Six lanes take two cycles.
+
+Grid
+----
+
+Mapping
+~~~~~~~
+
+Word w of a symbol holds subcarriers 4w to 4w + 3 (subcarrier 4w in bits [31:0]). PRB p fills words 3p, 3p + 1
+and 3p + 2, with RE k of the PRB in word 3p + k div 4. The mask nibble for word 3p + j is reMask[4j+3:4j].
+
+======= ====== ============= ============== ================================= ================
+Grid    Banks  Words/symbol  Rows per slot  Word w of slot s                  Rows used of 256
+======= ====== ============= ============== ================================= ================
+NR      7      819           117            bank w mod 7, row 117s + w div 7  234
+LTE     3      300           100            bank w mod 3, row 100s + w div 3  200
+======= ====== ============= ============== ================================= ================
+
+The three words of a PRB fall in three different banks, because three consecutive words never share a residue
+mod 7 or mod 3.
+
+Start offset
+~~~~~~~~~~~~
+
+The first word of a section is x = 3 startPrbu. Its NR bank and row offset are x mod 7 and x div 7. The writer
+computes the quotient once per section as ``q = (x * 2341) >> 14`` and the bank as x - 7q. The writer then
+advances bank and row as counters, the bank wrapping at 7 and incrementing the row.
+
+The constant is 2341 = ceil(2^14 / 7), and 7 x 2341 = 16,387 = 2^14 + 3. With x = 7q + r (0 <= r <= 6):
+
+    x 2341 / 2^14 = x / 7 + 3x / (7 x 2^14) = q + (r + 3x / 2^14) / 7
+
+The floor is q as long as r + 3x / 2^14 < 7. Since r <= 6, this holds for every x with 3x < 2^14, that is
+x <= 5461. The largest first word of a valid section is 3 x 272 = 816, and the largest word index is 818, so the
+multiply and shift is exact over every word of the grid. x needs 10 bits and the product 22 bits. For LTE,
+x mod 3 is always 0 and x div 3 is startPrbu, so no multiply is needed.
+
+Bank channels
+~~~~~~~~~~~~~
+
+Each bank has a channel next to it that holds the macro's address and write-data multiplexers, a skid entry, and
+the read-modify-write merge. A word with a full mask is written directly. A word with a partial mask is read, merged
+with the new REs in the channel and written back in the next cycle. A word with an empty mask is skipped. The bank
+select serves only the merger. Each macro takes one access per cycle.
+
+The merger has priority on its bank. A writer access that meets a busy bank waits in the bank's skid entry, and
+the expander and the ingress read stall while any skid entry is full. Accesses to one bank leave in order, so two
+writes of one word are never reordered. A read-modify-write whose word has a write still in the pipeline or in a
+skid entry stalls until that write has completed, so masked sections of one symbol merge in stream order.
+
+The kit's behavioural model of the macros ORs the write data into the stored word and returns unknown data after a
+cycle without chip enable. Function relies on plain overwrite, because the merger clears words by writing zero, so
+the project's simulations give the macro wrappers a model with overwrite semantics. The read register samples a
+bank's data only in the cycle after that bank was read.
+
+Grid read timing
+~~~~~~~~~~~~~~~~
+
+The grid read is one core cycle: the macro's clock-to-output of 218 ps (est.), the bank select (an AND term next to
+each macro and an OR tree along the row, about 250 um of wire and four gate levels) and the setup of the 128-bit
+read register. In mode A the cycle leaves 874 ps after uncertainty, and about 656 ps (est.) remain for the select
+and the register after the macro's access.
+
+Bank budget
+~~~~~~~~~~~
+
+A full-mask PRB needs three accesses, a fully masked one six (three reads and three writes). A merger word costs
+two, its read and its clear. The table counts accesses per core cycle.
+
+===== ===== ============================ ========================================== ====================
+Grid  Banks Merger                       Writer left over                           PRB rate
+===== ===== ============================ ========================================== ====================
+NR    7     idle                         7, full mask 3 or masked 6                 1 per cycle
+NR    7     2 (read, clear)              5, full mask 3                             1 per cycle
+NR    7     2                            5, masked 6                                5 per 6 cycles
+LTE   3     idle                         3, full mask 3                             1 per cycle
+LTE   3     idle                         3, masked 6                                1 per 2 cycles
+LTE   3     2                            1, full mask 3                             1 per 3 cycles
+LTE   3     2                            1, masked 6                                1 per 6 cycles
+===== ===== ============================ ========================================== ====================
+
+The expander at 12 lanes gives one PRB per cycle, so a masked NR PRB goes at one a cycle and a masked LTE PRB at
+one every two cycles when the merger is idle. The merger runs at its full rate only while the prefetch FIFO has
+room. Over a symbol its duty is the output rate over its own, about 44% in mode A (983.04 M beats/s out of
+2211.84) and 50% in mode B, so the LTE writer keeps on average about 2.1 accesses a cycle during an LTE merge. A
+masked LTE section during an LTE merge therefore runs below the ingress rate (0.45 PRB per core cycle in mode A),
+the ingress FIFO fills, and ``s_axis_tready`` falls until the merge ends. Nothing is lost.
+
+Rates
+~~~~~
+
+================================ =================== =====================
+Rate                             Mode A              Mode B
+================================ =================== =====================
+Ingress stream                   500 M beats/s       500 M beats/s
+Expander, 12 lanes               1105.92 M PRB/s     737.28 M PRB/s
+Expander, 6 lanes                552.96 M PRB/s      368.64 M PRB/s
+Masked NR PRBs, merger idle      1105.92 M PRB/s     737.28 M PRB/s
+Masked LTE PRBs, merger idle     552.96 M PRB/s      368.64 M PRB/s
+Merger, one word a cycle         2211.84 M beats/s   1474.56 M beats/s
+Output stream                    983.04 M beats/s    at most 737.28 M beats/s
+================================ =================== =====================
+
+Merger
+------
+
+Bin walk
+~~~~~~~~
+
+The merger produces one 128-bit prefetch entry per cycle, bins 4m to 4m + 3 of the symbol, 1,024 entries for NR
+and 512 for LTE. It reads at most one grid word per entry. A guard entry needs no read. Where the bins of an entry
+straddle two words, the merger keeps the upper REs of the previous word in a carry register, so each word is read
+exactly once.
+
+Realignment
+~~~~~~~~~~~
+
+Bin b of a half holds RE (b + d) mod 4 of word c + (b + d) div 4. The shift d is the number of REs an entry takes
+from the previous word.
+
+============= ======= ================ ============== === ===== =========================================
+Carrier, mode Half    Bins             Words read     d   c     First entry
+============= ======= ================ ============== === ===== =========================================
+NR, A         upper   0..1637          409..818       2   409   word 409 RE 2, 3 and word 410 RE 0, 1
+NR, A         lower   2458..4095       0..408         2   -615  zero, zero, word 0 RE 0, 1 (entry 614)
+NR, B         upper   0..635           159..317       0   159   word 159 RE 0..3
+NR, B         lower   3460..4095       0..158         0   -865  word 0 RE 0..3 (entry 865)
+LTE           upper   1..600           150..299       3   149   DC zero, word 150 RE 0..2
+LTE           lower   1448..2047       0..149         0   -362  word 0 RE 0..3 (entry 362)
+============= ======= ================ ============== === ===== =========================================
+
+With d = 3 an entry takes one RE (RE 3) from the previous word. Entry 409 of NR mode A holds word 818 RE 2, 3 and
+two guard bins, and entry 150 of LTE holds word 299 RE 3 and three guard bins.
+
+Word 409 in mode A
+~~~~~~~~~~~~~~~~~~
+
+NR bin 0 in mode A is RE 2 of word 409, so word 409 serves the first entry (its REs 2 and 3) and the last
+(its REs 0 and 1, bins 4094 and 4095). The merger reads it first and clears it at once. Its REs 0 and 1 are kept
+in a 64-bit register from that read to the last entry, in place of a second read. No other word serves two
+entries that far apart: in mode B and in LTE's lower half the entries are word-aligned, and LTE's upper half
+starts after the DC bin.
+
+Gain and pipeline
+~~~~~~~~~~~~~~~~~
+
+The gain ``y = sat16((x g + 2^13) >>> 14)`` needs eight 16 x 16 signed-by-unsigned multipliers for the four REs of
+an entry, in two pipeline stages. The merger's pipeline is the address, the grid read, the realignment and zero
+fill, the two multiplier stages and the FIFO write, six core cycles. A symbol's gain is sampled when its merge
+starts. A write to GAIN_NR or GAIN_LTE crosses into the core through a request and acknowledge on a held register,
+which takes under 20 ns, so a symbol whose merge starts 1 us after the write uses the new value.
+
+Clears
+~~~~~~
+
+Every word read is cleared in the next cycle to its bank, so a slot is empty when it is reopened. In mode B the
+merger reads and clears NR words 0 to 317 only. Before it frees the slot it also clears words 318 to 818, which
+carry PRBs 106 to 272 written as out of carrier. These 501 extra clears go in cycles in which the merger is
+stalled by a full prefetch FIFO and after the symbol's last read, at most 501 core cycles after it. The slot is
+freed when the last clear has been written.
+
+Symbol scheduling
+-----------------
+
+Slots and close
+~~~~~~~~~~~~~~~
+
+The timer (``clk_dfe``) raises a close for symbol n of each carrier at ``start(n) - CLOSE_LEAD``, and the frame
+start and frame cut events. They cross into ``clk_core`` as toggles, one per event type and carrier, and reach the
+scheduler in timer order. CLOSE_LEAD has 15 bits, so it is always less than one NR symbol (35,072 cycles), and
+closes of one carrier come in symbol order.
+
+The writer applies a close between two ingress entries, in stream order. Entries of that slot after the close are
+late or not open. The merger starts a closed slot only when the writer has no access of that slot in its pipeline
+or skid entries. The writer drains within 32 core cycles of the close, including a skid entry that waits for the
+merger (at most two cycles) and a hazard stall.
+
+Each carrier keeps the number of its last closed symbol. A free slot is assigned the next number of its parity
+after it. This gives n + 2 in steady operation, symbols 1 and 2 after a frame pulse that started the timer, and
+the next symbols after a cut, whatever the state of the merge when the cut came. After a core reset the number is
+unknown and the slots wait for the next close.
+
+A frame cut closes every open slot. The merger takes closed symbols in order of their start, NR first on a tie,
+which is the order of their close events.
+
+Close lead
+~~~~~~~~~~
+
+The close lead must cover, from the close, the crossing, the writer's drain, the merge and the output queue, so
+that the symbol's last beat leaves by its start. The longest queue is at the start of a half subframe, where an NR
+and an LTE symbol close in the same cycle and the LTE symbol waits behind the NR one. An NR symbol waits at most
+behind one LTE symbol, which is shorter. The DFE is taken to grant within 16 cycles of a request. Figures are in
+``clk_dfe`` cycles, with one core cycle 0.889 cycles in mode A and 1.333 in mode B.
+
+=================================================== ============ ============
+Step                                                Mode A       Mode B
+=================================================== ============ ============
+Close event into the core (4 dfe + 3 core cycles)   7            8
+Writer drain (32 core cycles)                       29           43
+Merger pipeline and FIFO crossing (6 core + 4 dfe)  10           12
+NR request, grant and first beat (1 + 16 + 4)       21           21
+NR symbol, 2,048 beats (three in four in mode B)    2,048        2,731
+Mode B extra clears after the last NR read          0            625
+LTE merger pipeline (hidden behind NR in mode A)    0            12
+LTE request, grant and first beat                   21           21
+LTE symbol, 1,024 beats                             1,024        1,366
+Total                                               3,160        4,839
+=================================================== ============ ============
+
+The extra clears take 501 core cycles (668 dfe cycles) after the last NR read, less the 16 entries (32 beats) of
+NR still queued in the prefetch FIFO. The default CLOSE_LEAD is 6,144 cycles (6.25 us), 27% over mode B's total.
+
+Reception window
+~~~~~~~~~~~~~~~~
+
+The slot of symbol n + 2 opens when symbol n has been merged and cleared, which is at the latest start(n) in mode A
+and start(n) + 625 in mode B, and it closes at start(n + 2) - CLOSE_LEAD. At the default lead the shortest window
+is 2 x 35,072 - 6,144 - 625 = 63,375 cycles (64.5 us) for NR and 2 x 70,144 - 6,144 - 625 = 133,519 cycles
+(135.8 us) for LTE. Sections must arrive within it. A larger lead shortens the window by the same amount.
+
+Prefetch FIFO
+~~~~~~~~~~~~~
+
+The merger stops when the FIFO could not take the entries already in its pipeline. The FIFO must hold those six
+entries plus what the output drains during the loop from a read back to the merger: the read pointer's crossing
+(3 core cycles), the merger's restart and pipeline (6 core cycles) and the write pointer's crossing (4 dfe
+cycles). The output takes one entry every 2 dfe cycles (2.03 ns), or 2.71 ns in mode B.
+
+============================= ============ ============
+Item                          Mode A       Mode B
+============================= ============ ============
+Loop time                     12.2 ns      16.3 ns
+Entries drained in the loop   6.0          6.0
+Entries in the merger         6            6
+Needed                        12           12
+============================= ============ ============
+
+Sixteen entries leave four spare, so the output never waits within a symbol. An entry is 128 bits plus the tags
+(first, last, carrier, mode, symbol number).
+
+Output
+------
+
+The output controller raises ``dfe_sym_req`` when a symbol's first entry is at the FIFO head, keeps the symbol's
+tags in its own registers from then on, and sends two beats per entry after the grant. With the first entry
+already at the head, the first beat follows the grant within the interface's four cycles. After a flush caused by
+a core reset, it sends zero beats with ``m_axis_tuser[2]`` set up to the symbol's length (2,048 beats for NR, 1,024
+for LTE), so a request once raised is always served in full.
+
+Mode switch
+-----------
+
+The applied mode (the mux select and the NR active PRB count) lives in a ``clk_core`` register. The switch follows
+these steps.
+
+1. The scheduler finishes merging the frame's last symbols on both carriers (NR 279 and LTE 139, or the symbols
+   closed by a cut) and compares the applied mode with the synchronised MODE_REQ.
+2. If they differ, the merger does not start the next symbol and the writer stops reading the ingress FIFO.
+3. The scheduler changes the applied mode register. The mux stops ``clk_core`` low and starts it again from the
+   other source (about 7 ns).
+4. The merger continues with the next frame's first symbol in the new mode, and CNT_MODE_SWITCH counts once.
+
+=========================== ===================================================================================
+Item                        During the switch
+=========================== ===================================================================================
+Ingress FIFO                Write side keeps accepting until full, read side stopped with its pointer stable
+Prefetch FIFO               Write side stopped, read side drains the last symbol of the old frame
+Slots of the old frame      All merged and cleared before the switch
+Slots of the next frame     Symbol 0 closed and waiting, symbol 1 open, both keep their words
+Grid words 318 to 818       Hold next-frame NR PRBs 106 to 272 from before an A to B switch, cleared by the
+                            mode B merge. Before a B to A switch they were cleared by the last mode B merges.
+Close events                Held in the crossing toggles until ``clk_core`` runs again
+=========================== ===================================================================================
+
+Sections are range-checked against 273 and 100 PRBs in both modes, so the next frame's full-size sections written
+before a B to A switch are kept. The mux switch is over long before the next frame's symbol 0 must be merged, since
+symbol 279 closes 35,072 cycles before it.
+
+Resets
+------
+
+Every register uses a synchronous reset, because the ASAP7 scan flops have no asynchronous one.
+
+=========== =========================================================================================
+Reset       Structure
+=========== =========================================================================================
+rst_fab_n   Synchronous to ``clk_fab``, timed as an input with 900 ps input delay to every register it
+            reaches. The AHB address-phase registers use it directly. The rest of the fabric logic uses
+            a registered copy, and ``ahb_hreadyout`` holds the data phase until the copy is released.
+rst_core_n  Three-stage ``reset_sync`` on ``clk_core``, the raw reset taken as data, so assertion and
+            release are both synchronous.
+rst_dfe_n   Three-stage ``reset_sync`` on ``clk_dfe``, likewise.
+=========== =========================================================================================
+
+A two-clock FIFO is flushed from either side. The side in reset raises a flush request. The other side, on seeing
+it through its synchroniser, clears its own pointer and Gray copy, holds them cleared and returns an acknowledge.
+The requesting side then clears its pointers and keeps its port closed until the acknowledge falls after the
+release. No side clears a pointer that the other samples, so the other domain never sees a partly cleared Gray
+value. A close event in flight across the DFE-to-core crossing is dropped by either reset.
+
+The chip reset is the fabric and core resets asserted together. Only it clears the applied mode. While both are
+asserted, the mux select is forced to ``clk_a`` before the mux's synchronisers, so that ``clk_core`` runs from a
+known source and the core reset takes effect even when the applied mode register is unknown at power-up.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+The longest chain is a reset asserted while the mux is switching, in mode B. ``clk_core`` can then be stopped for up
+to three cycles of each source (6.8 ns) before the core synchroniser sees anything.
+
+=========================================================== ========= ========= =========
+Step                                                        Fabric    Core      DFE
+=========================================================== ========= ========= =========
+``clk_core`` stopped by a switch in progress                6.8 ns    6.8 ns    6.8 ns
+Own synchroniser or registered copy                         4 ns      5.4 ns    4.1 ns
+Flush request into the other domain (3 cycles)              4.1 ns    6 ns      4.1 ns
+Other side clears and acknowledges (1 cycle)                1.4 ns    2 ns      1.4 ns
+Acknowledge back (3 cycles)                                 6 ns      4.1 ns    3.1 ns
+Total                                                       22.3 ns   24.3 ns   19.5 ns
+=========================================================== ========= ========= =========
+
+The minimum of every reset is 64 ns, more than twice the longest chain: 32 ``clk_fab`` cycles, 63 ``clk_dfe``
+cycles, and 48 ``clk_core`` cycles in mode B (71 in mode A). The grid sweep after a core or DFE reset (256 core
+cycles) comes after the release and is not part of the minimum. The ports stay closed until it is done.
+
+Clock structure
+---------------
+
+Clock mux
+~~~~~~~~~
+
+``clock_mux`` has two ``clock_gate`` instances, ``u_gate_a`` on ``clk_a`` and ``u_gate_b`` on ``clk_b``, and an
+``OR2x2_ASAP7_75t_R`` instance ``u_core_clock_or`` that drives ``clk_core``. Each gate's enable comes from a
+two-flop synchroniser clocked on the falling edge of its own source. The a side samples ``not sel and not
+enable_b`` and the b side ``sel and not enable_a``, so one gate closes before the other opens. A gate changes only
+while its source is low, so ``clk_core`` has only whole source phases and stays low during the change. The
+shortest phase is that of ``clk_a``, 452 ps at 50% duty.
+
+In scan shift the test enable of ``u_gate_a`` is ``test_mode``, the test enable of ``u_gate_b`` is tied low and its
+functional enable is forced low while ``test_mode`` is high. ``clk_core`` is then ``clk_a`` alone and never
+``clk_a`` OR ``clk_b``. Every other clock gate takes ``scan_en`` as its test enable. The mux's registers and the
+reset synchronisers are not scanned.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+Insertion delay is at most 350 ps for every clock, and 420 ps for ``clk_core`` from the ``clk_a`` or ``clk_b``
+pin. The mux adds two gate levels, the ICG and the OR, about 70 ps (est.), which is what the 420 ps allows above
+350 ps. ``clk_core`` has one tree from the OR output, balanced for both modes, since the two sources differ only
+before the OR. The grid macros' clock pins are on that tree. Skew is at most 80 ps in each domain.
+
+The macros' clock pins lie at the end of their pin edge. The macros are placed R180 and MX so that these pins
+face the logic below the row, which keeps the longest clock route to a macro near 120 um from the mux at the centre
+of the core logic.
+
+Uplink
+------
+
+The uplink bus (512 bits and valid) is registered on ``clk_dfe`` as it enters on the south edge and again before
+it leaves on the north edge, which gives exactly two cycles. The data registers load only with valid, through one
+clock gate for each 64 bits and each stage. The registers have no reset. The second stage lies along the top of
+the logic band, just under the macro row, and its outputs cross the macros on M7 to the north pins.
+
+Floorplan
+---------
+
+Die size
+~~~~~~~~
+
+The outline is a rectangle 3:2 wide at 52% starting utilization, macros included. With the cell area A_cells
+from the first synthesis and the macro area A_macros = 10 x 16.72 x 84 + 4 x 8.36 x 33.6 = 15,168 um2:
+
+    A_core = (A_cells + A_macros) / 0.52,  W = sqrt(1.5 A_core),  H = W / 1.5
+
+The die adds the core margin on each side. The first estimate of 6,300 um2 of cells gives a core near 249 x 166 um.
+The figures are to be replaced by those of the first synthesis, and the outline joins the locked targets at RTL
+freeze. The macro row needs W >= 10 x 16.72 + 5 x 14 = 237.2 um plus the gaps between pairs, which the estimate
+leaves at about 2.5 um each.
+
+Macros
+~~~~~~
+
+The ten grid macros (16.72 x 84 um) stand in one row along the north edge of the core, as five face-to-face pairs
+with about 14 um between the pin edges of each pair. The left macro of a pair is R180 and the right one MX, which
+puts the clock, address and enables at the bottom of the row and the read data at the top. From west to east the
+pairs are NR0-NR1, NR2-NR3, NR4-NR5, NR6-LTE0 and LTE1-LTE2. Each channel holds its two banks' channels (write data
+multiplexers, read-modify-write merge, skid entries) and the first term of the bank select.
+
+The four ingress FIFO macros (8.36 x 33.6 um) form a block of about 27 x 67 um at the west end of the band below
+the row, as two columns face to face with a 10 um channel between their pin edges. Two rows of grid macros would
+not fit the height.
+
+Below the row, the logic runs from west to east in the order of the data flow: the parser and registers near the
+west pins, the expander, writer and scheduler under the middle of the row, then the merger, prefetch FIFO and
+output controller above the south pins. The clock mux sits at the centre of the core logic.
+
+Pins
+~~~~
+
+======= ===================================================================================================
+Edge    Pins
+======= ===================================================================================================
+west    s_axis_*, ahb_*, clk_fab, rst_fab_n, scan_in, scan_out, scan_en, test_mode
+south   m_axis_*, dfe_*, ul_in_data, ul_in_valid, clk_a, clk_b, clk_dfe, rst_core_n, rst_dfe_n
+north   ul_out_data, ul_out_valid
+======= ===================================================================================================
+
+``ul_out_data[i]`` has the same x as ``ul_in_data[i]``, which is the pin order given to both neighbours. The
+uplink pins are spread at a constant pitch over the width, bit 0 at the west, and ``ul_*_valid`` follows bit 511.
+The other south pins use the next pin layer, with the output stream and grant at the east end under the output
+controller and the clocks and resets near the centre. The west edge has about 420 pins and the south about 600,
+a pitch near 0.4 um.
+
+Power grid
+~~~~~~~~~~
+
+============ ===========================================================================================
+Layer        Use
+============ ===========================================================================================
+M1, M2       Standard cell rails
+M5, M6       Mesh over the core, crossing the macros' M4 supply pins
+M8, M9       Straps, which are the block's supply pins
+============ ===========================================================================================
+
+Signals route on M1 to M7. IR drop is read with sources at the chip's bumps, a 16 um pad every 50 um for each
+rail, and with the ten 256x128 macros at 3 mW each and the four two-clock macros at 1.5 mW each (36 mW), plus the
+cells' power from the workload run. The limit is 3% of the supply on each rail.
+
+Scan
+----
+
+Each chain stays in one clock domain (``clk_fab``, ``clk_core``, ``clk_dfe``) and holds at most 400 flops. ASAP7's
+SDFH has only an inverted output, so each chain inverts once per flop and the pattern generator takes the parity
+from the chain's length. The reset synchronisers and the mux's registers are not scanned. No chain ends on the
+first stage of a synchroniser. ``scan_en`` reaches the flops through a buffer tree built after placement. The
+flops are swapped after the floorplan and stitched by location after the first global placement.
+
+The first size estimate gives about 8,000 core flops (est.), 2,300 of them in the prefetch FIFO, 1,500 DFE flops (1,026
+in the uplink) and 900 fabric flops, so about 20 core chains, 4 DFE chains and 3 fabric chains. SCAN_CHAINS is
+the sum of ceil(flops / 400) over the domains from the first synthesis, 32 until then.
+
+Size
+----
+
+=========================================== ==========
+Unit                                        Cells
+=========================================== ==========
+prb_expander (12 lanes)                     6,000
+grid_writer with channels and skid entries  9,000
+grid_banks select and registers             3,000
+grid_merger with gain                       9,000
+prefetch_fifo and output_ctrl               4,500
+uplink_pipe                                 2,500
+section_parser and ingress_fifo control     3,800
+ahb_regs                                    2,500
+symbol_timer and symbol_scheduler           3,000
+Total at synthesis                          43,000
+=========================================== ==========
+
+Clock tree, scan and repair buffers are expected to bring this to about 50,000 placed cells. LANES is planned at
+12 and accepted between 6 and 12. It is set after the first synthesis to the legal value whose placed count,
+taken as the synthesised count times the placed-to-synthesised ratio of the first run, comes nearest 50,000. Six
+lanes save about 3,000 cells and halve the masked LTE rate and the expander rate. At 6 lanes in mode B the
+expander gives 368.64 M PRB/s, 74% of the ingress line rate.
+
+Rules from the second review
+----------------------------
+
+The following rules settle the cases of the second review (S1 to S5 in the design review), and each is also
+stated where it belongs above.
+
+* In scan shift only ``u_gate_a`` is forced open. ``u_gate_b``'s test enable is tied low and its functional
+  enable is low while ``test_mode`` is high.
+* Reset assertion is synchronised as well as release. A two-clock FIFO's side stops the other side with a request
+  and acknowledge before clearing its pointers, and the minimum reset lengths include that handshake.
+* ``rst_fab_n`` is synchronous to ``clk_fab`` for assertion and release, with a 900 ps input delay, and is timed to
+  every capture register.
+* ``dfe_sym_req`` and ``dfe_sym_carrier`` are held until the grant through a core or fabric reset. A flushed symbol
+  is sent in full as flagged zeros.
+* The applied mode is kept in a register that a core reset alone does not clear, and only a chip reset clears it.
