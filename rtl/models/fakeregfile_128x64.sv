@@ -1,0 +1,29 @@
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [128];
+
+  // a mask bit of one writes that bit
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // the read data is unknown after a cycle without a read
+  always_ff @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+    else
+      rdata_out <= 'x;
+  end
+
+endmodule
