@@ -1,0 +1,60 @@
+# floorplan
+set floorplan_utilization 0.52
+set floorplan_aspect 1.5
+set floorplan_core_margin 2.16
+set floorplan_site asap7sc7p5t
+
+# macro placement
+set macro_halo 2.0
+set sram_master fakeram_256x128
+set sram_order {nr0 nr1 nr2 nr3 nr4 nr5 nr6 lte0 lte1 lte2}
+set sram_channel 14.0
+set sram_channel_min 10.0
+set sram_pair_gap_min 10.0
+set fifo_master fakeregfile_128x64
+set fifo_channel 10.0
+set fifo_west_margin 12.0
+set fifo_row_gap 10.0
+set macro_orient_west R180
+set macro_orient_east MX
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_length 0.5
+set pins_west {ahb_* s_axis_* clk_fab rst_fab_n scan_en scan_in* scan_out* test_mode}
+set pins_west_centre {clk_fab rst_fab_n}
+set pins_south_centre {clk_a clk_b clk_dfe rst_core_n rst_dfe_n}
+set pins_south_stream {m_axis_* dfe_*}
+set pins_uplink_in {ul_in_data ul_in_valid}
+set pins_uplink_out {ul_out_data ul_out_valid}
+
+# taps and routing
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 15
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set pdn_rail_width 0.018
+set pdn_m5_width 0.12
+set pdn_m5_pitch 5.4
+set pdn_m6_width 0.288
+set pdn_m6_pitch 5.4
+set pdn_macro_m5_pitch 2.4
+set pdn_strap_width 1.6
+set pdn_strap_pitch 25.0
+set pdn_cut_pitch_v6 0.078
+set pdn_cut_pitch_v8 0.114
+
+# placement
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# scan
+set scan_max_chain_length 400
+set scan_unscanned_instances {u_clock_mux?*}
+set scan_clock_mux_output {u_clock_mux?u_core_clock_or}
+set scan_synchronised_resets {rst_core_n rst_dfe_n}
+set scan_synchroniser_first_stage {*stage_reg\[0\]*}
+set scan_enable_fanout 24
