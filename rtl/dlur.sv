@@ -1,5 +1,5 @@
 module dlur #(
-  parameter int LANES = 12,
+  parameter int LANES = 6,
   parameter int SCAN_CHAINS = 40
 ) (
   input  logic                   clk_fab,
