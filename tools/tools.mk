@@ -54,3 +54,11 @@ equiv-placed: $(PLACED_NETLIST) $(SYNTH_DIR)/ref/dlur_ref_noscan.v tools/eqcheck
 		--netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages --scan --threads $(EQUIV_THREADS) $(equiv_libs)
 	cd $(realpath $(SYNTH_DIR))/equiv_placed && $(EQUIV) --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -1 run.log; exit $$status
+
+# own checks, four states; the scripts fill in {files}, {top} and {work}
+SIM_CHECK = $(SIM) --timescale 1ns/1ps --threads 4 --build-threads 4 --cache {work}/cache -f {files} --top {top}
+SIM_CHECK_NETLIST = -nospecify
+
+# The netlist's mux switch run starts from random register contents, as the sign-off's netlist runs do,
+# because from all X the cell models leave the output stream unknown after the chip reset.
+SIM_CHECK_RANDOM_START = -initreg random:1
