@@ -1,0 +1,36 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+include checks/checks.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/dlur.toml
+PYTEST ?= python3 -m pytest -q
+
+.PHONY: help ci model-test check-test bench early signoff cases
+
+help:
+	@echo "make ci          checks run on every landing (bench, flow through placement, equivalence, early sign-off)"
+	@echo "make synth       synthesis of dlur"
+	@echo "make pnr-place   floorplan, power grid, scan, placement"
+	@echo "make signoff     every level to GDS and the whole sign-off run"
+
+# reference model and own checks
+model-test:
+	$(PYTEST) model tests
+
+cases:
+	python3 tests/gen_cases.py
+
+# function: lock, design, bench (and mutants once the bench passes)
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
+
+BENCH_CHECKS ?= lock,design,bench
+
+early: $(PNR_BUILD)/detail_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+
+ci: model-test bench synth pnr-place floorplan-check equiv-placed early

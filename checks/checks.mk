@@ -1,0 +1,92 @@
+CHECK_BUILD ?= build/checks
+CHECK_LAYOUT ?= build/dlur
+CHECK_NETLIST ?= $(firstword $(wildcard $(CHECK_LAYOUT)/final.v) $(CHECK_LAYOUT)/detail_place.v)
+CHECK_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
+CHECK_FLOORPLAN ?= $(CHECK_LAYOUT)/floorplan.def
+CHECK_FLOORPLAN_LOG ?= $(CHECK_LAYOUT)/floorplan.log
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECK_CELL_MODELS ?= $(CHECK_PLATFORM)/verilog/stdcell
+CHECK_LEF_DIR ?= $(CHECK_PLATFORM)/lef
+CHECK_PYTHON ?= python3
+
+# frames of the gate-level mux switch run, cut by an early frame pulse after the next frame's first close
+MUX_FRAME_CYCLES ?= 36000
+
+OWN_CHECKS := scan reset-x mux-rtl mux-netlist slvt utilization uplink
+
+.PHONY: own-checks own-checks-faults $(addprefix own-check-,$(OWN_CHECKS))
+
+# every check runs, and the target fails after the last one if any failed
+own-checks:
+	@mkdir -p $(CHECK_BUILD)
+	@echo "own checks on $(CHECK_NETLIST)"
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+		$(CHECK_MAKE) own-check-$$check || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
+	test $$failed -eq 0
+
+own-check-scan:
+	@$(CHECK_PYTHON) checks/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+		--kit-models $(CHECK_CELL_MODELS) --simulator "$(SIM_CHECK)" --netlist-options="$(SIM_CHECK_NETLIST)" \
+		--work $(CHECK_BUILD)/scan
+
+own-check-reset-x:
+	@$(CHECK_PYTHON) checks/reset_x.py --rtl rtl --kit-models $(CHECK_CELL_MODELS) --simulator "$(SIM_CHECK)" \
+		--work $(CHECK_BUILD)/reset_x
+
+own-check-mux-rtl:
+	@$(CHECK_PYTHON) checks/mux_switch.py --rtl rtl --kit-models $(CHECK_CELL_MODELS) --simulator "$(SIM_CHECK)" \
+		--frame-cycles $(MUX_FRAME_CYCLES) --work $(CHECK_BUILD)/mux_rtl
+
+own-check-mux-netlist:
+	@$(CHECK_PYTHON) checks/mux_switch.py --netlist $(CHECK_NETLIST) --kit-models $(CHECK_CELL_MODELS) \
+		--simulator "$(SIM_CHECK)" --netlist-options="$(SIM_CHECK_NETLIST) $(SIM_CHECK_RANDOM_START)" \
+		--frame-cycles $(MUX_FRAME_CYCLES) --work $(CHECK_BUILD)/mux_netlist
+
+own-check-slvt:
+	@$(CHECK_PYTHON) checks/targets.py slvt --netlist $(CHECK_NETLIST)
+
+own-check-utilization:
+	@$(CHECK_PYTHON) checks/targets.py utilization --floorplan $(CHECK_FLOORPLAN) --lef-dir $(CHECK_LEF_DIR) \
+		--log $(CHECK_FLOORPLAN_LOG)
+
+own-check-uplink:
+	@$(CHECK_PYTHON) checks/targets.py uplink --netlist $(CHECK_NETLIST)
+
+# Each check once more on a copy with one planted fault, which it must reject.
+FAULTS := $(CHECK_BUILD)/faults
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+expect_fail = if $(1) > $(FAULTS)/$(2).log 2>&1; then cat $(FAULTS)/$(2).log; echo "NOT CAUGHT $(2)"; exit 1; \
+	else grep -E '^(FAIL|chain|\S+ (unknown|reaches)) ' $(FAULTS)/$(2).log; echo "caught $(2)"; fi
+
+fault_scan_cut = $(CHECK_MAKE) own-check-scan CHECK_NETLIST=$(FAULTS)/scan_cut.v CHECK_BUILD=$(FAULTS)/scan_cut
+fault_scan_swap = $(CHECK_MAKE) own-check-scan CHECK_NETLIST=$(FAULTS)/scan_swap.v CHECK_BUILD=$(FAULTS)/scan_swap
+fault_reset_x = $(CHECK_PYTHON) checks/reset_x.py --rtl $(FAULTS)/rtl_unreset --kit-models $(CHECK_CELL_MODELS) \
+	--simulator "$(SIM_CHECK)" --work $(FAULTS)/reset_x
+fault_mux = $(CHECK_PYTHON) checks/mux_switch.py --rtl $(FAULTS)/rtl_mux --kit-models $(CHECK_CELL_MODELS) \
+	--simulator "$(SIM_CHECK)" --frame-cycles $(MUX_FRAME_CYCLES) --work $(FAULTS)/mux
+fault_slvt = $(CHECK_MAKE) own-check-slvt CHECK_NETLIST=$(FAULTS)/slvt.v
+fault_utilization = $(CHECK_MAKE) own-check-utilization CHECK_FLOORPLAN=$(FAULTS)/floorplan.def
+fault_uplink = $(CHECK_MAKE) own-check-uplink CHECK_NETLIST=$(FAULTS)/uplink.v
+fault_missing = $(CHECK_MAKE) own-check-slvt CHECK_NETLIST=$(FAULTS)/missing.v
+
+own-checks-faults:
+	@mkdir -p $(FAULTS)
+	@$(CHECK_PYTHON) tests/plant_fault.py scan --kind cut --chains $(CHECK_CHAINS) $(CHECK_NETLIST) $(FAULTS)/scan_cut.v
+	@$(call expect_fail,$(fault_scan_cut),scan_cut)
+	@$(CHECK_PYTHON) tests/plant_fault.py scan --kind swap --chains $(CHECK_CHAINS) $(CHECK_NETLIST) $(FAULTS)/scan_swap.v
+	@$(call expect_fail,$(fault_scan_swap),scan_swap)
+	@$(CHECK_PYTHON) tests/plant_fault.py unreset rtl $(FAULTS)/rtl_unreset
+	@$(call expect_fail,$(fault_reset_x),reset_x)
+	@$(CHECK_PYTHON) tests/plant_fault.py mux rtl $(FAULTS)/rtl_mux
+	@$(call expect_fail,$(fault_mux),mux)
+	@$(CHECK_PYTHON) tests/plant_fault.py slvt $(CHECK_NETLIST) $(FAULTS)/slvt.v
+	@$(call expect_fail,$(fault_slvt),slvt)
+	@$(CHECK_PYTHON) tests/plant_fault.py utilization $(CHECK_FLOORPLAN) $(FAULTS)/floorplan.def
+	@$(call expect_fail,$(fault_utilization),utilization)
+	@$(CHECK_PYTHON) tests/plant_fault.py uplink $(CHECK_NETLIST) $(FAULTS)/uplink.v
+	@$(call expect_fail,$(fault_uplink),uplink)
+	@$(call expect_fail,$(fault_missing),missing_netlist)
+	@echo "own checks: every planted fault caught"
