@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/dlur.toml
