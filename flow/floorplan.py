@@ -72,6 +72,24 @@ def classify_fifo(macros, master):
     return sorted(slices, key=index)
 
 
+def pins_on_track(y, height, pin_y, orient):
+    # macro pins are small squares on M4, so they must lie on its horizontal tracks
+    flipped = orient in ("R180", "MX")
+    centre = y + height - pin_y if flipped else y + pin_y
+    phase = (centre - TRACK_OFFSET["M4"]) / TRACK_PITCH["M4"]
+    return abs(phase - round(phase)) < 1e-3
+
+
+def track_row(y, origin, height, pin_y, orient):
+    # one row in eight puts the pins on tracks, as a row is 0.27 um and the M4 pitch 0.048 um
+    y = snap_down(y, ROW_HEIGHT, origin)
+    for _ in range(8):
+        if pins_on_track(y, height, pin_y, orient):
+            return y
+        y -= ROW_HEIGHT
+    fail(f"no row puts the pins of a macro {height} um high on M4 tracks")
+
+
 def sram_row(settings, core, width, height):
     core_x0, core_y0, core_x1, core_y1 = core
     core_width = core_x1 - core_x0
@@ -94,22 +112,23 @@ def sram_row(settings, core, width, height):
         east = snap_up(west + width + channel, SITE_WIDTH, core_x0)
         places.append((west, settings["macro_orient_west"]))
         places.append((east, settings["macro_orient_east"]))
-        x = snap_up(east + width + gap, SITE_WIDTH, core_x0)
+        # back-to-back macros stay a site apart, as their edge obstructions break M4 spacing when abutted
+        x = snap_up(east + width + max(gap, SITE_WIDTH), SITE_WIDTH, core_x0)
     if places[-1][0] + width > core_x1 + 1e-6:
         fail("macro row runs past the east edge of the core")
     return [(x, y, orient) for x, orient in places], channel, gap
 
 
-def fifo_block(settings, core, row_y, width, height):
+def fifo_block(settings, core, row_y, width, height, pin_y):
     core_x0, core_y0 = core[0], core[1]
     west = snap_up(core_x0 + settings["fifo_west_margin"], SITE_WIDTH, core_x0)
     east = snap_up(west + width + settings["fifo_channel"], SITE_WIDTH, core_x0)
-    upper = snap_down(row_y - settings["fifo_row_gap"] - height, ROW_HEIGHT, core_y0)
-    lower = snap_down(upper - height, ROW_HEIGHT, core_y0)
-    if lower < core_y0:
-        fail("the ingress FIFO block does not fit below the macro row")
     west_orient = settings["macro_orient_west"]
     east_orient = settings["macro_orient_east"]
+    upper = track_row(row_y - settings["fifo_row_gap"] - height, core_y0, height, pin_y, west_orient)
+    lower = track_row(upper - height, core_y0, height, pin_y, west_orient)
+    if lower < core_y0:
+        fail("the ingress FIFO block does not fit below the macro row")
     return [(west, upper, west_orient), (east, upper, east_orient),
             (west, lower, west_orient), (east, lower, east_orient)]
 
@@ -240,12 +259,21 @@ def main():
     die_width, die_height = die_size(core_area, settings["floorplan_aspect"], margin)
     die_width = snap_up(die_width, SITE_WIDTH)
     die_height = snap_up(die_height, ROW_HEIGHT)
-    core = (margin, margin, snap_down(die_width - margin, SITE_WIDTH, margin),
-            snap_down(die_height - margin, ROW_HEIGHT, margin))
+    # the die grows by whole rows until the row of banks along the north edge has its pins on tracks
+    for _ in range(8):
+        core = (margin, margin, snap_down(die_width - margin, SITE_WIDTH, margin),
+                snap_down(die_height - margin, ROW_HEIGHT, margin))
+        row_y = snap_down(core[3] - sram_height, ROW_HEIGHT, core[1])
+        if all(pins_on_track(row_y, sram_height, srams[0]["pin_y"], settings[side])
+               for side in ("macro_orient_west", "macro_orient_east")):
+            break
+        die_height += ROW_HEIGHT
+    else:
+        fail("no die height puts the pins of the grid banks on M4 tracks")
 
     row, channel, gap = sram_row(settings, core, sram_width, sram_height)
     row_y = row[0][1]
-    fifo_places = fifo_block(settings, core, row_y, fifo_width, fifo_height)
+    fifo_places = fifo_block(settings, core, row_y, fifo_width, fifo_height, fifo[0]["pin_y"])
 
     lines = [f"initialize_floorplan -die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "
              f"-core_area {{{core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}}} "

@@ -16,7 +16,19 @@ foreach inst [$block getInsts] {
   set height [ord::dbu_to_microns [$master getHeight]]
   if {[$master isBlock]} {
     set name [string map {\\ \\\\ \" \\\"} [$inst getName]]
-    lappend macros "{\"name\": \"$name\", \"master\": \"[$master getName]\", \"width\": $width, \"height\": $height}"
+    # height of a signal pin on M4 above the unturned macro's origin, for the track phase
+    set pin_y 0.0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} { continue }
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[[$shape getTechLayer] getName] eq "M4"} {
+            set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+          }
+        }
+      }
+    }
+    lappend macros "{\"name\": \"$name\", \"master\": \"[$master getName]\", \"width\": $width, \"height\": $height, \"pin_y\": $pin_y}"
   } else {
     set cell_area [expr {$cell_area + $width * $height}]
   }

@@ -6,12 +6,13 @@ PNR_MODES ?= mode_a mode_b scan_shift
 PNR_THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 PYTHON ?= python3
 
 FLOW_COMMON := flow/libs.tcl flow/settings.tcl
 FLOW_SDCS = $(wildcard $(PNR_SDC_DIR)/*.sdc)
 pnr_env = PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) STAGE_DIR=$(PNR_BUILD) \
-	FLOW_SDC=$(PNR_SDC_DIR)/dlur_$(PNR_FLOW_MODE).sdc NETLIST=$(PNR_NETLIST)
+	FLOW_MODE=$(PNR_FLOW_MODE) FLOW_SDC=$(PNR_SDC_DIR)/dlur_$(PNR_FLOW_MODE).sdc NETLIST=$(PNR_NETLIST)
 
 .PHONY: pnr-floorplan pnr-global-place pnr-place pnr-timing pnr-picture floorplan-check pnr-check-tools FORCE
 
@@ -76,3 +77,111 @@ floorplan-check: $(PNR_BUILD)/detail_place.odb
 	$(PYTHON) checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
 		--floorplan $(PNR_BUILD)/floorplan.def --placed $(PNR_BUILD)/detail_place.def \
 		--chains $(PNR_BUILD)/scan_chains.txt
+
+# clock tree, routing, repairs on the routed design, fill and the final views
+ROUTE_COMMON := flow/corner_libs.tcl flow/read_modes.tcl $(FLOW_SDCS)
+$(eval $(call pnr_stage,cts,$(PNR_BUILD)/detail_place.odb $(ROUTE_COMMON) flow/scan_procs.tcl,$(PNR_BUILD)/detail_place.odb))
+$(eval $(call pnr_stage,global_route,$(PNR_BUILD)/cts.odb $(ROUTE_COMMON),$(PNR_BUILD)/cts.odb))
+$(eval $(call pnr_stage,detail_route,$(PNR_BUILD)/global_route.odb $(ROUTE_COMMON),$(PNR_BUILD)/global_route.odb))
+$(eval $(call pnr_stage,eco,$(PNR_BUILD)/detail_route.odb $(ROUTE_COMMON),$(PNR_BUILD)/detail_route.odb))
+$(eval $(call pnr_stage,fill,$(PNR_BUILD)/eco.odb,$(PNR_BUILD)/eco.odb))
+$(eval $(call pnr_stage,final,$(PNR_BUILD)/fill.odb,$(PNR_BUILD)/fill.odb))
+
+$(PNR_BUILD)/final.def $(PNR_BUILD)/final.v: $(PNR_BUILD)/final.odb ;
+
+.PHONY: pnr-cts pnr-route pnr-final pnr-gds pnr-report clock-check clock-check-test layout-checks
+
+pnr-cts: $(PNR_BUILD)/cts.odb
+pnr-route: $(PNR_BUILD)/eco.odb
+pnr-final: $(PNR_BUILD)/final.gds $(PNR_BUILD)/final.png
+
+# The fakerams and fakeregfiles have no layout in the kit, so they stay empty cells.
+GDS_ALLOW_EMPTY ?= fake.*
+$(PNR_BUILD)/final.gds: $(PNR_BUILD)/final.def flow/gds_merge.py
+	@rm -f $@
+	$(KLAYOUT) -zz -rd def_file=$< -rd out=$@ -rd platform=$(PLATFORM_DIR) -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' \
+		-r flow/gds_merge.py > $(PNR_BUILD)/gds.log 2>&1 || { tail -20 $(PNR_BUILD)/gds.log; exit 1; }
+	@test -s $@
+
+$(PNR_BUILD)/final.png: $(PNR_BUILD)/final.gds flow/gds_picture.py
+	$(KLAYOUT) -zz -rd gds=$< -rd out=$@ -rd platform=$(PLATFORM_DIR) -r flow/gds_picture.py \
+		> $(PNR_BUILD)/final_picture.log 2>&1 || { tail -20 $(PNR_BUILD)/final_picture.log; exit 1; }
+
+pnr-gds: $(PNR_BUILD)/final.gds
+
+# timing of each stage, one session a mode and corner: setup and hold at the slow corner, hold at the fast one
+ROUTE_STAGES := cts global_route detail_route eco final
+STAGE_CORNERS ?= SS FF
+parasitics_of = $(if $(filter cts,$(1)),placement,$(if $(filter global_route,$(1)),global_routing,extract))
+
+define stage_timing
+$(PNR_BUILD)/$(1)_timing.txt: $(PNR_BUILD)/$(1).odb flow/stage_timing.tcl $(ROUTE_COMMON)
+	@rm -f $$@
+	@for mode in $(PNR_MODES); do for corner in $(STAGE_CORNERS); do \
+		$(pnr_env) STAGE_INPUT=$$< STAGE_NAME=$(1) MODE=$$$$mode CORNER=$$$$corner PARASITICS=$(call parasitics_of,$(1)) \
+			MODE_SDC=$(PNR_SDC_DIR)/dlur_$$$$mode.sdc SUMMARY=$$@.new REPORT=$(PNR_BUILD)/$(1)_timing_$$$${mode}_$$$$corner.rpt \
+			$(PNR) flow/stage_timing.tcl > $(PNR_BUILD)/$(1)_timing_$$$${mode}_$$$$corner.log 2>&1 </dev/null \
+			|| { tail -20 $(PNR_BUILD)/$(1)_timing_$$$${mode}_$$$$corner.log; exit 1; }; \
+	done; done
+	@mv $$@.new $$@
+	@cat $$@
+endef
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_timing,$(stage))))
+
+# stage times, timing, overflow and router markers in one table
+$(PNR_BUILD)/pnr_report.txt: $(foreach stage,$(ROUTE_STAGES),$(PNR_BUILD)/$(stage)_timing.txt)
+	@{ echo "stage times, last run of each"; tac $(PNR_BUILD)/stage_times.txt | awk '!seen[$$1]++' | tac; \
+		echo; echo "timing"; cat $^; echo; \
+		echo "global route"; grep -h -E 'GRT-90(10|38)|GRT-0096' -A12 $(PNR_BUILD)/global_route.log | grep -E 'GRT-9010|^Total|overflow' | tail -3; \
+		echo; echo "router markers"; grep -h -E 'router markers|violations' $(PNR_BUILD)/detail_route.log $(PNR_BUILD)/eco.log $(PNR_BUILD)/fill.log | tail -6; } > $@
+	@cat $@
+
+pnr-report: $(PNR_BUILD)/pnr_report.txt
+
+# clock trees on the tree and the final databases: skew, insertion delay and clock-path slew in every mode and corner
+CLOCK_CHECK_DIR ?= $(PNR_BUILD)/clock_check
+CLOCK_CHECK_STAGES ?= cts final
+CLOCK_CHECK_MODES ?= $(PNR_MODES)
+CLOCK_CHECK_CORNERS ?= SS TT FF
+CLOCK_SKEW_LIMIT ?= 80
+CLOCK_INSERTION_LIMIT ?= 350
+CLOCK_MUX_INSERTION_LIMIT ?= 420
+CLOCK_SLEW_LIMIT ?=
+clock_check_env = PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) CLOCK_CHECK_SDC_DIR=$(PNR_SDC_DIR) \
+	CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	CLOCK_MUX_INSERTION_LIMIT=$(CLOCK_MUX_INSERTION_LIMIT) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT)
+
+# $(1) stage, $(2) mode, $(3) corner
+define clock_check
+$(CLOCK_CHECK_DIR)/$(1)_$(2)_$(3).txt: $(PNR_BUILD)/$(1).odb checks/clock_tree.tcl $(ROUTE_COMMON) FORCE
+	@mkdir -p $$(@D)
+	@$(clock_check_env) CLOCK_CHECK_DB=$$< CLOCK_CHECK_MODE=$(2) CLOCK_CHECK_CORNER=$(3) \
+		CLOCK_CHECK_PARASITICS=$(if $(filter cts,$(1)),estimate,extract) \
+		$(PNR) checks/clock_tree.tcl > $$@.log 2>&1 </dev/null; \
+		grep -E '^(FAIL|clock check|[a-z_]+ +(mode|scan))' $$@.log > $$@ || true
+endef
+$(foreach stage,$(CLOCK_CHECK_STAGES),$(foreach mode,$(CLOCK_CHECK_MODES),$(foreach corner,$(CLOCK_CHECK_CORNERS), \
+	$(eval $(call clock_check,$(stage),$(mode),$(corner))))))
+clock_check_reports = $(foreach stage,$(CLOCK_CHECK_STAGES),$(foreach mode,$(CLOCK_CHECK_MODES), \
+	$(foreach corner,$(CLOCK_CHECK_CORNERS),$(CLOCK_CHECK_DIR)/$(stage)_$(mode)_$(corner).txt)))
+
+# A session that ended without its verdict line counts as a failure.
+clock-check: $(clock_check_reports)
+	@cat $^
+	@failed=0; for report in $^; do \
+		grep -q ': PASS$$' $$report || { echo "FAIL clock check: $$report has no pass"; failed=1; }; \
+	done; \
+	if test $$failed = 0; then echo "clock check: PASS"; else echo "clock check: FAIL"; exit 1; fi
+
+# The check must fail on a skew limit that no tree meets, and say so in a skew line.
+CLOCK_CHECK_TEST = $(PNR_BUILD)/clock_check_test.log
+clock-check-test: $(PNR_BUILD)/cts.odb checks/clock_tree.tcl
+	@if $(clock_check_env) CLOCK_SKEW_LIMIT=1 CLOCK_CHECK_DB=$< CLOCK_CHECK_MODE=mode_a CLOCK_CHECK_CORNER=SS \
+		CLOCK_CHECK_PARASITICS=estimate $(PNR) checks/clock_tree.tcl > $(CLOCK_CHECK_TEST) 2>&1 </dev/null; then \
+		echo "clock check test: FAIL (a 1 ps skew limit passed)"; exit 1; \
+	fi
+	@grep '^FAIL clock check .* skew .* over 1 ps' $(CLOCK_CHECK_TEST) \
+		|| { echo "clock check test: FAIL (no skew line behind the failure)"; exit 1; }
+	@echo "clock check test: PASS (a 1 ps skew limit failed)"
+
+layout-checks: clock-check clock-check-test

@@ -58,3 +58,28 @@ set scan_clock_mux_output {u_clock_mux?u_core_clock_or}
 set scan_synchronised_resets {rst_core_n rst_dfe_n}
 set scan_synchroniser_first_stage {*stage_reg\[0\]*}
 set scan_enable_fanout 24
+
+# corners and modes of the repairs
+set repair_corners {SS FF}
+set repair_modes {mode_a scan_shift}
+
+# clock tree
+set cts_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_max_skew 50.0
+set cts_small_tree_buffer BUFx4_ASAP7_75t_SL
+set setup_repair_margin 10.0
+set hold_repair_margin 20.0
+
+# global route
+set route_layer_adjustment 0.2
+set route_congestion_iterations 100
+
+# routed repairs
+set eco_setup_margin 5.0
+set eco_hold_margin 10.0
+set eco_rounds 3
+
+# fill
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
