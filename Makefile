@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/dlur.toml
 PYTEST ?= python3 -m pytest -q
 
-.PHONY: help ci model-test check-test bench early signoff cases
+.PHONY: help ci model-test check-test bench early signoff signoff-run power-sources cases
 
 help:
 	@echo "make ci          checks run on every landing (bench, flow through placement, equivalence, early sign-off)"
@@ -35,3 +35,14 @@ early: $(PNR_BUILD)/detail_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
 ci: model-test bench synth pnr-place floorplan-check equiv-placed early
+
+# supply feed points under the bumps, from the final layout's top straps
+power-sources: $(PNR_BUILD)/final.def flow/bump_sources.py
+	$(PYTHON) flow/bump_sources.py $< signoff/power_sources.toml
+
+# every level to GDS, the hand-off views, the own checks and the whole sign-off run
+signoff: pnr-final pnr-report power-sources layout-checks own-checks own-checks-faults handoff
+	$(MAKE) signoff-run
+
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)

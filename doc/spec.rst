@@ -153,9 +153,10 @@ LTE   3     2                            1, full mask 3                         
 LTE   3     2                            1, masked 6                                1 per 6 cycles
 ===== ===== ============================ ========================================== ====================
 
-The expander at 12 lanes gives one PRB per cycle, so a masked NR PRB goes at one a cycle and a masked LTE PRB at
-one every two cycles when the merger is idle. The merger runs at its full rate only while the prefetch FIFO has
-room. Over a symbol its duty is the output rate over its own, about 44% in mode A (983.04 M beats/s out of
+The block is built with 6 lanes (see Size), so the expander gives one PRB every two cycles and limits masked NR
+and LTE PRBs alike to one every two cycles when the merger is idle. At 12 lanes a masked NR PRB would go at one a
+cycle and a masked LTE PRB at one every two, as the table shows. The merger runs at its full rate only while the
+prefetch FIFO has room. Over a symbol its duty is the output rate over its own, about 44% in mode A (983.04 M beats/s out of
 2211.84) and 50% in mode B, so the LTE writer keeps on average about 2.1 accesses a cycle during an LTE merge. A
 masked LTE section during an LTE merge therefore runs below the ingress rate (0.45 PRB per core cycle in mode A),
 the ingress FIFO fills, and ``s_axis_tready`` falls until the merge ends. Nothing is lost.
@@ -169,8 +170,8 @@ Rate                             Mode A              Mode B
 Ingress stream                   500 M beats/s       500 M beats/s
 Expander, 12 lanes               1105.92 M PRB/s     737.28 M PRB/s
 Expander, 6 lanes                552.96 M PRB/s      368.64 M PRB/s
-Masked NR PRBs, merger idle      1105.92 M PRB/s     737.28 M PRB/s
-Masked LTE PRBs, merger idle     552.96 M PRB/s      368.64 M PRB/s
+Masked NR PRBs, 6 lanes          552.96 M PRB/s      368.64 M PRB/s
+Masked LTE PRBs, 6 lanes         552.96 M PRB/s      368.64 M PRB/s
 Merger, one word a cycle         2211.84 M beats/s   1474.56 M beats/s
 Output stream                    983.04 M beats/s    at most 737.28 M beats/s
 ================================ =================== =====================
@@ -446,10 +447,12 @@ from the first synthesis and the macro area A_macros = 10 x 16.72 x 84 + 4 x 8.3
 
     A_core = (A_cells + A_macros) / 0.52,  W = sqrt(1.5 A_core),  H = W / 1.5
 
-The die adds the core margin on each side. The first estimate of 6,300 um2 of cells gives a core near 249 x 166 um.
-The figures are to be replaced by those of the first synthesis, and the outline joins the locked targets at RTL
-freeze. The macro row needs W >= 10 x 16.72 + 5 x 14 = 237.2 um plus the gaps between pairs, which the estimate
-leaves at about 2.5 um each.
+The die adds a core margin of 2.16 um on each side. The first synthesis at 6 lanes gives A_cells = 7,542 um2, so
+A_core = 43,621 um2 and a core near 255.8 x 170.5 um. The grid macros' pins must lie on M4 tracks, which holds on
+one row in eight, so the height is rounded up to such a row. The result is a die of 261.36 x 176.04 um (1.485:1)
+and a core of 257.04 x 171.72 um (44,139 um2) at 51.5% starting utilization. The macro row needs
+W >= 10 x 16.72 + 5 x 14 = 237.2 um, which leaves no gap between pairs, so the pairs stand back to back one
+placement site apart and each channel widens to 17.86 um.
 
 Macros
 ~~~~~~
@@ -509,9 +512,9 @@ from the chain's length. The reset synchronisers and the mux's registers are not
 first stage of a synchroniser. ``scan_en`` reaches the flops through a buffer tree built after placement. The
 flops are swapped after the floorplan and stitched by location after the first global placement.
 
-The first size estimate gives about 8,000 core flops (est.), 2,300 of them in the prefetch FIFO, 1,500 DFE flops (1,026
-in the uplink) and 900 fabric flops, so about 20 core chains, 4 DFE chains and 3 fabric chains. SCAN_CHAINS is
-the sum of ceil(flops / 400) over the domains from the first synthesis, 32 until then.
+The first synthesis gives 12,984 flops, of which 24 (the reset synchronisers and the mux's registers) are not
+scanned. SCAN_CHAINS is 40: 31 core chains, 5 DFE chains and 4 fabric chains, each of at most 400 flops (338 at the
+most in the routed block).
 
 Size
 ----
@@ -531,11 +534,13 @@ symbol_timer and symbol_scheduler           3,000
 Total at synthesis                          43,000
 =========================================== ==========
 
-Clock tree, scan and repair buffers are expected to bring this to about 50,000 placed cells. LANES is planned at
-12 and accepted between 6 and 12. It is set after the first synthesis to the legal value whose placed count,
-taken as the synthesised count times the placed-to-synthesised ratio of the first run, comes nearest 50,000. Six
-lanes save about 3,000 cells and halve the masked LTE rate and the expander rate. At 6 lanes in mode B the
-expander gives 368.64 M PRB/s, 74% of the ingress line rate.
+The table above is the plan's estimate. The first synthesis gave 50,705 cells (12,968 flops) at 12 lanes and
+56,538 placed cells before the clock tree at 6 lanes against 57,633 at 12, so the expander is a small part of the
+size and LANES is set to 6, the legal value that comes nearest 50,000 placed cells. At 6 lanes the synthesis gives
+50,109 cells with 12,984 flops, and the routed block holds 61,456 cells without taps and fill: about 1,450 port
+buffers, 460 clock buffers and 3,500 hold and repair buffers come on top of the synthesised netlist. The planned
+size is therefore corrected to about 50,000 cells at synthesis and 61,500 placed. Six lanes halve the masked rates
+and the expander rate. In mode B the expander gives 368.64 M PRB/s, 74% of the ingress line rate.
 
 Rules from the second review
 ----------------------------
