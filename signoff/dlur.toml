@@ -1,4 +1,4 @@
-include = "signoff/dlur.limits.toml"
+include = ["signoff/dlur.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
