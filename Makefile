@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/dlur.toml
 PYTEST ?= python3 -m pytest -q
 
-.PHONY: help ci model-test check-test bench early signoff signoff-run power-sources cases
+.PHONY: help ci model-test check-test bench early signoff signoff-run power-sources cases layout-picture
 
 help:
 	@echo "make ci          checks run on every landing (bench, flow through placement, equivalence, early sign-off)"
@@ -46,3 +46,9 @@ signoff: pnr-final pnr-report power-sources layout-checks own-checks own-checks-
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+# the README's layout picture, from the final layout with its signal wiring
+layout-picture: $(PNR_BUILD)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_WIRES=1 PICTURE_RESOLUTION=0.4 \
+		PICTURE=$(abspath doc/figures/layout.png) $(OPENROAD) -gui -exit flow/picture.tcl > $(PNR_BUILD)/layout_picture.log 2>&1 </dev/null
+	@test -s doc/figures/layout.png

@@ -15,6 +15,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# the modes hold scan_en and test_mode by case analysis, which hides the slew of their buffer trees
+# from repair; sign-off checks those nets all the same, so they are freed here
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_transition $eco_max_slew [current_design]
+
 # timing and limits on extracted wires, routed again after each round
 repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
   -extract_args $rules -route_args [list -output_drc $out/eco_drc.rpt]

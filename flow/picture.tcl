@@ -9,13 +9,24 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros only, the grid hides them
+# cells and macros, with the signal wiring when asked for; the grid hides them
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+if {[info exists ::env(PICTURE_WIRES)]} {
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
 # offscreen the view has no size of its own, so the die is given
 set die [[ord::get_db_block] getDieArea]
 set area {}
 foreach value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
   lappend area [ord::dbu_to_microns $value]
 }
-save_image -area $area -resolution 0.2 $::env(PICTURE)
+set resolution 0.2
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -area $area -resolution $resolution $::env(PICTURE)

@@ -80,6 +80,7 @@ set route_congestion_iterations 100
 set eco_setup_margin 5.0
 set eco_hold_margin 10.0
 set eco_rounds 3
+set eco_max_slew 280.0
 
 # fill
 set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
