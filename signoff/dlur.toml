@@ -71,3 +71,71 @@ input_ns = [0.0, 0.51]
 name = "ul_out_*"
 modes = ["scan_shift"]
 output_ns = [0.0, 0.41]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.core_count_request", "u_ahb_regs.dfe_count_request", "u_core_config.request", "u_core_config.acknowledge",
+        "u_core_counters.acknowledge", "u_dfe_config.request", "u_dfe_config.acknowledge", "u_dfe_counters.acknowledge",
+        "u_event_crossing.request", "u_event_crossing.acknowledge"]
+reason = "four-phase request and acknowledge of the configuration, counter and timer-event handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.write_gray", "u_ingress_fifo.read_gray", "u_prefetch_fifo.write_gray", "u_prefetch_fifo.read_gray"]
+reason = "Gray-coded pointers of the two-clock FIFOs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.u_read_flush.acknowledge", "u_ingress_fifo.u_read_flush.state[0]",
+        "u_ingress_fifo.u_write_flush.acknowledge", "u_ingress_fifo.u_write_flush.state[0]",
+        "u_prefetch_fifo.u_read_flush.acknowledge", "u_prefetch_fifo.u_read_flush.state[0]",
+        "u_prefetch_fifo.u_write_flush.acknowledge", "u_prefetch_fifo.u_write_flush.state[0]"]
+reason = "flush request and acknowledge between the two sides of each FIFO after a reset of either side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.enable_b", "u_clock_mux.grant_b", "u_core.u_symbol_scheduler.mux_sel"]
+reason = "clock mux select and the handshake between its two source gates"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_grid_banks.g_channel[0].u_channel.sweep_active", "u_core.u_symbol_scheduler.applied_mode", "u_symbol_timer.locked"]
+reason = "single-bit status read by the fabric side: grid sweep, applied mode and timer lock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dfe_n"]
+to = ["u_dfe_reset_sync.u_sync_cell.stage_reg"]
+reason = "asynchronous DFE reset, asserted and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.u_sync_cell.stage_reg", "u_clock_mux.u_reset_sync_a.u_sync_cell.stage_reg", "u_clock_mux.u_reset_sync_b.u_sync_cell.stage_reg"]
+reason = "asynchronous core reset, asserted and released through a synchroniser in each clock that it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_regs.fabric_reset", "u_core_reset_sync.u_sync_cell.stage_reg[2]", "u_dfe_reset_sync.u_sync_cell.stage_reg[2]"]
+reason = "a domain's reset passed to the other sides of its FIFOs and to the clock mux through their own synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_crossing.held_symbol", "u_event_crossing.held_kind", "u_event_crossing.held_carrier"]
+reason = "timer event held stable in the DFE domain and taken by the core after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_config.held_value", "u_dfe_config.held_value"]
+reason = "configuration held stable in the fabric domain and taken after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_counters.snapshot", "u_dfe_counters.snapshot"]
+reason = "counter snapshot held stable and taken by the fabric side after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_prefetch_fifo.entry"]
+reason = "flop FIFO words, read by the DFE side only behind the synchronised write pointer"
