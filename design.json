@@ -92,7 +92,8 @@
    "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
    "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+11",
    "+test=errors",
-   "+test=ahb_uplink"
+   "+test=ahb_uplink",
+   "+test=long_frame"
   ]
  },
  "spec": "doc/spec.rst",

@@ -11,6 +11,8 @@ module ahb_master (
   output logic [3:0]  hprot,
   output logic [31:0] hwdata,
   input  logic        hready,
+  input  logic        slave_ready,
+  output logic        other_ready,
   input  logic        hresp,
   input  logic [31:0] hrdata
 );
@@ -27,6 +29,7 @@ module ahb_master (
     hburst = 3'b000;
     hprot = 4'b0011;
     hwdata = '0;
+    other_ready = 1'b1;
   end
 
   // Inputs are driven and outputs read at the falling edge, so the values seen are those that the
@@ -120,6 +123,65 @@ module ahb_master (
     logic [31:0] data;
     read_ok(address, data);
     expect_equal($sformatf("ahb: read of 0x%03h", address), longint'(data & mask), longint'(expected & mask));
+  endtask
+
+  // address phases back to back as an incrementing burst, each data phase in the next one's cycle; the read
+  // data of every phase is returned, and every data phase must end OKAY
+  task automatic run_phases(input ahb_phase_t phases [$], output logic [31:0] read_data [$]);
+    int guard;
+    read_data.delete();
+    @(negedge clk);
+    for (int i = 0; i <= phases.size(); i++) begin
+      if (i < phases.size()) begin
+        hsel = phases[i].select;
+        htrans = phases[i].trans;
+        hwrite = phases[i].write;
+        haddr = phases[i].address;
+        hsize = phases[i].size;
+        hburst = 3'b001;
+      end
+      else begin
+        hsel = 1'b0;
+        htrans = TRANS_IDLE;
+        hwrite = 1'b0;
+        hsize = 3'b010;
+        hburst = 3'b000;
+      end
+      hwdata = i > 0 && phases[i - 1].write ? phases[i - 1].data : 32'h0;
+      guard = 0;
+      while (hready !== 1'b1 && guard < 2000) begin
+        @(negedge clk);
+        guard++;
+      end
+      if (i > 0) begin
+        read_data.push_back(hrdata);
+        if (hresp !== 1'b0 || guard != 0)
+          fail($sformatf("ahb: burst phase %0d at 0x%03h answered %0d wait states, hresp %b", i - 1,
+                         phases[i - 1].address, guard, hresp));
+      end
+      @(negedge clk);
+    end
+    transfers += phases.size();
+  endtask
+
+  // Another slave's data phase holds hready low under this address phase, which must not be taken until
+  // hready rises. The slave is not selected in those cycles, so it answers OKAY with no wait.
+  task automatic write_behind_wait(input logic [11:0] address, input logic [31:0] data, input int waits,
+                                   output bit error);
+    @(negedge clk);
+    other_ready = 1'b0;
+    hsel = 1'b1;
+    haddr = address;
+    htrans = TRANS_NONSEQ;
+    hwrite = 1'b1;
+    repeat (waits) begin
+      @(negedge clk);
+      check_count++;
+      if (slave_ready !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("ahb: slave answered the address phase of 0x%03h while hready was low", address));
+    end
+    other_ready = 1'b1;
+    write(address, data, error, 1'b1);
   endtask
 
   // two transfers with the second address phase in the first one's data phase

@@ -50,6 +50,8 @@ module dlur_tb;
   logic [3:0]   ahb_hprot;
   logic [31:0]  ahb_hwdata;
   logic         ahb_hreadyout;
+  logic         ahb_other_ready;
+  logic         ahb_bus_ready;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
   logic [63:0]  m_axis_tdata;
@@ -90,7 +92,7 @@ module dlur_tb;
     .ahb_hburst      (ahb_hburst),
     .ahb_hprot       (ahb_hprot),
     .ahb_hwdata      (ahb_hwdata),
-    .ahb_hready      (ahb_hreadyout),
+    .ahb_hready      (ahb_bus_ready),
     .ahb_hreadyout   (ahb_hreadyout),
     .ahb_hresp       (ahb_hresp),
     .ahb_hrdata      (ahb_hrdata),
@@ -113,19 +115,24 @@ module dlur_tb;
     .test_mode       (test_mode)
   );
 
+  // hready of the bus, which another slave's wait states also pull low
+  assign ahb_bus_ready = ahb_hreadyout & ahb_other_ready;
+
   ahb_master u_ahb (
-    .clk    (clk_fab),
-    .hsel   (ahb_hsel),
-    .haddr  (ahb_haddr),
-    .htrans (ahb_htrans),
-    .hwrite (ahb_hwrite),
-    .hsize  (ahb_hsize),
-    .hburst (ahb_hburst),
-    .hprot  (ahb_hprot),
-    .hwdata (ahb_hwdata),
-    .hready (ahb_hreadyout),
-    .hresp  (ahb_hresp),
-    .hrdata (ahb_hrdata)
+    .clk         (clk_fab),
+    .hsel        (ahb_hsel),
+    .haddr       (ahb_haddr),
+    .htrans      (ahb_htrans),
+    .hwrite      (ahb_hwrite),
+    .hsize       (ahb_hsize),
+    .hburst      (ahb_hburst),
+    .hprot       (ahb_hprot),
+    .hwdata      (ahb_hwdata),
+    .hready      (ahb_bus_ready),
+    .slave_ready (ahb_hreadyout),
+    .other_ready (ahb_other_ready),
+    .hresp       (ahb_hresp),
+    .hrdata      (ahb_hrdata)
   );
 
   ingress_driver u_ingress (
@@ -182,7 +189,6 @@ module dlur_tb;
 
   int frames;
   int frame_cycles;
-  int close_lead;
   int symbol_count;
   int section_count;
   longint frame_pulse_cycle [16];
@@ -262,7 +268,6 @@ module dlur_tb;
     u_monitor.load({case_folder, "expect.hex"});
     frames = int'(config_words[0]);
     frame_cycles = int'(config_words[1]);
-    close_lead = int'(config_words[2]);
     symbol_count = int'(config_words[6]);
     section_count = int'(config_words[7]);
     if (symbol_count > MAX_SYMBOLS || section_count > MAX_SECTIONS || int'(config_words[8]) > MAX_BEATS) begin
@@ -271,9 +276,17 @@ module dlur_tb;
     end
   endtask
 
-  // symbol timing seen from the bench
+  // symbol timing seen from the bench, with the lead that the timer took at the frame's pulse
+  function automatic int frame_lead(input int frame);
+    return int'(config_words[40 + (frame < frames ? frame : frames - 1)]);
+  endfunction
+
   function automatic longint close_cycle(input int frame, input bit carrier, input int n);
-    return frame_pulse_cycle[frame] + symbol_start(carrier, n) - close_lead;
+    return frame_pulse_cycle[frame] + symbol_start(carrier, n) - frame_lead(frame);
+  endfunction
+
+  function automatic bit closed_by_timer(input int frame, input bit carrier, input int n);
+    return symbol_start(carrier, n) - frame_lead(frame) < frame_cycles;
   endfunction
 
   task automatic wait_dfe_cycle(input longint target);
@@ -320,6 +333,7 @@ module dlur_tb;
 
   // sections sent in their symbol's reception window, one carrier at a time
   task automatic send_windows(input int frame, input bit carrier);
+    wait_dfe_cycle(frame_pulse_cycle[frame] + longint'(config_words[12]));
     for (int index = 0; index < symbol_count; index++) begin
       int previous;
       bit any;
@@ -386,6 +400,14 @@ module dlur_tb;
     u_ahb.write_ok(REG_CTRL, {30'h0, next_mode, 1'b1});
   endtask
 
+  // the next frame's lead, written after this frame's pulse so that the timer takes it at the next one
+  task automatic write_next_lead(input int frame);
+    if (frame + 1 >= frames || frame_lead(frame + 1) == frame_lead(frame))
+      return;
+    wait_dfe_cycle(frame_pulse_cycle[frame] + 1000);
+    u_ahb.write_ok(REG_CLOSE_LEAD, frame_lead(frame + 1));
+  endtask
+
   // every frame of the case, each cut short by the next frame pulse
   task automatic run_frames();
     for (int frame = 0; frame <= frames; frame++) begin
@@ -404,6 +426,7 @@ module dlur_tb;
         send_windows(this_frame, 1'b1);
         send_timed(this_frame);
         write_mode_request(this_frame);
+        write_next_lead(this_frame);
       join_none
     end
   endtask
@@ -430,7 +453,7 @@ module dlur_tb;
       record = u_monitor.sent[i];
       if (record.droppable || record.kind == 2 || record.frame >= frames)
         continue;
-      if (symbol_start(record.carrier, record.n) - close_lead >= frame_cycles)
+      if (!closed_by_timer(record.frame, record.carrier, record.n))
         continue;
       start = frame_pulse_cycle[record.frame] + symbol_start(record.carrier, record.n);
       checked++;
@@ -441,6 +464,71 @@ module dlur_tb;
     end
     if (checked == 0)
       fail("no symbol closed by the timer was seen at the output");
+  endtask
+
+  // The request of a symbol whose close finds the merger and the output idle follows the close over a fixed path
+  // with two crossings, each uncertain by one cycle of its destination clock, so a close moved by four cycles or
+  // more spreads the delays beyond CLOSE_SPREAD. The upper bounds add the close lead table's steps up to the
+  // request. The first merge after a mode switch also waits for the mux and is left out.
+  localparam int CLOSE_SPREAD = 3;
+
+  task automatic check_close_timing();
+    longint fastest [2];
+    longint slowest [2];
+    int measured [2];
+    bit frame_seen [16];
+    for (int mode = 0; mode < 2; mode++) begin
+      fastest[mode] = 1 << 30;
+      slowest[mode] = -(1 << 30);
+      measured[mode] = 0;
+    end
+    foreach (frame_seen[i])
+      frame_seen[i] = 1'b0;
+
+    foreach (u_monitor.sent[i]) begin
+      sent_t record;
+      longint close;
+      longint delay;
+      bit mode;
+      bit first_of_frame;
+      record = u_monitor.sent[i];
+      if (record.frame >= frames || record.frame >= 16)
+        continue;
+      first_of_frame = !frame_seen[record.frame];
+      frame_seen[record.frame] = 1'b1;
+      if (record.droppable || !closed_by_timer(record.frame, record.carrier, record.n))
+        continue;
+      mode = config_words[5][record.frame];
+      if (first_of_frame && record.frame > 0 && mode != config_words[5][record.frame - 1])
+        continue;
+      close = close_cycle(record.frame, record.carrier, record.n);
+      if (i > 0 && u_monitor.sent[i - 1].last_cycle >= close)
+        continue;
+      delay = record.request_cycle - close;
+      check_count++;
+      if (delay <= 0 || delay > (mode ? 64 : 47))
+        fail($sformatf("%s symbol %0d of frame %0d: request %0d cycles after the close at a lead of %0d",
+                       record.carrier ? "LTE" : "NR", record.n, record.frame, delay, frame_lead(record.frame)));
+      if (delay < fastest[mode])
+        fastest[mode] = delay;
+      if (delay > slowest[mode])
+        slowest[mode] = delay;
+      measured[mode]++;
+    end
+
+    for (int mode = 0; mode < 2; mode++) begin
+      check_count++;
+      if (measured[mode] > 0 && slowest[mode] - fastest[mode] > CLOSE_SPREAD)
+        fail($sformatf("mode %s: requests follow uncontended closes by %0d to %0d cycles",
+                       mode ? "B" : "A", fastest[mode], slowest[mode]));
+    end
+    for (int mode = 0; mode < 2; mode++)
+      if (measured[mode] > 0)
+        $display("close timing: %0d requests in mode %s, %0d to %0d cycles after the close", measured[mode],
+                 mode ? "B" : "A", fastest[mode], slowest[mode]);
+    check_count++;
+    if (measured[0] + measured[1] < frames)
+      fail($sformatf("only %0d uncontended closes timed in %0d frames", measured[0] + measured[1], frames));
   endtask
 
   // counters against the case's bounds
@@ -564,6 +652,8 @@ module dlur_tb;
     end_limit = frame_pulse_cycle[frames] + 30000;
     wait_outputs(end_limit);
     check_deadlines();
+    if (config_words[10][2])
+      check_close_timing();
     u_ingress.wait_idle();
     check_counters();
     u_ahb.read_expect(REG_STATUS, {31'h0, config_words[5][frames - 1]}, 32'h1);
@@ -612,12 +702,50 @@ module dlur_tb;
     check_close_split();
   endtask
 
+  // The fabric reset leaves the core and its clock alone, so the request after an NR close inside a long fabric
+  // reset keeps mode B's delay. Nothing is in the stream then, and CTRL is written again after the release.
+  task automatic fabric_reset_at_close(input int frame);
+    wait_frame(frame);
+    wait_dfe_cycle(close_cycle(frame, 1'b0, 1) - 60);
+    check_count++;
+    if (!u_ingress.idle())
+      fail("bench schedule: ingress beats queued at the fabric reset of the mux switch run");
+    fabric_reset_assert();
+    repeat (96) @(negedge clk_fab);
+    rst_fab_n = 1'b1;
+    u_ahb.write_ok(REG_CTRL, ctrl_value(frame));
+    u_ahb.read_expect(REG_CTRL, ctrl_value(frame));
+  endtask
+
   task automatic test_mux_switch();
-    traffic_run();
+    fork
+      traffic_run();
+      if (config_words[10][3])
+        fabric_reset_at_close(2);
+    join
   endtask
 
   task automatic test_errors();
     traffic_run();
+  endtask
+
+  // A core reset before the first close frees the slots of symbols 1 and 2. Symbol 1's close then finds no open
+  // slot and is not served, and the slots wait for it before taking the next symbols. The ingress starts later.
+  task automatic test_long_frame();
+    fork
+      traffic_run();
+      begin
+        wait_frame(0);
+        wait_dfe_cycle(frame_pulse_cycle[0] + 10000);
+        random_delay();
+        rst_core_n = 1'b0;
+        #64;
+        random_delay();
+        rst_core_n = 1'b1;
+        wait_ready();
+        u_ahb.read_expect(REG_STATUS, 32'h10, 32'h1F);
+      end
+    join
   endtask
 
   // resets
@@ -845,6 +973,60 @@ module dlur_tb;
     u_ahb.write_then_read(REG_GAIN_NR, 32'h1234, REG_GAIN_NR, value);
     u_ahb.read_expect(REG_GAIN_NR, 32'h1234);
     expect_equal("read after a pipelined write of GAIN_NR", value, 32'h1234);
+
+    check_bursts();
+
+    // an address phase that waits behind another slave's wait states is taken once, when hready rises
+    u_ahb.write_behind_wait(REG_ID, 32'h0, 3, error);
+    check_count++;
+    if (!error)
+      fail("write to ID behind another slave's wait states answered OKAY");
+    u_ahb.write_behind_wait(REG_GAIN_LTE, 32'h0000_2468, 2, error);
+    check_count++;
+    if (error)
+      fail("write to GAIN_LTE behind another slave's wait states answered ERROR");
+    u_ahb.read_expect(REG_GAIN_LTE, 32'h2468);
+  endtask
+
+  // Bursts: every beat is a word access whatever hsize, BUSY and IDLE phases are ignored even with hsel and
+  // hwrite, and an unselected NONSEQ is ignored too.
+  task automatic check_bursts();
+    ahb_phase_t phases [$];
+    logic [31:0] data [$];
+
+    phases = '{ahb_phase(1, TRANS_NONSEQ, 1, REG_CLOSE_LEAD, 32'h0000_1111, 3'b000),
+               ahb_phase(1, TRANS_SEQ, 1, REG_GAIN_NR, 32'h0000_2222, 3'b001),
+               ahb_phase(1, TRANS_BUSY, 1, REG_GAIN_LTE, 32'h0000_DEAD),
+               ahb_phase(1, TRANS_SEQ, 1, REG_GAIN_LTE, 32'h0000_3333),
+               ahb_phase(1, TRANS_SEQ, 1, REG_GAIN_LTE + 12'h4, 32'h0000_4444)};
+    u_ahb.run_phases(phases, data);
+    phases = '{ahb_phase(1, TRANS_NONSEQ, 0, REG_ID),
+               ahb_phase(1, TRANS_SEQ, 0, REG_CTRL),
+               ahb_phase(1, TRANS_SEQ, 0, REG_STATUS),
+               ahb_phase(1, TRANS_SEQ, 0, REG_CLOSE_LEAD),
+               ahb_phase(1, TRANS_BUSY, 0, REG_GAIN_NR),
+               ahb_phase(1, TRANS_SEQ, 0, REG_GAIN_NR),
+               ahb_phase(1, TRANS_SEQ, 0, REG_GAIN_LTE, 32'h0, 3'b000),
+               ahb_phase(1, TRANS_SEQ, 0, REG_GAIN_LTE + 12'h4)};
+    u_ahb.run_phases(phases, data);
+    expect_equal("burst read of ID", data[0], ID_VALUE);
+    expect_equal("burst read of CTRL", data[1], 32'h1);
+    expect_equal("burst read of STATUS", data[2] & 32'h7, 32'h0);
+    expect_equal("burst read of CLOSE_LEAD", data[3], 32'h1111);
+    expect_equal("burst read of GAIN_NR", data[5], 32'h2222);
+    expect_equal("burst read of GAIN_LTE", data[6], 32'h3333);
+    expect_equal("burst read of an unmapped word", data[7], 32'h0);
+
+    // IDLE and BUSY with hsel and hwrite, a NONSEQ without hsel, and a byte write at an odd address
+    phases = '{ahb_phase(1, TRANS_IDLE, 1, REG_GAIN_NR, 32'h0000_5555),
+               ahb_phase(1, TRANS_BUSY, 1, REG_GAIN_NR, 32'h0000_6666),
+               ahb_phase(0, TRANS_NONSEQ, 1, REG_GAIN_NR, 32'h0000_7777),
+               ahb_phase(1, TRANS_NONSEQ, 1, REG_GAIN_LTE + 12'h3, 32'h0001_8888, 3'b000),
+               ahb_phase(1, TRANS_IDLE, 1, REG_CLOSE_LEAD, 32'h0000_9999)};
+    u_ahb.run_phases(phases, data);
+    u_ahb.read_expect(REG_GAIN_NR, 32'h2222);
+    u_ahb.read_expect(REG_GAIN_LTE, 32'h8888);
+    u_ahb.read_expect(REG_CLOSE_LEAD, 32'h1111);
   endtask
 
   task automatic test_ahb_uplink();
@@ -929,6 +1111,7 @@ module dlur_tb;
       "resets":      test_resets();
       "errors":      test_errors();
       "ahb_uplink":  test_ahb_uplink();
+      "long_frame":  test_long_frame();
       default:       fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -51,6 +51,34 @@ package dlur_tb_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h444C5552;
 
+  // AHB transfer types, and one address phase of a burst
+  localparam logic [1:0] TRANS_IDLE   = 2'b00;
+  localparam logic [1:0] TRANS_BUSY   = 2'b01;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] TRANS_SEQ    = 2'b11;
+
+  typedef struct {
+    bit          select;
+    logic [1:0]  trans;
+    bit          write;
+    logic [11:0] address;
+    logic [2:0]  size;
+    logic [31:0] data;
+  } ahb_phase_t;
+
+  function automatic ahb_phase_t ahb_phase(input bit select, input logic [1:0] trans, input bit write,
+                                           input logic [11:0] address, input logic [31:0] data = 32'h0,
+                                           input logic [2:0] size = 3'b010);
+    ahb_phase_t phase;
+    phase.select = select;
+    phase.trans = trans;
+    phase.write = write;
+    phase.address = address;
+    phase.size = size;
+    phase.data = data;
+    return phase;
+  endfunction
+
   // symbol timing in clk_dfe cycles
   localparam int NR_SYMBOL_CYCLES        = 35072;
   localparam int NR_FIRST_SYMBOL_CYCLES  = 35584;
@@ -97,6 +125,7 @@ package dlur_tb_pkg;
     int     kind;
     bit     droppable;
     longint last_cycle;
+    longint request_cycle;
   } sent_t;
 
 endpackage

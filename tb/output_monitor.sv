@@ -44,6 +44,16 @@ module output_monitor (
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // cycle in which the request of the symbol being sent rose
+  longint request_cycle = 0;
+  longint symbol_request_cycle = 0;
+  bit     request_seen = 1'b0;
+  always @(posedge clk) begin
+    request_seen <= sym_req === 1'b1;
+    if (sym_req === 1'b1 && !request_seen)
+      request_cycle <= cycle;
+  end
+
   // capture
   logic [63:0] beats [2048];
   int   zero_from = -1;
@@ -319,6 +329,7 @@ module output_monitor (
       record.kind = entry.kind;
       record.droppable = entry.droppable;
       record.last_cycle = cycle - 1;
+      record.request_cycle = symbol_request_cycle;
       sent.push_back(record);
     end
     if (zero_filled && !entry.zero_fill_ok)
@@ -367,6 +378,7 @@ module output_monitor (
           if (tuser[1] !== 1'b1)
             fail("first beat of a symbol without tuser[1]");
           first_user <= tuser;
+          symbol_request_cycle <= request_cycle;
           zero_from <= tuser[2] === 1'b1 ? 0 : -1;
           in_symbol <= 1'b1;
           granted <= 1'b0;
