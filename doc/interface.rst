@@ -300,6 +300,11 @@ Only the DFE reset withdraws a request. In mode B the DFE holds ``m_axis_tready`
 four. The symbols must be granted within 16 cycles of the request for the default CLOSE_LEAD to meet every
 symbol's start.
 
+When the merger and the output are idle at a close, ``dfe_sym_req`` rises a fixed number of ``clk_dfe`` cycles
+after the close, which varies only by the two clock-domain crossings on the way (at most one cycle each). The
+measured figures are 21 to 22 cycles in mode A and 28 to 29 in mode B, within the close lead budget of 47 and 64
+cycles. The first merge after a mode switch also waits for the clock mux.
+
 Uplink bus
 ----------
 
@@ -423,7 +428,9 @@ rst_dfe_n   64 ns        not needed       48 (B), 71 (A)    63
 =========== ============ ================ ================= ================
 
 A chip reset asserts the fabric and core resets together, usually with the DFE reset, for at least 64 ns with
-``clk_a`` running. It is the only reset that returns the applied mode to A.
+every clock running, ``clk_b`` included. It is the only reset that returns the applied mode to A. The clock mux
+closes its ``clk_b`` gate on ``clk_b`` edges, so a chip reset taken in mode B with ``clk_b`` stopped leaves
+``clk_core`` stopped after the release until ``clk_b`` runs again.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -433,8 +440,9 @@ release alike.
 
 * The AHB address-phase registers are reset directly by ``rst_fab_n``. The rest of the fabric logic is reset by a
   registered copy one cycle later. An AHB transfer whose address phase falls in the first cycle after the release
-  is captured, and ``ahb_hreadyout`` inserts wait states in its data phase until the register logic is out of
-  reset. It then completes normally.
+  is captured and completes normally. Because the registered copy is released before that transfer's data phase,
+  no wait state is inserted in practice; ``ahb_hreadyout`` would hold the data phase if the register logic were
+  still in reset.
 * CTRL, CLOSE_LEAD, GAIN_NR and GAIN_LTE return to their reset values. Ingress is disabled and mode A is requested.
   The new gains and CLOSE_LEAD reach the core and the timer as after any write.
 * The fabric counters are cleared.
