@@ -29,7 +29,7 @@ cases:
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 early: $(PNR_BUILD)/detail_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
