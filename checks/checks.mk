@@ -63,6 +63,7 @@ expect_fail = if $(1) > $(FAULTS)/$(2).log 2>&1; then cat $(FAULTS)/$(2).log; ec
 
 fault_scan_cut = $(CHECK_MAKE) own-check-scan CHECK_NETLIST=$(FAULTS)/scan_cut.v CHECK_BUILD=$(FAULTS)/scan_cut
 fault_scan_swap = $(CHECK_MAKE) own-check-scan CHECK_NETLIST=$(FAULTS)/scan_swap.v CHECK_BUILD=$(FAULTS)/scan_swap
+fault_open_gates = $(CHECK_MAKE) own-check-scan CHECK_NETLIST=$(FAULTS)/open_gates.v CHECK_BUILD=$(FAULTS)/open_gates
 fault_reset_x = $(CHECK_PYTHON) checks/reset_x.py --rtl $(FAULTS)/rtl_unreset --kit-models $(CHECK_CELL_MODELS) \
 	--simulator "$(SIM_CHECK)" --work $(FAULTS)/reset_x
 fault_mux = $(CHECK_PYTHON) checks/mux_switch.py --rtl $(FAULTS)/rtl_mux --kit-models $(CHECK_CELL_MODELS) \
@@ -78,6 +79,8 @@ own-checks-faults:
 	@$(call expect_fail,$(fault_scan_cut),scan_cut)
 	@$(CHECK_PYTHON) tests/plant_fault.py scan --kind swap --chains $(CHECK_CHAINS) $(CHECK_NETLIST) $(FAULTS)/scan_swap.v
 	@$(call expect_fail,$(fault_scan_swap),scan_swap)
+	@$(CHECK_PYTHON) tests/plant_fault.py open_gates $(CHECK_NETLIST) $(FAULTS)/open_gates.v
+	@$(call expect_fail,$(fault_open_gates),open_gates)
 	@$(CHECK_PYTHON) tests/plant_fault.py unreset rtl $(FAULTS)/rtl_unreset
 	@$(call expect_fail,$(fault_reset_x),reset_x)
 	@$(CHECK_PYTHON) tests/plant_fault.py mux rtl $(FAULTS)/rtl_mux

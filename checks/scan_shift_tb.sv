@@ -3,7 +3,8 @@ module scan_shift_tb;
   // widest scan port the harness takes; the netlist's ports may be narrower
   localparam int CHAINS = 64;
 
-  // every clock at 10 ns, in phase; the mux passes clk_a alone in test mode
+  // every clock at 10 ns; clk_b runs half a period off, so a mux that let clk_b through in test mode
+  // would hold clk_core high and the core chains would not shift
   logic clk = 1'b0;
   always #5 clk = ~clk;
 
@@ -13,7 +14,7 @@ module scan_shift_tb;
   dlur dut (
     .clk_fab         (clk),
     .clk_a           (clk),
-    .clk_b           (clk),
+    .clk_b           (~clk),
     .clk_dfe         (clk),
     .rst_fab_n       (1'b0),
     .rst_core_n      (1'b0),
@@ -80,6 +81,10 @@ module scan_shift_tb;
     for (int k = 0; k < cycles; k++)
       for (int chain = 0; chain < CHAINS; chain++)
         pattern[k][chain] = chain < used ? 1'($urandom_range(1, 0)) : 1'b0;
+
+    // test_mode is static on a tester: the clocks run a few cycles before the shift, so that the mux
+    // gates' latches hold their test-mode enables from power-up
+    #100;
 
     for (int k = 0; k < cycles; k++) begin
       #2;

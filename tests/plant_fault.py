@@ -51,6 +51,15 @@ def scan_chain(args):
         handle.write(text)
 
 
+def open_both_gates(args):
+    with open(args.input) as handle:
+        text = handle.read()
+    text = set_pin(text, "u_clock_mux.u_gate_b.u_icg", "SE", "test_mode")
+    with open(args.output, "w") as handle:
+        handle.write(text)
+    print("u_clock_mux.u_gate_b.u_icg/SE tied to test_mode")
+
+
 def copy_rtl(source, target):
     if os.path.exists(target):
         shutil.rmtree(target)
@@ -146,6 +155,11 @@ def main():
     command.add_argument("input", help="RTL folder")
     command.add_argument("output", help="folder of the copy")
     command.set_defaults(run=overlapping_mux)
+
+    command = commands.add_parser("open_gates", help="let test_mode open the clk_b gate of the clock mux too")
+    command.add_argument("input")
+    command.add_argument("output")
+    command.set_defaults(run=open_both_gates)
 
     for name, run, text in (("slvt", slvt_cells, "make every inverter and buffer an SLVT cell"),
                             ("uplink", uplink_bypass, "feed one second uplink stage from the input pin"),
