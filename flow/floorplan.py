@@ -256,20 +256,26 @@ def main():
     macro_area = sum(m["width"] * m["height"] for m in macros)
     core_area = (design["cell_area"] + macro_area) / settings["floorplan_utilization"]
     margin = settings["floorplan_core_margin"]
-    die_width, die_height = die_size(core_area, settings["floorplan_aspect"], margin)
-    die_width = snap_up(die_width, SITE_WIDTH)
-    die_height = snap_up(die_height, ROW_HEIGHT)
-    # the die grows by whole rows until the row of banks along the north edge has its pins on tracks
-    for _ in range(8):
-        core = (margin, margin, snap_down(die_width - margin, SITE_WIDTH, margin),
-                snap_down(die_height - margin, ROW_HEIGHT, margin))
+    aspect = settings["floorplan_aspect"]
+    die_width, die_height = die_size(core_area, aspect, margin)
+    # only one row in eight puts the north row of banks' pins on M4 tracks, so the die height is taken from
+    # those rows, the width follows at the aspect ratio, and the candidate nearest the utilization wins
+    candidates = []
+    base = snap_down(die_height, ROW_HEIGHT)
+    for step in range(-8, 9):
+        height = base + step * ROW_HEIGHT
+        width = snap_up(aspect * height, SITE_WIDTH)
+        core = (margin, margin, snap_down(width - margin, SITE_WIDTH, margin),
+                snap_down(height - margin, ROW_HEIGHT, margin))
         row_y = snap_down(core[3] - sram_height, ROW_HEIGHT, core[1])
-        if all(pins_on_track(row_y, sram_height, srams[0]["pin_y"], settings[side])
-               for side in ("macro_orient_west", "macro_orient_east")):
-            break
-        die_height += ROW_HEIGHT
-    else:
+        if not all(pins_on_track(row_y, sram_height, srams[0]["pin_y"], settings[side])
+                   for side in ("macro_orient_west", "macro_orient_east")):
+            continue
+        utilization = (design["cell_area"] + macro_area) / ((core[2] - core[0]) * (core[3] - core[1]))
+        candidates.append((abs(utilization - settings["floorplan_utilization"]), width, height, core))
+    if not candidates:
         fail("no die height puts the pins of the grid banks on M4 tracks")
+    _, die_width, die_height, core = min(candidates)
 
     row, channel, gap = sram_row(settings, core, sram_width, sram_height)
     row_y = row[0][1]
