@@ -557,3 +557,11 @@ stated where it belongs above.
 * ``dfe_sym_req`` and ``dfe_sym_carrier`` are held until the grant through a core or fabric reset. A flushed symbol
   is sent in full as flagged zeros.
 * The applied mode is kept in a register that a core reset alone does not clear, and only a chip reset clears it.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the commit that sets LANES to 6 (the last change to ``rtl/``). From then on coverage runs
+in CI with the bench and the mutants, and an RTL change needs a reason from a sign-off report, a review finding or
+a failing test. The outline joins the locked targets at this point: a die of 260.82 x 173.88 um (3:2) with a core
+of 256.50 x 169.56 um at 52.2% starting utilization.
