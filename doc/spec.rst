@@ -449,10 +449,10 @@ from the first synthesis and the macro area A_macros = 10 x 16.72 x 84 + 4 x 8.3
 
 The die adds a core margin of 2.16 um on each side. The first synthesis at 6 lanes gives A_cells = 7,542 um2, so
 A_core = 43,621 um2 and a core near 255.8 x 170.5 um. The grid macros' pins must lie on M4 tracks, which holds on
-one row in eight, so the height is rounded up to such a row. The result is a die of 261.36 x 176.04 um (1.485:1)
-and a core of 257.04 x 171.72 um (44,139 um2) at 51.5% starting utilization. The macro row needs
-W >= 10 x 16.72 + 5 x 14 = 237.2 um, which leaves no gap between pairs, so the pairs stand back to back one
-placement site apart and each channel widens to 17.86 um.
+one row in eight, so the die height is taken from those rows and the width follows at 3:2. Of the candidates the
+one nearest 52% is a die of 260.82 x 173.88 um and a core of 256.50 x 169.56 um (43,492 um2) at 52.2% starting
+utilization. The macro row needs W >= 10 x 16.72 + 5 x 14 = 237.2 um, which leaves no room for gaps between
+pairs, so the pairs stand back to back one placement site apart and each channel widens to about 17.8 um.
 
 Macros
 ~~~~~~
