@@ -14,6 +14,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing 0.072 -pitch $pdn_m5_pitch -offset 0.3
+# M6 runs at half the M5 pitch because the ingress FIFO macros' current reaches the straps through the M5-M6 crossings
 add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing 0.096 -pitch $pdn_m6_pitch -offset 0.5
 add_pdn_stripe -grid core -layer M8 -width $pdn_strap_width -spacing [expr {$pdn_strap_pitch / 2 - $pdn_strap_width}] \
   -pitch $pdn_strap_pitch -offset 2.0
@@ -23,7 +24,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # cut pitches keep the stacked V6 and the V8 arrays at the deck's spacing
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $pdn_cut_pitch_v8
+# the stack keeps M7 at its minimum width, because an M7 pad as wide as the strap breaks M7's 0.64 um maximum
+# width and a split stack leaves M7 pieces under its minimum height
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $pdn_cut_pitch_v8 -min_width_layers M7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_cut_pitch_v8
 
 # M5 over the macros' M4 supply pins

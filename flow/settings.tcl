@@ -40,11 +40,11 @@ set pdn_rail_width 0.018
 set pdn_m5_width 0.12
 set pdn_m5_pitch 5.4
 set pdn_m6_width 0.288
-set pdn_m6_pitch 5.4
+set pdn_m6_pitch 2.7
 set pdn_macro_m5_pitch 2.4
-set pdn_strap_width 1.6
-set pdn_strap_pitch 25.0
-set pdn_cut_pitch_v6 0.078
+set pdn_strap_width 2.0
+set pdn_strap_pitch 12.5
+set pdn_cut_pitch_v6 0.34
 set pdn_cut_pitch_v8 0.114
 
 # placement
