@@ -137,30 +137,38 @@ through every reset.
 Power
 -----
 
-The block has one supply, VDD, and its ground, VSS. Both are brought out as straps 1.6 um wide, which are the
-block's supply pins.
+The block has one supply, VDD, and its ground, VSS. Both are brought out as straps 2.0 um wide on M8 and M9,
+which are the block's supply pins.
 
 ======== ====== =========== ================================ =====================================
 Rail     Layer  Direction   Position of the first strap      Pitch
 ======== ====== =========== ================================ =====================================
-VDD      M9     vertical    x = 15.86 um                     25 um, 10 straps
-VSS      M9     vertical    x = 3.36 um                      25 um, 11 straps
-VDD      M8     horizontal  y = 15.86 um                     25 um, 7 straps
-VSS      M8     horizontal  y = 3.36 um                      25 um, 7 straps
+VDD      M9     vertical    x = 9.41 um                      12.5 um, 20 straps
+VSS      M9     vertical    x = 3.16 um                      12.5 um, 21 straps
+VDD      M8     horizontal  y = 9.41 um                      12.5 um, 13 straps
+VSS      M8     horizontal  y = 3.16 um                      12.5 um, 14 straps
 ======== ====== =========== ================================ =====================================
 
-Positions are the lower or left edge of the strap. Below M8 the grid is an M5 and M6 mesh on a 5.4 um pitch over
-the standard cell rails on M1 and M2, and an M5 grid over the macros' M4 supply pins.
+Positions are the lower or left edge of the strap. Below M8 the grid is an M5 mesh on a 5.4 um pitch and an M6
+mesh on a 2.7 um pitch over the standard cell rails on M1 and M2, and an M5 grid over the macros' M4 supply pins.
 
 The static IR drop limit of 3% per rail assumes that the chip feeds each rail from its own 16 um bumps every
-50 um in both directions, directly on the block's M9 straps. The bump columns of a rail stand over its first M9
-strap and every second one after it, that is at x = 16.66 um + 50 um k for VDD and x = 4.16 um + 50 um k for VSS.
-The bump rows stand at y = 25 um + 50 um k for VDD and y = 50 um + 50 um k for VSS. The analysis takes a feed point
-on the strap at each bump's centre and 6 um either side of it, 3 mW for each 256x128 macro, 1.5 mW for each
-two-clock macro and the cells' power from the sustained workload run. The drop of the chip's supply network up to
-the bumps adds to the block's, so the chip's IR-drop budget must be shared out between the two levels. A chip
-that places the bumps elsewhere relative to the block, or feeds it through its own straps, must analyse the block's
-drop again.
+50 um in both directions, directly on the block's M9 straps, with the bump array centred on the block. Relative
+to the die's lower-left corner the bump centres stand at:
+
+======== =============================== ===============================
+Rail     Columns (x)                     Rows (y)
+======== =============================== ===============================
+VDD      35.41 um + 50 um k, 5 columns   11.94 um + 50 um k, 4 rows
+VSS      4.16 um + 50 um k, 6 columns    36.94 um + 50 um k, 3 rows
+======== =============================== ===============================
+
+The VSS pads of the first column overhang the west edge by 3.8 um. The analysis takes a feed point on the strap at
+each bump's centre and 6 um either side of it, 3 mW for each 256x128 macro and 1.5 mW for each two-clock macro
+on top of the power that their Liberty views give, and the cells' power from the sustained workload run. The
+drop of the chip's supply network up to the bumps adds to the block's, so the chip's IR-drop budget must be shared
+out between the two levels. A chip that places the bumps elsewhere relative to the block, or feeds it through its
+own straps, must analyse the block's drop again.
 
 Hand-off views
 --------------
