@@ -38,7 +38,7 @@ set clock_layers M4-M7
 # power grid
 set pdn_rail_width 0.018
 set pdn_m5_width 0.12
-set pdn_m5_pitch 5.4
+set pdn_m5_pitch 2.7
 set pdn_m6_width 0.288
 set pdn_m6_pitch 2.7
 set pdn_macro_m5_pitch 2.4
