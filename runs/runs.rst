@@ -1,0 +1,32 @@
+Runs
+====
+
+One row per run that decided something. Setup and hold slack are the worst over the three modes at the slow
+corner (setup) and the slow and fast corners (hold), in ps. Area is the standard-cell area without taps and fill.
+Timing before the clock tree uses ideal clocks. Every figure that involves the SRAMs rests on their typical-only
+timing views and is an estimate.
+
+====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
+Run    What                      Stage        Setup WNS  TNS      Hold     Overflow   DRC       Cells       Area (um2)
+====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
+r01    first synthesis, 12 lanes synthesis    -161.7 *   -27653 * n/a      n/a        n/a       50,705      7,294
+r02    first placement, 12 lanes placement    +4.1       0        n/a      n/a        n/a       57,633      9,042
+r03    placement, 6 lanes        placement    n/a        n/a      n/a      n/a        n/a       56,538      n/a
+r04    first route, 12 lanes     final        +35.8      0        +9.0     0 (35) **  0         62,383      n/a
+r05    route, 6 lanes            final        +53.8      0        +15.7    0 (35) **  0         61,456      n/a
+r06    first whole sign-off      sign-off     met        0        met      n/a        FAIL      61,456      n/a
+r08    grid and ECO fixes        sign-off     R08SETUP   0        R08HOLD  0 **       R08DRC    R08CELLS    R08AREA
+====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
+
+\* the synthesis tool's timing of the whole before any repair, with wires estimated by fan-out.
+\** no gcell edge is short of real tracks; the number in parentheses counts edges that use part of the 20% routing
+reserve.
+
+The records below give cause and fix for each run that changed the design or the flow.
+
+.. toctree::
+
+   r01_lanes
+   r04_first_route
+   r06_first_signoff
+   r07_power_grid
