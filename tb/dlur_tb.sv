@@ -276,7 +276,7 @@ module dlur_tb;
     end
   endtask
 
-  // symbol timing seen from the bench, with the lead that the timer took at the frame's pulse
+  // symbol timing seen from the bench, with the close lead that the timer took at the frame's pulse
   function automatic int frame_lead(input int frame);
     return int'(config_words[40 + (frame < frames ? frame : frames - 1)]);
   endfunction
