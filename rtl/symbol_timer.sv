@@ -58,7 +58,7 @@ module symbol_timer (
       locked <= 1'b1;
   end
 
-  // close_count runs CLOSE_LEAD ahead of count, and the lead is taken at each pulse
+  // close_count runs CLOSE_LEAD ahead of count, and the close lead is taken at each pulse
   always_ff @(posedge clk) begin
     if (pulse) begin
       count       <= 24'd2;
