@@ -159,3 +159,8 @@ min = 990
 [[goal]]
 figure = "bench_max_grant_latency"
 max = 4
+
+# outline at RTL freeze: a 3:2 die of 260.82 x 173.88 um, from a 256.50 x 169.56 um core at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 45352
