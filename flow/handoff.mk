@@ -1,20 +1,21 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS ?= SS TT FF
-HANDOFF_LIB_MODES ?= mode_a mode_b
-HANDOFF_SDC_NAMES = $(notdir $(FLOW_SDCS))
+HANDOFF_MODES ?= mode_a mode_b scan_shift
 
 # the views take fewer threads than the flow
 handoff_env = $(pnr_env) PNR_THREADS=$(HANDOFF_THREADS)
-handoff_first_mode = $(firstword $(HANDOFF_LIB_MODES))
-handoff_view_sdcs = $(addprefix $(HANDOFF_DIR)/view_sdc/,$(HANDOFF_SDC_NAMES))
+handoff_first_mode = $(firstword $(HANDOFF_MODES))
+handoff_pairs = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(mode)_$(corner)))
 
-handoff_libs = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_LIB_MODES),$(HANDOFF_DIR)/dlur_$(mode)_$(corner).lib))
+handoff_libs = $(foreach pair,$(handoff_pairs),$(HANDOFF_DIR)/dlur_$(pair).lib)
+handoff_sdcs = $(foreach pair,$(handoff_pairs),$(HANDOFF_DIR)/sdc/dlur_$(pair).sdc)
+handoff_readbacks = $(foreach pair,$(handoff_pairs),$(HANDOFF_DIR)/readback/dlur_$(pair).txt)
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dlur_$(corner).spef)
 handoff_views = $(HANDOFF_DIR)/dlur.gds $(HANDOFF_DIR)/dlur.lef $(HANDOFF_DIR)/dlur.v $(handoff_libs) $(handoff_spefs) \
-	$(addprefix $(HANDOFF_DIR)/sdc/,$(HANDOFF_SDC_NAMES)) $(HANDOFF_DIR)/pin_order_south.csv $(HANDOFF_DIR)/pin_order_north.csv
+	$(handoff_sdcs) $(HANDOFF_DIR)/pin_order_south.csv $(HANDOFF_DIR)/pin_order_north.csv
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-faults
 
 # layout and netlist
 $(HANDOFF_DIR)/dlur.gds: $(PNR_BUILD)/final.gds
@@ -34,59 +35,68 @@ $(HANDOFF_DIR)/dlur.lef: $(PNR_BUILD)/final.odb flow/handoff_abstract.tcl $(FLOW
 		rm -f $@; tail -20 $(HANDOFF_DIR)/log/abstract.log; exit 1; \
 	fi
 
-# constraints of every mode as the flow reads them
-$(HANDOFF_DIR)/sdc/%.sdc: $(PNR_SDC_DIR)/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-# The timing views are written from copies without set_driving_cell, because the model would otherwise
-# count the driving cell into every arc of its port and hide that much hold at the chip level.
-$(HANDOFF_DIR)/view_sdc/%.sdc: $(PNR_SDC_DIR)/%.sdc
-	@mkdir -p $(@D)
-	@awk '/^[ \t]*set_driving_cell/ { skip = 1 } !skip { print } { if (skip && $$0 !~ /\\$$/) skip = 0 }' $< > $@
-	@! grep -n 'set_driving_cell' $@ || { rm -f $@; echo "$@ still sets a driving cell"; exit 1; }
-
-# timing views and parasitics, one session a corner and mode, so that no view mixes corners
-# $(1) mode, $(2) corner, $(3) extract or read
+# $(1) log name, $(2) script, $(3) variables, $(4) outputs that must not be empty
 define handoff_session
-	@mkdir -p $(HANDOFF_DIR)/log
-	@rm -f $(HANDOFF_DIR)/dlur_$(1)_$(2).lib $(if $(filter extract,$(3)),$(HANDOFF_DIR)/dlur_$(2).spef)
-	@echo "timing view $(1) $(2)"
-	@$(handoff_env) STAGE_INPUT=$(PNR_BUILD)/final.odb MODE=$(1) CORNER=$(2) PARASITICS=$(3) \
-		MODE_SDC=$(HANDOFF_DIR)/view_sdc/dlur_$(1).sdc SPEF=$(HANDOFF_DIR)/dlur_$(2).spef \
-		LIBERTY=$(HANDOFF_DIR)/dlur_$(1)_$(2).lib $(PNR) -exit flow/handoff_timing.tcl \
-		> $(HANDOFF_DIR)/log/timing_$(1)_$(2).log 2>&1 </dev/null; \
-	if test $$$$? -ne 0 || test ! -s $(HANDOFF_DIR)/dlur_$(1)_$(2).lib || test ! -s $(HANDOFF_DIR)/dlur_$(2).spef \
-		|| grep -q '^Error' $(HANDOFF_DIR)/log/timing_$(1)_$(2).log; then \
-		rm -f $(HANDOFF_DIR)/dlur_$(1)_$(2).lib $(if $(filter extract,$(3)),$(HANDOFF_DIR)/dlur_$(2).spef); \
-		tail -20 $(HANDOFF_DIR)/log/timing_$(1)_$(2).log; exit 1; \
+	@mkdir -p $(HANDOFF_DIR)/log $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/view_sdc $(HANDOFF_DIR)/slack $(HANDOFF_DIR)/readback
+	@rm -f $(4)
+	@$(handoff_env) STAGE_INPUT=$(PNR_BUILD)/final.odb $(3) $(PNR) -exit $(2) \
+		> $(HANDOFF_DIR)/log/$(1).log 2>&1 </dev/null; \
+	status=$$$$?; for out in $(4); do test -s $$$$out || status=1; done; \
+	if test $$$$status -ne 0 || grep -q '^Error' $(HANDOFF_DIR)/log/$(1).log; then \
+		rm -f $(4); tail -20 $(HANDOFF_DIR)/log/$(1).log; exit 1; \
 	fi
 endef
 
-handoff_timing_inputs = $(PNR_BUILD)/final.odb flow/handoff_timing.tcl flow/corner_libs.tcl flow/settings.tcl $(handoff_view_sdcs)
+handoff_inputs = $(PNR_BUILD)/final.odb flow/corner_libs.tcl flow/settings.tcl
 
-# $(1) corner
-define handoff_corner
-$(HANDOFF_DIR)/dlur_$(handoff_first_mode)_$(1).lib $(HANDOFF_DIR)/dlur_$(1).spef &: $(handoff_timing_inputs)
-$(call handoff_session,$(handoff_first_mode),$(1),extract)
+# Constraints: each mode and corner in a session of its own, from the flow's SDC read on the final layout, with the
+# budgets written out against their reference registers. The first mode of a corner also extracts its SPEF.
+# $(1) mode, $(2) corner
+define handoff_constraints
+$(HANDOFF_DIR)/sdc/dlur_$(1)_$(2).sdc $(HANDOFF_DIR)/slack/dlur_$(1)_$(2).txt \
+$(if $(filter $(1),$(handoff_first_mode)),$(HANDOFF_DIR)/dlur_$(2).spef) &: \
+		$(handoff_inputs) flow/handoff_sdc.tcl $(FLOW_SDCS) \
+		$(if $(filter-out $(1),$(handoff_first_mode)),$(HANDOFF_DIR)/dlur_$(2).spef)
+	@echo "constraints $(1) $(2)"
+	$(call handoff_session,sdc_$(1)_$(2),flow/handoff_sdc.tcl,MODE=$(1) CORNER=$(2) \
+		PARASITICS=$(if $(filter $(1),$(handoff_first_mode)),extract,read) SPEF=$(HANDOFF_DIR)/dlur_$(2).spef \
+		FLOW_SDC=$(PNR_SDC_DIR)/dlur_$(1).sdc HANDOFF_SDC=$(HANDOFF_DIR)/sdc/dlur_$(1)_$(2).sdc \
+		SLACK=$(HANDOFF_DIR)/slack/dlur_$(1)_$(2).txt,\
+		$(HANDOFF_DIR)/sdc/dlur_$(1)_$(2).sdc $(HANDOFF_DIR)/slack/dlur_$(1)_$(2).txt)
 
-$(foreach mode,$(filter-out $(handoff_first_mode),$(HANDOFF_LIB_MODES)),
-$(HANDOFF_DIR)/dlur_$(mode)_$(1).lib: $(HANDOFF_DIR)/dlur_$(1).spef $(handoff_timing_inputs)
-$(call handoff_session,$(mode),$(1),read)
-)
+# The timing views are written from copies without set_driving_cell, because the model would otherwise
+# count the driving cell into every arc of its port and hide that much hold at the chip level.
+$(HANDOFF_DIR)/view_sdc/dlur_$(1)_$(2).sdc: $(HANDOFF_DIR)/sdc/dlur_$(1)_$(2).sdc
+	@mkdir -p $$(@D)
+	@grep -v '^set_driving_cell' $$< > $$@
+	@! grep -n 'set_driving_cell' $$@ || { rm -f $$@; echo "$$@ still sets a driving cell"; exit 1; }
+
+$(HANDOFF_DIR)/dlur_$(1)_$(2).lib: $(HANDOFF_DIR)/view_sdc/dlur_$(1)_$(2).sdc $(HANDOFF_DIR)/dlur_$(2).spef \
+		$(handoff_inputs) flow/handoff_timing.tcl
+	@echo "timing view $(1) $(2)"
+	$(call handoff_session,timing_$(1)_$(2),flow/handoff_timing.tcl,MODE=$(1) CORNER=$(2) \
+		SPEF=$(HANDOFF_DIR)/dlur_$(2).spef MODE_SDC=$$< LIBERTY=$$@,$$@)
+
+# read back alone in a fresh session, where the worst setup and hold slack must equal the flow's within 1 ps
+$(HANDOFF_DIR)/readback/dlur_$(1)_$(2).txt: $(HANDOFF_DIR)/sdc/dlur_$(1)_$(2).sdc \
+		$(HANDOFF_DIR)/slack/dlur_$(1)_$(2).txt $(HANDOFF_DIR)/dlur_$(2).spef $(handoff_inputs) flow/handoff_readback.tcl
+	$(call handoff_session,readback_$(1)_$(2),flow/handoff_readback.tcl,CORNER=$(2) \
+		SPEF=$(HANDOFF_DIR)/dlur_$(2).spef HANDOFF_SDC=$$< SLACK=$(HANDOFF_DIR)/slack/dlur_$(1)_$(2).txt,)
+	@grep -E '^(note|PASS|FAIL) handoff' $(HANDOFF_DIR)/log/readback_$(1)_$(2).log | tee $$@.new
+	@grep -q '^PASS handoff' $$@.new && mv $$@.new $$@
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(mode),$(corner)))))
 
 # pin order for the north and south neighbours
 $(HANDOFF_DIR)/pin_order_south.csv $(HANDOFF_DIR)/pin_order_north.csv &: $(PNR_BUILD)/final.def flow/pin_order.py
 	@rm -f $(HANDOFF_DIR)/pin_order_south.csv $(HANDOFF_DIR)/pin_order_north.csv
 	$(PYTHON) flow/pin_order.py $< $(HANDOFF_DIR)
 
-handoff: handoff-check
+handoff: handoff-check handoff-faults
 
-# Every view is read back in fresh sessions: the netlist with each SPEF, the abstract and each timing view
-# by the router, and the GDS by KLayout against the abstract's size.
-handoff-check: $(handoff_views) flow/handoff_check.tcl
+# Every view is read back in fresh sessions: the netlist with each SPEF, the abstract by the placer, each timing
+# view and each set of constraints by the timer, and the GDS by KLayout against the abstract's outline and pins.
+handoff-check: $(handoff_views) $(handoff_readbacks) flow/handoff_check.tcl flow/handoff_gds.py
 	@mkdir -p $(HANDOFF_DIR)/log
 	@for view in $(handoff_views); do test -s $$view || { echo "FAIL handoff: $$view is empty"; exit 1; }; done
 	@$(handoff_env) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(PNR_BUILD)/final.def \
@@ -96,11 +106,29 @@ handoff-check: $(handoff_views) flow/handoff_check.tcl
 	if test $$status -ne 0 || ! grep -q '^PASS handoff' $(HANDOFF_DIR)/log/check.log; then \
 		tail -5 $(HANDOFF_DIR)/log/check.log; exit 1; \
 	fi
-	@$(PYTHON) -c 'import re, sys, klayout.db as db; \
-		size = [float(value) for value in re.search(r"SIZE ([0-9.]+) BY ([0-9.]+)", open(sys.argv[2]).read()).groups()]; \
-		layout = db.Layout(); layout.read(sys.argv[1]); tops = [cell.name for cell in layout.top_cells()]; \
-		box = layout.top_cell().dbbox(); print("note handoff: GDS top cells", tops, "box", box); \
-		sys.exit(0 if tops == ["dlur"] and abs(box.width() - size[0]) < 0.001 and abs(box.height() - size[1]) < 0.001 else 1)' \
-		$(HANDOFF_DIR)/dlur.gds $(HANDOFF_DIR)/dlur.lef || { echo "FAIL handoff: the GDS top cell is not dlur at the abstract's size"; exit 1; }
+	@$(PYTHON) flow/handoff_gds.py $(HANDOFF_DIR)/dlur.gds $(HANDOFF_DIR)/dlur.lef $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@cmp -s $(HANDOFF_DIR)/dlur.gds $(PNR_BUILD)/final.gds || { echo "FAIL handoff: dlur.gds differs from the final GDS"; exit 1; }
 	@echo "handoff views: PASS"
+
+# The read-back of the constraints once more on two planted faults, which it must reject: constraints that source
+# another file, and constraints whose late derate differs from the flow's.
+HANDOFF_FAULTS = $(HANDOFF_DIR)/faults
+handoff_fault_base = $(HANDOFF_DIR)/sdc/dlur_$(handoff_first_mode)_SS.sdc
+# $(1) fault name, $(2) text that the rejection must contain
+define handoff_expect_fail
+	@$(handoff_env) STAGE_INPUT=$(PNR_BUILD)/final.odb CORNER=SS SPEF=$(HANDOFF_DIR)/dlur_SS.spef \
+		HANDOFF_SDC=$(HANDOFF_FAULTS)/$(1).sdc SLACK=$(HANDOFF_DIR)/slack/dlur_$(handoff_first_mode)_SS.txt \
+		$(PNR) -exit flow/handoff_readback.tcl > $(HANDOFF_FAULTS)/$(1).log 2>&1 </dev/null; \
+	if grep -q '^PASS handoff' $(HANDOFF_FAULTS)/$(1).log || ! grep -q '^FAIL handoff:.*$(2)' $(HANDOFF_FAULTS)/$(1).log; then \
+		tail -5 $(HANDOFF_FAULTS)/$(1).log; echo "NOT CAUGHT handoff fault $(1)"; exit 1; \
+	fi; grep '^FAIL handoff' $(HANDOFF_FAULTS)/$(1).log; echo "caught handoff fault $(1)"
+endef
+
+handoff-faults: $(handoff_readbacks)
+	@mkdir -p $(HANDOFF_FAULTS)
+	@{ cat $(handoff_fault_base); echo "source constraints/dlur_common.sdc"; } > $(HANDOFF_FAULTS)/sourcing.sdc
+	$(call handoff_expect_fail,sourcing,runs source)
+	@sed 's/^set_timing_derate -late 1.0500$$/set_timing_derate -late 1.0700/' $(handoff_fault_base) \
+		> $(HANDOFF_FAULTS)/derate.sdc
+	@! cmp -s $(handoff_fault_base) $(HANDOFF_FAULTS)/derate.sdc || { echo "the derate fault was not planted"; exit 1; }
+	$(call handoff_expect_fail,derate,worst setup slack)
