@@ -47,8 +47,8 @@ signoff: pnr-final pnr-report power-sources layout-checks own-checks own-checks-
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
-# the README's layout picture, from the final layout with its signal wiring
-layout-picture: $(PNR_BUILD)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_WIRES=1 PICTURE_RESOLUTION=0.4 \
-		PICTURE=$(abspath doc/figures/layout.png) $(OPENROAD) -gui -exit flow/picture.tcl > $(PNR_BUILD)/layout_picture.log 2>&1 </dev/null
+# the README's floorplan picture, from the final layout: macros, cells by unit and the top power straps
+layout-picture: $(PNR_BUILD)/final.def flow/floorplan_picture.py
+	$(KLAYOUT) -zz -rd def_file=$< -rd out=$(abspath doc/figures/layout.png) -rd platform=$(PLATFORM_DIR) \
+		-r flow/floorplan_picture.py > $(PNR_BUILD)/layout_picture.log 2>&1 || { tail -5 $(PNR_BUILD)/layout_picture.log; exit 1; }
 	@test -s doc/figures/layout.png

@@ -136,7 +136,19 @@ $(PNR_BUILD)/pnr_report.txt: $(foreach stage,$(ROUTE_STAGES),$(PNR_BUILD)/$(stag
 		echo; echo "router markers"; grep -h -E 'router markers|violations' $(PNR_BUILD)/detail_route.log $(PNR_BUILD)/eco.log $(PNR_BUILD)/fill.log | tail -6; } > $@
 	@cat $@
 
-pnr-report: $(PNR_BUILD)/pnr_report.txt
+# cells by class from synthesis to the final layout, and the paths and corners that the hold and repair buffers serve
+ACCOUNT_STAGES ?= scan_stitch detail_place cts global_route eco final
+$(foreach stage,$(filter-out final,$(ACCOUNT_STAGES)),$(eval $(PNR_BUILD)/$(stage).def: $(PNR_BUILD)/$(stage).odb ;))
+$(PNR_BUILD)/cell_account.txt: $(PNR_BUILD)/final.odb $(foreach stage,$(ACCOUNT_STAGES),$(PNR_BUILD)/$(stage).def) \
+		$(PNR_NETLIST) flow/cell_account.tcl flow/cell_account.py flow/read_modes.tcl $(FLOW_SDCS)
+	@rm -f $@ $(PNR_BUILD)/cell_account_layout.txt
+	@$(pnr_env) PNR_THREADS=4 STAGE_INPUT=$< ACCOUNT=$(PNR_BUILD)/cell_account_layout.txt ACCOUNT_SDC_DIR=$(PNR_SDC_DIR) \
+		$(PNR) -exit flow/cell_account.tcl > $(PNR_BUILD)/cell_account.log 2>&1 </dev/null \
+		|| { tail -20 $(PNR_BUILD)/cell_account.log; exit 1; }
+	$(PYTHON) flow/cell_account.py --netlist $(PNR_NETLIST) --layout-report $(PNR_BUILD)/cell_account_layout.txt \
+		--stages $(foreach stage,$(ACCOUNT_STAGES),$(stage)=$(PNR_BUILD)/$(stage).def) --out $@
+
+pnr-report: $(PNR_BUILD)/pnr_report.txt $(PNR_BUILD)/cell_account.txt
 
 # clock trees on the tree and the final databases: skew, insertion delay and clock-path slew in every mode and corner
 CLOCK_CHECK_DIR ?= $(PNR_BUILD)/clock_check
