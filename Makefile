@@ -10,13 +10,14 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/dlur.toml
 PYTEST ?= python3 -m pytest -q
 
-.PHONY: help ci model-test check-test bench early signoff signoff-run power-sources cases layout-picture
+.PHONY: help ci model-test check-test bench early signoff signoff-run release run-excerpts power-sources cases layout-picture
 
 help:
 	@echo "make ci          checks run on every landing (bench, flow through placement, equivalence, early sign-off)"
 	@echo "make synth       synthesis of dlur"
 	@echo "make pnr-place   floorplan, power grid, scan, placement"
-	@echo "make signoff     every level to GDS and the whole sign-off run"
+	@echo "make signoff     every level to GDS, the hand-off views, the own checks and the whole sign-off run"
+	@echo "make release     the release bars on that layout"
 
 # reference model and own checks
 model-test:
@@ -40,12 +41,35 @@ ci: model-test bench synth pnr-place floorplan-check equiv-placed early
 power-sources: $(PNR_BUILD)/final.def flow/bump_sources.py
 	$(PYTHON) flow/bump_sources.py $< signoff/power_sources.toml
 
-# every level to GDS, the hand-off views, the own checks and the whole sign-off run
-signoff: pnr-final pnr-report power-sources layout-checks own-checks own-checks-faults handoff
-	$(MAKE) signoff-run
+# Every level to GDS, the hand-off views, the own checks and the whole sign-off run, one step after the other, with
+# the wall time of each step. The run rewrites runs/signoff.csv.
+SIGNOFF_STEPS ?= synth pnr-final pnr-report power-sources layout-checks own-checks own-checks-faults handoff \
+	layout-picture signoff-run
+SIGNOFF_ARGS ?= --record
+STEP_TIMES ?= build/step_times.txt
+signoff:
+	@mkdir -p $(dir $(STEP_TIMES))
+	@echo "steps of make signoff, wall seconds" > $(STEP_TIMES)
+	@for step in $(SIGNOFF_STEPS); do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$step || { echo "$$step failed" >> $(STEP_TIMES); exit 1; }; \
+		echo "$$step $$(( $$(date +%s) - start ))" >> $(STEP_TIMES); \
+	done
+	@cat $(STEP_TIMES)
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+# excerpts of the last make signoff for its run record
+RUN_EXCERPTS ?= build/run_excerpts.txt
+run-excerpts:
+	$(PYTHON) flow/run_excerpts.py --signoff build/signoff/dlur --clock-check $(CLOCK_CHECK_DIR) \
+		--account $(PNR_BUILD)/cell_account.txt --stage-times $(PNR_BUILD)/stage_times.txt --step-times $(STEP_TIMES) \
+		--out $(RUN_EXCERPTS)
+
+# the release bars on the layout that make signoff built, with nothing open
+release: $(filter-out signoff-run,$(SIGNOFF_STEPS))
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out build/signoff/release
 
 # the README's floorplan picture, from the final layout: macros, cells by unit and the top power straps
 layout-picture: $(PNR_BUILD)/final.def flow/floorplan_picture.py

@@ -64,8 +64,53 @@ foreach line [split $text "\n"] {
   }
 }
 
+# cells on each clock's own tree, from its source to the clock pins, stopping at another clock's source pin:
+# {cells levels} with the levels counted as cells on the longest way to a clock pin
+set clock_source_pins {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_source_pins [get_full_name $source] }
+}
+proc tree_size {block clock} {
+  global clock_source_pins
+  set pending {}
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      set net [get_property [get_nets -of_objects [get_pins $name]] full_name]
+      set net [$block findNet $net]
+    }
+    if {$net ne "NULL"} { lappend pending [list $net 0] }
+  }
+  set cells {}
+  set levels 0
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending entry]
+    lassign $entry net depth
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [master_is $inst {DFF* SDF* DHL* DLL*}]} {
+        set levels [expr {max($levels, $depth)}]
+        continue
+      }
+      if {[dict exists $cells [$inst getName]]} { continue }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
+        if {"[plain_name $inst]/[[$output getMTerm] getName]" in $clock_source_pins} { continue }
+        dict set cells [$inst getName] 1
+        lappend pending [list [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  list [dict size $cells] $levels
+}
+
 foreach clock [all_clocks] {
   set name [get_name $clock]
+  lassign [tree_size $block $clock] tree_cells tree_levels
   set limit $insertion_limit
   if {[get_property $clock is_generated]} { set limit $mux_insertion_limit }
   if {![dict exists $domains $name]} {
@@ -79,8 +124,8 @@ foreach clock [all_clocks] {
     }
     set skew [expr {[dict get $figures late] - [dict get $figures early]}]
     set insertion [dict get $figures late]
-    puts [format "%-28s %-9s %s  skew %6.1f ps (limit %s)  insertion %6.1f ps (limit %s)" \
-      $label $name $edge $skew $skew_limit $insertion $limit]
+    puts [format "%-28s %-9s %s  skew %6.1f ps (limit %s)  insertion %6.1f ps (limit %s)  levels %d  cells %d" \
+      $label $name $edge $skew $skew_limit $insertion $limit $tree_levels $tree_cells]
     if {$skew > $skew_limit} {
       fail [format "%s skew %.1f ps over %s ps, from %s to %s" $name $skew $skew_limit \
         [dict get $figures early_pin] [dict get $figures late_pin]]
