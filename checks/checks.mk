@@ -12,7 +12,7 @@ CHECK_PYTHON ?= python3
 # frames of the gate-level mux switch run, cut by an early frame pulse after the next frame's first close
 MUX_FRAME_CYCLES ?= 36000
 
-OWN_CHECKS := scan reset-x mux-rtl mux-netlist slvt utilization uplink
+OWN_CHECKS := scan reset-x reset-x-netlist mux-rtl mux-netlist slvt utilization uplink
 
 .PHONY: own-checks own-checks-faults $(addprefix own-check-,$(OWN_CHECKS))
 
@@ -35,6 +35,10 @@ own-check-scan:
 own-check-reset-x:
 	@$(CHECK_PYTHON) checks/reset_x.py --rtl rtl --kit-models $(CHECK_CELL_MODELS) --simulator "$(SIM_CHECK)" \
 		--work $(CHECK_BUILD)/reset_x
+
+own-check-reset-x-netlist:
+	@$(CHECK_PYTHON) checks/reset_x.py --netlist $(CHECK_NETLIST) --kit-models $(CHECK_CELL_MODELS) \
+		--simulator "$(SIM_CHECK)" --netlist-options="$(SIM_CHECK_NETLIST)" --work $(CHECK_BUILD)/reset_x_netlist
 
 own-check-mux-rtl:
 	@$(CHECK_PYTHON) checks/mux_switch.py --rtl rtl --kit-models $(CHECK_CELL_MODELS) --simulator "$(SIM_CHECK)" \
@@ -66,6 +70,8 @@ fault_scan_swap = $(CHECK_MAKE) own-check-scan CHECK_NETLIST=$(FAULTS)/scan_swap
 fault_open_gates = $(CHECK_MAKE) own-check-scan CHECK_NETLIST=$(FAULTS)/open_gates.v CHECK_BUILD=$(FAULTS)/open_gates
 fault_reset_x = $(CHECK_PYTHON) checks/reset_x.py --rtl $(FAULTS)/rtl_unreset --kit-models $(CHECK_CELL_MODELS) \
 	--simulator "$(SIM_CHECK)" --work $(FAULTS)/reset_x
+fault_reset_x_netlist = $(CHECK_MAKE) own-check-reset-x-netlist CHECK_NETLIST=$(FAULTS)/unreset.v \
+	CHECK_BUILD=$(FAULTS)/reset_x_netlist
 fault_mux = $(CHECK_PYTHON) checks/mux_switch.py --rtl $(FAULTS)/rtl_mux --kit-models $(CHECK_CELL_MODELS) \
 	--simulator "$(SIM_CHECK)" --frame-cycles $(MUX_FRAME_CYCLES) --work $(FAULTS)/mux
 fault_slvt = $(CHECK_MAKE) own-check-slvt CHECK_NETLIST=$(FAULTS)/slvt.v
@@ -83,6 +89,8 @@ own-checks-faults:
 	@$(call expect_fail,$(fault_open_gates),open_gates)
 	@$(CHECK_PYTHON) tests/plant_fault.py unreset rtl $(FAULTS)/rtl_unreset
 	@$(call expect_fail,$(fault_reset_x),reset_x)
+	@$(CHECK_PYTHON) tests/plant_fault.py unreset $(CHECK_NETLIST) $(FAULTS)/unreset.v
+	@$(call expect_fail,$(fault_reset_x_netlist),reset_x_netlist)
 	@$(CHECK_PYTHON) tests/plant_fault.py mux rtl $(FAULTS)/rtl_mux
 	@$(call expect_fail,$(fault_mux),mux)
 	@$(CHECK_PYTHON) tests/plant_fault.py slvt $(CHECK_NETLIST) $(FAULTS)/slvt.v

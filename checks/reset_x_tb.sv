@@ -111,6 +111,11 @@ module reset_x_tb;
   // each output is watched from its domain's settle time after the release to the end of the run
   localparam int OUTPUTS = 15;
   localparam realtime SETTLE = 64.0;
+  localparam realtime FORCE_TIME = 50.0;
+
+`ifdef RESET_X_FORCE
+  `include "reset_x_force.svh"
+`endif
 
   string output_name [OUTPUTS] = '{"s_axis_tready", "ahb_hreadyout", "ahb_hresp", "m_axis_tvalid",
                                    "m_axis_tlast", "dfe_sym_req", "ul_out_valid", "m_axis_tuser[0]",
@@ -119,6 +124,7 @@ module reset_x_tb;
   int unknown_samples [OUTPUTS];
   realtime first_unknown [OUTPUTS];
   int samples = 0;
+  int ready_samples = 0;
   bit watching = 1'b0;
 
   function automatic void note(input int index, input logic value);
@@ -131,6 +137,7 @@ module reset_x_tb;
 
   always @(negedge clk_fab)
     if (watching) begin
+      ready_samples += s_axis_tready === 1'b1;
       note(0, s_axis_tready);
       note(1, ahb_hreadyout);
       note(2, ahb_hresp);
@@ -164,7 +171,15 @@ module reset_x_tb;
     $timeformat(-9, 1, " ns", 0);
 
     // chip reset, then the domains' settle time
+`ifdef RESET_X_FORCE
+    // the listed registers start from a known value, and the reset must do the rest alone
+    force_sources();
+    #(FORCE_TIME);
+    release_sources();
+    #(100 - FORCE_TIME);
+`else
     #100;
+`endif
     @(negedge clk_fab);
     rst_fab_n = 1'b1;
     #0.3;
@@ -188,6 +203,11 @@ module reset_x_tb;
     dfe_frame_pulse = 1'b0;
     #1500;
     u_ahb.read_ok(REG_STATUS, value);
+    // both flush handshakes and the sweep must have ended
+    if (value[3:1] !== 3'b000)
+      fail($sformatf("STATUS 0x%08h at the end, reset or sweep still under way", value));
+    if (ready_samples == 0)
+      fail("s_axis_tready never rose with the ingress enabled");
 
     failed = 0;
     for (int index = 0; index < OUTPUTS; index++)

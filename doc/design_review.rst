@@ -2,8 +2,9 @@ Tubingenite-DLUR design review
 ==============================
 
 The plan was worked through with concrete cases against the requirements and the kit's LEF and Liberty, and the
-budgets were recomputed. Findings R1 to R11 come from the plan's review and S1 to S5 from a second reading of the
-fixed plan. Each fix is part of the specification. Bench runs are named by their plusargs.
+budgets were recomputed. Findings R1 to R11 come from the plan's review, S1 to S5 from a second reading of the
+fixed plan, and C1 onwards from the closure of the frozen design. Each fix is part of the specification. Bench runs
+are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +126,19 @@ fixed plan. Each fix is part of the specification. Bench runs are named by their
      - medium
      - The applied mode sits in a register that only a chip reset clears. A core reset keeps the mode.
      - ``+test=resets`` (core reset in mode B) and ``+test=mux_switch``
+   * - C1
+     - Started from all unknowns, the netlist keeps 12 of the 15 control outputs unknown after the chip reset
+       (``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``, ``dfe_sym_req`` from 166.5 ns, ``s_axis_tready``
+       from 348.8 ns). The trace ends in the state of the four flush handshakes, which a reset leaves unchanged
+       unless the handshake is idle, and whose two sides hold each other unknown through the request and
+       acknowledge synchronisers. The RTL run hides it, because an unknown case condition takes the reset branch
+       there.
+     - low
+     - None in the RTL. The state is left by a reset so that a reset never cuts a handshake under way (S2). A
+       reset to a fixed state clears the own pointer before the other side has stopped, and a fixed state only
+       under a reset of both sides needs a reset synchroniser between the core and DFE domains that the block
+       lacks. In hardware the state has a value, and in a netlist run of each of the 16 start states of a pair
+       (both pairs started alike) every control output is known and both flushes end. The chip's four-state simulations must start these
+       eight flops known.
+     - Check ``reset-x-netlist``: the netlist from all unknowns with the eight flops started at 0 in one run and at
+       1 in the other, every control output known, both flushes ended and ``s_axis_tready`` raised

@@ -6,7 +6,7 @@ import shutil
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "checks"))
-from netlist import Netlist  # noqa: E402
+from netlist import OUTPUT_PINS, Netlist, cell_kind  # noqa: E402
 
 
 def replace_once(text, old, new, where):
@@ -66,7 +66,87 @@ def copy_rtl(source, target):
     shutil.copytree(source, target)
 
 
+def identifier(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else escaped(name)
+
+
+def unreset_netlist(args):
+    # The reset is folded into the flop's data logic, so the fault is a copy of that logic with every pin on the
+    # DFE reset tree tied to its level after the release, driving the flop in place of the original.
+    netlist = Netlist(args.input)
+    flop = single_instance(netlist, r"u_output_ctrl\.m_axis_tvalid\$")
+    stages = [name for name in netlist.instances if re.match(r"u_dfe_reset_sync\.u_sync_cell\.stage_reg\[\d+\]\$", name)]
+    if not stages:
+        raise SystemExit("no DFE reset synchroniser in the netlist")
+    last = max(stages, key=lambda name: int(re.search(r"\[(\d+)\]", name).group(1)))
+    pin = "QN" if netlist.pin(last, "QN") else "Q"
+    released = {netlist.pin(last, pin): 1 if pin == "QN" else 0}
+    pending = list(released)
+    while pending:
+        net = pending.pop()
+        for name, _ in netlist.loads.get(net, []):
+            kind, _ = cell_kind(netlist.master(name))
+            if kind.startswith(("BUF", "INV", "CKINV", "HB")):
+                output = netlist.pin(name, "Y")
+                if output not in released:
+                    released[output] = released[net] ^ kind.startswith(("INV", "CKINV"))
+                    pending.append(output)
+
+    cone = {}
+    pending = [netlist.pin(flop, "D")]
+    while pending:
+        net = pending.pop()
+        if net in released or net not in netlist.driver:
+            continue
+        name, _ = netlist.driver[net]
+        kind, flavour = cell_kind(netlist.master(name))
+        if name in cone or flavour is None or netlist.is_flop(name) or kind.startswith(("ICG", "TIE")):
+            continue
+        cone[name] = netlist.instances[name]
+        pending += [net for pin_name, net in cone[name][1].items() if pin_name not in OUTPUT_PINS]
+
+    copied = {net for master, pins in cone.values() for pin_name, net in pins.items() if pin_name in OUTPUT_PINS}
+    tied = 0
+    cells = []
+    for name, (master, pins) in sorted(cone.items()):
+        connections = []
+        for pin_name, net in pins.items():
+            if net in copied:
+                net = identifier(net + "_unreset")
+            elif net in released:
+                net = f"1'b{released[net]:d}"
+                tied += 1
+            else:
+                net = identifier(net)
+            connections.append(f".{pin_name}({net})")
+        cells.append(f" {master} {escaped(name + '_unreset')} ({', '.join(connections)});\n")
+    if not tied:
+        raise SystemExit(f"{flop}: no pin of the DFE reset tree in the data logic")
+
+    with open(args.input) as handle:
+        text = handle.read()
+    wires = "".join(f" wire {identifier(net + '_unreset')};\n" for net in sorted(copied))
+    header = text.index(";") + 1
+    text = text[:header] + "\n" + wires + text[header:]
+    text = set_pin(text, flop, "D", identifier(netlist.pin(flop, "D") + "_unreset"))
+    end = text.rindex("endmodule")
+    text = text[:end] + "".join(cells) + text[end:]
+    with open(args.output, "w") as handle:
+        handle.write(text)
+    print(f"{flop} fed by a copy of its data logic ({len(cone)} cells) with {tied} reset pins tied inactive")
+
+
+def single_instance(netlist, pattern):
+    names = [name for name in netlist.instances if re.match(pattern, name)]
+    if len(names) != 1:
+        raise SystemExit(f"expected one instance matching {pattern}, found {len(names)}")
+    return names[0]
+
+
 def unreset_register(args):
+    if os.path.isfile(args.input):
+        unreset_netlist(args)
+        return
     copy_rtl(args.input, args.output)
     path = os.path.join(args.output, "output_ctrl.sv")
     with open(path) as handle:
@@ -147,8 +227,8 @@ def main():
     command.set_defaults(run=scan_chain)
 
     command = commands.add_parser("unreset", help="take the reset off the m_axis_tvalid register")
-    command.add_argument("input", help="RTL folder")
-    command.add_argument("output", help="folder of the copy")
+    command.add_argument("input", help="RTL folder or netlist")
+    command.add_argument("output", help="folder or netlist of the copy")
     command.set_defaults(run=unreset_register)
 
     command = commands.add_parser("mux", help="let the clock mux open the clk_a gate before the clk_b gate closes")
