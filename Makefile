@@ -19,14 +19,14 @@ help:
 	@echo "make signoff     every level to GDS, the hand-off views, the own checks and the whole sign-off run"
 	@echo "make release     the release bars on that layout"
 
-# reference model and own checks
+# model and check tests
 model-test:
 	$(PYTEST) model tests
 
 cases:
 	python3 tests/gen_cases.py
 
-# function: lock, design, bench (and mutants once the bench passes)
+# function checks
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
 
@@ -37,12 +37,12 @@ early: $(PNR_BUILD)/detail_place.def
 
 ci: model-test bench synth pnr-place floorplan-check equiv-placed early
 
-# supply feed points under the bumps, from the final layout's top straps
+# supply feed points under the bumps
 power-sources: $(PNR_BUILD)/final.def flow/bump_sources.py
 	$(PYTHON) flow/bump_sources.py $< signoff/power_sources.toml
 
-# Every level to GDS, the hand-off views, the own checks and the whole sign-off run, one step after the other, with
-# the wall time of each step. The run rewrites runs/signoff.csv.
+# whole rebuild and sign-off, timed by step
+# The sign-off run rewrites runs/signoff.csv.
 SIGNOFF_STEPS ?= synth pnr-final pnr-report power-sources layout-checks own-checks own-checks-faults handoff \
 	layout-picture signoff-run
 SIGNOFF_ARGS ?= --record
@@ -60,18 +60,18 @@ signoff:
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
-# excerpts of the last make signoff for its run record
+# run record excerpts
 RUN_EXCERPTS ?= build/run_excerpts.txt
 run-excerpts:
 	$(PYTHON) flow/run_excerpts.py --signoff build/signoff/dlur --clock-check $(CLOCK_CHECK_DIR) \
 		--account $(PNR_BUILD)/cell_account.txt --stage-times $(PNR_BUILD)/stage_times.txt --step-times $(STEP_TIMES) \
 		--out $(RUN_EXCERPTS)
 
-# the release bars on the layout that make signoff built, with nothing open
+# release run on the layout of make signoff
 release: $(filter-out signoff-run,$(SIGNOFF_STEPS))
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out build/signoff/release
 
-# the README's floorplan picture, from the final layout: macros, cells by unit and the top power straps
+# README floorplan picture
 layout-picture: $(PNR_BUILD)/final.def flow/floorplan_picture.py
 	$(KLAYOUT) -zz -rd def_file=$< -rd out=$(abspath doc/figures/layout.png) -rd platform=$(PLATFORM_DIR) \
 		-r flow/floorplan_picture.py > $(PNR_BUILD)/layout_picture.log 2>&1 || { tail -5 $(PNR_BUILD)/layout_picture.log; exit 1; }

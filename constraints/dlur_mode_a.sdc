@@ -5,13 +5,12 @@ create_clock -name clk_b -period 1356.3 [get_ports clk_b]
 create_clock -name clk_dfe -period 1017.2 [get_ports clk_dfe]
 
 set core_source clk_a
-# the mux selects clk_a in mode A, so the core registers run on clk_a through the mux
+# core clock at the mux output
 create_generated_clock -name clk_core -source [get_ports $core_source] -master_clock $core_source -divide_by 1 \
     [get_pins u_clock_mux.u_core_clock_or/Y]
 
-# functional mode: scan and the mux bypass are off
+# functional mode
 set_case_analysis 0 [get_ports test_mode]
-# functional mode: every clock gate follows its own enable
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] dlur_common.sdc]

@@ -137,8 +137,8 @@ are named by their plusargs.
      - None in the RTL. The state is left by a reset so that a reset never cuts a handshake under way (S2). A
        reset to a fixed state clears the own pointer before the other side has stopped, and a fixed state only
        under a reset of both sides needs a reset synchroniser between the core and DFE domains that the block
-       lacks. In hardware the state has a value, and in a netlist run of each of the 16 start states of a pair
-       (both pairs started alike) every control output is known and both flushes end. The chip's four-state simulations must start these
-       eight flops known.
+       lacks. In hardware the state has a value, and in a netlist run of each of the 16 start states of a pair (both
+       pairs started alike) every control output is known and both flushes end. The chip's four-state simulations
+       must start these eight flops known.
      - Check ``reset-x-netlist``: the netlist from all unknowns with the eight flops started at 0 in one run and at
        1 in the other, every control output known, both flushes ended and ``s_axis_tready`` raised

@@ -2,54 +2,106 @@ Tubingenite-DLUR integration notes
 ==================================
 
 The block ``dlur`` is the downlink U-plane receiver for one antenna. It is hardened flat in ASAP7, and the chip
-holds eight copies, one per antenna, each with its own ports and supply connections. The DFE lies south of the
+holds eight instances, one per antenna, each with separate ports and supply connections. The DFE lies south of the
 block and the uplink compressor north of it, and the fabric and its AHB-Lite interconnect reach it from the west.
 What is seen at the ports and registers is given in the interface document (Tubingenite-DLUR interface), and the
-structure, floorplan and clocking in the specification (Tubingenite-DLUR specification).
+structure, floorplan and clocking in the specification (Tubingenite-DLUR specification). The figures below are
+those of the release layout.
 
-Outline and pins
-----------------
+Views
+-----
 
-The outline is a rectangle with its origin at the lower left corner. The figures are those of the current final
-layout, and the abstract view carries them exactly.
+``make handoff`` writes the views into ``build/handoff/`` from the final layout and nothing older, running the flow
+first where the layout is out of date, and then reads every view back in fresh sessions.
+
+=================================== =================== ============= =============================================
+File                                Corners             Modes         Read back by
+=================================== =================== ============= =============================================
+``dlur.gds``                        all                 all           KLayout: one top cell ``dlur`` at the
+                                                                      abstract's outline, every abstract pin drawn
+                                                                      on its layer's pin purpose with its label, and
+                                                                      equal to the flow's final GDS
+``dlur.lef``                        all                 all           The placer: a block of the layout's outline
+                                                                      with exactly the netlist's ports, and VDD and
+                                                                      VSS as supply pins
+``dlur.v``                          all                 all           The timer links it with each SPEF
+``dlur_<corner>.spef``              SS, TT, FF          all           Every driver with a load is annotated
+``dlur_<mode>_<corner>.lib``        SS, TT, FF          A, B, shift   The timer: a cell ``dlur`` with exactly the
+                                                                      netlist's ports and its timing arcs
+``sdc/dlur_<mode>_<corner>.sdc``    SS, TT, FF          A, B, shift   The timer, alone on the final layout: worst
+                                                                      setup and hold slack equal to those of the
+                                                                      flow's constraints within 1 ps
+``pin_order_south.csv``             all                 all           Written from the final DEF, fails when an
+                                                                      uplink bit leaves at another x
+``pin_order_north.csv``             all                 all           As above
+``scan_chains.txt``                 all                 shift         Each chain's flops in shift order, as
+                                                                      stitched, checked by the scan shift simulation
+=================================== =================== ============= =============================================
+
+=========== ========== ============
+Corner      Supply     Temperature
+=========== ========== ============
+SS          0.63 V     100 C
+TT          0.70 V     25 C
+FF          0.77 V     0 C
+=========== ========== ============
+
+Each constraint file stands alone. It is written by the timer from the flow's constraints of its mode, read on the
+final layout with that corner's libraries and SPEF, so every port budget is written out against the register
+clock pin that the flow chose as its reference (``-reference_pin``) and nothing is sourced or read. The reference
+register is chosen per corner, which is why there is one file for each mode and corner. The read-back fails when a
+file sources or reads anything, and was seen to fail on a file with a ``source`` line added and on one with a late
+derate of 1.07 in place of 1.05. The files are in ps and fF.
+
+Each timing view is written in a separate session, with one corner's libraries only, because a view written
+with several corners loaded takes the slow corner's clock-to-output and hides hold misses at the chip. The views
+are written from copies of the constraint files without their ``set_driving_cell`` lines. With a driving cell on
+the clock and data ports the model counts that cell into every arc, and the chip would read hold at the block as
+better than it is. The first mode of each corner extracts the parasitics and writes the SPEF, and every view and
+constraint file of that corner is timed from the SPEF as read back. The kit has one set of extraction rules, so
+the three SPEF files carry the same resistance and capacitance.
+
+Outline and placement
+---------------------
 
 ======================== ====================================================================
 Item                     Value
 ======================== ====================================================================
-Outline                  261.954 um x 176.040 um
+Outline                  260.820 um x 173.880 um, origin at the lower left corner
 Core margin              2.16 um on each side
 Signal routing           M1 to M7, every layer from M1 to M9 blocked over the outline
 Supply pins              VDD and VSS straps on M8 and M9
-Signal pins              0.5 um long, 0.024 um wide, on the outline
+Signal pins              0.5 um long and 0.024 um wide, on the outline
 ======================== ====================================================================
 
 ================ ====== ===== =======================================================================
 Edge             Layer  Pins  Ports
 ================ ====== ===== =======================================================================
 west             M4     436   ``s_axis_*``, ``ahb_*``, ``clk_fab``, ``rst_fab_n``, ``scan_in``, ``scan_out``,
-                              ``scan_en``, ``test_mode``
+                              ``scan_en``, ``test_mode``, at a pitch of 0.144 um
 south            M5     597   ``ul_in_data``, ``ul_in_valid``, ``m_axis_*``, ``dfe_*``, ``clk_a``, ``clk_b``,
                               ``clk_dfe``, ``rst_core_n``, ``rst_dfe_n``
 north            M5     513   ``ul_out_data``, ``ul_out_valid``
 east             none   0
 ================ ====== ===== =======================================================================
 
-``scan_in`` and ``scan_out`` are 40 bits wide, one bit for each scan chain.
+The uplink bus crosses the block from south to north. Bit i of ``ul_out_data`` leaves the north edge at exactly the
+x at which bit i of ``ul_in_data`` enters the south edge, so both neighbours can use one bit order. The bits stand
+at a pitch of 0.48 um (ten M5 tracks) with bit 0 at x = 7.500 um, and ``ul_in_valid`` and ``ul_out_valid`` at
+x = 253.260 um. The other south pins stand between uplink pins, the clocks and the core and DFE resets near the
+middle of the edge and the output stream, request and grant towards the east end. The two CSV files list every
+pin of their edge from west to east with its position, name, direction, layer and centre in microns, and are the
+reference for the neighbours.
 
-Uplink pin order
-~~~~~~~~~~~~~~~~
+An instance may be placed in R0 or MY. MY mirrors the block about its vertical axis, so the west pins face east,
+and the pin order of the south and north edges runs from east to west, bit 0 of the uplink at the east end. The
+DFE and the uplink compressor of a mirrored instance must mirror their pin order to match. MX and R180 would put
+the uplink inputs on the north edge and are not allowed.
 
-The uplink bus crosses the block from south to north. Bit i of ``ul_out_data`` leaves the north edge at exactly
-the x at which bit i of ``ul_in_data`` enters the south edge, so both neighbours can use one bit order. The bits
-stand at a constant pitch with bit 0 at the west end, and ``ul_in_valid`` and ``ul_out_valid`` follow bit 511.
-In the current layout the pitch is 0.48 um (ten M5 tracks), bit 0 is at x = 8.076 um and the valid pins are at
-x = 253.836 um. The other south pins stand halfway between two uplink pins, the clocks and the core and DFE resets
-near the middle of the edge and the output stream and the request and grant towards the east end.
-
-The hand-off gives the order of each neighbour's edge as a CSV file (``pin_order_south.csv`` and
-``pin_order_north.csv``). Each lists every signal pin of the edge from west to east with its position, name,
-direction, layer and centre in microns. These files are written from the final layout and are the reference for
-the neighbours. Their writer fails when any uplink bit does not cross the block at one x.
+The east edge has no pins, so two instances may abut there (R0 west of MY). A west edge needs a channel for the
+fabric and AHB wiring, since its 436 pins are reached on M4 from the west. Instances placed 300 um apart in x
+(39.18 um between neighbours on the pin side) keep that channel and keep every instance on the same phase of a
+50 um bump grid, which the IR-drop figure needs. In y the instances must stand on the bump grid's phase as well.
 
 Clocks
 ------
@@ -64,38 +116,84 @@ Clock       Frequency    SDC period   Edge     Relation
 =========== ============ ============ ======== ==========================================================
 
 The four clocks are asynchronous to each other. ``clk_core`` is made inside the block by a glitch-free mux from
-``clk_a`` or ``clk_b`` and never appears at a port. Both core sources must run during a mode switch.
-``clk_fab``, ``clk_dfe`` and the selected core source must run whenever any reset is asserted or released,
-because the flushes of the two-clock FIFOs are handshakes between domains. The timing views give each clock port's
-insertion delay at each corner as its minimum and maximum clock tree path, and the chip's clock tree must balance
-the block's port registers against its neighbours' flops with those figures.
+``clk_a`` or ``clk_b`` and never appears at a port. Both core sources must run during a mode switch. ``clk_fab``,
+``clk_dfe`` and the selected core source must run whenever any reset is asserted or released, because the flushes
+of the two-clock FIFOs are handshakes between domains. The timing views give each clock port's insertion delay at
+each corner, and the chip's clock tree must balance the block's port registers against the neighbours' flops with
+those figures.
 
-Modes and constraints
----------------------
+Resets
+------
 
-The block has three modes. Each has its own constraint file, which sources ``dlur_common.sdc`` (uncertainty,
-on-chip variation, drivers and loads, crossing bounds and reset bounds) and ``dlur_ports.sdc`` (port budgets).
-The five files are delivered together and keep their relative paths.
+============== ============== ======================== ======== ===========================================
+Reset          Active         Timing at the port       Minimum  Chip rule
+============== ============== ======================== ======== ===========================================
+``rst_fab_n``  low            Synchronous to           64 ns    Asserted and released on ``clk_fab``,
+                              ``clk_fab``, 900 ps                within the 900 ps input budget
+``rst_core_n`` low            Asynchronous             64 ns    Synchronised inside for assertion and
+                                                                release
+``rst_dfe_n``  low            Asynchronous             64 ns    Synchronised inside for assertion and
+                                                                release
+============== ============== ======================== ======== ===========================================
 
-============== ======================== ================================ ======================================
-Mode           Constraint file          Case analysis                    Operation
-============== ======================== ================================ ======================================
-mode A         ``dlur_mode_a.sdc``      ``test_mode`` 0, ``scan_en`` 0   Full carrier set, ``clk_core`` from
-                                                                         ``clk_a``
-mode B         ``dlur_mode_b.sdc``      ``test_mode`` 0, ``scan_en`` 0   NR 40 MHz and LTE, ``clk_core`` from
-                                                                         ``clk_b``, the DFE grants at most
-                                                                         three beats in four
-scan shift     ``dlur_scan_shift.sdc``  ``test_mode`` 1, ``scan_en`` 1   Every clock at 100 MHz, the mux
-                                                                         bypassed and ``clk_core`` from
-                                                                         ``clk_a``
-============== ======================== ================================ ======================================
+The minimum holds with the clocks of the domain and of its FIFO neighbours running. The chip reset asserts the
+fabric and core resets together, usually with the DFE reset, with ``clk_a`` running. It is the only reset that
+returns the applied mode to A, so a power-up sequence must use it. A fabric or core reset alone keeps the applied
+mode. After a core or DFE reset the core clears its grid for 256 ``clk_core`` cycles and ``s_axis_tready`` stays
+low until that is done. The uplink registers have no reset, so the bus passes beats through every reset.
 
-Software selects the mode through CTRL.MODE_REQ, and the block switches between frames with the fabric and DFE
-clocks running and no reset. In functional operation ``test_mode`` and ``scan_en`` must be held low.
+A reset leaves the state of the four flush handshakes as it is unless the handshake is idle, so that a reset never
+cuts a handshake under way. In hardware the handshakes end from every start state, but a four-state simulation of
+the chip that starts every register unknown cannot resolve them, and the output stream, the symbol request and
+``s_axis_tready`` then stay unknown. Such a simulation must start the state flops of
+``u_ingress_fifo.u_write_flush``, ``u_ingress_fifo.u_read_flush``, ``u_prefetch_fifo.u_write_flush`` and
+``u_prefetch_fifo.u_read_flush`` at a known value.
 
-The port budgets are the same in every mode. They count from the mean clock arrival at the block's port registers.
-``dlur_ports.sdc`` finds that arrival with the sign-off command's SDC helper (``at_mean_arrival``), so a tool that
-reads these files needs that helper beside them, or the same budgets given against the clock alone.
+Mode switch
+-----------
+
+Software requests a mode by writing CTRL.MODE_REQ (0 for A, 1 for B) at any time in a frame. The block applies it
+at the next frame boundary, once the last symbols of the old frame on both carriers are merged. It then stops
+``clk_core`` low for about 7 ns, restarts it from the other source and continues with the first symbol of the new
+frame, and CNT_MODE_SWITCH counts once. The chip must keep ``clk_a``, ``clk_b``, ``clk_fab`` and ``clk_dfe``
+running and must not assert a reset during the switch. Sections for the new frame may be sent before the switch,
+because they are range-checked against 273 and 100 PRBs in both modes. The switch was simulated on the routed
+netlist, A to B and B to A under traffic, with the shortest ``clk_core`` phase at 452 ps.
+
+Test
+----
+
+=============== ====== ===========================================================================================
+Port            Width  Use
+=============== ====== ===========================================================================================
+``test_mode``   1      High for scan test. It forces ``clk_core`` to ``clk_a`` and opens the mux's ``clk_a`` gate.
+``scan_en``     1      High to shift. It is the test enable of every functional clock gate.
+``scan_in``     40     Chain inputs, one per chain
+``scan_out``    40     Chain outputs, one per chain
+=============== ====== ===========================================================================================
+
+In functional operation ``test_mode`` and ``scan_en`` must be held low. The 40 chains are 31 on ``clk_core``, 5 on
+``clk_dfe`` and 4 on ``clk_fab``, with at most 338 flops each, and every chain stays in one domain. The hand-off's
+``scan_chains.txt`` gives each chain's flops in shift order, and the scan shift simulation on the routed
+netlist shifts through every chain with it. ASAP7's scan flop has only an inverted output, so a chain inverts once
+per flop and the pattern generator takes the parity from the chain's length. In scan shift every clock runs at
+100 MHz and the scan ports carry a 4 ns input and output delay.
+
+Constraints and port budgets
+----------------------------
+
+============== ================================== ================================ ==================================
+Mode           Constraint files                   Case analysis                    Operation
+============== ================================== ================================ ==================================
+mode A         ``dlur_mode_a_<corner>.sdc``       ``test_mode`` 0, ``scan_en`` 0   ``clk_core`` from ``clk_a``
+mode B         ``dlur_mode_b_<corner>.sdc``       ``test_mode`` 0, ``scan_en`` 0   ``clk_core`` from ``clk_b``, the
+                                                                                   DFE grants at most three beats
+                                                                                   in four
+scan shift     ``dlur_scan_shift_<corner>.sdc``   ``test_mode`` 1, ``scan_en`` 1   every clock at 100 MHz
+============== ================================== ================================ ==================================
+
+The port budgets are the same in every mode, and they count from the mean clock arrival at the block's port
+registers.
 
 ======================================================== =========== ============ ============
 Ports                                                    Clock       Input delay  Output delay
@@ -108,37 +206,13 @@ Output stream, request, grant and frame pulse (south)    ``clk_dfe`` 460 ps     
 
 Every minimum delay is 0 ps. The uplink bus passes through two ``clk_dfe`` register stages, so ``ul_out_*``
 repeats ``ul_in_*`` exactly two cycles later. The first output beat follows a grant within 4 ``clk_dfe`` cycles.
-``rst_core_n`` and ``rst_dfe_n`` reach only synchronisers, so they have no input budget. The scan ports carry a
-4 ns input and output delay on every scanned domain's clock in scan shift, and a 4 ns bound in the functional
-modes.
-
-Resets
-------
-
-The three resets and their rules are specified in the interface document (Tubingenite-DLUR interface, Resets).
-The chip must keep the following.
-
-============== ============== ======================== =================================================
-Reset          Active         Timing at the port       Chip rule
-============== ============== ======================== =================================================
-``rst_fab_n``  low            Synchronous to           Asserted and released on ``clk_fab``, within the
-                              ``clk_fab``, 900 ps      900 ps input budget
-``rst_core_n`` low            Asynchronous             Synchronised inside for assertion and release
-``rst_dfe_n``  low            Asynchronous             Synchronised inside for assertion and release
-============== ============== ======================== =================================================
-
-Every reset must stay asserted for at least 64 ns with those clocks running. The chip reset asserts
-the fabric and core resets together, usually with the DFE reset, for at least 64 ns with ``clk_a`` running. It is
-the only reset that returns the applied mode to A, so a power-up sequence must use it. A fabric or core reset
-alone keeps the applied mode. After a core or DFE reset the core clears its grid for 256 ``clk_core`` cycles and
-``s_axis_tready`` stays low until that is done. The uplink registers have no reset, so the bus passes beats
-through every reset.
+``rst_core_n`` and ``rst_dfe_n`` reach only synchronisers and are bounded to the shortest period of their clocks.
 
 Power
 -----
 
-The block has one supply, VDD, and its ground, VSS. Both are brought out as straps 2.0 um wide on M8 and M9,
-which are the block's supply pins.
+The block has one supply, VDD, and its ground, VSS. Both are brought out as straps 2.0 um wide on M8 and M9, which
+are the block's supply pins.
 
 ======== ====== =========== ================================ =====================================
 Rail     Layer  Direction   Position of the first strap      Pitch
@@ -149,12 +223,11 @@ VDD      M8     horizontal  y = 9.41 um                      12.5 um, 13 straps
 VSS      M8     horizontal  y = 3.16 um                      12.5 um, 14 straps
 ======== ====== =========== ================================ =====================================
 
-Positions are the lower or left edge of the strap. Below M8 the grid is an M5 mesh on a 5.4 um pitch and an M6
-mesh on a 2.7 um pitch over the standard cell rails on M1 and M2, and an M5 grid over the macros' M4 supply pins.
+Positions are the lower or left edge of the strap. Below M8 the grid is an M5 and M6 mesh every 2.7 um over the
+standard cell rails on M1 and M2, which crosses the macros' M4 supply pins.
 
-The static IR drop limit of 3% per rail assumes that the chip feeds each rail from its own 16 um bumps every
-50 um in both directions, directly on the block's M9 straps, with the bump array centred on the block. Relative
-to the die's lower-left corner the bump centres stand at:
+The IR-drop figure assumes that the chip feeds each rail from its own 16 um bumps every 50 um in both directions,
+directly on the block's M9 straps. Relative to the block's lower left corner, in R0, the bump centres stand at:
 
 ======== =============================== ===============================
 Rail     Columns (x)                     Rows (y)
@@ -163,73 +236,28 @@ VDD      35.41 um + 50 um k, 5 columns   11.94 um + 50 um k, 4 rows
 VSS      4.16 um + 50 um k, 6 columns    36.94 um + 50 um k, 3 rows
 ======== =============================== ===============================
 
-The VSS pads of the first column overhang the west edge by 3.8 um. The analysis takes a feed point on the strap at
-each bump's centre and 6 um either side of it, 3 mW for each 256x128 macro and 1.5 mW for each two-clock macro
-on top of the power that their Liberty views give, and the cells' power from the sustained workload run. The
-drop of the chip's supply network up to the bumps adds to the block's, so the chip's IR-drop budget must be shared
-out between the two levels. A chip that places the bumps elsewhere relative to the block, or feeds it through its
-own straps, must analyse the block's drop again.
+The analysis takes a feed point on the strap at each bump's centre and 6 um either side of it. With 3 mW for each
+256x128 macro and 1.5 mW for each two-clock macro on top of their Liberty power, and the cells' power from the
+sustained workload, the block's own drop is 2.84% on VDD and 2.23% on VSS of the 0.7 V supply, against a limit of
+3% per rail. That drop counts from the bumps, and the drop of the package, the bumps and any chip wiring above
+them adds to it. A chip that allows 3% per rail in all therefore has 0.16% left on VDD and 0.77% on VSS above the
+bumps. In a mirrored instance the bump positions relative to the block mirror as well (VDD columns at 25.41 um +
+50 um k), so one bump array with the VDD and VSS columns 18.75 um apart cannot serve R0 and MY instances alike.
+A chip that places the bumps elsewhere relative to the block, or feeds it through its own straps, must analyse the
+block's drop again.
 
-Hand-off views
---------------
-
-``make handoff`` writes the views into ``build/handoff/`` from the flow's final layout, running the flow first
-where the layout is out of date, and then reads them back. ``make handoff-check`` runs the read-back again.
-
-================================== ==================================================================
-File                               Content
-================================== ==================================================================
-``dlur.gds``                       Final layout, a copy of the flow's final GDS
-``dlur.lef``                       Abstract with pins, supply straps and every layer blocked
-``dlur.v``                         Final netlist, without taps and fill cells
-``dlur_mode_a_<corner>.lib``       Timing view of mode A at SS, TT and FF
-``dlur_mode_b_<corner>.lib``       Timing view of mode B at SS, TT and FF
-``dlur_<corner>.spef``             Extracted parasitics with coupling capacitance, at SS, TT and FF
-``sdc/``                           The constraint files of the three modes and the two that they source
-``pin_order_south.csv``            South edge pin order, for the DFE
-``pin_order_north.csv``            North edge pin order, for the uplink compressor
-================================== ==================================================================
-
-=========== ========== ============
-Corner      Supply     Temperature
-=========== ========== ============
-SS          0.63 V     100 C
-TT          0.70 V     25 C
-FF          0.77 V     0 C
-=========== ========== ============
-
-Each timing view is written in a session of its own, with the libraries of one corner only, because a view
-written with several corners loaded takes the slow corner's clock-to-output and hides hold misses at the chip.
-The views are written from copies of the constraints without their ``set_driving_cell`` lines. With a driving
-cell on the clock and data ports the model counts that cell into every arc, and the chip would read hold at the
-block as better than it is. The chip's own constraints give the real drivers. The model leaves out exceptions
-that are given with ``-to`` or ``-through`` (the bounds on the scan outputs and between clock domains), so its
-arcs at those pins can be tighter than the block's own timing. Scan shift has constraints but no timing view.
-
-The mode A session of each corner extracts the parasitics, writes the SPEF and reads it back, and every view of
-that corner is timed from the file as read. The kit has one set of extraction rules, so the three SPEF files
-carry the same resistance and capacitance and differ only in the numbering of coupling nodes.
-
-The read-back fails the target if any of the following does not hold:
-
-* every view exists and is not empty;
-* the netlist links, and with each SPEF on a freshly linked netlist every driver that has a load is annotated
-  (drivers of unused macro outputs and of a few unloaded cells have no wire and are listed as a note);
-* the abstract is a block of the layout's outline, with exactly the netlist's ports as signal pins in the same
-  direction, and VDD and VSS as supply pins;
-* each timing view has a cell ``dlur`` with exactly the netlist's ports and at least one timing arc;
-* the GDS has the single top cell ``dlur`` at the abstract's size and equals the flow's final GDS.
-
-The read-back does not compare the views' timing with the block's own timing, and no chip-level run has used
-them yet.
-
-Estimates
----------
+Left out of the views
+---------------------
 
 The kit's 256x128 and two-clock 128x64 macros have a Liberty view at the typical corner only, which every corner
-reads with an on-chip variation of 10% in place of the cells' 5%. The block's slack at SS and FF and the grid
-read margin therefore rest on typical macro timing, and these figures are estimates. The timing views contain no
-arc through a macro, because no port reaches a macro without a register between them, but they stand for a block
-whose internal timing at SS and FF is only estimated. The macro power in the IR-drop analysis is the
-assumed 3 mW and 1.5 mW per macro, not a figure from the macro models. The macros have no layout in the kit, so
-they are empty cells in ``dlur.gds``, and the chip must merge the real macro layouts before its own DRC and LVS.
+reads with an on-chip variation of 10% in place of the cells' 5%. The block's slack at SS and FF, the grid read
+margin and the macros' power in every figure therefore rest on typical macro timing and power, and these figures
+are estimates. The timing views contain no arc through a macro, because no port reaches a macro without a register
+between them, but they stand for a block whose internal timing at SS and FF is only estimated. The macro power in
+the IR-drop analysis is the assumed 3 mW and 1.5 mW per macro on top of the Liberty power. The macros have no
+layout in the kit, so they are empty cells in ``dlur.gds``, and the chip must merge the real macro layouts before
+its DRC and LVS.
+
+A timing model leaves out exceptions that are given with ``-to`` or ``-through`` (the bounds on the scan outputs
+and between clock domains), so its arcs at those pins can be tighter than the block's own timing. No chip-level
+run has used the views yet.

@@ -6,8 +6,8 @@ LTE carrier (15 kHz, 100 PRBs) on a 256-bit stream, holds two symbols of each ca
 closed symbol to the DFE's IFFT in bin order on a 64-bit stream after a request and grant. Software controls it
 through an AHB-Lite slave. A 512-bit uplink bus passes through on its way north.
 
-This document states what is seen at the ports and registers. The internal structure, the rates and the derivation
-of every figure are in the specification.
+The internal structure, the rates and the derivation of every figure are in the specification
+(Tubingenite-DLUR specification).
 
 Parameters
 ----------
@@ -15,8 +15,8 @@ Parameters
 ============= ======= ======= ==========================================================
 Parameter     Default Legal   Effect
 ============= ======= ======= ==========================================================
-LANES         12      6, 12   Expander lanes, one PRB per core cycle at 12, per two at 6
-SCAN_CHAINS   32      1..64   Width of the scan ports, set after the first synthesis
+LANES         6       6, 12   Expander lanes, one PRB per core cycle at 12, per two at 6
+SCAN_CHAINS   40      1..64   Width of the scan ports, set after the first synthesis
 ============= ======= ======= ==========================================================
 
 Ports
@@ -163,12 +163,11 @@ out of carrier  A placed NR PRB has p >= 106 while the applied mode is B        
 =============== ======================================================================= ========================
 
 A malformed header is not also checked for range. A malformed or range-error section pushes nothing into the core.
-A truncated section is passed on with the PRBs it received. A
-header with ``s_axis_tlast`` high and a valid numPrbu is truncated with no PRB, and nothing is passed on for it. A
-late PRB is dropped. An out-of-carrier PRB is written to the grid, counted, and never sent, because the mode B
-merge reads only words 0 to 317 of the NR grid. The out-of-carrier count uses the mode applied when the PRB is
-written, so an NR PRB with p >= 106 for the first frame after a switch to mode B is not counted when it is written
-before the switch.
+A truncated section is passed on with the PRBs it received. A header with ``s_axis_tlast`` high and a valid numPrbu
+is truncated with no PRB, and nothing is passed on for it. A late PRB is dropped. An out-of-carrier PRB is written
+to the grid, counted, and never sent, because the mode B merge reads only words 0 to 317 of the NR grid. The
+out-of-carrier count uses the mode applied when the PRB is written, so an NR PRB with p >= 106 for the first frame
+after a switch to mode B is not counted when it is written before the switch.
 
 Symbols and slots
 -----------------
@@ -441,7 +440,7 @@ release alike.
 * The AHB address-phase registers are reset directly by ``rst_fab_n``. The rest of the fabric logic is reset by a
   registered copy one cycle later. An AHB transfer whose address phase falls in the first cycle after the release
   is captured and completes normally. Because the registered copy is released before that transfer's data phase,
-  no wait state is inserted in practice; ``ahb_hreadyout`` would hold the data phase if the register logic were
+  no wait state is inserted in practice. ``ahb_hreadyout`` would hold the data phase if the register logic were
   still in reset.
 * CTRL, CLOSE_LEAD, GAIN_NR and GAIN_LTE return to their reset values. Ingress is disabled and mode A is requested.
   The new gains and CLOSE_LEAD reach the core and the timer as after any write.

@@ -5,8 +5,7 @@ Tubingenite-DLUR (``dlur``) is the downlink U-plane receiver for one antenna of 
 takes O-RAN 7.2x sections for one NR 100 MHz carrier (30 kHz, 273 PRBs) and one LTE 20 MHz carrier (15 kHz,
 100 PRBs) from the fabric, places them in frequency-domain grids, and hands each symbol to the DFE's shared IFFT in
 bin order. The block is hardened flat in ASAP7, and the chip holds eight copies. The ports, registers, drop rules
-and reset behaviour seen from outside are in the interface document (Tubingenite-DLUR interface). This document
-gives the structure and derives the sizes, rates and margins.
+and reset behaviour seen from outside are in the interface document (Tubingenite-DLUR interface).
 
 Figures that rest on the kit's fakeram timing are estimates, because those macros have a typical-corner Liberty
 only. They are marked (est.).
@@ -156,10 +155,10 @@ LTE   3     2                            1, masked 6                            
 The block is built with 6 lanes (see Size), so the expander gives one PRB every two cycles and limits masked NR
 and LTE PRBs alike to one every two cycles when the merger is idle. At 12 lanes a masked NR PRB would go at one a
 cycle and a masked LTE PRB at one every two, as the table shows. The merger runs at its full rate only while the
-prefetch FIFO has room. Over a symbol its duty is the output rate over its own, about 44% in mode A (983.04 M beats/s out of
-2211.84) and 50% in mode B, so the LTE writer keeps on average about 2.1 accesses a cycle during an LTE merge. A
-masked LTE section during an LTE merge therefore runs below the ingress rate (0.45 PRB per core cycle in mode A),
-the ingress FIFO fills, and ``s_axis_tready`` falls until the merge ends. Nothing is lost.
+prefetch FIFO has room. Over a symbol its duty is the output rate over its own, about 44% in mode A
+(983.04 M beats/s out of 2211.84) and 50% in mode B, so the LTE writer keeps on average about 2.1 accesses a cycle
+during an LTE merge. A masked LTE section during an LTE merge therefore runs below the ingress rate (0.45 PRB per
+core cycle in mode A), the ingress FIFO fills, and ``s_axis_tready`` falls until the merge ends. Nothing is lost.
 
 Rates
 ~~~~~
@@ -318,9 +317,10 @@ Output
 
 The output controller raises ``dfe_sym_req`` when a symbol's first entry is at the FIFO head, keeps the symbol's
 tags in its own registers from then on, and sends two beats per entry after the grant. With the first entry
-already at the head, the first beat follows the grant within the interface's four cycles. After a flush caused by
-a core reset, it sends zero beats with ``m_axis_tuser[2]`` set up to the symbol's length (2,048 beats for NR, 1,024
-for LTE), so a request once raised is always served in full.
+already at the head, the first beat follows the grant within the interface's four cycles. The request and its
+carrier are held until the grant through a core or fabric reset. After a flush caused by a core reset, the
+controller sends zero beats with ``m_axis_tuser[2]`` set up to the symbol's length (2,048 beats for NR, 1,024 for
+LTE), so a request once raised is always served in full.
 
 Mode switch
 -----------
@@ -371,7 +371,9 @@ A two-clock FIFO is flushed from either side. The side in reset raises a flush r
 it through its synchroniser, clears its own pointer and Gray copy, holds them cleared and returns an acknowledge.
 The requesting side then clears its pointers and keeps its port closed until the acknowledge falls after the
 release. No side clears a pointer that the other samples, so the other domain never sees a partly cleared Gray
-value. A close event in flight across the DFE-to-core crossing is dropped by either reset.
+value. A reset does not set the handshake's state to a fixed value, because it must not cut a handshake under way.
+From every state the handshake reaches idle through a full flush, and the port stays closed until then. A close
+event in flight across the DFE-to-core crossing is dropped by either reset.
 
 The chip reset is the fabric and core resets asserted together. Only it clears the applied mode. While both are
 asserted, the mux select is forced to ``clk_a`` before the mux's synchronisers, so that ``clk_core`` runs from a
@@ -545,26 +547,10 @@ buffers, 460 clock buffers and 3,500 hold and repair buffers come on top of the 
 size is therefore corrected to about 50,000 cells at synthesis and 61,500 placed. Six lanes halve the masked rates
 and the expander rate. In mode B the expander gives 368.64 M PRB/s, 74% of the ingress line rate.
 
-Rules from the second review
-----------------------------
-
-The following rules settle the cases of the second review (S1 to S5 in the design review), and each is also
-stated where it belongs above.
-
-* In scan shift only ``u_gate_a`` is forced open. ``u_gate_b``'s test enable is tied low and its functional
-  enable is low while ``test_mode`` is high.
-* Reset assertion is synchronised as well as release. A two-clock FIFO's side stops the other side with a request
-  and acknowledge before clearing its pointers, and the minimum reset lengths include that handshake.
-* ``rst_fab_n`` is synchronous to ``clk_fab`` for assertion and release, with a 900 ps input delay, and is timed to
-  every capture register.
-* ``dfe_sym_req`` and ``dfe_sym_carrier`` are held until the grant through a core or fabric reset. A flushed symbol
-  is sent in full as flagged zeros.
-* The applied mode is kept in a register that a core reset alone does not clear, and only a chip reset clears it.
-
 RTL freeze
 ----------
 
-The RTL is frozen as of the commit that sets LANES to 6 (the last change to ``rtl/``). From then on coverage runs
-in CI with the bench and the mutants, and an RTL change needs a reason from a sign-off report, a review finding or
-a failing test. The outline joins the locked targets at this point: a die of 260.82 x 173.88 um (3:2) with a core
-of 256.50 x 169.56 um at 52.2% starting utilization.
+The RTL is frozen as of the commit that sets LANES to 6 (the last change to the logic in ``rtl/``). From then on
+coverage runs in CI with the bench and the mutants, and an RTL change needs a reason from a sign-off report, a
+review finding or a failing test. The outline joins the locked targets at this point: a die of 260.82 x 173.88 um
+(3:2) with a core of 256.50 x 169.56 um at 52.2% starting utilization.

@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Write the supply feed points under the chip's bumps for the IR-drop analysis.
-
-Each rail has a 16 um bump every 50 um in both directions, and the rows of the two rails alternate 25 um
-apart. The bump array is centred on the die. An odd number of rows is centred on its height, so that each
-rail's rows lie symmetric about the middle, and each rail's columns stand over its own straps, at the strap
-phase that centres them best on its width. The rail with fewer columns takes the outer rows, so that both
-rails get about as many bumps. The chip places every copy of the block at this offset to its bump grid.
-A feed point is placed on the strap under each bump, at the bump's centre and 6 um either side of it.
-"""
 import argparse
 import math
 import re
@@ -56,6 +47,7 @@ def vertical_straps(straps):
     return sorted({x1 for x1, y1, x2, y2 in straps if abs(x1 - x2) < 1e-6})
 
 
+# columns over the rail's straps, at the strap phase that best centres them on the die
 def bump_columns(die, strap_xs):
     x0, y0, x1, y1 = die
     best = None
@@ -72,6 +64,7 @@ def bump_columns(die, strap_xs):
     return best[1]
 
 
+# an odd number of rows centred on the die, so each rail's rows lie symmetric about the middle
 def bump_rows(die):
     x0, y0, x1, y1 = die
     height = y1 - y0
@@ -82,6 +75,7 @@ def bump_rows(die):
     return [first + ROW_STEP * k for k in range(count)]
 
 
+# feed points on the strap under each bump, at its centre and 6 um either side
 def feed_points(straps, columns, rows):
     points = []
     for bump_x in columns:
@@ -110,6 +104,7 @@ def main():
             sys.exit("bump_sources: no vertical %s strap on %s" % (rail, args.layer))
         columns[rail] = bump_columns(die, strap_xs)
 
+    # The rail with fewer columns takes the outer rows, so both rails get about as many bumps.
     rows = bump_rows(die)
     outer = min(("VDD", "VSS"), key=lambda rail: (len(columns[rail]), rail))
     rail_rows = {rail: rows[0::2] if rail == outer else rows[1::2] for rail in ("VDD", "VSS")}

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Count the block's cells by class from the synthesized netlist through each stage's DEF to the final layout,
-and append the hold and repair buffer report of the final layout."""
 import argparse
 import os
 import re

@@ -31,8 +31,7 @@ source $flow_dir/read_modes.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set block [ord::get_db_block]
 
-# Each chain of hold buffers or repair buffers is followed from its first cell to the pins that it feeds, which
-# are classed by what they are, and back to the pin that drives it.
+# hold and repair buffer chains, traced to their loads and driver
 proc buffered {inst kinds} {
   expr {[cell_class $inst] in $kinds}
 }

@@ -78,7 +78,7 @@ floorplan-check: $(PNR_BUILD)/detail_place.odb
 		--floorplan $(PNR_BUILD)/floorplan.def --placed $(PNR_BUILD)/detail_place.def \
 		--chains $(PNR_BUILD)/scan_chains.txt
 
-# clock tree, routing, repairs on the routed design, fill and the final views
+# clock tree to final layout
 ROUTE_COMMON := flow/corner_libs.tcl flow/read_modes.tcl $(FLOW_SDCS)
 $(eval $(call pnr_stage,cts,$(PNR_BUILD)/detail_place.odb $(ROUTE_COMMON) flow/scan_procs.tcl,$(PNR_BUILD)/detail_place.odb))
 $(eval $(call pnr_stage,global_route,$(PNR_BUILD)/cts.odb $(ROUTE_COMMON),$(PNR_BUILD)/cts.odb))
@@ -109,7 +109,7 @@ $(PNR_BUILD)/final.png: $(PNR_BUILD)/final.gds flow/gds_picture.py
 
 pnr-gds: $(PNR_BUILD)/final.gds
 
-# timing of each stage, one session a mode and corner: setup and hold at the slow corner, hold at the fast one
+# timing of each stage, one session per mode and corner
 ROUTE_STAGES := cts global_route detail_route eco final
 STAGE_CORNERS ?= SS FF
 parasitics_of = $(if $(filter cts,$(1)),placement,$(if $(filter global_route,$(1)),global_routing,extract))
@@ -128,7 +128,7 @@ $(PNR_BUILD)/$(1)_timing.txt: $(PNR_BUILD)/$(1).odb flow/stage_timing.tcl $(ROUT
 endef
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_timing,$(stage))))
 
-# stage times, timing, overflow and router markers in one table
+# flow summary
 $(PNR_BUILD)/pnr_report.txt: $(foreach stage,$(ROUTE_STAGES),$(PNR_BUILD)/$(stage)_timing.txt)
 	@{ echo "stage times, last run of each"; tac $(PNR_BUILD)/stage_times.txt | awk '!seen[$$1]++' | tac; \
 		echo; echo "timing"; cat $^; echo; \
@@ -136,7 +136,7 @@ $(PNR_BUILD)/pnr_report.txt: $(foreach stage,$(ROUTE_STAGES),$(PNR_BUILD)/$(stag
 		echo; echo "router markers"; grep -h -E 'router markers|violations' $(PNR_BUILD)/detail_route.log $(PNR_BUILD)/eco.log $(PNR_BUILD)/fill.log | tail -6; } > $@
 	@cat $@
 
-# cells by class from synthesis to the final layout, and the paths and corners that the hold and repair buffers serve
+# cell account by stage
 ACCOUNT_STAGES ?= scan_stitch detail_place cts global_route eco final
 $(foreach stage,$(filter-out final,$(ACCOUNT_STAGES)),$(eval $(PNR_BUILD)/$(stage).def: $(PNR_BUILD)/$(stage).odb ;))
 $(PNR_BUILD)/cell_account.txt: $(PNR_BUILD)/final.odb $(foreach stage,$(ACCOUNT_STAGES),$(PNR_BUILD)/$(stage).def) \
@@ -150,7 +150,7 @@ $(PNR_BUILD)/cell_account.txt: $(PNR_BUILD)/final.odb $(foreach stage,$(ACCOUNT_
 
 pnr-report: $(PNR_BUILD)/pnr_report.txt $(PNR_BUILD)/cell_account.txt
 
-# clock trees on the tree and the final databases: skew, insertion delay and clock-path slew in every mode and corner
+# clock tree checks, every mode and corner
 CLOCK_CHECK_DIR ?= $(PNR_BUILD)/clock_check
 CLOCK_CHECK_STAGES ?= cts final
 CLOCK_CHECK_MODES ?= $(PNR_MODES)

@@ -13,7 +13,7 @@ handoff_sdcs = $(foreach pair,$(handoff_pairs),$(HANDOFF_DIR)/sdc/dlur_$(pair).s
 handoff_readbacks = $(foreach pair,$(handoff_pairs),$(HANDOFF_DIR)/readback/dlur_$(pair).txt)
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dlur_$(corner).spef)
 handoff_views = $(HANDOFF_DIR)/dlur.gds $(HANDOFF_DIR)/dlur.lef $(HANDOFF_DIR)/dlur.v $(handoff_libs) $(handoff_spefs) \
-	$(handoff_sdcs) $(HANDOFF_DIR)/pin_order_south.csv $(HANDOFF_DIR)/pin_order_north.csv
+	$(handoff_sdcs) $(HANDOFF_DIR)/pin_order_south.csv $(HANDOFF_DIR)/pin_order_north.csv $(HANDOFF_DIR)/scan_chains.txt
 
 .PHONY: handoff handoff-check handoff-faults
 
@@ -25,6 +25,11 @@ $(HANDOFF_DIR)/dlur.gds: $(PNR_BUILD)/final.gds
 $(HANDOFF_DIR)/dlur.v: $(PNR_BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
+
+# scan chains in shift order, as stitched
+$(HANDOFF_DIR)/scan_chains.txt: $(PNR_BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(PNR_BUILD)/scan_chains.txt $@
 
 $(HANDOFF_DIR)/dlur.lef: $(PNR_BUILD)/final.odb flow/handoff_abstract.tcl $(FLOW_COMMON)
 	@mkdir -p $(HANDOFF_DIR)/log
@@ -49,8 +54,8 @@ endef
 
 handoff_inputs = $(PNR_BUILD)/final.odb flow/corner_libs.tcl flow/settings.tcl
 
-# Constraints: each mode and corner in a session of its own, from the flow's SDC read on the final layout, with the
-# budgets written out against their reference registers. The first mode of a corner also extracts its SPEF.
+# constraints per mode and corner, from the flow's SDC on the final layout
+# The first mode of a corner also extracts the corner's SPEF.
 # $(1) mode, $(2) corner
 define handoff_constraints
 $(HANDOFF_DIR)/sdc/dlur_$(1)_$(2).sdc $(HANDOFF_DIR)/slack/dlur_$(1)_$(2).txt \
@@ -94,8 +99,7 @@ $(HANDOFF_DIR)/pin_order_south.csv $(HANDOFF_DIR)/pin_order_north.csv &: $(PNR_B
 
 handoff: handoff-check handoff-faults
 
-# Every view is read back in fresh sessions: the netlist with each SPEF, the abstract by the placer, each timing
-# view and each set of constraints by the timer, and the GDS by KLayout against the abstract's outline and pins.
+# read-back of every view in fresh sessions
 handoff-check: $(handoff_views) $(handoff_readbacks) flow/handoff_check.tcl flow/handoff_gds.py
 	@mkdir -p $(HANDOFF_DIR)/log
 	@for view in $(handoff_views); do test -s $$view || { echo "FAIL handoff: $$view is empty"; exit 1; }; done
@@ -110,8 +114,7 @@ handoff-check: $(handoff_views) $(handoff_readbacks) flow/handoff_check.tcl flow
 	@cmp -s $(HANDOFF_DIR)/dlur.gds $(PNR_BUILD)/final.gds || { echo "FAIL handoff: dlur.gds differs from the final GDS"; exit 1; }
 	@echo "handoff views: PASS"
 
-# The read-back of the constraints once more on two planted faults, which it must reject: constraints that source
-# another file, and constraints whose late derate differs from the flow's.
+# planted faults that the constraint read-back must reject
 HANDOFF_FAULTS = $(HANDOFF_DIR)/faults
 handoff_fault_base = $(HANDOFF_DIR)/sdc/dlur_$(handoff_first_mode)_SS.sdc
 # $(1) fault name, $(2) text that the rejection must contain

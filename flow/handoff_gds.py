@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Compare the hand-off GDS with the abstract: one top cell of the abstract's size, and every pin of the abstract
-drawn on its layer's pin purpose with its name as a label inside it."""
 import argparse
 import re
 import sys

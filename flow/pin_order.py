@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Write the pin order of the block's north and south edges from the final DEF, one CSV file an edge.
-
-Each file lists every signal pin of its edge from west to east with its centre in microns. The script
-fails when an uplink bit does not leave at the x where it enters, because both neighbours rely on that.
-"""
 import argparse
 import csv
 import re

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Excerpts of a sign-off run for its run record: the worst paths, the clock trees, the cell account and the
-wall times, each copied from the reports that the run and the flow wrote."""
 import argparse
 import glob
 import json

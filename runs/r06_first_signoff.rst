@@ -13,7 +13,7 @@ structure   65 unread inputs: the AHB byte address, burst, size and protection b
 crossings   3,444 crossings had no entry. The synchronisers, Gray pointers, flush handshakes, resets and the
             held data of the event, configuration and counter crossings are now listed with their schemes.
 electrical  9 pins of the scan enable tree at 349 ps against the 320 ps limit. The modes hold scan_en by case
-            analysis, which hid the tree from repair; the ECO stage now frees scan_en and test_mode.
+            analysis, which hid the tree from repair. The ECO stage now frees scan_en and test_mode.
 drc, lvs    664,650 cells "not at their place in the GDS". The GDS merge read no cell LEF, so every flipped
             row stood one row (0.27 um) low. It now reads the cell LEFs and replaces each abstract with the
             cell's layout.

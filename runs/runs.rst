@@ -31,5 +31,5 @@ The records below give cause and fix for each run that changed the design or the
    r06_first_signoff
    r07_power_grid
 
-r08 is the whole sign-off run on commit 6c5ead6, which ended SIGNOFF PASS after the fixes of r06 and r07; its
+r08 is the whole sign-off run on commit 6c5ead6, which ended SIGNOFF PASS after the fixes of r06 and r07. Its
 figures are recorded in runs/signoff.csv.
