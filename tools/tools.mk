@@ -29,7 +29,7 @@ $(SYNTH_DIR)/dlur.v: tools/synth.tcl $(RTL_SOURCES) $(wildcard constraints/*.sdc
 
 synth: $(SYNTH_DIR)/dlur.v
 
-# equivalence references: the RTL as written, and without the scan outputs for the scanned layout
+# equivalence references, with and without scan_out
 $(SYNTH_DIR)/ref/dlur_ref.v: $(RTL_SOURCES)
 	@mkdir -p $(@D)
 	$(SYNTH) ref --top dlur $(addprefix --lib ,$(equiv_libs)) --findings $(@D)/findings.txt -o $@ $(RTL_SOURCES)
@@ -55,7 +55,7 @@ equiv-placed: $(PLACED_NETLIST) $(SYNTH_DIR)/ref/dlur_ref_noscan.v tools/eqcheck
 	cd $(realpath $(SYNTH_DIR))/equiv_placed && $(EQUIV) --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -1 run.log; exit $$status
 
-# own checks, four states; the scripts fill in {files}, {top} and {work}
+# four-state simulation for the checks
 SIM_CHECK = $(SIM) --timescale 1ns/1ps --threads 4 --build-threads 4 --cache {work}/cache -f {files} --top {top}
 SIM_CHECK_NETLIST = -nospecify
 
