@@ -127,7 +127,7 @@ define handoff_expect_fail
 	fi; grep '^FAIL handoff' $(HANDOFF_FAULTS)/$(1).log; echo "caught handoff fault $(1)"
 endef
 
-handoff-faults: $(handoff_readbacks)
+handoff-faults: $(handoff_readbacks) $(HANDOFF_DIR)/dlur.lef $(HANDOFF_DIR)/dlur.gds flow/handoff_gds.py
 	@mkdir -p $(HANDOFF_FAULTS)
 	@{ cat $(handoff_fault_base); echo "source constraints/dlur_common.sdc"; } > $(HANDOFF_FAULTS)/sourcing.sdc
 	$(call handoff_expect_fail,sourcing,runs source)
@@ -135,3 +135,10 @@ handoff-faults: $(handoff_readbacks)
 		> $(HANDOFF_FAULTS)/derate.sdc
 	@! cmp -s $(handoff_fault_base) $(HANDOFF_FAULTS)/derate.sdc || { echo "the derate fault was not planted"; exit 1; }
 	$(call handoff_expect_fail,derate,worst setup slack)
+	@awk '!done && /^ *RECT / { $$3 += 0.1; $$5 += 0.1; done = 1 } { print }' $(HANDOFF_DIR)/dlur.lef \
+		> $(HANDOFF_FAULTS)/moved_pin.lef
+	@if $(PYTHON) flow/handoff_gds.py $(HANDOFF_DIR)/dlur.gds $(HANDOFF_FAULTS)/moved_pin.lef \
+		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(HANDOFF_FAULTS)/moved_pin.log 2>&1 \
+		|| ! grep -q 'not drawn as a pin' $(HANDOFF_FAULTS)/moved_pin.log; then \
+		tail -3 $(HANDOFF_FAULTS)/moved_pin.log; echo "NOT CAUGHT handoff fault moved_pin"; exit 1; \
+	fi; grep -m1 '^FAIL handoff' $(HANDOFF_FAULTS)/moved_pin.log; echo "caught handoff fault moved_pin"

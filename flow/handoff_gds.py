@@ -75,6 +75,8 @@ def main():
                 labels[(layer_name, shape.text_string)].append(shape.text_dpos)
 
     dbu = layout.dbu
+    drawn = {(layer_name, polygon.bbox()) for layer_name, region in regions.items() for polygon in region.each()
+             if polygon.is_box()}
     checked = 0
     for pin, info in sorted(pins.items()):
         if not info["shapes"]:
@@ -83,8 +85,12 @@ def main():
         for layer_name, shape in info["shapes"]:
             if layer_name not in regions:
                 continue
-            wanted = db.Region(shape.to_itype(dbu))
-            if not (wanted - regions[layer_name]).is_empty():
+            box = shape.to_itype(dbu)
+            if (layer_name, box) in drawn:
+                checked += 1
+                continue
+            wanted = db.Region(box)
+            if not (wanted - regions[layer_name].interacting(wanted)).is_empty():
                 failures.append(f"{pin}: the abstract's {layer_name} shape {shape} is not drawn as a pin in the GDS")
             checked += 1
         found = [point for layer_name, shape in info["shapes"] for point in labels.get((layer_name, pin), [])
