@@ -9,8 +9,9 @@ set core_source clk_a
 create_generated_clock -name clk_core -source [get_ports $core_source] -master_clock $core_source -divide_by 1 \
     [get_pins u_clock_mux.u_core_clock_or/Y]
 
-# functional mode
+# functional mode, so scan and the mux bypass are off
 set_case_analysis 0 [get_ports test_mode]
+# functional mode, so every clock gate follows its own enable
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] dlur_common.sdc]

@@ -9,8 +9,9 @@ set core_source clk_a
 create_generated_clock -name clk_core -source [get_ports $core_source] -master_clock $core_source -divide_by 1 \
     [get_pins u_clock_mux.u_core_clock_or/Y]
 
-# shift mode, mux bypassed
+# shift mode, so the mux is bypassed
 set_case_analysis 1 [get_ports test_mode]
+# shift mode, so every flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] dlur_common.sdc]
