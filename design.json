@@ -76,7 +76,8 @@
    "tb/dfe_model.sv",
    "tb/dlur_tb.sv",
    "tb/ingress_driver.sv",
-   "tb/output_monitor.sv"
+   "tb/output_monitor.sv",
+   "tb/reset_sweep.sv"
   ],
   "inc": [],
   "data": [
@@ -93,7 +94,8 @@
    "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+11",
    "+test=errors",
    "+test=ahb_uplink",
-   "+test=long_frame"
+   "+test=long_frame",
+   "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5"
   ]
  },
  "spec": "doc/spec.rst",

@@ -74,9 +74,11 @@ module dfe_model (
       req_after_grant <= 0;
     end
 
+    // a DFE reset ends a granted symbol, and with it the wait for its first beat
     if (rst_dfe_n !== 1'b1) begin
       grant_pending <= 1'b0;
       req_seen <= 1'b0;
+      waiting_first_beat <= 0;
     end
     else begin
       if (req_seen && sym_req !== 1'b1 && req_after_grant == 0 && !sym_grant)

@@ -173,6 +173,23 @@ module dlur_tb;
     .sym_carrier (dfe_sym_carrier)
   );
 
+  reset_sweep u_reset_sweep (
+    .clk_fab         (clk_fab),
+    .clk_a           (clk_a),
+    .clk_dfe         (clk_dfe),
+    .s_axis_tvalid   (s_axis_tvalid),
+    .s_axis_tready   (s_axis_tready),
+    .m_axis_tdata    (m_axis_tdata),
+    .m_axis_tvalid   (m_axis_tvalid),
+    .m_axis_tready   (m_axis_tready),
+    .m_axis_tuser    (m_axis_tuser),
+    .dfe_sym_req     (dfe_sym_req),
+    .dfe_frame_pulse (dfe_frame_pulse),
+    .rst_fab_n       (rst_fab_n),
+    .rst_core_n      (rst_core_n),
+    .rst_dfe_n       (rst_dfe_n)
+  );
+
   // case files
   localparam int MAX_SECTIONS = 512;
   localparam int MAX_BEATS = 16384;
@@ -254,6 +271,9 @@ module dlur_tb;
   endfunction
 
   task automatic load_case();
+    // the reset sweep makes its own sections and settings
+    if (test_name == "reset_sweep")
+      return;
     case_folder = {"tests/cases/", test_name, "/"};
     for (int i = 0; i < 64; i++)
       config_words[i] = 32'hx;
@@ -1100,7 +1120,7 @@ module dlur_tb;
     chip_reset(64);
     wait_ready();
     u_ahb.read_expect(REG_ID, ID_VALUE);
-    if (test_name != "ahb_uplink")
+    if (test_name != "ahb_uplink" && test_name != "reset_sweep")
       configure();
     case (test_name)
       "workload":    test_workload();
@@ -1112,6 +1132,7 @@ module dlur_tb;
       "errors":      test_errors();
       "ahb_uplink":  test_ahb_uplink();
       "long_frame":  test_long_frame();
+      "reset_sweep": u_reset_sweep.run();
       default:       fail({"unknown test ", test_name});
     endcase
     finish_run();

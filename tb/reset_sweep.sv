@@ -1,0 +1,1107 @@
+import dlur_tb_pkg::*;
+
+module reset_sweep (
+  input logic        clk_fab,
+  input logic        clk_a,
+  input logic        clk_dfe,
+  input logic        s_axis_tvalid,
+  input logic        s_axis_tready,
+  input logic [63:0] m_axis_tdata,
+  input logic        m_axis_tvalid,
+  input logic        m_axis_tready,
+  input logic [7:0]  m_axis_tuser,
+  input logic        dfe_sym_req,
+  input logic        dfe_frame_pulse,
+  input logic        rst_fab_n,
+  input logic        rst_core_n,
+  input logic        rst_dfe_n
+);
+
+  // reset combinations and domains
+  localparam int FABRIC = 0;
+  localparam int CORE = 1;
+  localparam int DFE = 2;
+  localparam int ALL = 3;
+  localparam string COMBO_NAMES [4] = '{"fabric", "core", "dfe", "all"};
+
+  // crossings
+  localparam int CONFIG = 0;
+  localparam int COUNTERS_CROSSING = 1;
+  localparam int TIMER_EVENT = 2;
+  localparam int INGRESS_POINTERS = 3;
+  localparam int PREFETCH_POINTERS = 4;
+  localparam int FLUSH_FROM_CORE = 5;
+  localparam int FLUSH_FROM_FABRIC = 6;
+  localparam int FLUSH_FROM_DFE = 7;
+  localparam int CROSSINGS = 8;
+  localparam string CROSSING_NAMES [CROSSINGS] = '{"configuration", "counters", "timer event", "ingress pointers",
+                                                   "prefetch pointers", "flush from core", "flush from fabric",
+                                                   "flush from dfe"};
+
+  localparam real RESET_NS = 64.0;
+
+  // One window holds one transfer. Its request leaves at a known rising edge after the anchor (clock and edge
+  // count), and the span reaches the latest acknowledge seen back at the source with no reset in the way.
+  localparam int  WINDOWS = 11;
+  localparam int  WINDOW_CROSSINGS [WINDOWS] = '{TIMER_EVENT, CONFIG, COUNTERS_CROSSING, INGRESS_POINTERS,
+                                                 PREFETCH_POINTERS, FLUSH_FROM_CORE, FLUSH_FROM_CORE,
+                                                 FLUSH_FROM_FABRIC, FLUSH_FROM_FABRIC, FLUSH_FROM_DFE,
+                                                 FLUSH_FROM_DFE};
+  localparam bit  WINDOW_SECOND_HALF [WINDOWS] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0,
+                                                   1'b1};
+  localparam int  WINDOW_CLOCK [WINDOWS] = '{DFE, FABRIC, FABRIC, FABRIC, DFE, CORE, CORE, FABRIC, FABRIC, DFE,
+                                             DFE};
+  localparam int  WINDOW_EDGES [WINDOWS] = '{3, 6, 6, 2, 3, 5, 7, 3, 5, 5, 7};
+  localparam real WINDOW_SPAN [WINDOWS] = '{4.5, 6.5, 6.5, 6.5, 5.5, 7.5, 8.0, 6.5, 6.5, 5.0, 5.5};
+
+  localparam int  SWEEP_CYCLES = 256;
+
+  // probe section, sent in beats 3 to 50 in mode A
+  localparam int FIRST_PRB = 137;
+  localparam int SECTION_PRBS = 8;
+  localparam int CHECK_BEATS = 51;
+  localparam int NR_GUARD_OFFSET = 1638;
+
+  localparam int PLACED_ALL = 0;
+  localparam int PLACED_PREFIX = 1;
+
+  // NR symbol 1 start and close-to-request delay
+  localparam int NR_FIRST_START = 35584;
+  localparam int REQUEST_DELAY_MIN = 21;
+  localparam int REQUEST_DELAY_MAX = 22;
+
+  // The ingress port closes a fixed number of edges after a reset edge. After a core reset these are three
+  // clk_core edges, two clk_fab edges and the tready register. After a DFE release the timer-event crossing
+  // and the start of the sweep come first.
+  real core_close_ns;
+  real dfe_sweep_close_ns;
+  int  delay_min = 1 << 30;
+  int  delay_max = -(1 << 30);
+
+  bit  active = 1'b0;
+  logic [15:0] gain_now = 16'h4000;
+  int  crossing_now = 0;
+  int  combo_now = 0;
+  int  cycle_now = 0;
+  int  window_now = 0;
+  real request_now = 0.0;
+  real anchor = 0.0;
+  int  episodes = 0;
+  int  starts [CROSSINGS][4];
+  int  tag = 0;
+
+  function automatic void episode_fail(input string message);
+    string crossing;
+    crossing = CROSSING_NAMES[crossing_now];
+    if (WINDOW_SECOND_HALF[window_now])
+      crossing = {crossing, " release"};
+    fail($sformatf("%s, %s reset in cycle %0d, %0.3f ns after the request at %0.3f ns: %s", crossing,
+                   COMBO_NAMES[combo_now], cycle_now, start_now, request_now, message));
+  endfunction
+
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime)
+      #(time_ns - $realtime);
+  endtask
+
+  // cycle counts
+  longint dfe_cycle = 0;
+  always @(posedge clk_dfe)
+    dfe_cycle <= dfe_cycle + 1;
+
+  int  accepted_beats = 0;
+  real last_accept = 0.0;
+  always @(posedge clk_fab)
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      accepted_beats <= accepted_beats + 1;
+      last_accept <= $realtime;
+    end
+
+  // reset drive
+  logic [2:0] low = 3'b000;
+  logic [2:0] hold_pending = 3'b000;
+  event       hold_started;
+  logic [2:0] releasing = 3'b000;
+  real release_at [3] = '{default: 0.0};
+  real fall_time [3] = '{default: -1.0e6};
+  real rise_time [3] = '{default: -1.0e6};
+
+  bit  pulse_after_dfe_reset = 1'b1;
+  bit  pulse_in_dfe_reset = 1'b0;
+  bit  offer_after_reset = 1'b1;
+  logic [11:0] first_addresses [$];
+  logic [31:0] first_values [$];
+
+  function automatic void set_first_write(input logic [11:0] address, input logic [31:0] value);
+    first_addresses.delete();
+    first_values.delete();
+    first_addresses.push_back(address);
+    first_values.push_back(value);
+  endfunction
+
+  function automatic void add_first_write(input logic [11:0] address, input logic [31:0] value);
+    first_addresses.push_back(address);
+    first_values.push_back(value);
+  endfunction
+
+  function automatic void drive(input int domain, input logic value);
+    case (domain)
+      FABRIC: dlur_tb.rst_fab_n = value;
+      CORE:   dlur_tb.rst_core_n = value;
+      default: dlur_tb.rst_dfe_n = value;
+    endcase
+  endfunction
+
+  // AHB accesses from every process go through one queue, so they keep their order and the simulator builds
+  // the bus tasks once
+  typedef struct packed {
+    logic        write;
+    logic        immediate;
+    logic [11:0] address;
+    logic [31:0] data;
+  } access_t;
+
+  access_t     access_queue [$];
+  real         access_posted [$];
+  int          accesses_posted = 0;
+  int          accesses_done = 0;
+  logic [31:0] access_results [int];
+  event        access_waiting;
+  event        access_finished;
+
+  task automatic post_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                             input bit immediate = 1'b0);
+    access_queue.push_back({write, immediate, address, data});
+    access_posted.push_back($realtime);
+    accesses_posted++;
+    -> access_waiting;
+  endtask
+
+  task automatic read_value(input logic [11:0] address, output logic [31:0] value);
+    int ticket;
+    ticket = accesses_posted;
+    post_access(1'b0, address, 32'h0);
+    while (accesses_done <= ticket)
+      @(access_finished);
+    value = access_results[ticket];
+    access_results.delete(ticket);
+  endtask
+
+  initial forever begin
+    access_t     access;
+    real         posted;
+    logic [31:0] value;
+    while (accesses_posted == accesses_done)
+      @(access_waiting);
+    access = access_queue.pop_front();
+    posted = access_posted.pop_front();
+    value = 32'h0;
+    if (access.immediate && $realtime != posted)
+      episode_fail($sformatf("bench schedule: access in the first cycle after the reset delayed by %0.3f ns",
+                             $realtime - posted));
+    if (access.write && access.immediate)
+      dlur_tb.u_ahb.write_ok_now(access.address, access.data);
+    else if (access.write)
+      dlur_tb.u_ahb.write_ok(access.address, access.data);
+    else
+      dlur_tb.u_ahb.read_ok(access.address, value);
+    access_results[accesses_done] = value;
+    accesses_done++;
+    -> access_finished;
+  end
+
+  // A fabric reset starts at the next falling edge unless the caller stands on one. A second holder of a low
+  // reset extends it.
+  task automatic hold(input int domain, input bit aligned = 1'b0);
+    if (domain == FABRIC && !aligned)
+      @(negedge clk_fab);
+    if (release_at[domain] < $realtime + RESET_NS)
+      release_at[domain] = $realtime + RESET_NS;
+    if (!low[domain]) begin
+      low[domain] = 1'b1;
+      releasing[domain] = 1'b1;
+      fall_time[domain] = $realtime;
+      drive(domain, 1'b0);
+      hold_pending[domain] = 1'b1;
+      -> hold_started;
+      if (domain == FABRIC)
+        gain_now = 16'h4000;
+    end
+  endtask
+
+  real start_now = 0.0;
+
+  task automatic reset_combo(input int combo);
+    if (combo == CORE || combo == ALL)
+      hold(CORE);
+    if (combo == DFE || combo == ALL)
+      hold(DFE);
+    if (combo == FABRIC || combo == ALL)
+      hold(FABRIC);
+  endtask
+
+  // reset holders
+  for (genvar domain = 0; domain < 3; domain++) begin : g_holder
+    initial forever begin
+      logic [11:0] addresses [$];
+      logic [31:0] values [$];
+      bit          offer;
+      while (!hold_pending[domain])
+        @(hold_started);
+      hold_pending[domain] = 1'b0;
+
+      // inputs in reset
+      fork
+        begin
+          #20;
+          if (domain == FABRIC && low[FABRIC])
+            post_access(1'b1, REG_GAIN_LTE, 32'h0000_1357);
+          if (domain == DFE) begin
+            @(negedge clk_dfe);
+            if (low[DFE])
+              dlur_tb.u_dfe.grant_now();
+            #10;
+            if (pulse_in_dfe_reset && low[DFE])
+              dlur_tb.u_dfe.pulse_frame();
+          end
+        end
+      join_none
+
+      while ($realtime < release_at[domain] - 0.0005)
+        #(release_at[domain] - $realtime);
+      drive(domain, 1'b1);
+      low[domain] = 1'b0;
+      rise_time[domain] = $realtime;
+      addresses = first_addresses;
+      values = first_values;
+      offer = offer_after_reset;
+
+      if (domain == FABRIC) begin
+        foreach (addresses[i])
+          post_access(1'b1, addresses[i], values[i], i == 0);
+        if (offer)
+          offer_section();
+      end
+      else if (domain == CORE) begin
+        if (offer && !low[FABRIC])
+          offer_section();
+      end
+      else begin
+        dlur_tb.u_dfe.grant_now();
+        // The domain leaves reset at the third clk_dfe edge after the release, so the fourth edge takes the pulse.
+        if (pulse_after_dfe_reset) begin
+          repeat (3) @(posedge clk_dfe);
+          dlur_tb.u_dfe.pulse_frame();
+        end
+      end
+      releasing[domain] = 1'b0;
+    end
+  end
+
+  // first-cycle section, for NR symbol 5 whose slot is never open
+  int first_sections = 0;
+
+  task automatic offer_section();
+    push_section(5, 0, 1, 0);
+    first_sections++;
+    if (dlur_tb.u_ingress.tvalid !== 1'b1)
+      dlur_tb.u_ingress.offer_now();
+  endtask
+
+  task automatic wait_released();
+    #0;
+    while (low != 3'b000 || releasing != 3'b000 || accesses_done != accesses_posted)
+      @(negedge clk_fab);
+  endtask
+
+  // ports closed behind a reset
+  always @(posedge clk_fab) begin
+    if (active && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      if (!rst_core_n && $realtime > fall_time[CORE] + core_close_ns)
+        episode_fail($sformatf("s_axis beat taken at %0.3f ns, %0.3f ns into the core reset", $realtime,
+                               $realtime - fall_time[CORE]));
+      if (rst_core_n && rise_time[CORE] > fall_time[CORE]
+          && $realtime < rise_time[CORE] + SWEEP_CYCLES * period[CORE])
+        episode_fail($sformatf("s_axis beat taken at %0.3f ns, %0.3f ns after the core reset, during the sweep",
+                               $realtime, $realtime - rise_time[CORE]));
+      if (rise_time[DFE] > fall_time[DFE] && $realtime > rise_time[DFE] + dfe_sweep_close_ns
+          && $realtime < rise_time[DFE] + SWEEP_CYCLES * period[CORE])
+        episode_fail($sformatf("s_axis beat taken at %0.3f ns, %0.3f ns after the DFE reset, during the sweep",
+                               $realtime, $realtime - rise_time[DFE]));
+    end
+  end
+
+  // Output and request fall by the fourth clk_dfe cycle after the DFE reset is asserted, so they are low at
+  // the fifth edge. They stay low until the domain leaves reset at the third edge after the release.
+  int dfe_edges_low = 0;
+  int dfe_edges_high = 100;
+  always @(posedge clk_dfe) begin
+    if (rst_dfe_n === 1'b0) begin
+      dfe_edges_low <= dfe_edges_low + 1;
+      dfe_edges_high <= 0;
+    end
+    else begin
+      dfe_edges_low <= 0;
+      if (dfe_edges_high < 100)
+        dfe_edges_high <= dfe_edges_high + 1;
+    end
+    if (active && ((rst_dfe_n === 1'b0 && dfe_edges_low >= 4) || (rst_dfe_n === 1'b1 && dfe_edges_high < 4))
+        && (m_axis_tvalid !== 1'b0 || dfe_sym_req !== 1'b0))
+      episode_fail($sformatf("m_axis_tvalid %b, dfe_sym_req %b at %0.3f ns in the DFE reset", m_axis_tvalid,
+                             dfe_sym_req, $realtime));
+  end
+
+  // output capture
+  bit          recording = 1'b0;
+  logic [63:0] beat_data [$];
+  logic [7:0]  beat_user [$];
+
+  always @(posedge clk_dfe)
+    if (recording && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && rst_dfe_n === 1'b1) begin
+      beat_data.push_back(m_axis_tdata);
+      beat_user.push_back(m_axis_tuser);
+    end
+
+  // probe data, unique per RE and tag
+  function automatic logic [8:0] mantissa(input int section, input int prb, input int re, input bit quadrature);
+    int value;
+    value = 1 + ((section * 53 + prb * 24 + re * 2 + int'(quadrature)) * 37) % 200;
+    return quadrature ? 9'(-value) : 9'(value);
+  endfunction
+
+  function automatic logic [15:0] scaled(input logic [8:0] value, input logic [15:0] gain);
+    longint x;
+    longint y;
+    x = longint'($signed(value)) * 8;
+    y = (x * longint'(gain) + 8192) >>> 14;
+    if (y > 32767)
+      y = 32767;
+    if (y < -32768)
+      y = -32768;
+    return 16'(y);
+  endfunction
+
+  function automatic logic [31:0] expected_re(input int section, input int prb, input int re, input logic [15:0] gain);
+    return {scaled(mantissa(section, prb, re, 1'b1), gain), scaled(mantissa(section, prb, re, 1'b0), gain)};
+  endfunction
+
+  // NR section in slot 0 of subframe 0
+  task automatic push_section(input int symbol, input int first, input int count, input int section);
+    logic [255:0] beat;
+    beat = '0;
+    beat[3:0] = 4'b1001;
+    beat[27:22] = 6'(symbol);
+    beat[39:28] = 12'(section);
+    beat[48:40] = 9'(first);
+    beat[57:49] = 9'(count);
+    beat[69:58] = 12'hFFF;
+    beat[74:71] = 4'd9;
+    beat[78:75] = 4'd1;
+    dlur_tb.u_ingress.push(beat, 1'b0);
+    for (int prb = first; prb < first + count; prb++) begin
+      beat = '0;
+      for (int re = 0; re < 12; re++) begin
+        beat[18*re +: 9] = mantissa(section, prb, re, 1'b0);
+        beat[18*re + 9 +: 9] = mantissa(section, prb, re, 1'b1);
+      end
+      beat[219:216] = 4'd3;
+      dlur_tb.u_ingress.push(beat, prb == first + count - 1);
+    end
+  endtask
+
+  task automatic wait_taken(input int beats_before);
+    int guard;
+    guard = 0;
+    while (accepted_beats == beats_before && guard < 4000) begin
+      @(negedge clk_fab);
+      guard++;
+    end
+    if (guard >= 4000)
+      episode_fail("section header never taken");
+  endtask
+
+  task automatic wait_ingress_idle();
+    int guard;
+    guard = 0;
+    while (!dlur_tb.u_ingress.idle() && guard < 4000) begin
+      @(posedge clk_fab);
+      guard++;
+    end
+    if (guard >= 4000)
+      episode_fail("ingress beats never taken");
+  endtask
+
+  // Checks NR symbol 1 from its first beat and returns the PRBs placed. Zero-filled beats carry zeros, and beats
+  // after a DFE reset are missing.
+  function automatic int check_beats(input int section, input logic [15:0] gain, input int placement,
+                                     input bit zero_fill_ok, input bit cut_ok);
+    int first;
+    int known;
+    int zero_from;
+    int state [SECTION_PRBS];  // 0 unknown, 1 placed, 2 empty
+    int placed;
+    bit gap;
+
+    first = -1;
+    foreach (beat_user[i])
+      if (beat_user[i][1] && first < 0)
+        first = i;
+    if (first < 0) begin
+      if (!cut_ok || beat_user.size() != 0)
+        episode_fail($sformatf("no first beat among %0d beats", beat_user.size()));
+      return 0;
+    end
+    if (first != 0)
+      episode_fail($sformatf("%0d beats before the first beat of the symbol", first));
+    known = beat_user.size() - first;
+    if (known > CHECK_BEATS)
+      known = CHECK_BEATS;
+    if (known < CHECK_BEATS && !cut_ok)
+      episode_fail($sformatf("only %0d beats of the symbol", known));
+
+    zero_from = -1;
+    for (int beat = 0; beat < known; beat++) begin
+      logic [7:0] user;
+      user = beat_user[first + beat];
+      if (user[0] !== 1'b0 || user[3] !== 1'b0 || user[7:4] !== 4'd1 || user[1] !== (beat == 0))
+        episode_fail($sformatf("beat %0d has tuser 0x%02h", beat, user));
+      if (user[2]) begin
+        if (zero_from < 0)
+          zero_from = beat;
+        if (beat_data[first + beat] !== 64'h0)
+          episode_fail($sformatf("zero-filled beat %0d carries 0x%016h", beat, beat_data[first + beat]));
+      end
+      else if (zero_from >= 0)
+        episode_fail($sformatf("zero-fill flag fell at beat %0d", beat));
+    end
+    if (zero_from >= 0 && !zero_fill_ok)
+      episode_fail($sformatf("beats flagged zero-filled from beat %0d", zero_from));
+    if (zero_from >= 0)
+      known = zero_from;
+
+    // bins outside the section
+    for (int bin = 0; bin < 2 * known; bin++) begin
+      int prb;
+      logic [31:0] got;
+      prb = (bin + NR_GUARD_OFFSET) / 12;
+      got = bin[0] ? beat_data[first + bin / 2][63:32] : beat_data[first + bin / 2][31:0];
+      if ((prb < FIRST_PRB || prb >= FIRST_PRB + SECTION_PRBS) && got !== 32'h0)
+        episode_fail($sformatf("bin %0d outside the section holds 0x%08h", bin, got));
+    end
+
+    // each PRB whole or not at all
+    for (int index = 0; index < SECTION_PRBS; index++) begin
+      int prb;
+      int matching;
+      int zeros;
+      int seen;
+      prb = FIRST_PRB + index;
+      matching = 0;
+      zeros = 0;
+      seen = 0;
+      for (int re = 0; re < 12; re++) begin
+        int bin;
+        logic [31:0] got;
+        bin = 12 * prb + re - NR_GUARD_OFFSET;
+        if (bin / 2 >= known)
+          continue;
+        seen++;
+        got = bin[0] ? beat_data[first + bin / 2][63:32] : beat_data[first + bin / 2][31:0];
+        if (got === expected_re(section, prb, re, gain))
+          matching++;
+        else if (got === 32'h0)
+          zeros++;
+        else
+          episode_fail($sformatf("PRB %0d RE %0d is 0x%08h, expected 0x%08h at gain 0x%04h", prb, re, got,
+                                 expected_re(section, prb, re, gain), gain));
+      end
+      state[index] = seen < 12 ? 0 : matching == 12 ? 1 : zeros == 12 ? 2 : 3;
+      if (state[index] == 3)
+        episode_fail($sformatf("PRB %0d partly placed (%0d REs of 12)", prb, matching));
+    end
+
+    placed = 0;
+    gap = 1'b0;
+    for (int index = 0; index < SECTION_PRBS; index++) begin
+      if (state[index] == 1) begin
+        if (gap)
+          episode_fail($sformatf("PRB %0d placed", FIRST_PRB + index));
+        placed++;
+      end
+      else if (state[index] == 2) begin
+        if (placement == PLACED_ALL)
+          episode_fail($sformatf("PRB %0d missing", FIRST_PRB + index));
+        gap = 1'b1;
+      end
+    end
+    return placed;
+  endfunction
+
+  // The beat check runs in one process, so the simulator builds it once.
+  bit          check_pending = 1'b0;
+  int          check_section;
+  logic [15:0] check_gain;
+  int          check_placement;
+  bit          check_zero_fill_ok;
+  bit          check_cut_ok;
+  int          check_placed;
+  event        check_asked;
+  event        check_answered;
+
+  task automatic checked(input int section, input logic [15:0] gain, input int placement, input bit zero_fill_ok,
+                         input bit cut_ok, output int placed);
+    check_section = section;
+    check_gain = gain;
+    check_placement = placement;
+    check_zero_fill_ok = zero_fill_ok;
+    check_cut_ok = cut_ok;
+    check_pending = 1'b1;
+    -> check_asked;
+    while (check_pending)
+      @(check_answered);
+    placed = check_placed;
+  endtask
+
+  initial forever begin
+    while (!check_pending)
+      @(check_asked);
+    check_placed = check_beats(check_section, check_gain, check_placement, check_zero_fill_ok, check_cut_ok);
+    check_pending = 1'b0;
+    -> check_answered;
+  end
+
+  // registers and counters
+  int          placed = 0;
+
+  task automatic expect_register(input string name, input logic [11:0] address, input logic [31:0] low,
+                                 input logic [31:0] high);
+    logic [31:0] value;
+    read_value(address, value);
+    check_count++;
+    if (value < low || value > high) begin
+      if (low == high)
+        episode_fail($sformatf("%s reads %0d, expected %0d", name, value, low));
+      else
+        episode_fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, low, high));
+    end
+  endtask
+
+  logic [31:0] base_accepted;
+  logic [31:0] base_not_open;
+  logic [31:0] base_late;
+
+  task automatic begin_episode(input int crossing, input int combo, input int cycle);
+    crossing_now = crossing;
+    combo_now = combo;
+    cycle_now = cycle;
+    episodes++;
+    starts[crossing][combo]++;
+    tag++;
+    first_sections = 0;
+    start_now = 0.0;
+    set_first_write(REG_CTRL, 32'h1);
+    offer_after_reset = 1'b1;
+    beat_data.delete();
+    beat_user.delete();
+    recording = 1'b0;
+    read_value(REG_COUNTERS + 4 * CNT_ACCEPTED, base_accepted);
+    read_value(REG_COUNTERS + 4 * CNT_NOT_OPEN, base_not_open);
+    read_value(REG_COUNTERS + 4 * CNT_LATE_PRB, base_late);
+  endtask
+
+  // A read may show the count of up to 100 ns before, so the caller waits that long after the last event.
+  task automatic expect_counts(input int accepted_low, input int accepted_high, input int not_open_low,
+                               input int not_open_high, input bit cleared);
+    expect_register("CNT_SECTION_ACCEPTED", REG_COUNTERS + 4 * CNT_ACCEPTED,
+                    (cleared ? 0 : base_accepted) + accepted_low, (cleared ? 0 : base_accepted) + accepted_high);
+    expect_register("CNT_NOT_OPEN", REG_COUNTERS + 4 * CNT_NOT_OPEN,
+                    (cleared ? 0 : base_not_open) + not_open_low, (cleared ? 0 : base_not_open) + not_open_high);
+    expect_register("CNT_PRB_LATE", REG_COUNTERS + 4 * CNT_LATE_PRB, cleared ? 0 : base_late,
+                    cleared ? 0 : base_late);
+  endtask
+
+  task automatic wait_clean();
+    logic [31:0] status;
+    int guard;
+    guard = 0;
+    do begin
+      read_value(REG_STATUS, status);
+      guard++;
+    end while ((status[1] || status[2] || status[3]) && guard < 400);
+    if (guard >= 400)
+      episode_fail($sformatf("STATUS stays 0x%02h after the reset", status));
+  endtask
+
+  // recovery
+  task automatic recover(input bit expect_locked);
+    logic [31:0] status;
+    wait_released();
+    #40;
+    wait_clean();
+    wait_ingress_idle();
+    read_value(REG_STATUS, status);
+    check_count++;
+    if (status[4] !== expect_locked)
+      episode_fail($sformatf("STATUS.TIMER_LOCKED is %b after the resets", status[4]));
+    expect_register("CTRL", REG_CTRL, 1, 1);
+    expect_register("GAIN_LTE, written only in a fabric reset", REG_GAIN_LTE, 32'h4000, 32'h4000);
+  endtask
+
+  task automatic start_frame();
+    dlur_tb.u_dfe.pulse_frame();
+    #20;
+  endtask
+
+  // a cut closes NR symbol 1
+  task automatic cut_and_grant(input int wait_cycles = 0);
+    int guard;
+    beat_data.delete();
+    beat_user.delete();
+    recording = 1'b1;
+    dlur_tb.u_dfe.pulse_frame();
+    guard = 0;
+    while (dfe_sym_req !== 1'b1 && guard < 400) begin
+      @(negedge clk_dfe);
+      guard++;
+    end
+    if (guard >= 400)
+      episode_fail("no request after the frame cut");
+    repeat (wait_cycles + 1) @(negedge clk_dfe);
+    dlur_tb.u_dfe.grant_now();
+  endtask
+
+  task automatic wait_beats(input int count, input int cycles);
+    int guard;
+    guard = 0;
+    while (beat_data.size() < count && guard < cycles) begin
+      @(posedge clk_dfe);
+      guard++;
+    end
+    #1;
+  endtask
+
+  // probe symbol
+  task automatic probe(input bit slots_open);
+    int section;
+    if (!slots_open)
+      start_frame();
+    tag++;
+    section = tag;
+    push_section(1, FIRST_PRB, SECTION_PRBS, section);
+    wait_ingress_idle();
+    #30;
+    cut_and_grant();
+    wait_beats(CHECK_BEATS, 200);
+    checked(section, gain_now, PLACED_ALL, 1'b0, 1'b0, placed);
+  endtask
+
+  // cleanup by a DFE reset
+  task automatic cleanup();
+    bit pulse;
+    pulse = pulse_after_dfe_reset;
+    pulse_after_dfe_reset = 1'b0;
+    recording = 1'b0;
+    hold(DFE);
+    wait_released();
+    #40;
+    wait_clean();
+    pulse_after_dfe_reset = pulse;
+  endtask
+
+  // rising edges of the bench clocks
+  real first_edge [3];
+  real period [3];
+
+  function automatic real edge_after(input int clock, input real time_ns, input int count);
+    real index;
+    index = $floor((time_ns - first_edge[clock]) / period[clock] + 1.0e-6);
+    return first_edge[clock] + (index + real'(count)) * period[clock];
+  endfunction
+
+  // clk_a and clk_fab return to the same phase every lock period, so a reset released at such a falling edge of
+  // clk_fab restarts the free-running handshakes between them at the same point in every episode
+  real lock_period;
+  real lock_reference;
+
+  task automatic wait_locked();
+    wait_until(lock_reference + $ceil(($realtime - lock_reference) / lock_period + 1.0e-6) * lock_period);
+  endtask
+
+  // The swept reset starts in the given cycle of its own clock, counted from the cycle in which the request
+  // leaves. A fabric reset starts at the falling edge inside that cycle, the others just after its rising edge.
+  task automatic start_resets(input int combo);
+    int  clock;
+    real cycle_start;
+    request_now = edge_after(WINDOW_CLOCK[window_now], anchor, WINDOW_EDGES[window_now]);
+    clock = combo == FABRIC ? FABRIC : combo == DFE ? DFE : CORE;
+    cycle_start = edge_after(clock, request_now, cycle_now);
+    if (combo == FABRIC) begin
+      wait_until(cycle_start + period[FABRIC] / 2.0);
+      hold(FABRIC, 1'b1);
+    end
+    else begin
+      wait_until(cycle_start + 0.1);
+      reset_combo(combo);
+    end
+    start_now = $realtime - request_now;
+  endtask
+
+  // timer event crossing
+  task automatic timer_episode(input int combo, input int cycle);
+    bit opened;
+    begin_episode(TIMER_EVENT, combo, cycle);
+    fork
+      dlur_tb.u_dfe.pulse_frame();
+    join_none
+    @(posedge dfe_frame_pulse);
+    anchor = $realtime;
+    start_resets(combo);
+    recover(1'b1);
+
+    // The frame start survives a fabric reset. After a DFE reset the first-cycle pulse starts a frame.
+    opened = combo != CORE;
+    tag++;
+    push_section(1, FIRST_PRB, SECTION_PRBS, tag);
+    wait_ingress_idle();
+    #30;
+    if (opened) begin
+      cut_and_grant();
+      wait_beats(CHECK_BEATS, 200);
+      checked(tag, gain_now, PLACED_ALL, 1'b0, 1'b0, placed);
+    end
+    else
+      probe(1'b0);
+    cleanup();
+    expect_counts(1, 1, first_sections + (opened ? 0 : 1), first_sections + (opened ? 0 : 1), core_cleared(combo));
+  endtask
+
+  // Both configuration handshakes start afresh when a fabric reset ends, and their second transfers carry the
+  // gain and close lead written in the first cycles after it.
+  logic [15:0] config_gains [4] = '{16'h3000, 16'h5A00, 16'h2400, 16'h6C00};
+
+  task automatic config_episode(input int combo, input int cycle);
+    logic [15:0] gain;
+    logic [14:0] lead;
+    logic [14:0] lead_after;
+    logic [15:0] gain_expected;
+    logic [14:0] lead_expected;
+    logic [31:0] status;
+    longint      pulse_cycle;
+    longint      request_cycle;
+    int          guard;
+    int          delay;
+
+    begin_episode(CONFIG, combo, cycle);
+    gain = config_gains[episodes % 4];
+    lead = 15'd32767;
+    lead_after = 15'd32511;
+    set_first_write(REG_GAIN_NR, {16'h0, gain});
+    add_first_write(REG_CLOSE_LEAD, {17'h0, lead});
+    add_first_write(REG_CTRL, 32'h1);
+    offer_after_reset = 1'b0;
+    pulse_in_dfe_reset = 1'b1;
+    pulse_after_dfe_reset = 1'b0;
+    wait_locked();
+    hold(FABRIC, 1'b1);
+    while (low[FABRIC])
+      @(negedge clk_fab);
+    anchor = rise_time[FABRIC];
+    set_first_write(REG_CTRL, 32'h1);
+    add_first_write(REG_CLOSE_LEAD, {17'h0, lead_after});
+    offer_after_reset = 1'b1;
+    start_resets(combo);
+    recover(1'b0);
+    pulse_in_dfe_reset = 1'b0;
+    pulse_after_dfe_reset = 1'b1;
+
+    // A fabric reset restores the reset values, and the close lead is written again after it.
+    gain_expected = combo == FABRIC || combo == ALL ? 16'h4000 : gain;
+    lead_expected = combo == FABRIC || combo == ALL ? lead_after : lead;
+    expect_register("GAIN_NR", REG_GAIN_NR, gain_expected, gain_expected);
+    expect_register("CLOSE_LEAD", REG_CLOSE_LEAD, lead_expected, lead_expected);
+    gain_now = gain_expected;
+
+    // A core reset leaves the DFE configuration alone, so the gain is read from a symbol closed by a cut.
+    // Otherwise the timer takes the close lead at the pulse and closes NR symbol 1 that much before its start.
+    if (combo == CORE) begin
+      probe(1'b0);
+      cleanup();
+      expect_counts(1, 1, first_sections, first_sections, 1'b1);
+      return;
+    end
+    fork
+      dlur_tb.u_dfe.pulse_frame();
+    join_none
+    @(posedge dfe_frame_pulse);
+    @(posedge clk_dfe);
+    pulse_cycle = dfe_cycle;
+    #30;
+    tag++;
+    push_section(1, FIRST_PRB, SECTION_PRBS, tag);
+    wait_ingress_idle();
+    beat_data.delete();
+    beat_user.delete();
+    recording = 1'b1;
+    guard = 0;
+    while (dfe_sym_req !== 1'b1 && guard < NR_FIRST_START) begin
+      @(posedge clk_dfe);
+      guard++;
+    end
+    request_cycle = dfe_cycle;
+    delay = int'(request_cycle - pulse_cycle) - (NR_FIRST_START - int'(lead_expected));
+    if (delay < delay_min)
+      delay_min = delay;
+    if (delay > delay_max)
+      delay_max = delay;
+    check_count++;
+    if (guard >= NR_FIRST_START || delay < REQUEST_DELAY_MIN || delay > REQUEST_DELAY_MAX)
+      episode_fail($sformatf("request %0d cycles after the pulse, expected %0d to %0d at a close lead of %0d",
+                             request_cycle - pulse_cycle, NR_FIRST_START - lead_expected + REQUEST_DELAY_MIN,
+                             NR_FIRST_START - lead_expected + REQUEST_DELAY_MAX, lead_expected));
+    @(negedge clk_dfe);
+    dlur_tb.u_dfe.grant_now();
+    wait_beats(CHECK_BEATS, 200);
+    checked(tag, gain_now, PLACED_ALL, 1'b0, 1'b0, placed);
+    cleanup();
+    expect_counts(1, 1, first_sections, first_sections, core_cleared(combo));
+  endtask
+
+  // A chip reset released at a locked edge restarts the counter handshake, and a not-open section offered a
+  // fixed time later gives the count that the next snapshot carries.
+  localparam real COUNTER_SETTLE_NS = 500.0;
+
+  task automatic counter_episode(input int combo, input int cycle);
+    logic [31:0] during;
+    bit cleared;
+    begin_episode(COUNTERS_CROSSING, combo, cycle);
+    pulse_after_dfe_reset = 1'b0;
+    offer_after_reset = 1'b0;
+    wait_locked();
+    hold(FABRIC, 1'b1);
+    hold(CORE);
+    hold(DFE);
+    wait_released();
+    offer_after_reset = 1'b1;
+    wait_clean();
+    wait_until(rise_time[FABRIC] + COUNTER_SETTLE_NS);
+    anchor = $realtime;
+    push_section(5, 0, 1, 0);
+    dlur_tb.u_ingress.offer_now();
+    start_resets(combo);
+
+    // read in the core reset
+    if (combo == CORE) begin
+      #30;
+      read_value(REG_COUNTERS + 4 * CNT_NOT_OPEN, during);
+      check_count++;
+      if (during > 1)
+        episode_fail($sformatf("CNT_NOT_OPEN reads %0d in the core reset, 0 or 1 before it", during));
+    end
+    recover(1'b0);
+    pulse_after_dfe_reset = 1'b1;
+
+    // next section counted once
+    push_section(5, 0, 1, 0);
+    wait_ingress_idle();
+    #100;
+    cleared = combo == CORE || combo == ALL;
+    expect_counts(0, 0, first_sections + (cleared ? 1 : 2), first_sections + (cleared ? 1 : 2), 1'b1);
+    expect_register("CNT_ZERO_FILLED", REG_COUNTERS + 4 * CNT_ZERO_FILLED, 0, 0);
+  endtask
+
+  // ingress pointer crossing
+  task automatic ingress_episode(input int combo, input int cycle);
+    int beats_before;
+    logic [31:0] accepted;
+    bit cleared;
+    begin_episode(INGRESS_POINTERS, combo, cycle);
+    cleared = combo == CORE || combo == ALL;
+    start_frame();
+    beats_before = accepted_beats;
+    push_section(1, FIRST_PRB, SECTION_PRBS, tag);
+    wait_taken(beats_before);
+    anchor = last_accept;
+    start_resets(combo);
+    recover(1'b1);
+
+    if (combo == FABRIC) begin
+      // the flush drops the PRBs still in the FIFO, so a prefix is placed
+      #30;
+      cut_and_grant();
+      wait_beats(CHECK_BEATS, 200);
+      checked(tag, gain_now, PLACED_PREFIX, 1'b0, 1'b0, placed);
+      cleanup();
+      read_value(REG_COUNTERS + 4 * CNT_ACCEPTED, accepted);
+      check_count++;
+      if (accepted != base_accepted + 1 && (accepted != base_accepted || placed != 0))
+        episode_fail($sformatf("CNT_SECTION_ACCEPTED went from %0d to %0d with %0d PRBs placed", base_accepted,
+                               accepted, placed));
+      expect_counts(accepted - base_accepted, accepted - base_accepted, first_sections, first_sections, 1'b0);
+    end
+    else begin
+      // A DFE reset discards the slots after the section was taken whole.
+      probe(combo != CORE);
+      cleanup();
+      expect_counts(combo == DFE ? 2 : 1, combo == DFE ? 2 : 1, first_sections, first_sections, cleared);
+    end
+  endtask
+
+  // prefetch pointer crossing, granted with the FIFO full
+  task automatic granted_symbol();
+    start_frame();
+    push_section(1, FIRST_PRB, SECTION_PRBS, tag);
+    wait_ingress_idle();
+    #30;
+    cut_and_grant(40);
+    #0;
+    anchor = $realtime;
+  endtask
+
+  task automatic prefetch_episode(input int combo, input int cycle);
+    begin_episode(PREFETCH_POINTERS, combo, cycle);
+    granted_symbol();
+    start_resets(combo);
+    wait_beats(80, 200);
+
+    // zero fill after a core reset, end at a DFE reset
+    checked(tag, gain_now, PLACED_ALL, combo == CORE, combo == DFE || combo == ALL, placed);
+    check_count++;
+    if (combo == CORE && first_zero_fill() < 0)
+      episode_fail($sformatf("no zero-filled beat among %0d beats after the core reset", beat_user.size()));
+    recover(1'b1);
+    cleanup();
+    expect_counts(core_cleared(combo) ? 0 : 1, core_cleared(combo) ? 0 : 1, first_sections, first_sections,
+                  core_cleared(combo));
+  endtask
+
+  function automatic int first_zero_fill();
+    foreach (beat_user[i])
+      if (beat_user[i][2])
+        return i;
+    return -1;
+  endfunction
+
+  function automatic bit core_cleared(input int combo);
+    return combo == CORE || combo == ALL;
+  endfunction
+
+  // A reset of one side flushes its FIFOs. The swept reset meets the request (first half) or its release once
+  // the triggering reset ends (second half).
+  task automatic flush_episode(input int crossing, input int combo, input bit second_half, input int cycle);
+    real trigger;
+    bit cleared;
+    bit ended;
+    begin_episode(crossing, combo, cycle);
+    granted_symbol();
+    push_section(5, 0, SECTION_PRBS, 0);
+    first_sections++;
+    wait_dfe_cycles(12);
+    if (crossing == FLUSH_FROM_CORE) begin
+      hold(CORE);
+      trigger = fall_time[CORE];
+    end
+    else if (crossing == FLUSH_FROM_FABRIC) begin
+      @(negedge clk_fab);
+      hold(FABRIC, 1'b1);
+      trigger = fall_time[FABRIC];
+    end
+    else begin
+      hold(DFE);
+      trigger = fall_time[DFE];
+    end
+    anchor = second_half ? trigger + RESET_NS : trigger;
+    start_resets(combo);
+
+    // granted symbol
+    cleared = crossing == FLUSH_FROM_CORE || core_cleared(combo);
+    ended = crossing == FLUSH_FROM_DFE || combo == DFE || combo == ALL;
+    wait_beats(80, 200);
+    checked(tag, gain_now, PLACED_ALL, cleared, ended, placed);
+    check_count++;
+    if (crossing == FLUSH_FROM_CORE && !ended && first_zero_fill() < 0)
+      episode_fail($sformatf("no zero-filled beat among %0d beats after the core reset", beat_user.size()));
+    recover(1'b1);
+
+    // the streamed section may be counted before the flush or dropped by it, and so may a section offered
+    // after the first release if a second reset follows
+    cleanup();
+    expect_counts(cleared ? 0 : 1, cleared ? 0 : 1, 0, first_sections, cleared);
+  endtask
+
+  task automatic wait_dfe_cycles(input int cycles);
+    repeat (cycles) @(negedge clk_dfe);
+  endtask
+
+  // Sweeps run from the cycle before the request to the one in which the acknowledge is seen. The reset that
+  // requests a flush is already low during the request, so it is not swept there. Each episode checks the
+  // FIFOs after the one before, and a last probe follows each window.
+  task automatic sweep(input int window);
+    window_now = window;
+    for (int combo = 0; combo < 4; combo++) begin
+      int last;
+      if (!WINDOW_SECOND_HALF[window] && ((WINDOW_CROSSINGS[window] == FLUSH_FROM_CORE && combo == CORE)
+          || (WINDOW_CROSSINGS[window] == FLUSH_FROM_FABRIC && combo == FABRIC)
+          || (WINDOW_CROSSINGS[window] == FLUSH_FROM_DFE && combo == DFE)))
+        continue;
+      last = int'($ceil(WINDOW_SPAN[window] / period[combo == FABRIC ? FABRIC : combo == DFE ? DFE : CORE]));
+      for (int cycle = -1; cycle <= last; cycle++)
+        case (WINDOW_CROSSINGS[window])
+          CONFIG:            config_episode(combo, cycle);
+          COUNTERS_CROSSING: counter_episode(combo, cycle);
+          TIMER_EVENT:       timer_episode(combo, cycle);
+          INGRESS_POINTERS:  ingress_episode(combo, cycle);
+          PREFETCH_POINTERS: prefetch_episode(combo, cycle);
+          default:           flush_episode(WINDOW_CROSSINGS[window], combo, WINDOW_SECOND_HALF[window], cycle);
+        endcase
+    end
+    probe(1'b0);
+    cleanup();
+  endtask
+
+  task automatic measure_periods();
+    @(posedge clk_a);
+    first_edge[CORE] = $realtime;
+    @(posedge clk_a);
+    period[CORE] = $realtime - first_edge[CORE];
+    @(posedge clk_dfe);
+    first_edge[DFE] = $realtime;
+    @(posedge clk_dfe);
+    period[DFE] = $realtime - first_edge[DFE];
+    @(posedge clk_fab);
+    first_edge[FABRIC] = $realtime;
+    @(posedge clk_fab);
+    period[FABRIC] = $realtime - first_edge[FABRIC];
+    core_close_ns = 3 * period[CORE] + 3 * period[FABRIC] + 0.01;
+    dfe_sweep_close_ns = 4 * period[DFE] + 7 * period[CORE] + 3 * period[FABRIC];
+    lock_reference = first_edge[FABRIC] + period[FABRIC] / 2.0;
+    lock_period = 0.0;
+    for (int cycles = 1; cycles <= 1000 && lock_period == 0.0; cycles++) begin
+      real turns;
+      turns = cycles * period[FABRIC] / period[CORE];
+      if (turns - $floor(turns + 1.0e-6) < 1.0e-6)
+        lock_period = cycles * period[FABRIC];
+    end
+    if (lock_period == 0.0)
+      fail("bench: clk_a and clk_fab never return to the same phase");
+  endtask
+
+  task automatic run();
+    measure_periods();
+    dlur_tb.u_dfe.grant_enable = 1'b0;
+    dlur_tb.u_ahb.write_ok(REG_CLOSE_LEAD, 32'h7FFF);
+    dlur_tb.u_ahb.write_ok(REG_CTRL, 32'h1);
+    active = 1'b1;
+
+    for (int window = 0; window < WINDOWS; window++)
+      sweep(window);
+    active = 1'b0;
+
+    foreach (CROSSING_NAMES[crossing])
+      $display("reset sweep, %s: starts per reset %0d fabric, %0d core, %0d dfe, %0d all", CROSSING_NAMES[crossing],
+               starts[crossing][FABRIC], starts[crossing][CORE], starts[crossing][DFE], starts[crossing][ALL]);
+    $display("reset sweep: requests %0d to %0d clk_dfe cycles after the close of NR symbol 1", delay_min,
+             delay_max);
+    $display("reset sweep: %0d reset starts in %0.1f us", episodes, $realtime / 1000.0);
+  endtask
+
+endmodule
