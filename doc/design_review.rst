@@ -105,8 +105,9 @@ are named by their plusargs.
      - high
      - Assertion is synchronised as well as release, and a FIFO side stops the other with a request and
        acknowledge before clearing pointers. The 64 ns minimum includes the handshake.
-     - ``+test=resets``, each reset at its minimum length, alone and together, from a random start state and in
-       every cycle of a transfer between clocks
+     - ``+test=resets``, each reset at its minimum length, alone and together, from a random start state, and
+       ``+test=reset_sweep``, each reset alone and all three together started in every cycle of one transfer of
+       each crossing
    * - S3
      - AHB capture registers released by an unsynchronised reset can capture half an address phase.
      - medium
@@ -142,3 +143,12 @@ are named by their plusargs.
        must start these eight flops known.
      - Check ``reset-x-netlist``: the netlist from all unknowns with the eight flops started at 0 in one run and at
        1 in the other, every control output known, both flushes ended and ``s_axis_tready`` raised
+   * - C2
+     - A reset asserted in any cycle of a transfer between clocks: the configuration, counter and timer-event
+       handshakes, the ingress and prefetch pointer transfers and each FIFO's flush requested from either side,
+       with each reset alone and all three together at 64 ns.
+     - none found
+     - None needed. The sweep found no lost or repeated transfer, no port that took a transfer in reset and no
+       first-cycle access that was missed.
+     - ``+test=reset_sweep``, 343 starts from the cycle before each request to the cycle in which its
+       acknowledge returns

@@ -464,6 +464,7 @@ Core reset
 * A symbol whose request is already high keeps its request and carrier, and is sent in full after its grant, with
   every beat it lost replaced by zero and ``m_axis_tuser[2]`` set. A symbol being sent goes on to its last beat in
   the same way. A symbol in the prefetch FIFO whose request has not been raised is dropped.
+* ``s_axis_tready`` falls within three ``clk_core`` and three ``clk_fab`` edges of the assertion.
 * After the release the core writes zero to every word of all ten banks (256 ``clk_core`` cycles), with
   STATUS.SWEEP_BUSY high. ``s_axis_tready`` stays low until the sweep is done.
 * The core counters are cleared. The applied mode is kept.
@@ -482,9 +483,11 @@ DFE reset
   in reset. A grant in the three cycles after the assertion may start a symbol, which the reset then ends.
 * The prefetch FIFO is flushed.
 * The timer stops, STATUS.TIMER_LOCKED falls, and frame pulses are ignored until the release. The timer starts
-  again at the first frame pulse after it.
+  again at the first frame pulse after it. The release passes a three-stage synchroniser, so a pulse in the first
+  three ``clk_dfe`` cycles after ``rst_dfe_n`` rises is ignored, and the first pulse that counts is in the fourth.
 * The core discards all four slots, including a symbol being merged, and sweeps the grid again, with
-  ``s_axis_tready`` low during the sweep. The slots stay free until the first frame pulse, and are then assigned
+  ``s_axis_tready`` low during the sweep. The news of the reset crosses into ``clk_core`` first, so STATUS can
+  read all clear for about one ``clk_fab`` cycle before SWEEP_BUSY rises, within about 20 ns of the release. The slots stay free until the first frame pulse, and are then assigned
   symbols 1 and 2.
 * CNT_ZERO_FILLED is cleared.
 * The uplink registers have no reset and keep passing beats.
