@@ -521,6 +521,39 @@ The first synthesis gives 12,984 flops, of which 24 (the reset synchronisers and
 scanned. SCAN_CHAINS is 40: 31 core chains, 5 DFE chains and 4 fabric chains, each of at most 400 flops (338 at the
 most in the routed block).
 
+Verification
+------------
+
+The testbench drives the ports only. In every run but the reset sweep, which makes its own sections, each output
+beat is checked against the Python model's expected grid for the run's case. Each run below is a plusargs line of the bench. The sign-off command runs them on the RTL and on the
+synthesized and routed netlists, and measures coverage and mutants with them.
+
+======================== ==========================================================================================
+Run                      What it checks
+======================== ==========================================================================================
+``workload``             Sustained mode A traffic on both carriers, every RE, the ingress rate against the line rate
+``mode_b``               Mode B traffic, out-of-carrier PRBs, grants at three beats in four
+``masked``               Complementary masked sections on both carriers, and masked LTE during an LTE merge
+``close_sweep``          A close at every offset across a section, then the next symbol of that slot
+``mux_switch``           Switches from A to B and back under traffic, with a fabric reset at a close
+``resets``               Each reset alone and together at random points in traffic, twice from random start states
+``errors``               Malformed, truncated, out-of-range and late sections against the counters
+``ahb_uplink``           Registers, a fabric reset with an access in its first cycle, the uplink bus
+``long_frame``           A frame with a core reset in its middle
+``reset_sweep``          Each reset alone and all three together at 64 ns, started in every cycle of one transfer
+                         of each crossing
+======================== ==========================================================================================
+
+The reset sweep covers the configuration, counter and timer-event handshakes, the flushes of both FIFOs requested
+from each side, and the ingress and prefetch pointer transfers, with 343 reset starts. Each start is placed from
+the request edge, which the testbench derives from a port event and the clocks that it drives, and the
+free-running handshakes are restarted at a fixed ``clk_a`` to ``clk_fab`` phase. The windows were placed once with
+probes of the request, acknowledge and pointer signals in a separate harness, so a change of a synchroniser's depth
+must be followed by placing them again. After each reset the run checks the gain and data of a symbol at the
+output, the counters, the registers and the timer lock. Throughout, it checks that no port takes a transfer while
+the logic behind it is in reset, and that an AHB write, an ingress header and a frame pulse offered in the first
+cycle after each reset are taken. Mode B and resets during a mux switch are not part of the sweep.
+
 Size
 ----
 
