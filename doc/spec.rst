@@ -575,10 +575,13 @@ Total at synthesis                          43,000
 The table above is the plan's estimate. The first synthesis gave 50,705 cells (12,968 flops) at 12 lanes and
 56,538 placed cells before the clock tree at 6 lanes against 57,633 at 12, so the expander is a small part of the
 size and LANES is set to 6, the legal value that comes nearest 50,000 placed cells. At 6 lanes the synthesis gives
-50,109 cells with 12,984 flops, and the routed block holds 61,456 cells without taps and fill: about 1,450 port
-buffers, 460 clock buffers and 3,500 hold and repair buffers come on top of the synthesised netlist. The planned
-size is therefore corrected to about 50,000 cells at synthesis and 61,500 placed. Six lanes halve the masked rates
-and the expander rate. In mode B the expander gives 368.64 M PRB/s, 74% of the ingress line rate.
+50,095 standard cells with 12,984 flops, and the routed block holds 61,004 standard cells without taps and fill.
+The layout adds 1,444 port buffers, 61 scan enable buffers, 5,943 setup and slew repair buffers, 4,028 hold
+buffers and 395 clock buffers, and repair removes 962 logic cells. The hold buffers serve the macro pins (1,670),
+the scan inputs of the shift paths (970), the uplink inputs (924) and the section parser's inputs (443), all at
+the fast corner. The planned size is therefore corrected to about 50,000 cells at synthesis and 61,000 placed.
+Six lanes halve the masked rates and the expander rate. In mode B the expander gives 368.64 M PRB/s, 74% of the
+ingress line rate.
 
 RTL freeze
 ----------
