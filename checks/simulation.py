@@ -1,4 +1,5 @@
 import glob
+import json
 import os
 import re
 import shlex
@@ -7,8 +8,9 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MACRO_MODELS = ["rtl/models/fakeram_256x128.sv", "rtl/models/fakeregfile_128x64.sv"]
-BENCH_FILES = ["tb/dlur_tb_pkg.sv", "tb/ahb_master.sv", "tb/dfe_model.sv", "tb/ingress_driver.sv",
-               "tb/output_monitor.sv", "tb/dlur_tb.sv"]
+# the testbench's files as the sign-off bench lists them
+with open(os.path.join(ROOT, "design.json")) as handle:
+    BENCH_FILES = json.load(handle)["bench"]["files"]
 
 
 def kit_models(kit_dir):
