@@ -12,7 +12,7 @@ CHECK_PYTHON ?= python3
 # frames of the gate-level mux switch run, cut by an early frame pulse after the next frame's first close
 MUX_FRAME_CYCLES ?= 36000
 
-OWN_CHECKS := scan reset-x reset-x-netlist mux-rtl mux-netlist slvt utilization uplink
+OWN_CHECKS := scan reset-x reset-x-netlist mux-rtl mux-netlist timer-wrap slvt utilization uplink
 
 .PHONY: own-checks own-checks-faults $(addprefix own-check-,$(OWN_CHECKS))
 
@@ -49,6 +49,9 @@ own-check-mux-netlist:
 		--simulator "$(SIM_CHECK)" --netlist-options="$(SIM_CHECK_NETLIST) $(SIM_CHECK_RANDOM_START)" \
 		--frame-cycles $(MUX_FRAME_CYCLES) --work $(CHECK_BUILD)/mux_netlist
 
+own-check-timer-wrap:
+	@$(CHECK_PYTHON) checks/timer_wrap.py --rtl rtl --simulator "$(SIM_CHECK)" --work $(CHECK_BUILD)/timer_wrap
+
 own-check-slvt:
 	@$(CHECK_PYTHON) checks/targets.py slvt --netlist $(CHECK_NETLIST)
 
@@ -74,6 +77,8 @@ fault_reset_x_netlist = $(CHECK_MAKE) own-check-reset-x-netlist CHECK_NETLIST=$(
 	CHECK_BUILD=$(FAULTS)/reset_x_netlist
 fault_mux = $(CHECK_PYTHON) checks/mux_switch.py --rtl $(FAULTS)/rtl_mux --kit-models $(CHECK_CELL_MODELS) \
 	--simulator "$(SIM_CHECK)" --frame-cycles $(MUX_FRAME_CYCLES) --work $(FAULTS)/mux
+fault_timer_wrap = $(CHECK_PYTHON) checks/timer_wrap.py --rtl $(FAULTS)/rtl_wrap --simulator "$(SIM_CHECK)" \
+	--work $(FAULTS)/timer_wrap
 fault_slvt = $(CHECK_MAKE) own-check-slvt CHECK_NETLIST=$(FAULTS)/slvt.v
 fault_utilization = $(CHECK_MAKE) own-check-utilization CHECK_FLOORPLAN=$(FAULTS)/floorplan.def
 fault_uplink = $(CHECK_MAKE) own-check-uplink CHECK_NETLIST=$(FAULTS)/uplink.v
@@ -93,6 +98,8 @@ own-checks-faults:
 	@$(call expect_fail,$(fault_reset_x_netlist),reset_x_netlist)
 	@$(CHECK_PYTHON) tests/plant_fault.py mux rtl $(FAULTS)/rtl_mux
 	@$(call expect_fail,$(fault_mux),mux)
+	@$(CHECK_PYTHON) tests/plant_fault.py wrap rtl $(FAULTS)/rtl_wrap
+	@$(call expect_fail,$(fault_timer_wrap),timer_wrap)
 	@$(CHECK_PYTHON) tests/plant_fault.py slvt $(CHECK_NETLIST) $(FAULTS)/slvt.v
 	@$(call expect_fail,$(fault_slvt),slvt)
 	@$(CHECK_PYTHON) tests/plant_fault.py utilization $(CHECK_FLOORPLAN) $(FAULTS)/floorplan.def

@@ -169,6 +169,17 @@ def overlapping_mux(args):
     print("clk_a gate opens without waiting for the clk_b gate to close")
 
 
+def inverted_wrap(args):
+    copy_rtl(args.input, args.output)
+    path = os.path.join(args.output, "symbol_timer.sv")
+    with open(path) as handle:
+        text = handle.read()
+    text = replace_once(text, "assign rewind = wrap && start[carrier]", "assign rewind = !wrap && start[carrier]", path)
+    with open(path, "w") as handle:
+        handle.write(text)
+    print("the close trackers rewind at every start past the frame, not only at the wrap")
+
+
 def slvt_cells(args):
     with open(args.input) as handle:
         text = handle.read()
@@ -235,6 +246,11 @@ def main():
     command.add_argument("input", help="RTL folder")
     command.add_argument("output", help="folder of the copy")
     command.set_defaults(run=overlapping_mux)
+
+    command = commands.add_parser("wrap", help="invert the frame wrap of the timer's close trackers")
+    command.add_argument("input", help="RTL folder")
+    command.add_argument("output", help="folder of the copy")
+    command.set_defaults(run=inverted_wrap)
 
     command = commands.add_parser("open_gates", help="let test_mode open the clk_b gate of the clock mux too")
     command.add_argument("input")
