@@ -55,6 +55,21 @@ equiv-placed: $(PLACED_NETLIST) $(SYNTH_DIR)/ref/dlur_ref_noscan.v tools/eqcheck
 	cd $(realpath $(SYNTH_DIR))/equiv_placed && $(EQUIV) --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -1 run.log; exit $$status
 
+# single-unit mutants: redundant survivors must prove equal to the unit as written, and mutants that the bench
+# catches must not
+MUTANT_EQUIV_DIR ?= build/mutant_equiv
+MUTANT_EQUIV_WALL ?= 300
+
+.PHONY: mutant-equiv
+
+mutant-equiv: tools/mutant_equiv.py
+	@mkdir -p $(MUTANT_EQUIV_DIR)
+	python3 tools/mutant_equiv.py --folder $(realpath $(MUTANT_EQUIV_DIR)) --expect equivalent --threads $(EQUIV_THREADS) \
+		--wall $(MUTANT_EQUIV_WALL) $(addprefix --lib ,$(equiv_libs)) merger_idle_tag2 prefetch_write_flush_reset
+	python3 tools/mutant_equiv.py --folder $(realpath $(MUTANT_EQUIV_DIR)) --expect different --threads $(EQUIV_THREADS) \
+		--wall $(MUTANT_EQUIV_WALL) $(addprefix --lib ,$(equiv_libs)) merger_phase_end prefetch_push_ready \
+		counters_snapshot_acknowledge bank_pin_slot
+
 # four-state simulation for the checks
 SIM_CHECK = $(SIM) --timescale 1ns/1ps --threads 4 --build-threads 4 --cache {work}/cache -f {files} --top {top}
 SIM_CHECK_NETLIST = -nospecify
