@@ -47,11 +47,12 @@ FF          0.77 V     0 C
 =========== ========== ============
 
 Each constraint file stands alone. It is written by the timer from the flow's constraints of its mode, read on the
-final layout with that corner's libraries and SPEF, so every port budget is written out against the register
-clock pin that the flow chose as its reference (``-reference_pin``) and nothing is sourced or read. The reference
-register is chosen per corner, which is why there is one file for each mode and corner. The read-back fails when a
-file sources or reads anything, and was seen to fail on a file with a ``source`` line added and on one with a late
-derate of 1.07 in place of 1.05. The files are in ps and fF.
+final layout with that corner's libraries and SPEF, so every port budget is written out against the register clock
+pin that the flow chose as its reference (``-reference_pin``) and nothing is sourced or read. The reference register
+is chosen per corner, which is why there is one file for each mode and corner. The read-back fails when a file
+sources or reads anything, and was seen to fail on a file with a ``source`` line added and on one with a late derate
+of 1.07 in place of 1.05. The GDS check was seen to fail on an abstract with one pin moved by 0.1 um. The files are
+in ps and fF.
 
 Each timing view is written in a separate session, with one corner's libraries only, because a view written
 with several corners loaded takes the slow corner's clock-to-output and hides hold misses at the chip. The views

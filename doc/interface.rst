@@ -487,8 +487,8 @@ DFE reset
   three ``clk_dfe`` cycles after ``rst_dfe_n`` rises is ignored, and the first pulse that counts is in the fourth.
 * The core discards all four slots, including a symbol being merged, and sweeps the grid again, with
   ``s_axis_tready`` low during the sweep. The news of the reset crosses into ``clk_core`` first, so STATUS can
-  read all clear for about one ``clk_fab`` cycle before SWEEP_BUSY rises, within about 20 ns of the release. The slots stay free until the first frame pulse, and are then assigned
-  symbols 1 and 2.
+  read all clear for about one ``clk_fab`` cycle before SWEEP_BUSY rises, within about 20 ns of the release. The
+  slots stay free until the first frame pulse, and are then assigned symbols 1 and 2.
 * CNT_ZERO_FILLED is cleared.
 * The uplink registers have no reset and keep passing beats.
 * The fabric registers and the ingress FIFO are not affected.

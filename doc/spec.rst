@@ -525,8 +525,9 @@ Verification
 ------------
 
 The testbench drives the ports only. In every run but the reset sweep, which makes its own sections, each output
-beat is checked against the Python model's expected grid for the run's case. Each run below is a plusargs line of the bench. The sign-off command runs them on the RTL and on the
-synthesized and routed netlists, and measures coverage and mutants with them.
+beat is checked against the Python model's expected grid for the run's case. Each run below is a plusargs line of
+the bench. The sign-off command runs them on the RTL and on the synthesized and routed netlists, and measures
+coverage and mutants with them.
 
 ======================== ==========================================================================================
 Run                      What it checks

@@ -16,6 +16,7 @@ r04    first route, 12 lanes     final        +35.8      0        +9.0     0 (35
 r05    route, 6 lanes            final        +53.8      0        +15.7    0 (35) **  0         61,456      n/a
 r06    first whole sign-off      sign-off     met        0        met      n/a        FAIL      61,456      n/a
 r08    grid and ECO fixes        sign-off     +82.2      0        +12.9    0 **       0         61,004      9,436
+r09    clean make signoff        sign-off     +82.2      0        +12.9    0 **       0         61,004      9,436
 ====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
 
 \* the synthesis tool's timing of the whole before any repair, with wires estimated by fan-out.
@@ -30,6 +31,11 @@ The records below give cause and fix for each run that changed the design or the
    r04_first_route
    r06_first_signoff
    r07_power_grid
+   r09_closure
 
 r08 is the whole sign-off run on commit 6c5ead6, which ended SIGNOFF PASS after the fixes of r06 and r07. Its
 figures are recorded in runs/signoff.csv.
+
+r09 is one whole ``make signoff`` from a clean checkout of commit c0312aa, which rebuilt everything and ended
+SIGNOFF PASS with the same figures as r08. Its excerpts are in ``r09_excerpts.txt``, written by
+``make run-excerpts``.
