@@ -17,6 +17,7 @@ r05    route, 6 lanes            final        +53.8      0        +15.7    0 (35
 r06    first whole sign-off      sign-off     met        0        met      n/a        FAIL      61,456      n/a
 r08    grid and ECO fixes        sign-off     +82.2      0        +12.9    0 **       0         61,004      9,436
 r09    clean make signoff        sign-off     +82.2      0        +12.9    0 **       0         61,004      9,436
+r10    release run               sign-off     +82.2      0        +12.9    0 **       0         61,004      9,436
 ====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
 
 \* the synthesis tool's timing of the whole before any repair, with wires estimated by fan-out.
@@ -32,6 +33,7 @@ The records below give cause and fix for each run that changed the design or the
    r06_first_signoff
    r07_power_grid
    r09_closure
+   r10_release
 
 r08 is the whole sign-off run on commit 6c5ead6, which ended SIGNOFF PASS after the fixes of r06 and r07. Its
 figures are recorded in runs/signoff.csv.
@@ -39,3 +41,6 @@ figures are recorded in runs/signoff.csv.
 r09 is one whole ``make signoff`` from a clean checkout of commit c0312aa, which rebuilt everything and ended
 SIGNOFF PASS with the same figures as r08. Its excerpts are in ``r09_excerpts.txt``, written by
 ``make run-excerpts``.
+
+r10 is the release run (``make release``) on the same layout at commit a0af503, which ended SIGNOFF PASS with
+nothing pending.
