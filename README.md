@@ -8,12 +8,12 @@ implemented flat in ASAP7 at 1105.92 MHz (mode A), 737.28 MHz (mode B) and 100 M
 
 ![Floorplan of the routed block](doc/figures/layout.png)
 
-The routed block of r09 (commit `c0312aa`), 260.82 x 173.88 um: the ten 256x128 grid macros along the north edge in five face-to-face pairs
-(NR 0 to 6, LTE 0 to 2, light grey), the four two-clock macros of the ingress FIFO at the west end (orange), and
-the standard cells coloured by unit in the order of the data flow: ingress and registers (green), expander, writer
-and bank channels (blue), merger (purple), prefetch FIFO, output and timer (ochre), uplink registers (red-orange),
-and synthesized logic and buffers that no unit name marks (grey). The pale red lines are the M8 and M9 power
-straps. Signal wiring is not drawn.
+The routed block of r09 (commit `c0312aa`), 260.82 x 173.88 um: the ten 256x128 grid macros along the north edge in
+five face-to-face pairs (NR 0 to 6, LTE 0 to 2, light grey), the four two-clock macros of the ingress FIFO at the
+west end (orange), and the standard cells coloured by unit in the order of the data flow: ingress and registers
+(green), expander, writer and bank channels (blue), merger (purple), prefetch FIFO, output and timer (ochre), uplink
+registers (red-orange), and synthesized logic and buffers that no unit name marks (grey). The pale red lines are the
+M8 and M9 power straps. Signal wiring is not drawn.
 
 ## Release 1.0
 
