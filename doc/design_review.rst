@@ -3,8 +3,9 @@ Tubingenite-DLUR design review
 
 The plan was worked through with concrete cases against the requirements and the kit's LEF and Liberty, and the
 budgets were recomputed. Findings R1 to R11 come from the plan's review, S1 to S5 from a second reading of the
-fixed plan, and C1 onwards from the closure of the frozen design. Each fix is part of the specification. Bench runs
-are named by their plusargs.
+fixed plan, C1 onwards from the closure of the frozen design, and G1 to G6 from a reading of the clock gating plan
+of release 1.1 against the requirements alone. Each fix is part of the specification. Bench runs are named by their
+plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +153,43 @@ are named by their plusargs.
        first-cycle access that was missed.
      - ``+test=reset_sweep``, 343 starts from the cycle before each request to the cycle in which its
        acknowledge returns
+   * - G1
+     - Clock gating plan: if the merger's carry register loaded only on word reads, NR mode A entry 614 would take
+       word 818's REs 2 and 3 across the 204 guard entries into bins 2456 and 2457, which must be zero.
+     - medium (plan wording)
+     - The carry loads on every entry, guard entries included (``tag_4.valid`` is set for each entry that leaves
+       the address stage), so it holds zero after the guard run, as in release 1.0. The plan now says so.
+     - ``+test=workload``, every NR mode A bin checked against the model, PRB 272 filled
+   * - G2
+     - The enable budget of the plan left out the gate's own delay, so it overstated the logic an enable may have.
+     - low
+     - Each gate copy drives its registers directly, so the lead is the gate's delay alone. The budget is stated
+       from it, and the sign-off gating checks time every enable.
+     - Sign-off clock gating setup in modes A, B and scan shift at SS
+   * - G3
+     - Hold into a gate's enable from a register on an earlier branch of the tree can be negative, since the skew
+       budget (80 ps) is larger than the gate's lead.
+     - low
+     - Hold repair covers the enables like any other path, and the plan no longer claims a built-in margin.
+     - Sign-off hold at FF and SS with extracted parasitics
+   * - G4
+     - Gated registers gain a cell in their clock path while the macros' gates are fed from the input of a leaf
+       buffer, so the macros' clocks could move against their channels' registers by a gate delay, which moves
+       the grid read and the hold on the macro pins. A gate of the smallest size on a macro's clock pin gave
+       92 ps of delay and 160 ps of slew at FF.
+     - low
+     - The tree builder puts the gate copies at the leaf level, so gated and free leaves have the same depth, and
+       each macro's gate is an ICGx5 fed from the input of the nearest free leaf buffer.
+     - Sign-off setup at SS on the grid read, hold at FF on the macro pins, and the clock tree check's skew
+   * - G5
+     - The plan freed some register groups with a reason (loaded in most cycles) that its own rates contradict.
+     - low
+     - The reason is now their size: the freed groups have under 150 flops each, and the configuration
+       registers change only on AHB writes.
+     - Sign-off power on the workload, per unit in the run record
+   * - G6
+     - The plan's power arithmetic mixed real-time grid rates with the workload's rates, which run about 1.9
+       times faster, and added the clock-pin classes to 70.9 mW instead of 70.4 mW.
+     - low
+     - The estimate is on the workload's basis (macros about 2 mW, total about 47 mW, est.).
+     - Sign-off power in mode A (goal 70 mW) and in mode B

@@ -430,6 +430,123 @@ The macros' clock pins lie at the end of their pin edge. The macros are placed R
 face the logic below the row, which keeps the longest clock route to a macro near 120 um from the mux at the centre
 of the core logic.
 
+Clock gating
+------------
+
+Most of the core's storage holds its data between transfers, while the clocks run on. In the sustained mode A
+workload of release 1.0 the ingress stream is valid in 3.4% of fabric cycles and the output stream in 13.7% of DFE
+cycles. Of the 106.9 mW, 36.0 mW are the specification's fixed 3 mW per 256x128 macro and 1.5 mW per two-clock
+macro, and 70.4 mW come from clock pins: 48.9 mW in the macros, 14.6 mW in the flops and 6.9 mW in the clock tree.
+Release 1.1 therefore gates the clock of every macro and of each register group that holds data between
+transfers. The target is 70 mW for the mode A workload, and mode B must come out lower.
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+Every gate is a ``clock_gate`` instance, with its enable taken from the valid or write logic that already loads its
+registers. A gated group loads in exactly the cycles in which its gate is open, so its registers keep no hold
+multiplexer of their own unless the group has several loads under one gate. An enable is known before the rising
+edge of the cycle in which the group loads, either as a register output (R) or as logic of the same cycle (C).
+
+===================================== ======= =========== ===================================================== ===
+Group                                 Clock   Gates       Enable                                                R/C
+===================================== ======= =========== ===================================================== ===
+Grid macro clock pin                  core    10          ``pin_ce``, the macro's own chip enable               R
+Ingress FIFO macro, write clock       fab     4           ``write_enable`` (push and not stopped)               C
+Ingress FIFO macro, read clock        core    4           ``read_enable`` (not empty, room in head and skid)    C
+Bank channel request register         core    10          request valid and not held                            C
+Bank channel skid entry               core    10          skid free or issuing, with a request held             C
+Bank channel macro address and data   core    10          sweep, clear, merger read or clear, or writer issue   C
+Merger realignment register           core    1           ``tag_4.emit``                                        R
+Merger carry and held REs             core    2           every entry (``tag_4.valid``) or start, and priming   R
+Merger first multiplier stage         core    8           ``align_valid``, one gate per 16-bit component        R
+Merger second multiplier stage        core    8           ``product_valid``, one gate per component             R
+Merger queue entry                    core    4           queue write to that entry                             C
+Merger output register                core    1           output free and a word to load                        C
+Merger symbol set-up                  core    1           ``start``                                             R
+Prefetch FIFO entry                   core    16          push taken and write pointer on that entry            C
+Ingress head and skid registers       core    2           head load, skid load                                  C
+Expander entry (6 lanes)              core    3           descriptor taken, first and second half of a PRB      C
+Core event counters                   core    8           each count's reset or event, snapshot request         C
+Section parser beat and push data     fab     2           beat accepted, descriptor or PRB pushed               C
+DFE event counter                     dfe     2           count's reset or event, snapshot request              C
+===================================== ======= =========== ===================================================== ===
+
+These add 106 gates to the 18 of release 1.0 (uplink stages and mux). The uplink's two stages and the clock mux
+keep their gates unchanged. The carry register loads on every entry, guard entries included, so it holds zero after
+a guard run. Small groups are left free, because a gate's own clock pin costs about as much as a few flops: the
+merger's address stage and tags, the scheduler, the writer (88 flops), the timer, the output controller (97) and the
+configuration registers, which change only on an AHB write. The 128-bit read register of the grid is also left
+free, because it captures the one-cycle grid read and draws 0.2 mW.
+
+Gate placement
+~~~~~~~~~~~~~~
+
+A macro's gate sits beside the macro's clock pin and drives that pin alone. It takes the place of the buffer that
+release 1.0 put there, and it is fed from the same point of the tree, the input of the nearest leaf buffer of
+ungated registers, so the macro is clocked with that leaf's registers. It is an ICGx5, because the pin and its wire
+load it with about 25 fF, on which an ICGx1 gave 92 ps of delay and 160 ps of slew at FF. A register group's gate is
+placed among its registers by the placer. The tree builder then copies it for each cluster of its registers, so
+that every copy drives one leaf cluster and stands where a leaf buffer would, and balances the gated leaves against
+the free ones.
+
+Scan and test
+~~~~~~~~~~~~~
+
+Every gate added here takes ``scan_en`` as its test enable, like the uplink's. In scan shift ``scan_en`` is high, so
+every gate is open and each chain shifts through all its flops. In capture ``scan_en`` is low and each gate follows
+its functional enable, which comes from scanned flops, so capture is the functional logic as it would be clocked.
+``test_mode`` leaves these gates alone. The macros' gates are opened in shift as well, and the macros then see the
+chip enable that the chains shift through ``pin_ce``, as they did in release 1.0.
+
+Reset and power-up
+~~~~~~~~~~~~~~~~~~
+
+The gated data registers have no reset, except the event counters, whose enable includes their reset, so the gate
+is open while the reset is asserted and the count is cleared as before. Every enable is a function of registers
+that the domain's reset clears, or of the flush handshake's state, so it is low from the first cycle after the
+reset is released, or one cycle later where a reset register feeds it through one stage. At power-up, before any
+reset, an enable can be unknown and the registers behind it are unknown, as they are in release 1.0. A closed gate
+needs no clock edge to stay closed, so a mux switch, which stops ``clk_core`` low, leaves every gate in the state it
+had, and each gate's latch takes the enable again while ``clk_core`` is low before the first new edge.
+
+Timing
+~~~~~~
+
+A gate's clock pin is ahead of its registers by the gate's own delay, 35 to 55 ps at SS, since each copy drives
+its registers directly. The gate's enable setup at SS is 57 to 66 ps (Liberty, ICGx1 to ICGx3 at 10 to 40 ps of
+clock slew). An enable therefore has about 90 to 120 ps less than a register's data input in the same cycle, which
+leaves about 690 ps of logic after clock-to-output in mode A. The registered enables (R) have most of the cycle,
+and the same-cycle enables (C) are two to ten gate levels. Hold into a gate's enable has the gate's lead less the
+skew between the launching register and the gate, which can be negative, so hold repair covers these paths like
+any other.
+
+The macro gates keep the grid read's one-cycle path close to release 1.0's, since the macro's clock arrives
+through one cell from the same tree point as the registers of that leaf. The path's slack moves by the difference
+between the gate's delay and the leaf buffer's, and by any difference between gated and free leaves. The gate
+copies stand at the leaf level, so the tree keeps its depth, and insertion and skew are measured on the layout
+against 420 ps and 80 ps.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+A grid macro takes about four accesses per word and symbol (write or read and write back, merger read, clear). The
+workload runs symbols about 1.9 times faster than real time, so an NR bank is clocked in about 2.2% of core cycles
+and an LTE bank in about 0.9%. An ingress macro is clocked in 3.4% of fabric cycles and 1.5% of core cycles.
+
+=========================================== =========== ======================
+Class                                       1.0 (mW)    1.1 estimate (mW)
+=========================================== =========== ======================
+Macros' fixed power from the specification  36.0        36.0
+Macros' Liberty power                       48.9        about 2 (est.)
+Flops                                       14.6        about 4
+Clock tree and gates                        6.9         about 4
+Logic and buffers                           0.5         0.5
+Total                                       106.9       about 47 (est.)
+=========================================== =========== ======================
+
+The macro figures rest on the kit's typical-only macro views and are estimates.
+
 Uplink
 ------
 
