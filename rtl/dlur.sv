@@ -209,6 +209,7 @@ module dlur #(
 
   section_parser u_section_parser (
     .clk               (clk_fab),
+    .scan_en           (scan_en),
     .reset             (fabric_reset),
     .reset_n           (rst_fab_n),
     .s_axis_tdata      (s_axis_tdata),
@@ -228,6 +229,7 @@ module dlur #(
   );
 
   ingress_fifo u_ingress_fifo (
+    .scan_en      (scan_en),
     .write_clk    (clk_fab),
     .write_reset  (fabric_reset),
     .push_valid   (push_valid),
@@ -274,6 +276,7 @@ module dlur #(
     .LANES(LANES)
   ) u_core (
     .clk                   (clk_core),
+    .scan_en               (scan_en),
     .rst                   (core_reset),
     .in_valid              (in_valid),
     .in_data               (in_data),
@@ -312,6 +315,7 @@ module dlur #(
     .COUNTERS(7)
   ) u_core_counters (
     .clk        (clk_core),
+    .scan_en    (scan_en),
     .reset      (core_reset),
     .initialize (chip_reset),
     .events     (core_events),
@@ -352,6 +356,7 @@ module dlur #(
   );
 
   prefetch_fifo u_prefetch_fifo (
+    .scan_en      (scan_en),
     .write_clk    (clk_core),
     .write_reset  (core_reset),
     .push_valid   (pf_valid),
@@ -404,6 +409,7 @@ module dlur #(
     .COUNTERS(1)
   ) u_dfe_counters (
     .clk        (clk_dfe),
+    .scan_en    (scan_en),
     .reset      (dfe_reset),
     .initialize (dfe_chip_reset),
     .events     (event_zero_filled),

@@ -4,6 +4,7 @@ module dlur_core
   parameter int LANES = 12
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst,
 
   input  logic         in_valid,
@@ -103,6 +104,7 @@ module dlur_core
     .LANES(LANES)
   ) u_prb_expander (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst             (expander_reset),
     .in_valid        (in_valid),
     .in_data         (in_data),
@@ -148,6 +150,7 @@ module dlur_core
 
   grid_banks u_grid_banks (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst          (banks_reset),
     .flush        (flush),
     .request_valid(request_valid),
@@ -199,6 +202,7 @@ module dlur_core
 
   grid_merger u_grid_merger (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst          (merger_reset),
     .flush        (flush),
     .start        (merge_start),

@@ -2,6 +2,7 @@ module event_counters #(
   parameter int COUNTERS = 7
 ) (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   reset,
   input  logic                   initialize,
   input  logic [COUNTERS-1:0]    events,
@@ -12,14 +13,28 @@ module event_counters #(
 
   logic [31:0] count [COUNTERS];
   logic        request_synced;
+  logic        snapshot_clk;
 
+  // the gate opens for the reset too, since the count is cleared synchronously
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    always_ff @(posedge clk) begin
+    logic        count_clk;
+    logic [31:0] value;
+
+    clock_gate u_count_gate (
+      .clk        (clk),
+      .enable     (reset | events[i]),
+      .test_enable(scan_en),
+      .gated_clk  (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (reset)
-        count[i] <= 32'd0;
-      else if (events[i])
-        count[i] <= count[i] + 32'd1;
+        value <= 32'd0;
+      else
+        value <= value + 32'd1;
     end
+
+    assign count[i] = value;
   end
 
   // a snapshot is taken at every request toggle, also during a reset of the domain
@@ -37,10 +52,16 @@ module event_counters #(
       acknowledge <= request_synced;
   end
 
+  clock_gate u_snapshot_gate (
+    .clk        (clk),
+    .enable     (request_synced != acknowledge),
+    .test_enable(scan_en),
+    .gated_clk  (snapshot_clk)
+  );
+
   for (genvar i = 0; i < COUNTERS; i++) begin : g_snapshot
-    always_ff @(posedge clk) begin
-      if (request_synced != acknowledge)
-        snapshot[32*i +: 32] <= count[i];
+    always_ff @(posedge snapshot_clk) begin
+      snapshot[32*i +: 32] <= count[i];
     end
   end
 

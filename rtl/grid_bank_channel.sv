@@ -1,5 +1,6 @@
 module grid_bank_channel (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst,
   input  logic         flush,
   input  logic         hold,
@@ -14,6 +15,7 @@ module grid_bank_channel (
   input  logic         merger_next_read,
   input  logic [7:0]   merger_next_row,
 
+  output logic         ram_clk,
   output logic         ram_ce,
   output logic         ram_we,
   output logic [7:0]   ram_addr,
@@ -67,6 +69,12 @@ module grid_bank_channel (
   logic         issue;
   logic         request_taken;
   logic         skid_load;
+  logic         request_load;
+  logic         skid_capture;
+  logic         pin_load;
+  logic         request_clk;
+  logic         skid_clk;
+  logic         pin_clk;
 
   // merger address stage, one cycle behind the merger's own
   always_ff @(posedge clk) begin
@@ -122,13 +130,20 @@ module grid_bank_channel (
       request_held <= request_held & ~request_taken;
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold && request_valid) begin
-      request_held_row  <= request_row;
-      request_held_data <= request_data;
-      request_held_mask <= request_mask;
-      request_held_slot <= request_slot;
-    end
+  assign request_load = ~hold & request_valid;
+
+  clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (request_load),
+    .test_enable(scan_en),
+    .gated_clk  (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_held_row  <= request_row;
+    request_held_data <= request_data;
+    request_held_mask <= request_mask;
+    request_held_slot <= request_slot;
   end
 
   // skid entry
@@ -139,13 +154,21 @@ module grid_bank_channel (
       skid_valid <= skid_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_row  <= request_held_row;
-      skid_data <= request_held_data;
-      skid_mask <= request_held_mask;
-      skid_slot <= request_held_slot;
-    end
+  // the entry is read only while valid, and it becomes valid only with a request held
+  assign skid_capture = skid_load & request_held;
+
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (skid_capture),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_row  <= request_held_row;
+    skid_data <= request_held_data;
+    skid_mask <= request_held_mask;
+    skid_slot <= request_held_slot;
   end
 
   // macro pins
@@ -166,26 +189,43 @@ module grid_bank_channel (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a write-back keeps the address and data of its read
+  assign pin_load = sweep_active | clear_due | (~writeback_due & (merger_read | merger_clear | issue));
+
+  clock_gate u_pin_gate (
+    .clk        (clk),
+    .enable     (pin_load),
+    .test_enable(scan_en),
+    .gated_clk  (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     if (sweep_active) begin
       pin_addr <= sweep_row;
       pin_data <= '0;
     end
-    else if (writeback_due || clear_due) begin
-      if (clear_due)
-        pin_data <= '0;
+    else if (clear_due) begin
+      pin_data <= '0;
     end
     else if (merger_read || merger_clear) begin
       pin_addr <= merger_row;
       pin_data <= '0;
     end
-    else if (issue) begin
+    else begin
       pin_addr <= candidate_row;
       pin_data <= candidate_data;
       pin_mask <= candidate_mask;
       pin_slot <= candidate_slot;
     end
   end
+
+  // the macro is clocked only in cycles with its chip enable
+  clock_gate u_ram_gate (
+    .clk        (clk),
+    .enable     (pin_ce),
+    .test_enable(scan_en),
+    .gated_clk  (ram_clk)
+  );
 
   assign ram_ce   = pin_ce;
   assign ram_we   = pin_we;

@@ -2,6 +2,7 @@ module grid_banks
   import dlur_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      scan_en,
   input  logic                      rst,
   input  logic                      flush,
 
@@ -27,6 +28,7 @@ module grid_banks
   logic [BANKS-1:0]          sweep_active;
   logic [BANKS-1:0][1:0]     slot_pending;
   logic [BANKS-1:0][127:0]   read_term;
+  logic [BANKS-1:0]          ram_clk;
   logic [BANKS-1:0]          ram_ce;
   logic [BANKS-1:0]          ram_we;
   logic [BANKS-1:0][7:0]     ram_addr;
@@ -39,6 +41,7 @@ module grid_banks
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_channel
     grid_bank_channel u_channel (
       .clk             (clk),
+      .scan_en         (scan_en),
       .rst             (rst),
       .flush           (flush),
       .hold            (channel_hold[bank]),
@@ -50,6 +53,7 @@ module grid_banks
       .merger_next     (merger_select[bank]),
       .merger_next_read(merger_read),
       .merger_next_row (merger_row),
+      .ram_clk         (ram_clk[bank]),
       .ram_ce          (ram_ce[bank]),
       .ram_we          (ram_we[bank]),
       .ram_addr        (ram_addr[bank]),
@@ -63,7 +67,7 @@ module grid_banks
   end
 
   sram_256x128 u_bank_nr [NR_BANKS-1:0] (
-    .clk    (clk),
+    .clk    (ram_clk[NR_BANKS-1:0]),
     .ce_in  (ram_ce[NR_BANKS-1:0]),
     .we_in  (ram_we[NR_BANKS-1:0]),
     .addr_in(ram_addr[NR_BANKS-1:0]),
@@ -72,7 +76,7 @@ module grid_banks
   );
 
   sram_256x128 u_bank_lte [LTE_BANKS-1:0] (
-    .clk    (clk),
+    .clk    (ram_clk[BANKS-1:NR_BANKS]),
     .ce_in  (ram_ce[BANKS-1:NR_BANKS]),
     .we_in  (ram_we[BANKS-1:NR_BANKS]),
     .addr_in(ram_addr[BANKS-1:NR_BANKS]),

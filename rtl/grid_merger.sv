@@ -2,6 +2,7 @@ module grid_merger
   import dlur_pkg::*;
 (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              rst,
   input  logic              flush,
 
@@ -116,28 +117,40 @@ module grid_merger
   logic [2:0]   queue_count;
   logic         out_free;
   logic         direct;
+  logic         out_load;
+
+  logic         setup_clk;
+  logic         carry_clk;
+  logic         held_clk;
+  logic         align_clk;
+  logic         out_clk;
 
   // symbol set-up
   assign nr_mode_a = (symbol_carrier == CARRIER_NR) && (symbol_mode == MODE_A);
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      symbol_carrier <= start_carrier;
-      symbol_mode    <= start_mode;
-      pf_carrier     <= start_carrier;
-      pf_mode        <= start_mode;
-      pf_symbol      <= start_symbol;
-      gain           <= start_carrier ? gain_lte : gain_nr;
-      if (start_carrier == CARRIER_LTE) begin
-        row_base    <= start_slot ? 8'(LTE_SLOT_ROWS) : 8'd0;
-        upper_shift <= 2'd1;
-        lower_shift <= 2'd0;
-      end
-      else begin
-        row_base    <= start_slot ? 8'(NR_SLOT_ROWS) : 8'd0;
-        upper_shift <= start_mode ? 2'd0 : 2'd2;
-        lower_shift <= start_mode ? 2'd0 : 2'd2;
-      end
+  clock_gate u_setup_gate (
+    .clk        (clk),
+    .enable     (start),
+    .test_enable(scan_en),
+    .gated_clk  (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    symbol_carrier <= start_carrier;
+    symbol_mode    <= start_mode;
+    pf_carrier     <= start_carrier;
+    pf_mode        <= start_mode;
+    pf_symbol      <= start_symbol;
+    gain           <= start_carrier ? gain_lte : gain_nr;
+    if (start_carrier == CARRIER_LTE) begin
+      row_base    <= start_slot ? 8'(LTE_SLOT_ROWS) : 8'd0;
+      upper_shift <= 2'd1;
+      lower_shift <= 2'd0;
+    end
+    else begin
+      row_base    <= start_slot ? 8'(NR_SLOT_ROWS) : 8'd0;
+      upper_shift <= start_mode ? 2'd0 : 2'd2;
+      lower_shift <= start_mode ? 2'd0 : 2'd2;
     end
   end
 
@@ -326,13 +339,29 @@ module grid_merger
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_carry_gate (
+    .clk        (clk),
+    .enable     (start | tag_4.valid),
+    .test_enable(scan_en),
+    .gated_clk  (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
     if (start)
       carry_upper <= '0;
-    else if (tag_4.valid)
+    else
       carry_upper <= current_word[127:64];
-    if (tag_4.prime)
-      held_low <= read_data[63:0];
+  end
+
+  clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (tag_4.prime),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_low <= read_data[63:0];
   end
 
   always_ff @(posedge clk) begin
@@ -340,6 +369,16 @@ module grid_merger
       align_valid <= 1'b0;
     else
       align_valid <= tag_4.emit;
+  end
+
+  clock_gate u_align_gate (
+    .clk        (clk),
+    .enable     (tag_4.emit),
+    .test_enable(scan_en),
+    .gated_clk  (align_clk)
+  );
+
+  always_ff @(posedge align_clk) begin
     align_first <= tag_4.first;
     align_last  <= tag_4.last;
     align_data  <= aligned;
@@ -347,8 +386,17 @@ module grid_merger
 
   // gain, first stage: four 16 x 4 partial products per component
   for (genvar part = 0; part < 8; part++) begin : g_product
+    logic product_clk;
+
+    clock_gate u_product_gate (
+      .clk        (clk),
+      .enable     (align_valid),
+      .test_enable(scan_en),
+      .gated_clk  (product_clk)
+    );
+
     for (genvar digit = 0; digit < 4; digit++) begin : g_digit
-      always_ff @(posedge clk) begin
+      always_ff @(posedge product_clk) begin
         product[part][digit] <= $signed(align_data[16*part +: 16]) * $signed({1'b0, gain[4*digit +: 4]});
       end
     end
@@ -365,9 +413,21 @@ module grid_merger
 
   // gain, second stage: sum with the rounding constant
   for (genvar part = 0; part < 8; part++) begin : g_sum
-    always_ff @(posedge clk) begin
-      sum[part] <= 33'($signed(product[part][0])) + 33'($signed({product[part][1], 4'd0}))
-                 + 33'($signed({product[part][2], 8'd0})) + 33'($signed({product[part][3], 12'd0})) + 33'd8192;
+    logic        sum_clk;
+    logic [32:0] part_sum;
+
+    clock_gate u_sum_gate (
+      .clk        (clk),
+      .enable     (product_valid),
+      .test_enable(scan_en),
+      .gated_clk  (sum_clk)
+    );
+
+    assign sum[part] = part_sum;
+
+    always_ff @(posedge sum_clk) begin
+      part_sum <= 33'($signed(product[part][0])) + 33'($signed({product[part][1], 4'd0}))
+                + 33'($signed({product[part][2], 8'd0})) + 33'($signed({product[part][3], 12'd0})) + 33'd8192;
     end
   end
 
@@ -414,20 +474,38 @@ module grid_merger
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      if (queue_count != 3'd0)
-        {pf_last, pf_first, pf_data} <= queue[queue_read];
-      else if (sum_valid)
-        {pf_last, pf_first, pf_data} <= {sum_last, sum_first, scaled};
-    end
+  assign out_load = out_free & ((queue_count != 3'd0) | sum_valid);
+
+  clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (out_load),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (queue_count != 3'd0)
+      {pf_last, pf_first, pf_data} <= queue[queue_read];
+    else
+      {pf_last, pf_first, pf_data} <= {sum_last, sum_first, scaled};
   end
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
-    always_ff @(posedge clk) begin
-      if (sum_valid && !direct && queue_write == 2'(entry))
-        queue[entry] <= {sum_last, sum_first, scaled};
+    logic         queue_clk;
+    logic [129:0] word;
+
+    clock_gate u_queue_gate (
+      .clk        (clk),
+      .enable     (sum_valid && !direct && queue_write == 2'(entry)),
+      .test_enable(scan_en),
+      .gated_clk  (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      word <= {sum_last, sum_first, scaled};
     end
+
+    assign queue[entry] = word;
   end
 
   always_ff @(posedge clk) begin

@@ -1,4 +1,5 @@
 module ingress_fifo (
+  input  logic         scan_en,
   input  logic         write_clk,
   input  logic         write_reset,
   input  logic         push_valid,
@@ -48,6 +49,10 @@ module ingress_fifo (
   logic [255:0] skid_data;
   logic         pop;
   logic [1:0]   occupancy;
+  logic         head_load;
+  logic         skid_load;
+  logic         head_clk;
+  logic         skid_clk;
 
   // flush handshakes
   flush_handshake u_write_flush (
@@ -101,14 +106,32 @@ module ingress_fifo (
   end
 
   // storage, four slices of 64 bits
+  // each macro is clocked only in cycles with a write or a read
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    logic ram_write_clk;
+    logic ram_read_clk;
+
+    clock_gate u_write_gate (
+      .clk        (write_clk),
+      .enable     (write_enable),
+      .test_enable(scan_en),
+      .gated_clk  (ram_write_clk)
+    );
+
+    clock_gate u_read_gate (
+      .clk        (read_clk),
+      .enable     (read_enable),
+      .test_enable(scan_en),
+      .gated_clk  (ram_read_clk)
+    );
+
     sram_2clk_128x64 u_ram_slice (
-      .write_clk    (write_clk),
+      .write_clk    (ram_write_clk),
       .write_enable (write_enable),
       .write_address(write_pointer[6:0]),
       .write_data   (push_data[slice*64 +: 64]),
       .write_mask   ({64{1'b1}}),
-      .read_clk     (read_clk),
+      .read_clk     (ram_read_clk),
       .read_enable  (read_enable),
       .read_address (read_pointer[6:0]),
       .read_data    (read_data[slice*64 +: 64])
@@ -160,18 +183,33 @@ module ingress_fifo (
     end
   end
 
-  always_ff @(posedge read_clk) begin
-    if ((!head_valid || pop) && (skid_valid || arrive_valid)) begin
-      if (skid_valid)
-        head_data <= skid_data;
-      else
-        head_data <= read_data;
-    end
+  // head and skid data
+  assign head_load = (~head_valid | pop) & (skid_valid | arrive_valid);
+  assign skid_load = arrive_valid & (skid_valid | (head_valid & ~pop));
+
+  clock_gate u_head_gate (
+    .clk        (read_clk),
+    .enable     (head_load),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk        (read_clk),
+    .enable     (skid_load),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (skid_valid)
+      head_data <= skid_data;
+    else
+      head_data <= read_data;
   end
 
-  always_ff @(posedge read_clk) begin
-    if (arrive_valid && (skid_valid || (head_valid && !pop)))
-      skid_data <= read_data;
+  always_ff @(posedge skid_clk) begin
+    skid_data <= read_data;
   end
 
   // a flush hides the head at once

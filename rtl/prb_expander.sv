@@ -4,6 +4,7 @@ module prb_expander
   parameter int LANES = 12
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst,
 
   input  logic         in_valid,
@@ -41,6 +42,7 @@ module prb_expander
   logic                    entry_done;
   logic [3:0]              exponent;
   logic [LANES-1:0][31:0]  lane_re;
+  logic                    descriptor_clk;
 
   assign head_descriptor = in_data[ENTRY_KIND];
   assign exponent        = in_data[EXPONENT_LSB +: 4];
@@ -90,19 +92,39 @@ module prb_expander
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && head_descriptor) begin
-      entry_symbol  <= in_data[SYMBOL_LSB +: 9];
-      entry_start   <= in_data[START_LSB +: 9];
-      entry_mask    <= in_data[MASK_LSB +: 12];
-      entry_carrier <= in_data[CARRIER_BIT];
-    end
+  clock_gate u_descriptor_gate (
+    .clk        (clk),
+    .enable     (take & head_descriptor),
+    .test_enable(scan_en),
+    .gated_clk  (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    entry_symbol  <= in_data[SYMBOL_LSB +: 9];
+    entry_start   <= in_data[START_LSB +: 9];
+    entry_mask    <= in_data[MASK_LSB +: 12];
+    entry_carrier <= in_data[CARRIER_BIT];
   end
 
-  for (genvar re = 0; re < PRB_RES; re++) begin : g_re
-    always_ff @(posedge clk) begin
-      if (take && !head_descriptor && phase == 1'(re / LANES))
-        entry_res[32*re +: 32] <= lane_re[re % LANES];
+  // one gate for each pass of the lanes over a PRB
+  for (genvar half = 0; half < HALVES; half++) begin : g_half
+    logic half_clk;
+
+    clock_gate u_half_gate (
+      .clk        (clk),
+      .enable     (take && !head_descriptor && phase == 1'(half)),
+      .test_enable(scan_en),
+      .gated_clk  (half_clk)
+    );
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_re
+      logic [31:0] re;
+
+      always_ff @(posedge half_clk) begin
+        re <= lane_re[lane];
+      end
+
+      assign entry_res[32*(half*LANES+lane) +: 32] = re;
     end
   end
 

@@ -1,4 +1,5 @@
 module prefetch_fifo (
+  input  logic         scan_en,
   input  logic         write_clk,
   input  logic         write_reset,
   input  logic         push_valid,
@@ -111,10 +112,21 @@ module prefetch_fifo (
   assign push_ready = space & ~write_stopped;
 
   for (genvar i = 0; i < 16; i++) begin : g_entry
-    always_ff @(posedge write_clk) begin
-      if (write_enable && write_pointer[3:0] == 4'(i))
-        entry[i] <= {push_symbol, push_mode, push_carrier, push_last, push_first, push_data};
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] word;
+
+    clock_gate u_entry_gate (
+      .clk        (write_clk),
+      .enable     (write_enable && write_pointer[3:0] == 4'(i)),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= {push_symbol, push_mode, push_carrier, push_last, push_first, push_data};
     end
+
+    assign entry[i] = word;
   end
 
   // read side

@@ -1,5 +1,6 @@
 module section_parser (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         reset,
   input  logic         reset_n,
   // verilator lint_off UNUSEDSIGNAL
@@ -64,6 +65,8 @@ module section_parser (
   logic         open_to_header;
   logic         port_open;
   logic         full_block;
+  logic         beat_clk;
+  logic         push_clk;
 
   // input registers
   assign accept = s_axis_tvalid & s_axis_tready;
@@ -75,11 +78,16 @@ module section_parser (
       beat_valid <= accept;
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_data <= s_axis_tdata[219:0];
-      beat_last <= s_axis_tlast;
-    end
+  clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (accept),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= s_axis_tdata[219:0];
+    beat_last <= s_axis_tlast;
   end
 
   // header fields
@@ -178,7 +186,14 @@ module section_parser (
       push_valid <= (good_header && !fifo_stopped) || (prb_beat && keep && !flush_hit);
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_push_gate (
+    .clk        (clk),
+    .enable     (header_beat | prb_beat),
+    .test_enable(scan_en),
+    .gated_clk  (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
     if (header_beat) begin
       push_data          <= '0;
       push_data[255]     <= 1'b1;
@@ -189,7 +204,7 @@ module section_parser (
       push_data[39]      <= carrier;
       push_data[51:40]   <= beat_data[39:28];
     end
-    else if (prb_beat) begin
+    else begin
       push_data          <= '0;
       push_data[254]     <= prb_end;
       push_data[219:0]   <= beat_data[219:0];

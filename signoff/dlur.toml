@@ -1,6 +1,11 @@
 include = ["signoff/dlur.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# power target of release 1.1, a third below release 1.0's 106.9 mW, for the sustained mode A workload
+[[goal]]
+figure = "power_mw"
+max = 70
+
 [files]
 synth = "build/synth/dlur.v"
 def = "build/dlur/final.def"
@@ -137,7 +142,7 @@ reason = "counter snapshot held stable and taken by the fabric side after the sy
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_prefetch_fifo.entry"]
+from = ["u_prefetch_fifo.g_entry*"]
 reason = "flop FIFO words, read by the DFE side only behind the synchronised write pointer"
 
 # ports that the interface defines but whose bits carry nothing the block uses
