@@ -18,19 +18,32 @@ buffer_ports -inputs -outputs
 detailed_placement
 
 # The tree builder would give the macro clock pins a tree of their own, clocked well before the
-# registers, so they are taken off now and joined to the register tree once it stands.
-set macro_clocks {}
+# registers. Each macro clock pin hangs on a clock gate of its own, so the gate is taken off now and
+# joined to the register tree once it stands.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   foreach pin [get_pins -of_objects [get_cells [plain_name $inst]]] {
     if {![get_property $pin is_clock]} { continue }
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    lappend macro_clocks [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set gate [net_driver [$iterm getNet]]
+    if {$gate eq "NULL" || ![master_is $gate {ICG*}]} {
+      error "macro clock pin [plain_name $inst]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend macro_gates [list $gate $iterm [$gate_clock getNet]]
+    $gate_clock disconnect
   }
 }
 
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -clone_clock_gates
 
 # leaf nets of a tree: driven by a buffer with the root's polarity, loaded by register clock pins
 proc tree_leaves {root} {
@@ -66,10 +79,11 @@ proc net_driver_location {net} {
   return {}
 }
 
-# Each macro clock pin gets a buffer of its own beside it, fed from the net that feeds the nearest
-# leaf buffer, so that it is clocked with that leaf's registers and the leaf keeps its load.
-foreach entry $macro_clocks {
-  lassign $entry iterm root
+# Each macro's gate is placed beside the clock pin and fed from the net that feeds the nearest leaf
+# buffer, so that the macro is clocked with that leaf's registers and the leaf keeps its load.
+set macro_gate_master [[ord::get_db] findMaster $cts_macro_gate]
+foreach entry $macro_gates {
+  lassign $entry gate iterm root
   lassign [lrange [$iterm getAvgXY] 1 2] x y
   set best NULL
   set best_distance 0
@@ -84,18 +98,14 @@ foreach entry $macro_clocks {
   if {$best eq "NULL"} {
     error "no leaf of the tree on [$root getName] for [[$iterm getInst] getName]"
   }
-  foreach driver [$best getITerms] {
-    if {[$driver isOutputSignal]} { set leaf [$driver getInst] }
-  }
+  set leaf [net_driver $best]
   set feed [[$leaf findITerm A] getNet]
-  $iterm connect $feed
-  set macro [plain_name [$iterm getInst]]
-  set pin [[$iterm getMTerm] getName]
-  set name [string map {. _ [ _ ] _} "${macro}_$pin"]
-  insert_buffer -load_pins [get_pins $macro/$pin] -buffer_cell [[$leaf getMaster] getName] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clkbuf_macro_$name -net_name clknet_macro_$name
-  puts [format "macro clock %s/%s fed beside leaf %s, %.1f um away" $macro $pin [plain_name $leaf] \
+  [$gate findITerm CLK] connect $feed
+  $gate swapMaster $macro_gate_master
+  set box [$gate getBBox]
+  $gate setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  puts [format "macro clock %s/%s gated by %s, fed beside leaf %s, %.1f um away" \
+    [plain_name [$iterm getInst]] [[$iterm getMTerm] getName] [plain_name $gate] [plain_name $leaf] \
     [ord::dbu_to_microns $best_distance]]
 }
 global_connect

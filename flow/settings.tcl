@@ -69,6 +69,7 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx1
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_max_skew 50.0
 set cts_small_tree_buffer BUFx4_ASAP7_75t_SL
+set cts_macro_gate ICGx5_ASAP7_75t_SL
 set setup_repair_margin 10.0
 set hold_repair_margin 20.0
 
