@@ -708,3 +708,10 @@ The RTL is frozen as of the commit that sets LANES to 6 (the last change to the 
 coverage runs in CI with the bench and the mutants, and an RTL change needs a reason from a sign-off report, a
 review finding or a failing test. The outline joins the locked targets at this point: a die of 260.82 x 173.88 um
 (3:2) with a core of 256.50 x 169.56 um at 52.2% starting utilization.
+
+Release 1.1 changes the frozen RTL once, for power. The reason is the sign-off power report of release 1.0, in
+which 70.4 of the 106.9 mW came from clock pins while the streams were valid in 3.4% and 13.7% of cycles (see Clock
+gating). The change adds clock gates and takes the hold multiplexers out of the gated registers, and changes no
+function at the ports. The testbench stays as it was for release 1.0. Without the hold multiplexers the synthesized
+cell area falls from 7,542 to 6,460 um2, so the floorplan rule (52% starting utilization, 3:2) gives a smaller die
+of 254.34 x 169.56 um, which stays inside the locked die area of 45,352 um2.
