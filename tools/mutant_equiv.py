@@ -15,14 +15,15 @@ MUTANTS = {
     # tag 2 holds an item only while the phase is busy or the item holds a credit
     "merger_idle_tag2": dict(
         top="grid_merger",
-        files=["rtl/dlur_pkg.sv", "rtl/grid_merger.sv"],
+        files=["rtl/clock_gate.sv", "rtl/models/ICGx1_ASAP7_75t_R.sv", "rtl/dlur_pkg.sv", "rtl/grid_merger.sv"],
         edits=[("rtl/grid_merger.sv", "& ~tag_2.valid &", "& 1'b1 &")],
         clocks=["clk"],
         reset={"rst": 1}),
     # a reset in IDLE finds the acknowledge low, and both versions reach REQUEST two cycles later
     "prefetch_write_flush_reset": dict(
         top="prefetch_fifo",
-        files=["rtl/sync_cell.sv", "rtl/flush_handshake.sv", "rtl/prefetch_fifo.sv"],
+        files=["rtl/clock_gate.sv", "rtl/models/ICGx1_ASAP7_75t_R.sv", "rtl/sync_cell.sv", "rtl/flush_handshake.sv",
+               "rtl/prefetch_fifo.sv"],
         derived=("rtl/flush_handshake.sv", "flush_handshake_mutant",
                  [("if (!reset || state != IDLE) begin", "if (1'b1 || state != IDLE) begin")]),
         edits=[("rtl/prefetch_fifo.sv", "flush_handshake u_write_flush (", "flush_handshake_mutant u_write_flush (")],
@@ -34,14 +35,15 @@ MUTANTS = {
     # caught by the bench, so the job has to find them different
     "merger_phase_end": dict(
         top="grid_merger",
-        files=["rtl/dlur_pkg.sv", "rtl/grid_merger.sv"],
+        files=["rtl/clock_gate.sv", "rtl/models/ICGx1_ASAP7_75t_R.sv", "rtl/dlur_pkg.sv", "rtl/grid_merger.sv"],
         edits=[("rtl/grid_merger.sv", "assign phase_end = (phase == PHASE_PRIME) | (phase == PHASE_HELD) | (remaining == 10'd1);",
                 "assign phase_end = ~((phase == PHASE_PRIME) | (phase == PHASE_HELD) | (remaining == 10'd1));")],
         clocks=["clk"],
         reset={"rst": 1}),
     "prefetch_push_ready": dict(
         top="prefetch_fifo",
-        files=["rtl/sync_cell.sv", "rtl/flush_handshake.sv", "rtl/prefetch_fifo.sv"],
+        files=["rtl/clock_gate.sv", "rtl/models/ICGx1_ASAP7_75t_R.sv", "rtl/sync_cell.sv", "rtl/flush_handshake.sv",
+               "rtl/prefetch_fifo.sv"],
         edits=[("rtl/prefetch_fifo.sv", "assign push_ready = space & ~write_stopped;",
                 "assign push_ready = space & write_stopped;")],
         clocks=["write_clk", "read_clk"],
@@ -50,13 +52,14 @@ MUTANTS = {
     # survivors that change only the timing
     "counters_snapshot_acknowledge": dict(
         top="event_counters",
-        files=["rtl/sync_cell.sv", "rtl/event_counters.sv"],
-        edits=[("rtl/event_counters.sv", "if (request_synced != acknowledge)", "if (request_synced != 1'b0)")],
+        files=["rtl/clock_gate.sv", "rtl/models/ICGx1_ASAP7_75t_R.sv", "rtl/sync_cell.sv", "rtl/event_counters.sv"],
+        edits=[("rtl/event_counters.sv", ".enable     (request_synced != acknowledge),",
+                ".enable     (request_synced != 1'b0),")],
         clocks=["clk"],
         reset={"reset": 1, "initialize": 1}),
     "bank_pin_slot": dict(
         top="grid_bank_channel",
-        files=["rtl/grid_bank_channel.sv"],
+        files=["rtl/clock_gate.sv", "rtl/models/ICGx1_ASAP7_75t_R.sv", "rtl/grid_bank_channel.sv"],
         edits=[("rtl/grid_bank_channel.sv", "pin_slot <= candidate_slot;", "pin_slot <= pin_slot;")],
         clocks=["clk"],
         reset={"rst": 1}),
@@ -185,7 +188,8 @@ def abc_check(spec, folder, golden_files, mutant_files, seconds):
     for name in spec.get("held", []):
         script.append(f"delete -port miter/in_{name}")
     script += ["opt_clean", "memory -nomap", "memory_map", "opt_clean", "setundef -undriven -init -zero"]
-    if len(spec["clocks"]) > 1:
+    # clock gates hold a latch, which the AIG takes only as logic on a global clock
+    if len(spec["clocks"]) > 1 or "rtl/clock_gate.sv" in spec["files"]:
         script.append("clk2fflogic")
     script += ["dffunmap", "techmap", "opt_clean", "dffunmap", "aigmap", "write_aiger -zinit miter.aig"]
     (folder / "miter.ys").write_text("\n".join(script) + "\n")
