@@ -566,12 +566,20 @@ from the first synthesis and the macro area A_macros = 10 x 16.72 x 84 + 4 x 8.3
 
     A_core = (A_cells + A_macros) / 0.52,  W = sqrt(1.5 A_core),  H = W / 1.5
 
-The die adds a core margin of 2.16 um on each side. The first synthesis at 6 lanes gives A_cells = 7,542 um2, so
-A_core = 43,621 um2 and a core near 255.8 x 170.5 um. The grid macros' pins must lie on M4 tracks, which holds on
-one row in eight, so the die height is taken from those rows and the width follows at 3:2. Of the candidates the
-one nearest 52% is a die of 260.82 x 173.88 um and a core of 256.50 x 169.56 um (43,492 um2) at 52.2% starting
-utilization. The macro row needs W >= 10 x 16.72 + 5 x 14 = 237.2 um, which leaves no room for gaps between
-pairs, so the pairs stand back to back one placement site apart and each channel widens to about 17.8 um.
+The die adds a core margin of 2.16 um on each side. The grid macros' pins must lie on M4 tracks, which holds on
+one row in eight, so the die height is taken from those rows and the width follows at 3:2, and of the candidates
+the one nearest 52% is taken. The macro row needs W >= 10 x 16.72 + 5 x 14 = 237.2 um, which leaves no room for
+gaps between pairs, so the pairs stand back to back one placement site apart and each channel widens.
+
+================ ============ ============= ======================== ====================== ============
+Release          A_cells      A_core        Die                      Core                   Utilization
+================ ============ ============= ======================== ====================== ============
+1.0              7,542 um2    43,621 um2    260.82 x 173.88 um       256.50 x 169.56 um     52.2%
+1.1              6,460 um2    41,594 um2    254.34 x 169.56 um       250.02 x 165.24 um     52.4%
+================ ============ ============= ======================== ====================== ============
+
+The channels are 17.8 um wide in release 1.0 and 16.5 um in release 1.1. Release 1.1's gated registers have no
+hold multiplexers, so its cell area and its die are smaller.
 
 Macros
 ~~~~~~
@@ -622,8 +630,9 @@ Signals route on M1 to M7. IR drop is read with sources at the chip's bumps, a 1
 rail, and with the ten 256x128 macros at 3 mW each and the four two-clock macros at 1.5 mW each (36 mW), plus the
 cells' power from the workload run. The limit is 3% of the supply on each rail. The four two-clock macros
 draw about a fifth of the block's power in one corner, so the mesh is twice as dense as a plain block needs, and
-the bump array is centred on the die (the integration notes give its positions). The drop is 2.84% on VDD and
-2.23% on VSS (est.).
+the bump array is centred on the die (the integration notes give its positions). The drop is 0.84% on VDD and
+0.76% on VSS (est.) in release 1.1, down from 2.84% and 2.23% in release 1.0, because the clock gates cut the
+cells' and macros' power from the clocks.
 
 Scan
 ----
@@ -698,6 +707,9 @@ The layout adds 1,444 port buffers, 61 scan enable buffers, 5,943 setup and slew
 buffers and 395 clock buffers, and repair removes 962 logic cells. The hold buffers serve the macro pins (1,670),
 the scan inputs of the shift paths (970), the uplink inputs (924) and the section parser's inputs (443), all at
 the fast corner. The planned size is therefore corrected to about 50,000 cells at synthesis and 61,000 placed.
+In release 1.1 the gated registers lose their hold multiplexers, and synthesis gives 40,615 standard cells (124 of
+them clock gates). The tree builder copies the gates to 792, the hold buffers grow to 11,042 (4,697 on scan inputs
+and 3,689 on macro pins), and the routed block holds 57,811 standard cells.
 Six lanes halve the masked rates and the expander rate. In mode B the expander gives 368.64 M PRB/s, 74% of the
 ingress line rate.
 
