@@ -6,7 +6,9 @@ holds eight instances, one per antenna, each with separate ports and supply conn
 block and the uplink compressor north of it, and the fabric and its AHB-Lite interconnect reach it from the west.
 What is seen at the ports and registers is given in the interface document (Tubingenite-DLUR interface), and the
 structure, floorplan and clocking in the specification (Tubingenite-DLUR specification). The figures below are
-those of the release layout.
+those of the release 1.1 layout. Release 1.1 gates the block's clocks for power and changes no port, but its
+outline is smaller than release 1.0's (260.82 x 173.88 um), so its pin positions and bump positions differ, and a
+chip floorplan made for release 1.0 must take them again from the views.
 
 Views
 -----
@@ -68,7 +70,7 @@ Outline and placement
 ======================== ====================================================================
 Item                     Value
 ======================== ====================================================================
-Outline                  260.820 um x 173.880 um, origin at the lower left corner
+Outline                  254.340 um x 169.560 um, origin at the lower left corner
 Core margin              2.16 um on each side
 Signal routing           M1 to M7, every layer from M1 to M9 blocked over the outline
 Supply pins              VDD and VSS straps on M8 and M9
@@ -88,8 +90,8 @@ east             none   0
 
 The uplink bus crosses the block from south to north. Bit i of ``ul_out_data`` leaves the north edge at exactly the
 x at which bit i of ``ul_in_data`` enters the south edge, so both neighbours can use one bit order. The bits stand
-at a pitch of 0.48 um (ten M5 tracks) with bit 0 at x = 7.500 um, and ``ul_in_valid`` and ``ul_out_valid`` at
-x = 253.260 um. The other south pins stand between uplink pins, the clocks and the core and DFE resets near the
+at a pitch of 0.48 um (ten M5 tracks) with bit 0 at x = 4.284 um, and ``ul_in_valid`` and ``ul_out_valid`` at
+x = 250.044 um. The other south pins stand between uplink pins, the clocks and the core and DFE resets near the
 middle of the edge and the output stream, request and grant towards the east end. The two CSV files list every
 pin of their edge from west to east with its position, name, direction, layer and centre in microns, and are the
 reference for the neighbours.
@@ -101,7 +103,7 @@ the uplink inputs on the north edge and are not allowed.
 
 The east edge has no pins, so two instances may abut there (R0 west of MY). A west edge needs a channel for the
 fabric and AHB wiring, since its 436 pins are reached on M4 from the west. Instances placed 300 um apart in x
-(39.18 um between neighbours on the pin side) keep that channel and keep every instance on the same phase of a
+(45.66 um between neighbours on the pin side) keep that channel and keep every instance on the same phase of a
 50 um bump grid, which the IR-drop figure needs. In y the instances must stand on the bump grid's phase as well.
 
 Clocks
@@ -213,13 +215,14 @@ Power
 -----
 
 The block has one supply, VDD, and its ground, VSS. Both are brought out as straps 2.0 um wide on M8 and M9, which
-are the block's supply pins.
+are the block's supply pins. In the sustained workload the block draws 45.8 mW in mode A and 44.8 mW in mode B at
+TT (est.), of which 36 mW is the specification's fixed macro power (release 1.0: 106.9 mW in mode A).
 
 ======== ====== =========== ================================ =====================================
 Rail     Layer  Direction   Position of the first strap      Pitch
 ======== ====== =========== ================================ =====================================
 VDD      M9     vertical    x = 9.41 um                      12.5 um, 20 straps
-VSS      M9     vertical    x = 3.16 um                      12.5 um, 21 straps
+VSS      M9     vertical    x = 3.16 um                      12.5 um, 20 straps
 VDD      M8     horizontal  y = 9.41 um                      12.5 um, 13 straps
 VSS      M8     horizontal  y = 3.16 um                      12.5 um, 14 straps
 ======== ====== =========== ================================ =====================================
@@ -233,17 +236,17 @@ directly on the block's M9 straps. Relative to the block's lower left corner, in
 ======== =============================== ===============================
 Rail     Columns (x)                     Rows (y)
 ======== =============================== ===============================
-VDD      35.41 um + 50 um k, 5 columns   11.94 um + 50 um k, 4 rows
-VSS      4.16 um + 50 um k, 6 columns    36.94 um + 50 um k, 3 rows
+VDD      22.91 um + 50 um k, 5 columns   9.78 um + 50 um k, 4 rows
+VSS      29.16 um + 50 um k, 5 columns   34.78 um + 50 um k, 3 rows
 ======== =============================== ===============================
 
 The analysis takes a feed point on the strap at each bump's centre and 6 um either side of it. With 3 mW for each
 256x128 macro and 1.5 mW for each two-clock macro on top of their Liberty power, and the cells' power from the
-sustained workload, the block's own drop is 2.84% on VDD and 2.23% on VSS of the 0.7 V supply, against a limit of
-3% per rail. That drop counts from the bumps, and the drop of the package, the bumps and any chip wiring above
-them adds to it. A chip that allows 3% per rail in all therefore has 0.16% left on VDD and 0.77% on VSS above the
-bumps. In a mirrored instance the bump positions relative to the block mirror as well (VDD columns at 25.41 um +
-50 um k), so one bump array with the VDD and VSS columns 18.75 um apart cannot serve R0 and MY instances alike.
+sustained workload, the block's own drop is 0.84% on VDD and 0.76% on VSS of the 0.7 V supply (est.), against a
+limit of 3% per rail. That drop counts from the bumps, and the drop of the package, the bumps and any chip wiring
+above them adds to it. A chip that allows 3% per rail in all therefore has 2.16% left on VDD and 2.24% on VSS above
+the bumps. In a mirrored instance the bump positions relative to the block mirror as well (VDD columns at 31.43 um
++ 50 um k, VSS columns at 25.18 um + 50 um k), so one bump array cannot serve R0 and MY instances alike.
 A chip that places the bumps elsewhere relative to the block, or feeds it through its own straps, must analyse the
 block's drop again.
 

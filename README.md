@@ -8,12 +8,33 @@ implemented flat in ASAP7 at 1105.92 MHz (mode A), 737.28 MHz (mode B) and 100 M
 
 ![Floorplan of the routed block](doc/figures/layout.png)
 
-The routed block of r09 (commit `c0312aa`), 260.82 x 173.88 um: the ten 256x128 grid macros along the north edge in
+The routed block of release 1.1 (r11, commit `c997081`), 254.34 x 169.56 um: the ten 256x128 grid macros along the north edge in
 five face-to-face pairs (NR 0 to 6, LTE 0 to 2, light grey), the four two-clock macros of the ingress FIFO at the
 west end (orange), and the standard cells coloured by unit in the order of the data flow: ingress and registers
 (green), expander, writer and bank channels (blue), merger (purple), prefetch FIFO, output and timer (ochre), uplink
 registers (red-orange), and synthesized logic and buffers that no unit name marks (grey). The pale red lines are the
 M8 and M9 power straps. Signal wiring is not drawn.
+
+## Release 1.1
+
+Release 1.1 gates the clocks for power: each of the 14 macros and each register group that holds data between
+transfers gets a clock gate with its enable from the existing valid or write logic (106 gates, the specification's
+Clock gating section, reviewed as findings G1 to G6 in `doc/design_review.rst`). The gated registers lose their
+hold multiplexers, so synthesis falls from 50,095 to 40,615 cells and the 52% floorplan rule gives a smaller die.
+No port or function changed, and the testbench is the one of release 1.0. The sustained mode A workload draws
+45.8 mW against 106.9 mW (est.), below the release's own target of 70 mW (a goal in `signoff/dlur.toml`), and mode
+B draws 44.8 mW.
+
+Its layout, hand-off views and figures come from one whole `make signoff` run from a clean checkout of commit
+`c997081` (r11 in `runs/runs.rst`), which ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record had nothing to judge), rewrote `runs/signoff.csv` and rebuilt and read back the
+hand-off views. The release bars, `make release`, ran on the same layout at commit `6ce7f3c` (r12). Mode B's power
+comes from the power check alone on the same layout (`signoff run signoff/dlur_mode_b_power.toml --only power`).
+The commits after `c997081` add the mutant equivalence job's gate models, the recorded figures, the picture and
+documents, and change neither the RTL, the testbench, the constraints nor the flow.
+
+The reset sweep's windows were not placed again: its calibration harness, run on the gated RTL, saw every
+handshake and pointer event at the same time as before.
 
 ## Release 1.0
 
@@ -23,7 +44,8 @@ antenna, rebuilt, levels, faults and record had nothing to judge) and rewrote `r
 `make release` (`signoff run --release`), ran on the same layout at commit `a0af503` (r10) and ended **SIGNOFF
 PASS** (29 checks passed, the record check among them), with nothing pending: `tb/pending` is empty and there is no
 `signoff/pending`. The commits after `c0312aa` add the timer wrap own check, the mutant equivalence job, the run
-records and documents, and change neither the RTL, the sign-off testbench, the constraints nor the flow.
+records and documents, and change neither the RTL, the sign-off testbench, the constraints nor the flow. Release
+1.0 is rebuilt by `make signoff` in a checkout of `v1.0`.
 
 The hand-off (`make handoff`, into `build/handoff/`) holds the GDS, the netlist, the LEF abstract, SPEF at SS, TT
 and FF, a Liberty timing view and a stand-alone constraint file for each of mode A, mode B and scan shift at each
@@ -33,56 +55,69 @@ exactly). `doc/integration.rst` gives what the chip needs to use them.
 
 ## Targets and measured results
 
-Figures come from the whole sign-off run of r09 (commit `c0312aa`) and from the own checks and layout checks of
-the same `make signoff` call, unless the row says otherwise. Timing, power and IR drop that involve the SRAMs rest
+Figures of release 1.1 come from the whole sign-off run of r11 (commit `c997081`) and from the own checks and
+layout checks of the same `make signoff` call, those of release 1.0 from r09 (commit `c0312aa`), unless the row says
+otherwise. Where the two releases agree, one figure is given. Timing, power and IR drop that involve the SRAMs rest
 on their typical-only views and are estimates.
 
-| Target | Limit | Measured | Source | Status |
-|---|---|---|---|---|
-| Setup, mode A, SS 0.63 V 100 C | >= 0 at 0.9042 ns, 30 ps uncertainty | +82.2 ps | sign-off slack | met |
-| Setup, mode B, SS | >= 0 at 1.3563 ns, 40 ps | +148.1 ps | sign-off slack | met |
-| Setup, scan shift, SS | >= 0 at 10 ns | +5,345.8 ps | sign-off slack | met |
-| Hold, SS and FF, every mode | >= 0 with 8 ps | +12.9 ps (FF), +25.6 ps (SS) | sign-off slack | met |
-| Port budgets (west 900 ps, south 460 ps, uplink 510/410 ps) | as the specification | port skew 8.9 ps | sign-off sdc, constrained, clocks | met |
-| Uplink, exactly two clk_dfe cycles | 2 stages | 513 of 513 bits through 2 stages | own check | met |
-| First output beat after the grant | <= 4 clk_dfe cycles | 2 cycles in every run | bench goal | met |
-| Ingress at line rate | >= 990 per 1,000 | 1,000 | bench goal (workload) | met |
-| Skew per domain, clk_core in both modes | <= 80 ps | clk_core 31.2, clk_dfe 24.2, clk_fab 20.3, clk_a 6.8, clk_b 6.6 ps | own clock check, final, SS/TT/FF | met |
-| Insertion delay | <= 350 ps, 420 ps for clk_core | clk_core 262.8, clk_a 256.6, clk_b 248.4, clk_dfe 177.4, clk_fab 112.0 ps | own clock check | met |
-| Clock-pin slew at TT | <= 60 ps | 36.1 ps | sign-off clocks | met |
-| Mux switch A to B and B to A under traffic | no clk_core phase under 452 ps, no RE lost or repeated | 452 ps, every RE checked, RTL and netlist | own check | met |
-| Control outputs known after reset (four states) | none unknown | 15 of 15 on RTL; 15 of 15 on the netlist with the eight flush state flops started at 0 and at 1 | own checks | met on RTL; netlist with a listed start (see open points) |
-| Resets in every cycle of a transfer between clocks | no transfer lost or repeated, no port open in reset | 343 starts, all checks pass | bench, reset sweep | met |
-| SLVT share | <= 28% of cells | 4.7% | own check | met |
-| Outline and starting utilization | 3:2 at 52%, die at most 45,352 um2 | 260.82 x 173.88 um (45,351 um2), 52.2% | floorplan, own check, sign-off goals | met |
-| Signal routing layers | M1 to M7 | M2 to M7 used | sign-off routing | met |
-| Static IR drop per rail | <= 3% | VDD 2.84%, VSS 2.23% | sign-off ir (estimate) | met |
-| DRC, LVS | no error beyond a stock block's | 0 violations, LVS clean | sign-off drc, lvs | met |
-| Placed cells | planned about 50,000 | 61,004 (50,095 at synthesis) | sign-off placement | planned size corrected in the specification |
-| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 99.5% / 99.2%; 27/30 and 18/20 | sign-off coverage, mutants | met |
-| Power, sustained workload | not limited | 106.9 mW (estimate) | sign-off power | recorded |
+| Target | Limit | Release 1.0 | Release 1.1 | Source | Status |
+|---|---|---|---|---|---|
+| Setup, mode A, SS 0.63 V 100 C | >= 0 at 0.9042 ns, 30 ps uncertainty | +82.2 ps | +45.4 ps | sign-off slack | met |
+| Setup, mode B, SS | >= 0 at 1.3563 ns, 40 ps | +148.1 ps | +95.1 ps | sign-off slack | met |
+| Setup, scan shift, SS | >= 0 at 10 ns | +5,345.8 ps | +5,343.2 ps | sign-off slack | met |
+| Hold, SS and FF, every mode | >= 0 with 8 ps | +12.9 ps (FF), +25.6 ps (SS) | +17.5 ps (FF), +40.1 ps (SS) | sign-off slack | met |
+| Clock gating checks, every mode and corner | >= 0 | (18 gates) | met; +105.2 ps setup at SS on clk_core (flow timer) | sign-off slack | met |
+| Port budgets (west 900 ps, south 460 ps, uplink 510/410 ps) | as the specification | port skew 8.9 ps | port skew 9.8 ps | sign-off sdc, constrained, clocks | met |
+| Uplink, exactly two clk_dfe cycles | 2 stages | 513 of 513 bits | 513 of 513 bits | own check | met |
+| First output beat after the grant | <= 4 clk_dfe cycles | 2 cycles | 2 cycles | bench goal | met |
+| Ingress at line rate | >= 990 per 1,000 | 1,000 | 1,000 | bench goal (workload) | met |
+| Skew per domain, clk_core in both modes | <= 80 ps | clk_core 31.2, clk_dfe 24.2, clk_fab 20.3 ps | clk_core 53.6, clk_dfe 18.8, clk_fab 20.0 ps | own clock check, SS | met |
+| Insertion delay | <= 350 ps, 420 ps for clk_core | clk_core 262.8, clk_dfe 177.4, clk_fab 112.0 ps | clk_core 298.0, clk_dfe 168.2, clk_fab 117.2 ps | own clock check, SS | met |
+| Clock-pin slew at TT | <= 60 ps | 36.1 ps | 35.5 ps | sign-off clocks | met |
+| Mux switch A to B and B to A under traffic | no clk_core phase under 452 ps, no RE lost or repeated | 452 ps, RTL and netlist | 452 ps, RTL and netlist | own check | met |
+| Control outputs known after reset (four states) | none unknown | 15 of 15 on RTL; on the netlist with the eight flush state flops started at 0 and at 1 | same | own checks | met on RTL; netlist with a listed start (see open points) |
+| Resets in every cycle of a transfer between clocks | no transfer lost or repeated, no port open in reset | 343 starts pass | 343 starts pass | bench, reset sweep | met |
+| SLVT share | <= 28% of cells | 4.7% | 3.8% | own check | met |
+| Outline and starting utilization | 3:2 at 52%, die at most 45,352 um2 | 260.82 x 173.88 um (45,351 um2), 52.2% | 254.34 x 169.56 um (43,126 um2), 52.4% | floorplan, own check, sign-off goals | met |
+| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | sign-off routing | met |
+| Static IR drop per rail | <= 3% | VDD 2.84%, VSS 2.23% | VDD 0.84%, VSS 0.76% | sign-off ir (estimate) | met |
+| DRC, LVS | no error beyond a stock block's | 0, clean | 0, clean | sign-off drc, lvs | met |
+| Placed cells | planned about 50,000 | 61,004 (50,095 at synthesis) | 57,811 (40,615 at synthesis) | sign-off placement | planned size corrected in the specification |
+| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 99.5% / 99.2%; 27/30 and 18/20 | 99.5% / 99.1%; 27/30 and 19/20 | sign-off coverage, mutants | met |
+| Power, sustained mode A workload | 70 mW in release 1.1 (project goal) | 106.9 mW | 45.8 mW | sign-off power (estimate) | met |
+| Power, mode B traffic | below mode A | not measured | 44.8 mW | sign-off power, mode B run of its own | met |
 
 ## Open points
 
-- LANES is 6, the legal value nearest 50,000 placed cells, but the block holds 61,004 placed cells: 1,444 port
-  buffers, 5,943 setup and slew repair buffers, 4,028 hold buffers (all for the fast corner, at the macro pins,
-  the scan inputs, the uplink inputs and the section parser) and 395 clock buffers come on top of the synthesis.
-  The specification's planned size was corrected; nothing was padded or cut.
+- Release 1.1 has 57,811 placed cells against a planned size of about 50,000: 40,615 from synthesis, 1,446 port
+  buffers, 4,437 setup and slew repair buffers, 11,042 hold buffers, 668 copies of the clock gates and 293 clock
+  buffers. The specification's planned size was corrected; nothing was padded or cut.
+- Hold buffers grew from 4,028 to 11,042 in release 1.1, all for the fast corner: 4,697 on scan inputs and 3,689 on
+  macro pins (970 and 1,670 in release 1.0). The chains are stitched by location before the tree builder copies
+  the clock gates to their leaf clusters, so neighbours in a chain often hang on different copies. Stitching in
+  the order of the gate copies was not tried.
+- `clk_core` skew rose from 31 to 54 ps (limit 80) with the gates, the largest between a gated skid register and
+  an ingress FIFO macro's read clock.
 - The SRAM macros have typical-only timing and power views, so every slack, power and IR-drop figure that
-  involves them is an estimate. Sign-off adds the limits' macro power to the power that their Liberty views give.
-- The block's IR drop (2.84% on VDD) counts from the bumps, so a chip budget of 3% per rail leaves 0.16% on VDD for
-  the levels above, and a mirrored instance needs the bump pattern mirrored as well (`doc/integration.rst`).
+  involves them is an estimate. Sign-off adds the limits' macro power (36 mW in all) to the power that their
+  Liberty views give, and that fixed part is now most of the block's 45.8 mW.
+- The block's IR drop (0.84% on VDD) counts from the bumps, so a chip budget of 3% per rail leaves 2.16% on VDD
+  for the levels above, and a mirrored instance needs the bump pattern mirrored as well (`doc/integration.rst`).
+  Release 1.1's die is smaller than release 1.0's, so its pin and bump positions differ.
 - A reset leaves the flush handshakes' state as it is unless the handshake is idle (review finding C1). A
-  four-state netlist run from all unknowns therefore keeps 12 of the 15 control outputs unknown, though each of
-  the 16 start states of a handshake pair ends known. The netlist check starts these eight flops at 0 and at 1,
-  and the chip's four-state simulations must start them known. No RTL fix was made: a fixed reset state clears a
-  pointer before the other side has stopped, and a reset of both sides needs a core-to-DFE reset synchroniser.
-- Mutant survivors of the sign-off draw: the timer's frame wrap (no bench run reaches 10 ms; the own timer wrap
-  check catches it in about 2 s), the merger idle term and the prefetch flush reset term (equivalent to the RTL,
-  shown by ABC where the equivalence checker gave no answer), and the counter snapshot acknowledge and the bank
-  slot tag of channel 8, which change only timing that the specification allows (no test can catch them).
-- The reset sweep places its starts from a calibration with internal probes of the current RTL, so a change of a
-  synchroniser's depth needs the windows placed again. Mode B and resets during a mux switch are not swept.
+  four-state netlist run from all unknowns therefore keeps control outputs unknown, though each of the 16 start
+  states of a handshake pair ends known. The netlist check starts these eight flops at 0 and at 1, and the chip's
+  four-state simulations must start them known. No RTL fix was made: a fixed reset state clears a pointer before
+  the other side has stopped, and a reset of both sides needs a core-to-DFE reset synchroniser.
+- Mutant survivors of the release 1.1 draw: the timer's frame wrap (no bench run reaches 10 ms; the own timer wrap
+  check catches it in about 2 s), the merger idle term and the prefetch flush reset term (shown equivalent by ABC
+  for release 1.0, where the equivalence checker gave no answer, and unchanged since), and the bank slot tag of
+  channel 8, which changes only timing that the specification allows. `make mutant-equiv` was not rerun on the
+  two equivalent ones after the gates were added; on release 1.1 it finds the four mutants that it must find
+  different different.
+- The reset sweep places its starts from a calibration with internal probes, a scratch harness outside the
+  repository, so a change of a synchroniser's depth needs the windows placed again. Mode B and resets during a
+  mux switch are not swept.
 - Global routing leaves a few gcell edges in the 20% routing reserve, though none is short of real tracks.
 - The flow's constraint files source the sign-off command's SDC helper; the hand-off constraint files do not.
 
@@ -97,6 +132,7 @@ on their typical-only views and are estimates.
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty and stand-alone constraints of each mode and corner, pin order and scan chains into `build/handoff/`, each read back |
 | `make signoff` | all of the above, the layout checks, the planted faults and the whole sign-off run, step by step with wall times |
 | `make release` | the release run of the sign-off command on the layout that `make signoff` built |
+| `signoff run signoff/dlur_mode_b_power.toml --only power --out build/signoff/power_mode_b` | the power check on mode B traffic, on the layout that `make signoff` built |
 | `make run-excerpts` | excerpts of the last sign-off run for its run record |
 
 The test command is `bash .ci/run`, which installs pytest if needed and runs `make ci`.
