@@ -38,14 +38,15 @@ handshake and pointer event at the same time as before.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its layout, hand-off views and figures come from one whole `make signoff` run from a
+Release 1.0 is commit `e472d10`. Its layout, hand-off views and figures come from one whole `make signoff` run from a
 clean checkout of commit `c0312aa` (r09 in `runs/runs.rst`), which ended **SIGNOFF PASS** (28 checks passed; frozen,
 antenna, rebuilt, levels, faults and record had nothing to judge) and rewrote `runs/signoff.csv`. The release bars,
 `make release` (`signoff run --release`), ran on the same layout at commit `a0af503` (r10) and ended **SIGNOFF
 PASS** (29 checks passed, the record check among them), with nothing pending: `tb/pending` is empty and there is no
 `signoff/pending`. The commits after `c0312aa` add the timer wrap own check, the mutant equivalence job, the run
 records and documents, and change neither the RTL, the sign-off testbench, the constraints nor the flow. Release
-1.0 is rebuilt by `make signoff` in a checkout of `v1.0`.
+1.0 is rebuilt by `make signoff` in a checkout of `e472d10`. Such a checkout rebuilt the same final layout, cell
+for cell, as r09 in this release's session (synthesis and layout only).
 
 The hand-off (`make handoff`, into `build/handoff/`) holds the GDS, the netlist, the LEF abstract, SPEF at SS, TT
 and FF, a Liberty timing view and a stand-alone constraint file for each of mode A, mode B and scan shift at each
@@ -111,10 +112,9 @@ on their typical-only views and are estimates.
   the other side has stopped, and a reset of both sides needs a core-to-DFE reset synchroniser.
 - Mutant survivors of the release 1.1 draw: the timer's frame wrap (no bench run reaches 10 ms; the own timer wrap
   check catches it in about 2 s), the merger idle term and the prefetch flush reset term (shown equivalent by ABC
-  for release 1.0, where the equivalence checker gave no answer, and unchanged since), and the bank slot tag of
-  channel 8, which changes only timing that the specification allows. `make mutant-equiv` was not rerun on the
-  two equivalent ones after the gates were added; on release 1.1 it finds the four mutants that it must find
-  different different.
+  on release 1.1 too, where the equivalence checker gave no answer in 300 s), and the bank slot tag of channel 8,
+  which changes only timing that the specification allows. On release 1.1 `make mutant-equiv` also finds the
+  four mutants that it must find different different.
 - The reset sweep places its starts from a calibration with internal probes, a scratch harness outside the
   repository, so a change of a synchroniser's depth needs the windows placed again. Mode B and resets during a
   mux switch are not swept.
