@@ -19,6 +19,7 @@ r08    grid and ECO fixes        sign-off     +82.2      0        +12.9    0 ** 
 r09    clean make signoff        sign-off     +82.2      0        +12.9    0 **       0         61,004      9,436
 r10    release run               sign-off     +82.2      0        +12.9    0 **       0         61,004      9,436
 r11    clock gates, make signoff sign-off     +45.4      0        +17.5    0 **       0         57,811      9,036
+r12    release run, 1.1          sign-off     +45.4      0        +17.5    0 **       0         57,811      9,036
 ====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
 
 \* the synthesis tool's timing of the whole before any repair, with wires estimated by fan-out.
@@ -36,6 +37,7 @@ The records below give cause and fix for each run that changed the design or the
    r09_closure
    r10_release
    r11_gating
+   r12_release
 
 r08 is the whole sign-off run on commit 6c5ead6, which ended SIGNOFF PASS after the fixes of r06 and r07. Its
 figures are recorded in runs/signoff.csv.
@@ -50,3 +52,6 @@ nothing pending.
 r11 is one whole ``make signoff`` from a clean checkout of commit c997081, release 1.1 with its clock gates, which
 ended SIGNOFF PASS at 45.8 mW in the mode A workload. Its excerpts are in ``r11_excerpts.txt``, written by
 ``make run-excerpts``.
+
+r12 is the release run (``make release``) of release 1.1 on the same layout at commit 6ce7f3c, which ended SIGNOFF
+PASS with nothing pending.

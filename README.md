@@ -28,7 +28,8 @@ B draws 44.8 mW.
 Its layout, hand-off views and figures come from one whole `make signoff` run from a clean checkout of commit
 `c997081` (r11 in `runs/runs.rst`), which ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
 levels, faults and record had nothing to judge), rewrote `runs/signoff.csv` and rebuilt and read back the
-hand-off views. The release bars, `make release`, ran on the same layout at commit `6ce7f3c` (r12). Mode B's power
+hand-off views. The release bars, `make release`, ran on the same layout at commit `6ce7f3c` (r12) and ended
+**SIGNOFF PASS** (29 checks passed, record and goals among them) with nothing pending. Mode B's power
 comes from the power check alone on the same layout (`signoff run signoff/dlur_mode_b_power.toml --only power`).
 The commits after `c997081` add the mutant equivalence job's gate models, the recorded figures, the picture and
 documents, and change neither the RTL, the testbench, the constraints nor the flow.
