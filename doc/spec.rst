@@ -523,9 +523,10 @@ any other.
 
 The macro gates keep the grid read's one-cycle path close to release 1.0's, since the macro's clock arrives
 through one cell from the same tree point as the registers of that leaf. The path's slack moves by the difference
-between the gate's delay and the leaf buffer's, and by any difference between gated and free leaves. The gate
-copies stand at the leaf level, so the tree keeps its depth, and insertion and skew are measured on the layout
-against 420 ps and 80 ps.
+between the gate's delay and the leaf buffer's, and by any difference between gated and free leaves. Insertion and
+skew are measured on the layout. In release 1.1 the longest way through the ``clk_core`` tree has six cells against
+four, with 298 ps of insertion (limit 420 ps) and 54 ps of skew (limit 80 ps) at SS, and the worst setup path is no
+longer the grid read but the merger's gain multiplier.
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -545,7 +546,9 @@ Logic and buffers                           0.5         0.5
 Total                                       106.9       about 47 (est.)
 =========================================== =========== ======================
 
-The macro figures rest on the kit's typical-only macro views and are estimates.
+The macro figures rest on the kit's typical-only macro views and are estimates. The release 1.1 layout draws 45.8 mW
+(est.) in the mode A workload: the macros' Liberty power 2.6 mW, the flops 2.4 mW, the tree 3.8 mW and the gates
+0.6 mW.
 
 Uplink
 ------
