@@ -163,12 +163,12 @@ plusargs.
    * - G2
      - The enable budget of the plan left out the gate's own delay, so it overstated the logic an enable may have.
      - low
-     - Each gate copy drives its registers directly, so the lead is the gate's delay alone. The budget is stated
-       from it, and the sign-off gating checks time every enable.
+     - Each gate copy drives its registers directly, so its clock runs ahead of them by the gate's delay alone. The
+       budget is stated from that, and the sign-off gating checks time every enable.
      - Sign-off clock gating setup in modes A, B and scan shift at SS
    * - G3
      - Hold into a gate's enable from a register on an earlier branch of the tree can be negative, since the skew
-       budget (80 ps) is larger than the gate's lead.
+       budget (80 ps) is larger than the time by which the gate's clock runs ahead of its registers.
      - low
      - Hold repair covers the enables like any other path, and the plan no longer claims a built-in margin.
      - Sign-off hold at FF and SS with extracted parasitics

@@ -517,7 +517,7 @@ A gate's clock pin is ahead of its registers by the gate's own delay, 35 to 55 p
 its registers directly. The gate's enable setup at SS is 57 to 66 ps (Liberty, ICGx1 to ICGx3 at 10 to 40 ps of
 clock slew). An enable therefore has about 90 to 120 ps less than a register's data input in the same cycle, which
 leaves about 690 ps of logic after clock-to-output in mode A. The registered enables (R) have most of the cycle,
-and the same-cycle enables (C) are two to ten gate levels. Hold into a gate's enable has the gate's lead less the
+and the same-cycle enables (C) are two to ten gate levels. Hold into a gate's enable has the gate's delay less the
 skew between the launching register and the gate, which can be negative, so hold repair covers these paths like
 any other.
 
