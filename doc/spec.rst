@@ -430,6 +430,25 @@ The macros' clock pins lie at the end of their pin edge. The macros are placed R
 face the logic below the row, which keeps the longest clock route to a macro near 120 um from the mux at the centre
 of the core logic.
 
+Hold
+~~~~
+
+Hold binds at FF. The tree stage and the global route stage repair hold to a margin of 20 ps on their own wire
+estimates, and the routed repair to 10 ps on extracted wires, which leaves the block margin for the chip's flat
+timing. From release 1.2 hold repair uses the kit's hold buffers (HB1xp67 to HB4xp67), which give more delay per
+cell than a BUFx2. The flow's dont-use list bars the kit's weak cells, and these with them, so they are allowed only
+while hold is repaired.
+
+The parser's input registers (``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``) and the uplink's first stage
+(``ul_in_data``, ``ul_in_valid``) capture a port through its buffer alone. The input delay is referenced to the
+register whose clock arrives nearest the domain's mean, so the hold need is the input register's late arrival
+against that register's early arrival, plus the 8 ps hold uncertainty and the register's hold time. That is 20 to
+35 ps at FF, against 10 to 22 ps of port buffer and wire. Clocking these registers from one level higher in the
+tree gained only 4 ps on the parser and 6 ps on the uplink, because the wire from the higher net costs nearly what
+the leaf buffer did and the reference register moves with the domain's mean, and the uplink's second stage lost
+as much on its own hold. These registers therefore stay where the tree builder puts them, and their hold buffers
+stay. The input delays are those of the specification and are not changed.
+
 Clock gating
 ------------
 
@@ -482,13 +501,21 @@ free, because it captures the one-cycle grid read and draws 0.2 mW.
 Gate placement
 ~~~~~~~~~~~~~~
 
-A macro's gate sits beside the macro's clock pin and drives that pin alone. It takes the place of the buffer that
-release 1.0 put there, and it is fed from the same point of the tree, the input of the nearest leaf buffer of
-ungated registers, so the macro is clocked with that leaf's registers. It is an ICGx5, because the pin and its wire
-load it with about 25 fF, on which an ICGx1 gave 92 ps of delay and 160 ps of slew at FF. A register group's gate is
-placed among its registers by the placer. The tree builder then copies it for each cluster of its registers, so
-that every copy drives one leaf cluster and stands where a leaf buffer would, and balances the gated leaves against
-the free ones.
+A macro's gate sits beside the macro's clock pin and drives that pin alone. It is an ICGx5, because the pin and its
+wire load it with about 25 fF, on which an ICGx1 gave 92 ps of delay and 160 ps of slew at FF. A register group's
+gate is placed among its registers by the placer. The tree builder then copies it for each cluster of its registers,
+so that every copy drives one leaf cluster and stands where a leaf buffer would, and balances the gated leaves
+against the free ones.
+
+From release 1.2 the macro's gate is fed from the input of the leaf buffer that clocks most of the registers
+launching into the macro: the bank channel's pin registers for a grid macro, and the write-side or read-side
+registers for each clock of an ingress FIFO macro. The macro clock then arrives one gate after that net, ahead of
+the launching registers, which are one leaf buffer and one gate copy below it, and launch and capture share the
+tree down to that net. Release 1.1 fed the gate beside the nearest leaf buffer instead, which was often on another
+branch than the channel's registers, so the macro clock arrived about 36 ps after them at FF with only the first
+level of the tree in common. The macro's hold time is 50 ps at every corner, so that cost a hold buffer chain on
+most macro inputs. The macro's setup time is also 50 ps, and the earlier clock takes about 30 ps from the paths
+into a macro at SS, where release 1.1 had at least 75 ps. The read data leaves the macro earlier by as much.
 
 Scan and test
 ~~~~~~~~~~~~~
@@ -521,9 +548,8 @@ and the same-cycle enables (C) are two to ten gate levels. Hold into a gate's en
 skew between the launching register and the gate, which can be negative, so hold repair covers these paths like
 any other.
 
-The macro gates keep the grid read's one-cycle path close to release 1.0's, since the macro's clock arrives
-through one cell from the same tree point as the registers of that leaf. The path's slack moves by the difference
-between the gate's delay and the leaf buffer's, and by any difference between gated and free leaves. Insertion and
+A macro's gate and the launching registers' leaf buffer hang on the same net, so the grid read's one-cycle path
+gains the leaf buffer's and the gate copy's delay less the macro gate's, and the paths into the macro lose as much. Insertion and
 skew are measured on the layout. In release 1.1 the longest way through the ``clk_core`` tree has six cells against
 four, with 298 ps of insertion (limit 420 ps) and 54 ps of skew (limit 80 ps) at SS, and the worst setup path is no
 longer the grid read but the merger's gain multiplier.
@@ -644,7 +670,20 @@ Each chain stays in one clock domain (``clk_fab``, ``clk_core``, ``clk_dfe``) an
 SDFH has only an inverted output, so each chain inverts once per flop and the pattern generator takes the parity
 from the chain's length. The reset synchronisers and the mux's registers are not scanned. No chain ends on the
 first stage of a synchroniser. ``scan_en`` reaches the flops through a buffer tree built after placement. The
-flops are swapped after the floorplan and stitched by location after the first global placement.
+flops are swapped after the floorplan and stitched by location after the first global placement, which gives the
+chains their ports, domains and lengths for placement.
+
+Once the clock tree stands, the chains are stitched again in the order of the tree, so that a hop joins two flops
+on the same gate copy or leaf net wherever it can. In release 1.1 the chains followed location only, and neighbours
+hung on different gate copies. A hop between two copies sees their skew, and at FF the median hop met hold by only
+17 ps, under the repair margin, so most of the 4,600 hops took a hold buffer. Within each domain the leaf buffers
+are visited in a nearest-neighbour tour from the west edge, the clock nets of a leaf (its own net and the gate
+copies below it) in a tour, and the flops of each net in a tour. The order is cut into the domain's chains, each
+keeping its scan port and an equal share of the flops, and the buffer that drives each scan output is moved beside
+the chain's new last flop. No chain ends on a synchroniser's first stage. Every chain stays in one domain and on
+one clock edge, so no lock-up latch or negative-edge hop is needed. A hop between two leaves or two gate copies of
+the same clock keeps the skew between them, at most the domain's 80 ps, and hold repair covers it in scan shift
+like any other path. The stitch report of the tree is the one that the scan check and the hand-off use.
 
 The first synthesis gives 12,984 flops, of which 24 (the reset synchronisers and the mux's registers) are not
 scanned. SCAN_CHAINS is 40: 31 core chains, 5 DFE chains and 4 fabric chains, each of at most 400 flops (338 at the
