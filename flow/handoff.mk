@@ -15,7 +15,7 @@ handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dlur_$(corner
 handoff_views = $(HANDOFF_DIR)/dlur.gds $(HANDOFF_DIR)/dlur.lef $(HANDOFF_DIR)/dlur.v $(handoff_libs) $(handoff_spefs) \
 	$(handoff_sdcs) $(HANDOFF_DIR)/pin_order_south.csv $(HANDOFF_DIR)/pin_order_north.csv $(HANDOFF_DIR)/scan_chains.txt
 
-.PHONY: handoff handoff-check handoff-faults
+.PHONY: handoff handoff-check handoff-faults handoff-outline handoff-outline-fault
 
 # layout and netlist
 $(HANDOFF_DIR)/dlur.gds: $(PNR_BUILD)/final.gds
@@ -97,7 +97,7 @@ $(HANDOFF_DIR)/pin_order_south.csv $(HANDOFF_DIR)/pin_order_north.csv &: $(PNR_B
 	@rm -f $(HANDOFF_DIR)/pin_order_south.csv $(HANDOFF_DIR)/pin_order_north.csv
 	$(PYTHON) flow/pin_order.py $< $(HANDOFF_DIR)
 
-handoff: handoff-check handoff-faults
+handoff: handoff-check handoff-outline handoff-faults handoff-outline-fault
 
 # read-back of every view in fresh sessions
 handoff-check: $(handoff_views) $(handoff_readbacks) flow/handoff_check.tcl flow/handoff_gds.py
@@ -113,6 +113,11 @@ handoff-check: $(handoff_views) $(handoff_readbacks) flow/handoff_check.tcl flow
 	@$(PYTHON) flow/handoff_gds.py $(HANDOFF_DIR)/dlur.gds $(HANDOFF_DIR)/dlur.lef $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@cmp -s $(HANDOFF_DIR)/dlur.gds $(PNR_BUILD)/final.gds || { echo "FAIL handoff: dlur.gds differs from the final GDS"; exit 1; }
 	@echo "handoff views: PASS"
+
+# outline, pins and supply straps as release 1.1, for which the chip floorplan places its eight instances
+OUTLINE_REFERENCE ?= flow/abstract_release_1_1.txt
+handoff-outline: $(HANDOFF_DIR)/dlur.lef $(OUTLINE_REFERENCE) flow/abstract_compare.py
+	$(PYTHON) flow/abstract_compare.py compare $(HANDOFF_DIR)/dlur.lef $(OUTLINE_REFERENCE)
 
 # planted faults that the constraint read-back must reject
 HANDOFF_FAULTS = $(HANDOFF_DIR)/faults
@@ -142,3 +147,17 @@ handoff-faults: $(handoff_readbacks) $(HANDOFF_DIR)/dlur.lef $(HANDOFF_DIR)/dlur
 		|| ! grep -q 'not drawn as a pin' $(HANDOFF_FAULTS)/moved_pin.log; then \
 		tail -3 $(HANDOFF_FAULTS)/moved_pin.log; echo "NOT CAUGHT handoff fault moved_pin"; exit 1; \
 	fi; grep -m1 '^FAIL handoff' $(HANDOFF_FAULTS)/moved_pin.log; echo "caught handoff fault moved_pin"
+
+# one uplink pin moved by the kit's manufacturing grid, which the outline comparison must reject
+OUTLINE_FAULT_STEP ?= 0.001
+handoff-outline-fault: handoff-outline
+	@mkdir -p $(HANDOFF_FAULTS)
+	@awk -v step=$(OUTLINE_FAULT_STEP) '/^ *PIN ul_out_data\[0\]$$/ { inside = 1 } \
+		inside && !done && /^ *RECT / { $$2 += step; $$4 += step; done = 1 } { print }' $(HANDOFF_DIR)/dlur.lef \
+		> $(HANDOFF_FAULTS)/outline_pin.lef
+	@! cmp -s $(HANDOFF_DIR)/dlur.lef $(HANDOFF_FAULTS)/outline_pin.lef || { echo "the outline fault was not planted"; exit 1; }
+	@if $(PYTHON) flow/abstract_compare.py compare $(HANDOFF_FAULTS)/outline_pin.lef $(OUTLINE_REFERENCE) \
+		> $(HANDOFF_FAULTS)/outline_pin.log 2>&1 \
+		|| ! grep -q '^FAIL abstract: pin ul_out_data\[0\] moved' $(HANDOFF_FAULTS)/outline_pin.log; then \
+		tail -3 $(HANDOFF_FAULTS)/outline_pin.log; echo "NOT CAUGHT handoff fault outline_pin"; exit 1; \
+	fi; grep '^FAIL abstract' $(HANDOFF_FAULTS)/outline_pin.log; echo "caught handoff fault outline_pin"
