@@ -12,7 +12,7 @@ CHECK_PYTHON ?= python3
 # frames of the gate-level mux switch run, cut by an early frame pulse after the next frame's first close
 MUX_FRAME_CYCLES ?= 36000
 
-OWN_CHECKS := scan reset-x reset-x-netlist mux-rtl mux-netlist timer-wrap slvt utilization uplink
+OWN_CHECKS := scan reset-x reset-x-netlist mux-rtl mux-netlist timer-wrap slvt utilization uplink reset-windows
 
 .PHONY: own-checks own-checks-faults $(addprefix own-check-,$(OWN_CHECKS))
 
@@ -107,4 +107,31 @@ own-checks-faults:
 	@$(CHECK_PYTHON) tests/plant_fault.py uplink $(CHECK_NETLIST) $(FAULTS)/uplink.v
 	@$(call expect_fail,$(fault_uplink),uplink)
 	@$(call expect_fail,$(fault_missing),missing_netlist)
+	@$(CHECK_MAKE) reset-windows-fault
 	@echo "own checks: every planted fault caught"
+
+# reset sweep windows derived again from the RTL's handshakes and pointers and compared with the testbench's
+RESET_WINDOWS_RTL ?= rtl
+RESET_WINDOWS_BUILD ?= $(CHECK_BUILD)/reset_windows
+
+.PHONY: reset-windows reset-windows-fault own-check-reset-windows
+
+own-check-reset-windows: reset-windows
+
+reset-windows:
+	@$(CHECK_PYTHON) checks/reset_windows.py --rtl $(RESET_WINDOWS_RTL) --kit-models $(CHECK_CELL_MODELS) \
+		--simulator "$(SIM_CHECK)" --work $(RESET_WINDOWS_BUILD)
+
+# the configuration acknowledge synchroniser one stage deeper must move the configuration window
+reset-windows-fault:
+	@mkdir -p $(FAULTS)
+	@$(CHECK_PYTHON) tests/plant_fault.py sync_depth $(RESET_WINDOWS_RTL) $(FAULTS)/rtl_sync_depth
+	@if $(CHECK_MAKE) reset-windows RESET_WINDOWS_RTL=$(FAULTS)/rtl_sync_depth \
+		RESET_WINDOWS_BUILD=$(FAULTS)/reset_windows > $(FAULTS)/reset_windows.log 2>&1; then \
+		cat $(FAULTS)/reset_windows.log; echo "NOT CAUGHT reset_windows"; exit 1; \
+	elif grep -E '^MISMATCH window [0-9]+ \(configuration\):' $(FAULTS)/reset_windows.log; then \
+		echo "caught reset_windows"; \
+	else \
+		cat $(FAULTS)/reset_windows.log; echo "NOT CAUGHT reset_windows: no mismatch of the configuration window"; \
+		exit 1; \
+	fi

@@ -180,6 +180,18 @@ def inverted_wrap(args):
     print("the close trackers rewind at every start past the frame, not only at the wrap")
 
 
+def deeper_synchroniser(args):
+    copy_rtl(args.input, args.output)
+    path = os.path.join(args.output, "config_crossing.sv")
+    with open(path) as handle:
+        text = handle.read()
+    deeper = "  sync_cell #(\n    .STAGES(3)\n  ) u_sync_acknowledge ("
+    text = replace_once(text, "  sync_cell u_sync_acknowledge (", deeper, path)
+    with open(path, "w") as handle:
+        handle.write(text)
+    print("acknowledge synchroniser of both configuration crossings three stages deep")
+
+
 def slvt_cells(args):
     with open(args.input) as handle:
         text = handle.read()
@@ -251,6 +263,11 @@ def main():
     command.add_argument("input", help="RTL folder")
     command.add_argument("output", help="folder of the copy")
     command.set_defaults(run=inverted_wrap)
+
+    command = commands.add_parser("sync_depth", help="one more stage in the configuration acknowledge synchroniser")
+    command.add_argument("input", help="RTL folder")
+    command.add_argument("output", help="folder of the copy")
+    command.set_defaults(run=deeper_synchroniser)
 
     command = commands.add_parser("open_gates", help="let test_mode open the clk_b gate of the clock mux too")
     command.add_argument("input")

@@ -1,0 +1,431 @@
+#!/usr/bin/env python3
+import argparse
+import bisect
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+import simulation
+
+SWEEP = os.path.join(simulation.ROOT, "tb", "reset_sweep.sv")
+PROBE = os.path.join(simulation.ROOT, "checks", "reset_windows_probe.sv")
+
+# bench domains and reset combinations, in the order of their numbers in the sweep
+DOMAINS = ["FABRIC", "CORE", "DFE"]
+COMBOS = DOMAINS + ["ALL"]
+CLOCK_NAMES = {"FABRIC": "fabric", "CORE": "core", "DFE": "dfe"}
+
+# flush handshakes that a reset of each side requests
+FLUSHES = {
+    "FLUSH_FROM_CORE": ["ingress_read_flush", "prefetch_write_flush"],
+    "FLUSH_FROM_FABRIC": ["ingress_write_flush"],
+    "FLUSH_FROM_DFE": ["prefetch_read_flush"],
+}
+CROSSINGS = ["TIMER_EVENT", "CONFIG", "COUNTERS_CROSSING", "INGRESS_POINTERS", "PREFETCH_POINTERS"] + list(FLUSHES)
+
+# resets of the two domains of each transfer
+FABRIC_CORE = ("rst_fab_n", "rst_core_n")
+CORE_DFE = ("rst_core_n", "rst_dfe_n")
+TRANSFER_RESETS = {
+    "event": CORE_DFE,
+    "core_config": FABRIC_CORE,
+    "dfe_config": ("rst_fab_n", "rst_dfe_n"),
+    "counter": FABRIC_CORE,
+    "ingress_pointers": FABRIC_CORE,
+    "prefetch_pointers": CORE_DFE,
+    "ingress_read_flush": FABRIC_CORE,
+    "ingress_write_flush": FABRIC_CORE,
+    "prefetch_read_flush": CORE_DFE,
+    "prefetch_write_flush": CORE_DFE,
+}
+
+# the log has 1 ps steps
+TIME_STEP = 0.0005
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_constants(path):
+    with open(path) as handle:
+        text = re.sub(r"//[^\n]*", "", handle.read())
+    found = {}
+    for match in re.finditer(r"localparam\s+(\w+)\s+(\w+)\s*(\[\s*\w+\s*\])?\s*=\s*(.*?);", text, re.S):
+        found[match.group(2)] = (match.group(1), bool(match.group(3)), " ".join(match.group(4).split()))
+    where = os.path.relpath(path, simulation.ROOT)
+
+    def integer(word):
+        if re.fullmatch(r"\d+", word):
+            return int(word)
+        if re.fullmatch(r"1'b[01]", word):
+            return int(word[-1])
+        if word in found and found[word][0] == "int" and not found[word][1]:
+            return integer(found[word][2])
+        raise CheckError(f"cannot read '{word}' in {where}")
+
+    def listed(name, count):
+        if name not in found or not found[name][1]:
+            raise CheckError(f"no array {name} in {where}")
+        body = re.fullmatch(r"'\{(.*)\}", found[name][2])
+        if not body:
+            raise CheckError(f"{name} in {where} is not a list of values")
+        words = [word.strip() for word in body.group(1).split(",")]
+        if len(words) != count:
+            raise CheckError(f"{name} in {where} has {len(words)} values for {count} windows")
+        return words
+
+    if "WINDOWS" not in found:
+        raise CheckError(f"no localparam WINDOWS in {where}")
+    count = integer(found["WINDOWS"][2])
+    for number, symbol in enumerate(COMBOS):
+        if symbol not in found or integer(symbol) != number:
+            raise CheckError(f"{symbol} in {where} is not {number}")
+    names = re.findall(r'"([^"]+)"', found["CROSSING_NAMES"][2]) if "CROSSING_NAMES" in found else []
+
+    windows = []
+    columns = zip(listed("WINDOW_CROSSINGS", count), listed("WINDOW_SECOND_HALF", count),
+                  listed("WINDOW_CLOCK", count), listed("WINDOW_EDGES", count), listed("WINDOW_SPAN", count))
+    for index, (crossing, second_half, clock, edges, span) in enumerate(columns):
+        if crossing not in CROSSINGS:
+            raise CheckError(f"window {index}: no transfer is known for crossing '{crossing}'")
+        if integer(crossing) >= len(names):
+            raise CheckError(f"window {index}: {crossing} has no entry in CROSSING_NAMES")
+        if clock not in DOMAINS:
+            raise CheckError(f"window {index}: '{clock}' is not a bench clock")
+        if not re.fullmatch(r"\d+(\.\d+)?", span):
+            raise CheckError(f"window {index}: cannot read the span '{span}'")
+        second_half = bool(integer(second_half))
+        windows.append({
+            "index": index,
+            "crossing": crossing,
+            "name": names[integer(crossing)] + (" release" if second_half else ""),
+            "second_half": second_half,
+            "clock": clock,
+            "edges": integer(edges),
+            "span": float(span),
+        })
+    return windows
+
+
+class Signal:
+    def __init__(self):
+        self.times = []
+        self.values = []
+
+    def add(self, time, text):
+        self.times.append(time)
+        self.values.append(None if re.search(r"[xXzZ]", text) else int(text, 16))
+
+    def changes_after(self, time):
+        for index in range(bisect.bisect_right(self.times, time + TIME_STEP), len(self.times)):
+            yield self.times[index], self.values[index], self.values[index - 1] if index else None
+
+    def first_change_after(self, time):
+        return next(self.changes_after(time), (None,))[0]
+
+    def first_value_after(self, time, value):
+        for when, now, _ in self.changes_after(time):
+            if now == value:
+                return when
+        return None
+
+    def value_at(self, time):
+        index = bisect.bisect_right(self.times, time + TIME_STEP)
+        return self.values[index - 1] if index else None
+
+    def changed_at(self, time):
+        index = bisect.bisect_left(self.times, time - TIME_STEP)
+        return index < len(self.times) and self.times[index] <= time + TIME_STEP
+
+    def last_change_before(self, time):
+        index = bisect.bisect_left(self.times, time - TIME_STEP)
+        return self.times[index - 1] if index else None
+
+
+def probe_names():
+    with open(PROBE) as handle:
+        return re.findall(r'^\s*`PROBE\("(\w+)"', handle.read(), re.M)
+
+
+def read_log(path):
+    signals = defaultdict(Signal)
+    clocks = defaultdict(dict)
+    episodes = {}
+    starts = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 4 and words[0] == "P":
+                signals[words[1]].add(float(words[3]), words[2])
+            elif len(words) == 4 and words[0] == "C":
+                clocks[words[1]][int(words[2])] = float(words[3])
+            elif len(words) == 8 and words[0] == "R":
+                episodes[int(words[1])] = {"window": int(words[2]), "combo": COMBOS[int(words[3])],
+                                           "cycle": int(words[4]), "anchor": float(words[5]),
+                                           "request": float(words[6]), "placed": float(words[7])}
+            elif len(words) == 3 and words[0] == "S":
+                starts[int(words[1])] = float(words[2])
+
+    probes = probe_names()
+    missing = [name for name in probes if name not in signals]
+    if len(missing) == len(probes):
+        raise CheckError("the log holds no probe output")
+    if missing:
+        raise CheckError(f"no probe output for {', '.join(missing)}")
+    grid = {}
+    for clock, name in CLOCK_NAMES.items():
+        if 0 not in clocks[name] or 1000 not in clocks[name]:
+            raise CheckError(f"no edges of the {name} clock in the log")
+        grid[clock] = (clocks[name][0], round((clocks[name][1000] - clocks[name][0]) / 1000.0, 6))
+    if not episodes:
+        raise CheckError("no sweep episode in the log")
+    unstarted = sorted(set(episodes) - set(starts))
+    if unstarted:
+        raise CheckError(f"episodes {unstarted[:5]} placed a request but started no reset")
+    return signals, grid, episodes
+
+
+def acknowledged(signals, prefix, request):
+    # a toggle handshake is acknowledged once the synchronised acknowledge equals the request
+    value = signals[prefix + "_request"].value_at(request) if request is not None else None
+    if value is None:
+        return None
+    return signals[prefix + "_acknowledge_seen"].first_value_after(request, value)
+
+
+def transfers(window, episode, signals):
+    anchor = episode["anchor"]
+    crossing = window["crossing"]
+    found = []
+    if crossing == "TIMER_EVENT":
+        request = signals["event_request"].first_change_after(anchor)
+        found.append(("event", request, acknowledged(signals, "event", request)))
+
+    elif crossing == "CONFIG":
+        # The first toggle after the fabric reset carries the reset values, and the one that loads the values
+        # written after it is the transfer under test.
+        for prefix in ("core_config", "dfe_config"):
+            request = signals[prefix + "_held"].first_change_after(anchor)
+            if request is not None and not signals[prefix + "_request"].changed_at(request):
+                request = None
+            found.append((prefix, request, acknowledged(signals, prefix, request)))
+
+    elif crossing == "COUNTERS_CROSSING":
+        # the request toggle whose snapshot first carries the new count
+        snapshot = signals["counter_not_open"].first_change_after(anchor)
+        request = signals["counter_request"].last_change_before(snapshot) if snapshot is not None else None
+        found.append(("counter", request, acknowledged(signals, "counter", request)))
+
+    elif crossing == "INGRESS_POINTERS":
+        request = signals["ingress_write_gray"].first_change_after(anchor)
+        seen = signals["ingress_read_gray_seen"].first_change_after(request) if request is not None else None
+        found.append(("ingress_pointers", request, seen))
+
+    elif crossing == "PREFETCH_POINTERS":
+        # the pop is seen by the core, which refills the entry, and the refill is seen back on the DFE side
+        request = signals["prefetch_read_gray"].first_change_after(anchor)
+        step = request
+        for name in ("prefetch_read_gray_seen", "prefetch_write_gray", "prefetch_write_gray_seen"):
+            step = signals[name].first_change_after(step) if step is not None else None
+        found.append(("prefetch_pointers", request, step))
+
+    else:
+        # the request is bit 0 of the handshake's state, raised by the reset and dropped after its release
+        level = 0 if window["second_half"] else 1
+        for prefix in FLUSHES[crossing]:
+            request = None
+            for when, now, before in signals[prefix + "_state"].changes_after(anchor):
+                if now is not None and now & 1 == level and (before is None or before & 1 != level):
+                    request = when
+                    break
+            seen = None
+            if request is not None:
+                seen = signals[prefix + "_acknowledge_seen"].first_value_after(request, level)
+            found.append((prefix, request, seen))
+    return found
+
+
+def undisturbed(episode, transfer, acknowledge, signals):
+    # A transfer counts when neither of its two domains saw a reset edge from the placing of the request to the
+    # acknowledge, apart from the release of the reset that triggered a flush, which the anchor marks.
+    for port in TRANSFER_RESETS[transfer]:
+        for when, _, _ in signals[port].changes_after(episode["placed"]):
+            if when > acknowledge + TIME_STEP:
+                break
+            if abs(when - episode["anchor"]) > TIME_STEP:
+                return False
+    return True
+
+
+def edge_index(grid, clock, time):
+    first, period = grid[clock]
+    return math.floor((time - first) / period + 1.0e-3)
+
+
+def on_edge(grid, clock, time):
+    first, period = grid[clock]
+    position = (time - first) / period
+    return abs(position - round(position)) * period < 2 * TIME_STEP
+
+
+def next_half_ns(span):
+    # Spans are kept on a 0.5 ns grid, one step above the longest transfer, so the last start in the request's
+    # own clock comes after the acknowledge.
+    return (math.floor(round(span, 3) * 2.0 + 1.0e-6) + 1) / 2.0
+
+
+def last_cycle(grid, clock, span):
+    return math.ceil(span / grid[clock][1] - 1.0e-9)
+
+
+def swept_clock(combo):
+    return combo if combo in ("FABRIC", "DFE") else "CORE"
+
+
+def derive(window, episodes, signals, grid):
+    label = f"window {window['index']} ({window['name']})"
+    if not episodes:
+        raise CheckError(f"{label}: the sweep ran no episode")
+    # the bench's own placing, against the clocks of the log
+    bench_clock = window["clock"]
+    for episode in episodes:
+        placed = edge_index(grid, bench_clock, episode["request"]) - edge_index(grid, bench_clock, episode["anchor"])
+        if placed != window["edges"] or not on_edge(grid, bench_clock, episode["request"]):
+            raise CheckError(f"{label}: the bench placed a request at {episode['request']:.3f} ns, off the clock edges "
+                             f"that the log gives")
+
+    measured = {}
+    for episode in episodes:
+        for transfer, request, acknowledge in transfers(window, episode, signals):
+            measured.setdefault(transfer, [])
+            if request is not None and acknowledge is not None and undisturbed(episode, transfer, acknowledge,
+                                                                              signals):
+                measured[transfer].append((episode, request, acknowledge))
+    idle = [name.replace("_", " ") for name, rows in measured.items() if not rows]
+    if idle:
+        raise CheckError(f"{label}: no {' or '.join(idle)} transfer ended before a reset of its domains in "
+                         f"{len(episodes)} episodes")
+
+    # request edge
+    requests = [(episode, request) for rows in measured.values() for episode, request, _ in rows]
+    clocks = [clock for clock in DOMAINS if all(on_edge(grid, clock, request) for _, request in requests)]
+    if len(clocks) != 1:
+        raise CheckError(f"{label}: the requests lie on the edges of {len(clocks)} clocks")
+    clock = clocks[0]
+    edges = sorted({edge_index(grid, clock, request) - edge_index(grid, clock, episode["anchor"])
+                    for episode, request in requests})
+    if len(edges) != 1:
+        raise CheckError(f"{label}: the request leaves at {CLOCK_NAMES[clock]} edges {edges} after the anchor")
+
+    # span, and the last cycle of each swept clock as the RTL needs it and as the bench swept it
+    spans = {name: max(acknowledge - request for _, request, acknowledge in rows) for name, rows in measured.items()}
+    span = next_half_ns(max(spans.values()))
+    swept = {}
+    for episode in episodes:
+        own = swept_clock(episode["combo"])
+        swept[own] = max(swept.get(own, episode["cycle"]), episode["cycle"])
+    cycles = {}
+    for own in DOMAINS:
+        if own not in swept:
+            continue
+        committed = last_cycle(grid, own, window["span"])
+        if swept[own] != committed:
+            raise CheckError(f"{label}: the bench swept {CLOCK_NAMES[own]} cycles to {swept[own]}, where "
+                             f"{window['span']} ns gives {committed}")
+        cycles[own] = (last_cycle(grid, own, span), committed)
+    return {"clock": clock, "edge": edges[0], "spans": spans, "span": span, "cycles": cycles,
+            "transfers": len(requests)}
+
+
+def compare(window, derived):
+    # A window that sweeps more cycles than the transfer takes only adds starts, so it passes with a note; one
+    # that stops before the acknowledge, or a request on another edge, fails.
+    label = f"window {window['index']} ({window['name']})"
+    differences = []
+    if derived["clock"] != window["clock"] or derived["edge"] != window["edges"]:
+        differences.append(f"request at {CLOCK_NAMES[derived['clock']]} edge {derived['edge']}, the bench places it "
+                           f"at {CLOCK_NAMES[window['clock']]} edge {window['edges']}")
+    short = [f"{CLOCK_NAMES[own]} {rtl} against {bench}" for own, (rtl, bench) in derived["cycles"].items()
+             if rtl > bench]
+    wide = [f"{CLOCK_NAMES[own]} {rtl} against {bench}" for own, (rtl, bench) in derived["cycles"].items()
+            if rtl < bench]
+    if short:
+        differences.append(f"span {derived['span']:.1f} ns against the bench's {window['span']:.1f} ns, last swept "
+                           f"cycle {', '.join(short)}")
+    if differences:
+        print(f"MISMATCH {label}: " + "; ".join(differences))
+    elif wide:
+        print(f"note: {label} sweeps past the acknowledge, span {derived['span']:.1f} ns against the bench's "
+              f"{window['span']:.1f} ns, last swept cycle {', '.join(wide)}")
+    longest = ", ".join(f"{name.replace('_', ' ')} {span:.3f} ns" for name, span in derived["spans"].items())
+    print(f"{label}: request at {CLOCK_NAMES[derived['clock']]} edge {derived['edge']}; longest of "
+          f"{derived['transfers']} transfers: {longest}; span {derived['span']:.1f} ns (bench {window['span']:.1f} "
+          f"ns); last swept cycle "
+          + ", ".join(f"{CLOCK_NAMES[own]} {rtl}" for own, (rtl, _) in derived["cycles"].items()))
+    return (not differences, bool(wide) and not differences)
+
+
+def bench_outcome(log_path, status):
+    with open(log_path) as handle:
+        lines = handle.read().splitlines()
+    for line in lines:
+        if "MISMATCH" in line:
+            print(f"bench: {line.strip()}")
+    if status == 0 and any(line.startswith("BENCH PASS") for line in lines):
+        return None
+    if any(line.startswith("BENCH FAIL") for line in lines):
+        return "the reset sweep failed its own checks"
+    if lines:
+        print("\n".join(lines[-10:]))
+    return f"the simulation did not finish the reset sweep (exit {status})"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rtl", required=True, help="folder of the RTL, with its models/ folder")
+    parser.add_argument("--kit-models", required=True)
+    parser.add_argument("--simulator", required=True, help="command template with {files}, {top} and {work}")
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+
+    name = "reset sweep windows"
+    problems = []
+    try:
+        windows = read_constants(SWEEP)
+        files = simulation.rtl_files(args.rtl, args.kit_models) + simulation.bench_files() + [PROBE]
+        _, status, seconds = simulation.run(args.simulator, files, "dlur_tb", args.work, extra=["+test=reset_sweep"],
+                                            log_name="probe.log")
+        log_path = os.path.join(os.path.abspath(args.work), "probe.log")
+        failure = bench_outcome(log_path, status)
+        if failure:
+            problems.append(failure)
+        signals, grid, episodes = read_log(log_path)
+    except (CheckError, OSError) as error:
+        problems.append(str(error))
+        return simulation.report(name, False, "; ".join(problems))
+
+    by_window = defaultdict(list)
+    for number in sorted(episodes):
+        by_window[episodes[number]["window"]].append(episodes[number])
+    unknown = sorted(set(by_window) - {window["index"] for window in windows})
+    if unknown:
+        problems.append(f"episodes of windows {unknown}, which the constants do not list")
+    matching = 0
+    wider = 0
+    for window in windows:
+        try:
+            covered, extra = compare(window, derive(window, by_window[window["index"]], signals, grid))
+            matching += covered
+            wider += extra
+        except CheckError as error:
+            print(f"MISMATCH {error}")
+    figure = "; ".join([f"{matching} of {len(windows)} windows cover the RTL's transfers ({wider} of them sweep "
+                        f"past the acknowledge) in {len(episodes)} reset starts, {seconds:.0f} s"] + problems)
+    return simulation.report(name, matching == len(windows) and not problems, figure)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
