@@ -1,7 +1,8 @@
 CHECK_BUILD ?= build/checks
 CHECK_LAYOUT ?= build/dlur
 CHECK_NETLIST ?= $(firstword $(wildcard $(CHECK_LAYOUT)/final.v) $(CHECK_LAYOUT)/detail_place.v)
-CHECK_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
+# the chains as stitched again after the tree, once the layout has them
+CHECK_CHAINS ?= $(if $(wildcard $(CHECK_LAYOUT)/final.v),$(CHECK_LAYOUT)/scan_chains_tree.txt,$(CHECK_LAYOUT)/scan_chains.txt)
 CHECK_FLOORPLAN ?= $(CHECK_LAYOUT)/floorplan.def
 CHECK_FLOORPLAN_LOG ?= $(CHECK_LAYOUT)/floorplan.log
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7

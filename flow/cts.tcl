@@ -38,76 +38,59 @@ foreach inst [$block getInsts] {
       error "macro clock pin [plain_name $inst]/[[$iterm getMTerm] getName] is not driven by a clock gate"
     }
     set gate_clock [$gate findITerm CLK]
-    lappend macro_gates [list $gate $iterm [$gate_clock getNet]]
+    lappend macro_gates [list $gate $iterm [clock_root $gate_clock $scan_clock_mux_output]]
     $gate_clock disconnect
   }
 }
 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -clone_clock_gates
 
-# leaf nets of a tree: driven by a buffer with the root's polarity, loaded by register clock pins
-proc tree_leaves {root} {
-  set leaves {}
-  set pending [list $root 0]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net inverted]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      set inst [$iterm getInst]
-      if {[master_is $inst {DFF* SDF*}]} {
-        incr registers
-      } elseif {[master_is $inst {BUF* HB*}]} {
-        lappend pending [output_net $inst] $inverted
-      } elseif {[master_is $inst {INV* CKINV*}]} {
-        lappend pending [output_net $inst] [expr {!$inverted}]
-      }
-    }
-    if {$registers > 0 && !$inverted && $net ne $root} {
-      lappend leaves $net
-    }
+# leaf buffer and clock net of a register, through its gate copy
+proc clock_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [master_is $driver {ICG*}]} {
+    set driver [net_driver [[$driver findITerm CLK] getNet]]
   }
-  return $leaves
+  list $driver $net
 }
 
-proc net_driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [lrange [$iterm getAvgXY] 1 2]
-    }
-  }
-  return {}
-}
-
-# Each macro's gate is placed beside the clock pin and fed from the net that feeds the nearest leaf
-# buffer, so that the macro is clocked with that leaf's registers and the leaf keeps its load.
+# Each macro's gate is placed beside the clock pin and fed from the input net of the leaf buffer that
+# clocks most of the registers launching into the macro. The macro clock then arrives about a leaf
+# buffer ahead of those registers, and the tree down to that net is common to launch and capture.
 set macro_gate_master [[ord::get_db] findMaster $cts_macro_gate]
 foreach entry $macro_gates {
-  lassign $entry gate iterm root
-  lassign [lrange [$iterm getAvgXY] 1 2] x y
-  set best NULL
-  set best_distance 0
-  foreach net [tree_leaves $root] {
-    lassign [net_driver_location $net] nx ny
-    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+  lassign $entry gate iterm root_name
+  set macro [$iterm getInst]
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells [plain_name $macro]] -filter "direction == input"] {
+    if {![get_property $pin is_clock]} { lappend inputs $pin }
   }
-  if {$best eq "NULL"} {
-    error "no leaf of the tree on [$root getName] for [[$iterm getInst] getName]"
+  set counts {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || ![master_is $inst {DFF* SDF*}]} { continue }
+    if {[clock_root [$inst findITerm CLK] $scan_clock_mux_output] ne $root_name} { continue }
+    set leaf [lindex [clock_leaf $inst] 0]
+    if {$leaf eq "NULL" || ![master_is $leaf {BUF*}]} { continue }
+    dict incr counts [$leaf getName]
   }
-  set leaf [net_driver $best]
+  if {[dict size $counts] == 0} {
+    error "no register on $root_name launches into [plain_name $macro]"
+  }
+  set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set leaf [$block findInst $leaf_name]
   set feed [[$leaf findITerm A] getNet]
   [$gate findITerm CLK] connect $feed
   $gate swapMaster $macro_gate_master
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
   set box [$gate getBBox]
   $gate setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
-  puts [format "macro clock %s/%s gated by %s, fed beside leaf %s, %.1f um away" \
-    [plain_name [$iterm getInst]] [[$iterm getMTerm] getName] [plain_name $gate] [plain_name $leaf] \
-    [ord::dbu_to_microns $best_distance]]
+  puts [format "macro clock %s/%s gated by %s, fed above leaf %s (%d of %d launching registers)" \
+    [plain_name $macro] [[$iterm getMTerm] getName] [plain_name $gate] [plain_name $leaf] \
+    [dict get $counts $leaf_name] [tcl::mathop::+ {*}[dict values $counts]]]
 }
+source $flow_dir/scan_order.tcl
 global_connect
 detailed_placement
 
@@ -136,7 +119,9 @@ report_worst_slack -min
 report_tns
 
 repair_timing -setup -setup_margin $setup_repair_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_repair_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

@@ -80,7 +80,7 @@ floorplan-check: $(PNR_BUILD)/detail_place.odb
 
 # clock tree to final layout
 ROUTE_COMMON := flow/corner_libs.tcl flow/read_modes.tcl $(FLOW_SDCS)
-$(eval $(call pnr_stage,cts,$(PNR_BUILD)/detail_place.odb $(ROUTE_COMMON) flow/scan_procs.tcl,$(PNR_BUILD)/detail_place.odb))
+$(eval $(call pnr_stage,cts,$(PNR_BUILD)/detail_place.odb $(ROUTE_COMMON) flow/scan_procs.tcl flow/scan_order.tcl,$(PNR_BUILD)/detail_place.odb))
 $(eval $(call pnr_stage,global_route,$(PNR_BUILD)/cts.odb $(ROUTE_COMMON),$(PNR_BUILD)/cts.odb))
 $(eval $(call pnr_stage,detail_route,$(PNR_BUILD)/global_route.odb $(ROUTE_COMMON),$(PNR_BUILD)/global_route.odb))
 $(eval $(call pnr_stage,eco,$(PNR_BUILD)/detail_route.odb $(ROUTE_COMMON),$(PNR_BUILD)/detail_route.odb))

@@ -18,7 +18,9 @@ report_tns
 
 repair_design
 repair_timing -setup -setup_margin $setup_repair_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_repair_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

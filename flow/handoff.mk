@@ -29,7 +29,7 @@ $(HANDOFF_DIR)/dlur.v: $(PNR_BUILD)/final.v
 # scan chains in shift order, as stitched
 $(HANDOFF_DIR)/scan_chains.txt: $(PNR_BUILD)/final.odb
 	@mkdir -p $(@D)
-	cp $(PNR_BUILD)/scan_chains.txt $@
+	cp $(PNR_BUILD)/scan_chains_tree.txt $@
 
 $(HANDOFF_DIR)/dlur.lef: $(PNR_BUILD)/final.odb flow/handoff_abstract.tcl $(FLOW_COMMON)
 	@mkdir -p $(HANDOFF_DIR)/log

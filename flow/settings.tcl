@@ -50,6 +50,8 @@ set pdn_cut_pitch_v8 0.114
 # placement
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+# the kit's hold buffers, which the pattern above would bar with the weak cells
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # scan
 set scan_max_chain_length 400
