@@ -6,6 +6,11 @@ design = "design.json"
 figure = "power_mw"
 max = 70
 
+# area target of release 1.2, 4% below release 1.1's 9,035.9 um2 of standard cells
+[[goal]]
+figure = "cell_area_um2"
+max = 8670
+
 [files]
 synth = "build/synth/dlur.v"
 def = "build/dlur/final.def"
