@@ -178,6 +178,8 @@ def check_floorplan(layout, sizes, settings, findings, starting):
         area = sizes[master][0] * sizes[master][1]
         if name in macros:
             macro_area += area
+        elif master.startswith(("FILLER", "DECAP")):
+            continue
         elif not (starting and master.startswith("TAPCELL")):
             cell_area += area
     utilization = (cell_area + macro_area) / ((x1 - x0) * (y1 - y0))

@@ -55,9 +55,30 @@ proc clock_leaf {inst} {
   list $driver $net
 }
 
-# Each macro's gate is placed beside the clock pin and fed from the input net of the leaf buffer that
-# clocks most of the registers launching into the macro. The macro clock then arrives about a leaf
-# buffer ahead of those registers, and the tree down to that net is common to launch and capture.
+# the buffer that drives a register's clock below the last gate on its way from the root, so that a
+# net above that buffer is free of every gate
+proc free_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set free $net
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { break }
+    if {[master_is $driver {ICG*}]} {
+      set net [[$driver findITerm CLK] getNet]
+      set free $net
+    } elseif {[master_is $driver {BUF* INV* CKINV*}]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  net_driver $free
+}
+
+# Each macro's gate is placed beside the clock pin and fed from the input net of the free leaf buffer
+# that clocks most of the registers launching into the macro. The macro clock then arrives about a leaf
+# buffer ahead of those registers, and the tree down to that net is common to launch and capture. A
+# register behind a gate with a tree of its own counts for the buffer that feeds that gate.
 set macro_gate_master [[ord::get_db] findMaster $cts_macro_gate]
 foreach entry $macro_gates {
   lassign $entry gate iterm root_name
@@ -71,7 +92,7 @@ foreach entry $macro_gates {
     set inst [$block findInst [get_full_name $cell]]
     if {$inst eq "NULL" || ![master_is $inst {DFF* SDF*}]} { continue }
     if {[clock_root [$inst findITerm CLK] $scan_clock_mux_output] ne $root_name} { continue }
-    set leaf [lindex [clock_leaf $inst] 0]
+    set leaf [free_leaf $inst]
     if {$leaf eq "NULL" || ![master_is $leaf {BUF*}]} { continue }
     dict incr counts [$leaf getName]
   }

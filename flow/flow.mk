@@ -89,7 +89,7 @@ $(eval $(call pnr_stage,final,$(PNR_BUILD)/fill.odb,$(PNR_BUILD)/fill.odb))
 
 $(PNR_BUILD)/final.def $(PNR_BUILD)/final.v: $(PNR_BUILD)/final.odb ;
 
-.PHONY: pnr-cts pnr-route pnr-final pnr-gds pnr-report clock-check clock-check-test layout-checks
+.PHONY: pnr-cts pnr-route pnr-final pnr-gds pnr-report clock-check clock-check-test layout-checks floorplan-check-final
 
 pnr-cts: $(PNR_BUILD)/cts.odb
 pnr-route: $(PNR_BUILD)/eco.odb
@@ -196,4 +196,10 @@ clock-check-test: $(PNR_BUILD)/cts.odb checks/clock_tree.tcl
 		|| { echo "clock check test: FAIL (no skew line behind the failure)"; exit 1; }
 	@echo "clock check test: PASS (a 1 ps skew limit failed)"
 
-layout-checks: clock-check clock-check-test
+# the chains as stitched again after the tree, traced through the final layout
+floorplan-check-final: $(PNR_BUILD)/final.def
+	$(PYTHON) checks/floorplan_check.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
+		--floorplan $(PNR_BUILD)/floorplan.def --placed $(PNR_BUILD)/final.def \
+		--chains $(PNR_BUILD)/scan_chains_tree.txt
+
+layout-checks: clock-check clock-check-test floorplan-check-final

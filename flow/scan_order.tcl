@@ -54,16 +54,22 @@ proc scan_in_net {bterm} {
   }
 }
 
-# input pin of the buffer that drives a scan output port
+# input pin of the first buffer of a scan output's own path, back from the port. Repair may have put
+# a buffer on the last flop's output that also drives functional loads, so the walk stops at a net
+# with other loads.
 proc scan_out_pin {bterm} {
   set net [$bterm getNet]
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![master_is $driver {BUF*}]} { error "scan output [$bterm getName] is not driven by a buffer" }
   while 1 {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![master_is $driver {BUF*}]} { error "scan output [$bterm getName] is not driven by a buffer" }
     set input [$driver findITerm A]
     set source [net_driver [$input getNet]]
-    if {$source eq "NULL" || ![master_is $source {BUF*}]} { return $input }
-    set net [$input getNet]
+    set loads 0
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$source eq "NULL" || ![master_is $source {BUF*}] || $loads != 1} { return $input }
+    set driver $source
   }
 }
 
@@ -181,9 +187,11 @@ foreach domain [lsort [dict keys $domains]] {
     $tail disconnect
     $tail connect $net
     set buffer [$tail getInst]
-    set box [$buffer getBBox]
-    lassign [centre [lindex $members end 0]] x y
-    $buffer setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    if {![regexp {^output\d+$} [$buffer getName]]} {
+      set box [$buffer getBBox]
+      lassign [centre [lindex $members end 0]] x y
+      $buffer setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    }
 
     set names {}
     foreach entry $members { lappend names [plain_name [lindex $entry 0]] }
