@@ -10,3 +10,9 @@ foreach mode $repair_modes {
   }
 }
 set_mode $::env(FLOW_MODE)
+
+# clk_dfe keeps its period in mode B, where the other clocks slow down, so mode B's setup margin is that of
+# clk_dfe's paths. The repairs aim higher on them than the constraints ask, so that the margin is kept.
+foreach {clock extra} $setup_repair_clock_margins {
+  set_clock_uncertainty -setup [expr {[dict get $::setup_margin $clock] + $extra}] [get_clocks $clock]
+}

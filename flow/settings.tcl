@@ -73,6 +73,7 @@ set cts_max_skew 50.0
 set cts_small_tree_buffer BUFx4_ASAP7_75t_SL
 set cts_macro_gate ICGx5_ASAP7_75t_SL
 set setup_repair_margin 10.0
+set setup_repair_clock_margins {clk_dfe 70.0}
 set hold_repair_margin 20.0
 
 # global route
