@@ -131,8 +131,8 @@ Grid read timing
 
 The grid read is one core cycle: the macro's clock-to-output of 218 ps (est.), the bank select (an AND term next to
 each macro and an OR tree along the row, about 250 um of wire and four gate levels) and the setup of the 128-bit
-read register. In mode A the cycle leaves 874 ps after uncertainty, and about 656 ps (est.) remain for the select
-and the register after the macro's access.
+read register. In mode A the cycle leaves 874 ps after uncertainty, and with the macro's access derated to 240 ps at SS
+about 634 ps (est.) remain for the select and the register.
 
 Bank budget
 ~~~~~~~~~~~
@@ -509,9 +509,14 @@ against the free ones.
 
 From release 1.2 the macro's gate is fed from the input of the leaf buffer that clocks most of the registers
 launching into the macro: the bank channel's pin registers for a grid macro, and the write-side or read-side
-registers for each clock of an ingress FIFO macro. The macro clock then arrives one gate after that net, ahead of
-the launching registers, which are one leaf buffer and one gate copy below it, and launch and capture share the
-tree down to that net. Release 1.1 fed the gate beside the nearest leaf buffer instead, which was often on another
+registers for each clock of an ingress FIFO macro. The gate is joined after the tree is built and before the
+tree stage's repairs, so the tree builder does not balance it. A gate copy hangs below a leaf buffer, so the
+launching registers are one leaf buffer and one gate copy below that net, and the macro clock, one gate below it,
+arrives ahead of them, with the tree down to that net common to launch and capture. Where the launching registers
+sit below a gate that has a buffer tree of its own, the count goes to the buffer above that gate, so the macro's
+gate always hangs on a net that no other gate controls. Registers under other leaves launch into the same macro
+(part of the address and data of a channel whose copies are spread), and those pins keep the skew of their own
+branch, so some of them still need hold buffers. Release 1.1 fed the gate beside the nearest leaf buffer instead, which was often on another
 branch than the channel's registers, so the macro clock arrived about 36 ps after them at FF with only the first
 level of the tree in common. The macro's hold time is 50 ps at every corner, so that cost a hold buffer chain on
 most macro inputs. The macro's setup time is also 50 ps, and the earlier clock takes about 30 ps from the paths
