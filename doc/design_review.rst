@@ -3,8 +3,9 @@ Tubingenite-DLUR design review
 
 The plan was worked through with concrete cases against the requirements and the kit's LEF and Liberty, and the
 budgets were recomputed. Findings R1 to R11 come from the plan's review, S1 to S5 from a second reading of the
-fixed plan, C1 onwards from the closure of the frozen design, and G1 to G6 from a reading of the clock gating plan
-of release 1.1 against the requirements alone. Each fix is part of the specification. Bench runs are named by their
+fixed plan, C1 onwards from the closure of the frozen design, G1 to G6 from a reading of the clock gating plan
+of release 1.1 against the requirements alone, and H1 to H8 from a reading of release 1.2's plan for the hold
+buffers against the requirements alone. Each fix is part of the specification. Bench runs are named by their
 plusargs.
 
 .. list-table::
@@ -193,3 +194,69 @@ plusargs.
      - low
      - The estimate is on the workload's basis (macros about 2 mW, total about 47 mW, est.).
      - Sign-off power in mode A (goal 70 mW) and in mode B
+   * - H1
+     - Setup into a grid macro at SS: where release 1.1's macro clock came 36 ps after its channel's registers,
+       the new hook-up removes that lateness and adds the new advance, so a path into the macro with 75 ps in
+       release 1.1 could fall below the 30 ps that mode A must keep.
+     - high
+     - Measured, not assumed. Before repair the paths into the grid macros lost 6 to 43 ps at SS on release
+       1.1's placement (68 ps at the least, LTE1), and after repair the block's worst setup path in mode A is
+       not a macro input. The record lists each macro's worst input and output slack.
+     - Sign-off setup at SS in modes A and B, and the per-macro table of r14
+   * - H2
+     - The hook-up rule follows the leaf of most launching registers only. Registers under other leaves (part
+       of a channel's address or data) keep their own branch's skew, and the plan gave the gate copies' depth
+       two ways.
+     - medium
+     - The specification states that a gate copy hangs below a leaf buffer and that pins launched from other
+       leaves may still need hold buffers, which the cell account counts. Where the launching registers sit
+       below a gate with a tree of its own, the count goes to the buffer above that gate (the first release
+       candidate had fed NR1's gate from such a gated net, and the netlist mux switch check failed on it).
+     - Sign-off hold at FF, equivalence and gate-level runs, and the own mux switch check on the netlist
+   * - H3
+     - A macro gate fed from a higher net is outside the tree builder's balance, which could raise the skew over
+       80 ps or the slew at the higher net.
+     - medium
+     - The gate is joined after the tree is built and before the tree stage's repairs (stated). The own clock
+       check measures skew and insertion per domain in both modes and corners with the macro pins, and the
+       sign-off clocks check measures the clock-pin slew.
+     - Own clock check (``make clock-check``) and sign-off clocks
+   * - H4
+     - The targets were not derived class by class, and the 51,000-cell target left about 200 cells of margin
+       if only the scan and macro classes changed. Part of the scan hops met hold by more than the routed
+       repair's 10 ps and took a buffer only for the 20 ps margin of the earlier stages.
+     - medium
+     - The record gives the account by class before and after. The kit's hold buffers cut the cells per chain,
+       and the stages' hold margins were left as they were, so the block keeps margin for the chip's flat
+       timing.
+     - ``flow/cell_account.py`` in ``make pnr-report``, the runs table and sign-off goals
+   * - H5
+     - The chain rules (one domain and edge, at most 400 flops, no end on a synchroniser's first stage) were
+       checked only on the stitch after placement, while the hand-off gets the stitch after the tree.
+     - low
+     - ``make layout-checks`` traces every chain through the final layout against the tree's stitch report,
+       with the domain, length and end rules (``floorplan-check-final``), and the scan shift own check shifts
+       through all 40 chains on the final netlist.
+     - ``make layout-checks`` and the own scan check
+   * - H6
+     - Moving the scan output's buffer next to the chain's new last flop leaves the long route to the west
+       edge on the scan output net.
+     - low
+     - The buffer drives that route, and the port buffer stays at its pin. The first candidate's walk back from
+       the port had also re-joined two uplink bits' functional loads to a new flop (own uplink check failed),
+       so the walk now stops at a net with other loads.
+     - Sign-off electrical (slew, capacitance), the own uplink and scan checks
+   * - H7
+     - The grid read budget gave 656 ps after the macro's access, which does not take the 1.1 derate of the
+       typical-only macro view.
+     - low
+     - Stated as 634 ps (est.) in the specification.
+     - Sign-off setup at SS on the grid read
+   * - H8
+     - The outline kept from release 1.1 (254.34 x 169.56 um) is not the outline named at the RTL freeze
+       (260.82 x 173.88 um).
+     - low
+     - The specification's limit is the die area (at most 45,352 um2), which both meet. Release 1.1 moved the
+       pins and bumps once and its integration notes give them. Release 1.2 keeps them, and ``make handoff``
+       compares the LEF abstract with release 1.1's.
+     - ``make handoff`` (outline and pin comparison) and sign-off goals
