@@ -6,9 +6,12 @@ holds eight instances, one per antenna, each with separate ports and supply conn
 block and the uplink compressor north of it, and the fabric and its AHB-Lite interconnect reach it from the west.
 What is seen at the ports and registers is given in the interface document (Tubingenite-DLUR interface), and the
 structure, floorplan and clocking in the specification (Tubingenite-DLUR specification). The figures below are
-those of the release 1.1 layout. Release 1.1 gates the block's clocks for power and changes no port, but its
+those of the release 1.2 layout. Release 1.1 gates the block's clocks for power and changes no port, but its
 outline is smaller than release 1.0's (260.82 x 173.88 um), so its pin positions and bump positions differ, and a
-chip floorplan made for release 1.0 must take them again from the views.
+chip floorplan made for release 1.0 must take them again from the views. The outline, every pin shape and the
+VDD and VSS straps of release 1.2's abstract are exactly those of release 1.1 (``make handoff`` compares them), so
+a chip floorplan and bump array made for release 1.1 stay valid. Its timing views and netlist change with the new
+clock tree and repairs.
 
 Views
 -----
@@ -215,7 +218,7 @@ Power
 -----
 
 The block has one supply, VDD, and its ground, VSS. Both are brought out as straps 2.0 um wide on M8 and M9, which
-are the block's supply pins. In the sustained workload the block draws 45.8 mW in mode A and 44.8 mW in mode B at
+are the block's supply pins. In the sustained workload the block draws 45.7 mW in mode A and 44.8 mW in mode B at
 TT (est.), of which 36 mW is the specification's fixed macro power (release 1.0: 106.9 mW in mode A).
 
 ======== ====== =========== ================================ =====================================

@@ -449,6 +449,10 @@ the leaf buffer did and the reference register moves with the domain's mean, and
 as much on its own hold. These registers therefore stay where the tree builder puts them, and their hold buffers
 stay. The input delays are those of the specification and are not changed.
 
+``clk_dfe`` keeps its period in mode B, where ``clk_core`` slows to 1356.3 ps, so mode B's setup margin is that of
+the ``clk_dfe`` paths. The flow's repairs therefore time ``clk_dfe`` with 70 ps more setup uncertainty than the
+constraints give, so that they keep about 80 ps on those paths at SS. The delivered constraints are unchanged.
+
 Clock gating
 ------------
 
@@ -757,6 +761,12 @@ the fast corner. The planned size is therefore corrected to about 50,000 cells a
 In release 1.1 the gated registers lose their hold multiplexers, and synthesis gives 40,615 standard cells (124 of
 them clock gates). The tree builder copies the gates to 792, the hold buffers grow to 11,042 (4,697 on scan inputs
 and 3,689 on macro pins), and the routed block holds 57,811 standard cells.
+Release 1.2 keeps the netlist and the placement and changes only the flow after placement (see Scan and Clock
+structure). The routed block then holds 49,943 standard cells: 40,601 from synthesis less 729 logic cells that
+repair removed, 1,446 port buffers, 61 scan enable buffers, 4,542 setup and slew repair buffers, 3,061 hold buffers,
+668 copies of the clock gates and 293 clock buffers. The hold buffers serve the macro pins (1,183), the uplink
+inputs (986), the scan inputs (386) and the section parser's inputs (223). The planned size of about 50,000 placed
+cells now holds for the routed block, with 8,327 um2 of standard cells.
 Six lanes halve the masked rates and the expander rate. In mode B the expander gives 368.64 M PRB/s, 74% of the
 ingress line rate.
 

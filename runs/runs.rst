@@ -20,11 +20,14 @@ r09    clean make signoff        sign-off     +82.2      0        +12.9    0 ** 
 r10    release run               sign-off     +82.2      0        +12.9    0 **       0         61,004      9,436
 r11    clock gates, make signoff sign-off     +45.4      0        +17.5    0 **       0         57,811      9,036
 r12    release run, 1.1          sign-off     +45.4      0        +17.5    0 **       0         57,811      9,036
+r13    hold causes, 1.1 tree     tree         n/a        n/a      -20.3 †  n/a        n/a       n/a         n/a
+r14    1.2 flow, make signoff    sign-off     +57.0      0        +17.4    0 (33) **  0         49,943      8,327
 ====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
 
 \* the synthesis tool's timing of the whole before any repair, with wires estimated by fan-out.
 \** no gcell edge is short of real tracks; the number in parentheses counts edges that use part of the 20% routing
 reserve.
+† worst hold endpoint at FF before any hold repair, on release 1.1's tree (placement wire estimates).
 
 The records below give cause and fix for each run that changed the design or the flow.
 
@@ -38,6 +41,8 @@ The records below give cause and fix for each run that changed the design or the
    r10_release
    r11_gating
    r12_release
+   r13_hold_causes
+   r14_area
 
 r08 is the whole sign-off run on commit 6c5ead6, which ended SIGNOFF PASS after the fixes of r06 and r07. Its
 figures are recorded in runs/signoff.csv.
@@ -55,3 +60,10 @@ ended SIGNOFF PASS at 45.8 mW in the mode A workload. Its excerpts are in ``r11_
 
 r12 is the release run (``make release``) of release 1.1 on the same layout at commit 6ce7f3c, which ended SIGNOFF
 PASS with nothing pending.
+
+r13 times release 1.1's tree before hold repair, class by class, to find the causes of its hold buffers.
+
+r14 is one whole ``make signoff`` from a clean checkout of commit 8e22f6b, release 1.2 with the chains stitched
+again after the tree, the macro gates fed above their launching leaf and the kit's hold buffers, which ended
+SIGNOFF PASS with 3,061 hold buffers and 49,943 standard cells. Two candidates before it are described in its
+record. Its excerpts are in ``r14_excerpts.txt``, written by ``make run-excerpts``.

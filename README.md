@@ -8,12 +8,45 @@ implemented flat in ASAP7 at 1105.92 MHz (mode A), 737.28 MHz (mode B) and 100 M
 
 ![Floorplan of the routed block](doc/figures/layout.png)
 
-The routed block of release 1.1 (r11, commit `c997081`), 254.34 x 169.56 um: the ten 256x128 grid macros along the north edge in
+The routed block of release 1.2 (r14, commit `8e22f6b`), 254.34 x 169.56 um: the ten 256x128 grid macros along the north edge in
 five face-to-face pairs (NR 0 to 6, LTE 0 to 2, light grey), the four two-clock macros of the ingress FIFO at the
 west end (orange), and the standard cells coloured by unit in the order of the data flow: ingress and registers
 (green), expander, writer and bank channels (blue), merger (purple), prefetch FIFO, output and timer (ochre), uplink
 registers (red-orange), and synthesized logic and buffers that no unit name marks (grey). The pale red lines are the
 M8 and M9 power straps. Signal wiring is not drawn.
+
+## Release 1.2
+
+Release 1.2 removes most of release 1.1's hold buffers at their cause, in the flow, on the same netlist,
+placement, outline and pins. Release 1.1's chains were stitched by location before the tree builder copied the
+clock gates, so most scan hops joined flops on different gate copies, and each macro's gate hung on another
+branch of the tree than the registers that launch into it (`runs/r13_hold_causes.rst`). The tree stage now
+stitches the chains again in the tree's order, feeds each macro's gate from above the leaf of its launching
+registers, and hold repair may use the kit's hold buffers. The repairs also aim higher on `clk_dfe`'s setup, which
+sets mode B's margin. The plan is in the specification (Clock structure and Scan) and its review in
+`doc/design_review.rst` (H1 to H8). The port input registers of the uplink and the parser keep their hold
+buffers, since clocking them earlier gained only 4 to 6 ps.
+
+| Figure | Release 1.1 (r11) | Release 1.2 (r14) | Target of release 1.2 |
+|---|---|---|---|
+| Hold buffers | 11,042 | 3,061 | at most 4,028 |
+| Standard cells, routed | 57,811 | 49,943 | at most 51,000 |
+| Standard cell area | 9,035.9 um2 | 8,326.7 um2 | at most 8,670 um2 (goal) |
+| Setup at SS, mode A / mode B | +45.4 / +95.1 ps | +57.0 / +153.1 ps | at least +30 / +80 ps |
+| Hold at FF | +17.5 ps | +17.4 ps | >= 0 |
+| Power, mode A / mode B | 45.76 / 44.79 mW | 45.74 / 44.78 mW | at most 70 mW (mode A) |
+
+The figures come from one whole `make signoff` run from a clean checkout of commit `8e22f6b` (r14 in
+`runs/runs.rst`), which ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and
+record had nothing to judge) with its five goals met, rewrote `runs/signoff.csv` and rebuilt and read back the
+hand-off views. The hand-off LEF abstract has release 1.1's outline, pins and supply straps (`make handoff`
+compares them), and the supply feed points came out unchanged. The cell counts are the project's own account
+(`flow/cell_account.py`). Two earlier candidates are described in `runs/r14_area.rst`: the first failed the
+netlist mux switch and uplink own checks on two faults of the new flow, which were fixed, and the second kept only
++63.6 ps in mode B. The setup and slew repair buffers did not fall (4,437 to 4,542).
+
+Release 1.1 is commit `b671cf4`. A fresh checkout of it rebuilt the same final layout as r11, byte for byte, in
+this release's session (synthesis and layout only).
 
 ## Release 1.1
 
@@ -57,49 +90,56 @@ exactly). `doc/integration.rst` gives what the chip needs to use them.
 
 ## Targets and measured results
 
-Figures of release 1.1 come from the whole sign-off run of r11 (commit `c997081`) and from the own checks and
-layout checks of the same `make signoff` call, those of release 1.0 from r09 (commit `c0312aa`), unless the row says
-otherwise. Where the two releases agree, one figure is given. Timing, power and IR drop that involve the SRAMs rest
-on their typical-only views and are estimates.
+Figures of release 1.2 come from the whole sign-off run of r14 (commit `8e22f6b`) and from the own checks and
+layout checks of the same `make signoff` call, those of release 1.1 from r11 (commit `c997081`) and those of
+release 1.0 from r09 (commit `c0312aa`), unless the row says otherwise. Where releases agree, one figure is given.
+Timing, power and IR drop that involve the SRAMs rest on their typical-only views and are estimates.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Source | Status |
-|---|---|---|---|---|---|
-| Setup, mode A, SS 0.63 V 100 C | >= 0 at 0.9042 ns, 30 ps uncertainty | +82.2 ps | +45.4 ps | sign-off slack | met |
-| Setup, mode B, SS | >= 0 at 1.3563 ns, 40 ps | +148.1 ps | +95.1 ps | sign-off slack | met |
-| Setup, scan shift, SS | >= 0 at 10 ns | +5,345.8 ps | +5,343.2 ps | sign-off slack | met |
-| Hold, SS and FF, every mode | >= 0 with 8 ps | +12.9 ps (FF), +25.6 ps (SS) | +17.5 ps (FF), +40.1 ps (SS) | sign-off slack | met |
-| Clock gating checks, every mode and corner | >= 0 | (18 gates) | met; +105.2 ps setup at SS on clk_core (flow timer) | sign-off slack | met |
-| Port budgets (west 900 ps, south 460 ps, uplink 510/410 ps) | as the specification | port skew 8.9 ps | port skew 9.8 ps | sign-off sdc, constrained, clocks | met |
-| Uplink, exactly two clk_dfe cycles | 2 stages | 513 of 513 bits | 513 of 513 bits | own check | met |
-| First output beat after the grant | <= 4 clk_dfe cycles | 2 cycles | 2 cycles | bench goal | met |
-| Ingress at line rate | >= 990 per 1,000 | 1,000 | 1,000 | bench goal (workload) | met |
-| Skew per domain, clk_core in both modes | <= 80 ps | clk_core 31.2, clk_dfe 24.2, clk_fab 20.3 ps | clk_core 53.6, clk_dfe 18.8, clk_fab 20.0 ps | own clock check, SS | met |
-| Insertion delay | <= 350 ps, 420 ps for clk_core | clk_core 262.8, clk_dfe 177.4, clk_fab 112.0 ps | clk_core 298.0, clk_dfe 168.2, clk_fab 117.2 ps | own clock check, SS | met |
-| Clock-pin slew at TT | <= 60 ps | 36.1 ps | 35.5 ps | sign-off clocks | met |
-| Mux switch A to B and B to A under traffic | no clk_core phase under 452 ps, no RE lost or repeated | 452 ps, RTL and netlist | 452 ps, RTL and netlist | own check | met |
-| Control outputs known after reset (four states) | none unknown | 15 of 15 on RTL; on the netlist with the eight flush state flops started at 0 and at 1 | same | own checks | met on RTL; netlist with a listed start (see open points) |
-| Resets in every cycle of a transfer between clocks | no transfer lost or repeated, no port open in reset | 343 starts pass | 343 starts pass | bench, reset sweep | met |
-| SLVT share | <= 28% of cells | 4.7% | 3.8% | own check | met |
-| Outline and starting utilization | 3:2 at 52%, die at most 45,352 um2 | 260.82 x 173.88 um (45,351 um2), 52.2% | 254.34 x 169.56 um (43,126 um2), 52.4% | floorplan, own check, sign-off goals | met |
-| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | sign-off routing | met |
-| Static IR drop per rail | <= 3% | VDD 2.84%, VSS 2.23% | VDD 0.84%, VSS 0.76% | sign-off ir (estimate) | met |
-| DRC, LVS | no error beyond a stock block's | 0, clean | 0, clean | sign-off drc, lvs | met |
-| Placed cells | planned about 50,000 | 61,004 (50,095 at synthesis) | 57,811 (40,615 at synthesis) | sign-off placement | planned size corrected in the specification |
-| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 99.5% / 99.2%; 27/30 and 18/20 | 99.5% / 99.1%; 27/30 and 19/20 | sign-off coverage, mutants | met |
-| Power, sustained mode A workload | 70 mW in release 1.1 (project goal) | 106.9 mW | 45.8 mW | sign-off power (estimate) | met |
-| Power, mode B traffic | below mode A | not measured | 44.8 mW | sign-off power, mode B run of its own | met |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Source | Status |
+|---|---|---|---|---|---|---|
+| Setup, mode A, SS 0.63 V 100 C | >= 0 at 0.9042 ns, 30 ps uncertainty | +82.2 ps | +45.4 ps | +57.0 ps | sign-off slack | met |
+| Setup, mode B, SS | >= 0 at 1.3563 ns, 40 ps | +148.1 ps | +95.1 ps | +153.1 ps | sign-off slack | met |
+| Setup, scan shift, SS | >= 0 at 10 ns | +5,345.8 ps | +5,343.2 ps | +5,381.2 ps | sign-off slack | met |
+| Hold, SS and FF, every mode | >= 0 with 8 ps | +12.9 ps (FF), +25.6 ps (SS) | +17.5 ps (FF), +40.1 ps (SS) | +17.4 ps (FF), +45.3 ps (SS) | sign-off slack | met |
+| Clock gating checks, every mode and corner | >= 0 | (18 gates) | met; +105.2 ps setup at SS on clk_core (flow timer) | met | sign-off slack | met |
+| Port budgets (west 900 ps, south 460 ps, uplink 510/410 ps) | as the specification | port skew 8.9 ps | port skew 9.8 ps | port skew 9.4 ps | sign-off sdc, constrained, clocks | met |
+| Uplink, exactly two clk_dfe cycles | 2 stages | 513 of 513 bits | 513 of 513 bits | 513 of 513 bits | own check | met |
+| First output beat after the grant | <= 4 clk_dfe cycles | 2 cycles | 2 cycles | 2 cycles | bench goal | met |
+| Ingress at line rate | >= 990 per 1,000 | 1,000 | 1,000 | 1,000 | bench goal (workload) | met |
+| Skew per domain, clk_core in both modes | <= 80 ps | clk_core 31.2, clk_dfe 24.2, clk_fab 20.3 ps | clk_core 53.6, clk_dfe 18.8, clk_fab 20.0 ps | clk_core 57.6, clk_dfe 21.4, clk_fab 17.6 ps | own clock check, SS | met |
+| Insertion delay | <= 350 ps, 420 ps for clk_core | clk_core 262.8, clk_dfe 177.4, clk_fab 112.0 ps | clk_core 298.0, clk_dfe 168.2, clk_fab 117.2 ps | clk_core 295.1, clk_dfe 171.9, clk_fab 116.1 ps | own clock check, SS | met |
+| Clock-pin slew at TT | <= 60 ps | 36.1 ps | 35.5 ps | 32.7 ps | sign-off clocks | met |
+| Mux switch A to B and B to A under traffic | no clk_core phase under 452 ps, no RE lost or repeated | 452 ps, RTL and netlist | 452 ps, RTL and netlist | 452 ps, RTL and netlist | own check | met |
+| Control outputs known after reset (four states) | none unknown | 15 of 15 on RTL; on the netlist with the eight flush state flops started at 0 and at 1 | same | same | own checks | met on RTL; netlist with a listed start (see open points) |
+| Resets in every cycle of a transfer between clocks | no transfer lost or repeated, no port open in reset | 343 starts pass | 343 starts pass | 343 starts pass; windows derived again from the RTL | bench, reset sweep | met |
+| SLVT share | <= 28% of cells | 4.7% | 3.8% | 4.8% | own check | met |
+| Outline and starting utilization | 3:2 at 52%, die at most 45,352 um2 | 260.82 x 173.88 um (45,351 um2), 52.2% | 254.34 x 169.56 um (43,126 um2), 52.4% | as release 1.1, pins and straps compared | floorplan, own check, sign-off goals | met |
+| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off routing | met |
+| Static IR drop per rail | <= 3% | VDD 2.84%, VSS 2.23% | VDD 0.84%, VSS 0.76% | VDD 0.84%, VSS 0.76% | sign-off ir (estimate) | met |
+| DRC, LVS | no error beyond a stock block's | 0, clean | 0, clean | 0, clean | sign-off drc, lvs | met |
+| Placed cells | planned about 50,000 | 61,004 (50,095 at synthesis) | 57,811 (40,615 at synthesis) | 49,943 (40,615 at synthesis) | sign-off placement | planned size corrected in the specification |
+| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 99.5% / 99.2%; 27/30 and 18/20 | 99.5% / 99.1%; 27/30 and 19/20 | 99.5% / 99.1%; 27/30 and 19/20 | sign-off coverage, mutants | met |
+| Power, sustained mode A workload | 70 mW in release 1.1 (project goal) | 106.9 mW | 45.8 mW | 45.7 mW | sign-off power (estimate) | met |
+| Power, mode B traffic | below mode A | not measured | 44.8 mW | 44.8 mW | sign-off power, mode B run of its own | met |
+| Hold buffers | 4,028 at most in release 1.2 (project target) | 4,028 | 11,042 | 3,061 | own cell account | met |
+| Standard cell area | 8,670 um2 at most in release 1.2 (project goal) | 9,436 um2 | 9,036 um2 | 8,327 um2 | sign-off goals | met |
+| Setup kept in release 1.2 | mode A at least +30 ps, mode B at least +80 ps (project target) | | +45.4 / +95.1 ps | +57.0 / +153.1 ps | sign-off slack | met |
 
 ## Open points
 
-- Release 1.1 has 57,811 placed cells against a planned size of about 50,000: 40,615 from synthesis, 1,446 port
-  buffers, 4,437 setup and slew repair buffers, 11,042 hold buffers, 668 copies of the clock gates and 293 clock
-  buffers. The specification's planned size was corrected; nothing was padded or cut.
-- Hold buffers grew from 4,028 to 11,042 in release 1.1, all for the fast corner: 4,697 on scan inputs and 3,689 on
-  macro pins (970 and 1,670 in release 1.0). The chains are stitched by location before the tree builder copies
-  the clock gates to their leaf clusters, so neighbours in a chain often hang on different copies. Stitching in
-  the order of the gate copies was not tried.
-- `clk_core` skew rose from 31 to 54 ps (limit 80) with the gates, the largest between a gated skid register and
-  an ingress FIFO macro's read clock.
+- Release 1.2 has 49,943 placed standard cells: 40,601 from synthesis less 729 logic cells that repair removed,
+  1,446 port buffers, 4,542 setup and slew repair buffers, 3,061 hold buffers, 668 copies of the clock gates, 61
+  scan enable buffers and 293 clock buffers. The specification's planned size was corrected; nothing was padded
+  or cut.
+- The setup and slew repair buffers did not fall in release 1.2 (4,437 to 4,542). The tree stage's setup repair
+  builds trees of several hundred buffers on a few nets with much setup slack (the expander's `phase`, the ingress
+  FIFO's head bits 216 to 219) in some runs and not in others (3,692 in a release candidate). Taking the placer's
+  buffers out before the placement repair was tried and gave more cells and less setup slack, so it was not kept.
+- The uplink and parser input registers keep 1,209 hold buffers. Their hold need is their late clock against the
+  early clock of the register to which the input delays are referenced, and clocking them one tree level earlier
+  gained only 4 to 6 ps.
+- `clk_core` skew rose from 31 to 54 ps (limit 80) with the gates in release 1.1, and is 58 ps in release 1.2,
+  where each macro's gate hangs above its launching registers' leaf.
 - The SRAM macros have typical-only timing and power views, so every slack, power and IR-drop figure that
   involves them is an estimate. Sign-off adds the limits' macro power (36 mW in all) to the power that their
   Liberty views give, and that fixed part is now most of the block's 45.8 mW.
@@ -111,14 +151,17 @@ on their typical-only views and are estimates.
   states of a handshake pair ends known. The netlist check starts these eight flops at 0 and at 1, and the chip's
   four-state simulations must start them known. No RTL fix was made: a fixed reset state clears a pointer before
   the other side has stopped, and a reset of both sides needs a core-to-DFE reset synchroniser.
-- Mutant survivors of the release 1.1 draw: the timer's frame wrap (no bench run reaches 10 ms; the own timer wrap
-  check catches it in about 2 s), the merger idle term and the prefetch flush reset term (shown equivalent by ABC
-  on release 1.1 too, where the equivalence checker gave no answer in 300 s), and the bank slot tag of channel 8,
-  which changes only timing that the specification allows. On release 1.1 `make mutant-equiv` also finds the
-  four mutants that it must find different different.
-- The reset sweep places its starts from a calibration with internal probes, a scratch harness outside the
-  repository, so a change of a synchroniser's depth needs the windows placed again. Mode B and resets during a
-  mux switch are not swept.
+- Mutant survivors of the release 1.1 draw, drawn again the same in release 1.2 (same RTL): the timer's frame wrap
+  (no bench run reaches 10 ms; the own timer wrap check catches it in about 2 s), the merger idle term and the
+  prefetch flush reset term (shown equivalent by ABC on release 1.1 too, where the equivalence checker gave no
+  answer in 300 s), and the bank slot tag of channel 8, which changes only timing that the specification allows. On
+  release 1.1 `make mutant-equiv` also finds the four mutants that it must find different different.
+- The reset sweep's windows are derived again from the RTL by `make reset-windows` (one of the own checks), which
+  runs the sweep with probes of every handshake and pointer transfer. `make reset-windows-fault` deepens the
+  configuration acknowledge synchroniser by one stage, and the check then fails on the configuration window. Two
+  windows (the flushes from the DFE side) sweep one or two cycles past the acknowledge, which only adds starts. The
+  windows are derived in mode A at the clock phases that the sweep visits, so a deeper destination synchroniser
+  that the 2 ns fabric sampling hides there is not caught. Mode B and resets during a mux switch are not swept.
 - Global routing leaves a few gcell edges in the 20% routing reserve, though none is short of real tracks.
 - The flow's constraint files source the sign-off command's SDC helper; the hand-off constraint files do not.
 
@@ -129,8 +172,9 @@ on their typical-only views and are estimates.
 | `make ci` | the checks run on every landing: model tests, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, placement with the floorplan check, equivalence of the placed netlist, and the early sign-off run |
 | `make synth` | synthesis into `build/synth/` |
 | `make pnr-final` | floorplan, power grid, scan, placement, clock trees, routing, ECO, fill and GDS into `build/dlur/` |
-| `make own-checks` | the project's own checks: scan shift through every chain, outputs known after reset on RTL and netlist, mux switch on RTL and netlist, SLVT share, starting utilization, uplink stages |
-| `make handoff` | GDS, LEF, netlist, SPEF, Liberty and stand-alone constraints of each mode and corner, pin order and scan chains into `build/handoff/`, each read back |
+| `make own-checks` | the project's own checks: scan shift through every chain, outputs known after reset on RTL and netlist, mux switch on RTL and netlist, SLVT share, starting utilization, uplink stages, reset sweep windows against the RTL |
+| `make layout-checks` | clock skew, insertion and levels per mode and corner, and the chains traced through the final layout |
+| `make handoff` | GDS, LEF, netlist, SPEF, Liberty and stand-alone constraints of each mode and corner, pin order and scan chains into `build/handoff/`, each read back, and the LEF abstract compared with release 1.1's outline and pins |
 | `make signoff` | all of the above, the layout checks, the planted faults and the whole sign-off run, step by step with wall times |
 | `make release` | the release run of the sign-off command on the layout that `make signoff` built |
 | `signoff run signoff/dlur_mode_b_power.toml --only power --out build/signoff/power_mode_b` | the power check on mode B traffic, on the layout that `make signoff` built |
