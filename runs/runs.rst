@@ -22,6 +22,7 @@ r11    clock gates, make signoff sign-off     +45.4      0        +17.5    0 ** 
 r12    release run, 1.1          sign-off     +45.4      0        +17.5    0 **       0         57,811      9,036
 r13    hold causes, 1.1 tree     tree         n/a        n/a      -20.3 †  n/a        n/a       n/a         n/a
 r14    1.2 flow, make signoff    sign-off     +57.0      0        +17.4    0 (33) **  0         49,943      8,327
+r15    release run, 1.2          sign-off     +57.0      0        +17.4    0 (33) **  0         49,943      8,327
 ====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
 
 \* the synthesis tool's timing of the whole before any repair, with wires estimated by fan-out.
@@ -43,6 +44,7 @@ The records below give cause and fix for each run that changed the design or the
    r12_release
    r13_hold_causes
    r14_area
+   r15_release
 
 r08 is the whole sign-off run on commit 6c5ead6, which ended SIGNOFF PASS after the fixes of r06 and r07. Its
 figures are recorded in runs/signoff.csv.
@@ -67,3 +69,6 @@ r14 is one whole ``make signoff`` from a clean checkout of commit 8e22f6b, relea
 again after the tree, the macro gates fed above their launching leaf and the kit's hold buffers, which ended
 SIGNOFF PASS with 3,061 hold buffers and 49,943 standard cells. Two candidates before it are described in its
 record. Its excerpts are in ``r14_excerpts.txt``, written by ``make run-excerpts``.
+
+r15 is the release run (``make release``) of release 1.2 on the same layout at commit a7c5e13, which ended SIGNOFF
+PASS with nothing pending.

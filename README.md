@@ -44,6 +44,10 @@ compares them), and the supply feed points came out unchanged. The cell counts a
 (`flow/cell_account.py`). Two earlier candidates are described in `runs/r14_area.rst`: the first failed the
 netlist mux switch and uplink own checks on two faults of the new flow, which were fixed, and the second kept only
 +63.6 ps in mode B. The setup and slew repair buffers did not fall (4,437 to 4,542).
+The release bars, `make release`, ran on the same layout at commit `a7c5e13` (r15) and ended **SIGNOFF PASS** (29
+checks passed, record and goals among them) with nothing pending: `tb/pending` is empty and there is no
+`signoff/pending`. Mode B's power comes from the power check alone on the same layout
+(`signoff run signoff/dlur_mode_b_power.toml --only power`).
 
 Release 1.1 is commit `b671cf4`. A fresh checkout of it rebuilt the same final layout as r11, byte for byte, in
 this release's session (synthesis and layout only).
