@@ -167,6 +167,12 @@ Timing, power and IR drop that involve the SRAMs rest on their typical-only view
   windows are derived in mode A at the clock phases that the sweep visits, so a deeper destination synchroniser
   that the 2 ns fabric sampling hides there is not caught. Mode B and resets during a mux switch are not swept.
 - Global routing leaves a few gcell edges in the 20% routing reserve, though none is short of real tracks.
+- The outline and pins of release 1.2 are checked by the project's comparison of the hand-off LEF abstract with
+  release 1.1's listing. The sign-off command's own frozen check was not used, since it needs release 1.1's layout
+  as a start file, which the repository does not hold. The specification's die-area limit is met, though the
+  comment beside it names the outline of release 1.0 (review finding H8).
+- The stages' hold margins (20 ps at the tree and global route, 10 ps routed) were not changed, so the block keeps
+  +17.4 ps of hold at FF.
 - The flow's constraint files source the sign-off command's SDC helper; the hand-off constraint files do not.
 
 ## Using the repository
