@@ -371,9 +371,50 @@ A two-clock FIFO is flushed from either side. The side in reset raises a flush r
 it through its synchroniser, clears its own pointer and Gray copy, holds them cleared and returns an acknowledge.
 The requesting side then clears its pointers and keeps its port closed until the acknowledge falls after the
 release. No side clears a pointer that the other samples, so the other domain never sees a partly cleared Gray
-value. A reset does not set the handshake's state to a fixed value, because it must not cut a handshake under way.
-From every state the handshake reaches idle through a full flush, and the port stays closed until then. A close
-event in flight across the DFE-to-core crossing is dropped by either reset.
+value. A reset of one domain alone does not set the handshake's state to a fixed value, because it must not cut a
+handshake under way. From every state the handshake reaches idle through a full flush, and the port stays closed
+until then. A close event in flight across the DFE-to-core crossing is dropped by either reset.
+
+From release 1.3, each side of a handshake also sees the other domain's reset, through a two-stage synchroniser of
+the other domain's reset register. While its own reset is asserted and it sees the other side's, a side is in a
+joint reset. It then sets its state to idle, drops any pending flush, and clears its pointer and Gray copy in every
+cycle. The condition is kept in a register (``joint_reset_seen``) until the own reset ends, so a remote reset that
+ends first does not start a flush on this side. Both sides then leave the reset idle, with their pointers cleared,
+and no flush runs after the release. A flush cut by a joint reset is not needed any more, because both pointers are
+cleared by it. The port stays closed during the reset, as before.
+
+========================================= ======================================================================
+Case                                      Each side after the release
+========================================= ======================================================================
+Own reset alone                           Flush requested, port closed until the flush ends (unchanged)
+Both domains in reset, both see it        Idle, no flush pending, pointer and Gray copy zero
+Overlap shorter than the other            The side that saw the joint reset is idle and cleared. The other side
+side's synchroniser                       sees a reset alone and runs its flush, which the first side answers
+Power-up reset from any state             Idle, no flush pending, pointers zero, request and acknowledge low
+========================================= ======================================================================
+
+Where one side sees a joint reset and the other does not, the second side's flush stops its port and clears its
+pointer as for a reset alone, and the first side answers it, so both sides start again from zero pointers. This also holds where the other
+side's reset has just ended and its synchroniser still shows it. A reset of one domain while the other is running
+is unchanged, so a handshake under way is never cut by it (finding S2). After the power-up reset every register of
+the four handshakes is known, so the chip's four-state simulations need no register started known.
+
+The new crossings are listed below. Each is a synchroniser of a reset register, whose source changes only with its
+domain's reset.
+
+=============================================== ============== ============== =============================
+Synchroniser                                    Source         Destination    Scheme
+=============================================== ============== ============== =============================
+``u_ingress_fifo.u_write_flush.u_sync_reset``   ``core_reset`` ``clk_fab``    two-stage reset synchroniser
+``u_ingress_fifo.u_read_flush.u_sync_reset``    fabric copy    ``clk_core``   two-stage reset synchroniser
+``u_prefetch_fifo.u_write_flush.u_sync_reset``  ``dfe_reset``  ``clk_core``   two-stage reset synchroniser
+``u_prefetch_fifo.u_read_flush.u_sync_reset``   ``core_reset`` ``clk_dfe``    two-stage reset synchroniser
+=============================================== ============== ============== =============================
+
+The fabric copy is ``u_ahb_regs.fabric_reset``, and ``core_reset`` and ``dfe_reset`` are the last stages of the
+three-stage ``reset_sync`` of each domain. Release 1.2 already passes these three registers to other domains
+through synchronisers of their own, so the crossing entry that names them covers the new ones too. The change adds
+twelve flops: a two-stage synchroniser and ``joint_reset_seen`` in each of the four handshakes.
 
 The chip reset is the fabric and core resets asserted together. Only it clears the applied mode. While both are
 asserted, the mux select is forced to ``clk_a`` before the mux's synchronisers, so that ``clk_core`` runs from a
@@ -399,6 +440,25 @@ Total                                                       22.3 ns   24.3 ns   
 The minimum of every reset is 64 ns, more than twice the longest chain: 32 ``clk_fab`` cycles, 63 ``clk_dfe``
 cycles, and 48 ``clk_core`` cycles in mode B (71 in mode A). The grid sweep after a core or DFE reset (256 core
 cycles) comes after the release and is not part of the minimum. The ports stay closed until it is done.
+
+A joint reset has its own chain, from the assertion to every handshake register known. The worst case is the
+ingress FIFO's fabric side in mode B with a switch in progress.
+
+================================================================= ==========
+Step, fabric side of the ingress FIFO                             Time
+================================================================= ==========
+``clk_core`` stopped by a switch in progress                      6.8 ns
+Core synchroniser (3 ``clk_core`` cycles in mode B)               4.1 ns
+Core reset into ``clk_fab`` (2 cycles)                            4 ns
+Joint reset taken: state idle, pointer cleared (1 cycle)          2 ns
+Request low into ``clk_core`` (2 cycles)                          2.7 ns
+Core side's acknowledge register (1 cycle)                        1.4 ns
+Acknowledge low into ``clk_fab`` (2 cycles)                       4 ns
+Total                                                             25 ns
+================================================================= ==========
+
+The other three sides need 20 to 22 ns by the same steps. Twice the longest chain is 50 ns, so the minimum of 64 ns
+holds for the joint reset and the power-up reset too, and the table of minimum lengths does not change.
 
 Clock structure
 ---------------
