@@ -1,3 +1,52 @@
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 changes the RTL once more, for the flush handshakes' state after a reset (see Resets). It is made as an
+ECO on release 1.2's routed database, the way a late fix lands on a block whose layout is done. Release 1.2's RTL,
+testbench, constraints and layout scripts stay as they are, so make still builds release 1.2's routed database.
+``eco/`` holds the change as two patches, one of the RTL and one of the testbench and its run list, which make
+applies to a copy under the build folder. The ECO's synthesis, testbench runs, coverage, mutants and equivalence
+read that copy.
+
+The copy is synthesised with the release's script. Synthesis restructures logic far from the change, so the patch
+is not taken from a comparison of the two netlists' structure (4,868 endpoints differ in it). ``eco/netlist_patch.py``
+matches nets by value instead: every net of the new netlist and of release 1.2's routed netlist gets a value over
+4,096 random patterns of the registers, macro outputs and ports, whose names synthesis keeps. Nets with equal
+values are taken as equal, and a nearly constant net is matched only by structure. An endpoint (a register, clock
+gate or macro input, or an output port) whose value changed is rebuilt. Where the routed logic of such an endpoint
+has the new netlist's structure, its gates are kept and only the input pins that read a changed value are moved
+onto new logic. The patched netlist is simulated on the same patterns and must equal the new netlist at every
+endpoint before the layout is touched, and the sign-off equivalence check proves it afterwards.
+
+The endpoints that change are the pointers and Gray registers of both FIFOs (52), the state and pending flops of the
+four handshakes (12), and the output controller's data register, beat counter and half flag (70), whose next state
+reads the prefetch FIFO's flush indication during a reset. The ECO stage adds the new cells, sweeps the cells that
+no longer drive anything, places the new cells with every other cell locked, hangs each new register on the leaf
+net of its domain's tree nearest it, repairs only the patch's nets, and routes incrementally. The size before the
+first ECO run, from the patch alone, is as below.
+
+=============================================== ============== =================================================
+Item                                            Estimate       Source
+=============================================== ============== =================================================
+New cells of the patch                          125            12 flops and 113 gates
+Cells swept                                     79             the old logic behind the moved pins
+Input pins moved                                1,940          on 522 kept gates and the 134 endpoints
+Nets routed again                               1,077          new nets and nets that gain or lose a pin
+Repair buffers on the patch's nets              at most 40     hold on the new synchronisers, slew
+Clock leaf nets that gain a register            at most 12
+Fill cells displaced and added                  at most 2 and  per new cell, where fill counts as a cell
+                                                1 per cell
+=============================================== ============== =================================================
+
+The ECO's own targets follow with about 20% margin: at most 400 cells added (125 + 40 + 165 fill), at most 500
+removed (79 + 330 fill and the rest for repair), and at most 1,400 nets routed again (1,077 + 40 + 12 and margin).
+
+Release 1.2 has no spare cells, so the patch uses new cells and changes the base layers. A metal-only form of the
+same fix would have needed spares placed in release 1.2 beside the handshakes and the output controller: at least
+12 spare flops, three in each of the four handshakes' clocks, and about 115 spare gates of the patch's kinds (mostly
+inverters, AO21, AO32, OR2 and AND2 to AND3), or a hand-made patch in fewer generic gates. The 12 new flops are not
+on the scan chains, which keep their ports, order and lengths, so scan does not test them.
 Tubingenite-DLUR specification
 ==============================
 
