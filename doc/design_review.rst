@@ -5,7 +5,8 @@ The plan was worked through with concrete cases against the requirements and the
 budgets were recomputed. Findings R1 to R11 come from the plan's review, S1 to S5 from a second reading of the
 fixed plan, C1 onwards from the closure of the frozen design, G1 to G6 from a reading of the clock gating plan
 of release 1.1 against the requirements alone, and H1 to H8 from a reading of release 1.2's plan for the hold
-buffers against the requirements alone. Each fix is part of the specification. Bench runs are named by their
+buffers against the requirements alone, and E1 to E5 from a reading of release 1.3's reset change against the
+requirements and the specification alone. Each fix is part of the specification. Bench runs are named by their
 plusargs.
 
 .. list-table::
@@ -137,14 +138,13 @@ plusargs.
        acknowledge synchronisers. The RTL run hides it, because an unknown case condition takes the reset branch
        there.
      - low
-     - None in the RTL. The state is left by a reset so that a reset never cuts a handshake under way (S2). A
-       reset to a fixed state clears the own pointer before the other side has stopped, and a fixed state only
-       under a reset of both sides needs a reset synchroniser between the core and DFE domains that the block
-       lacks. In hardware the state has a value, and in a netlist run of each of the 16 start states of a pair (both
-       pairs started alike) every control output is known and both flushes end. The chip's four-state simulations
-       must start these eight flops known.
-     - Check ``reset-x-netlist``: the netlist from all unknowns with the eight flops started at 0 in one run and at
-       1 in the other, every control output known, both flushes ended and ``s_axis_tready`` raised
+     - Release 1.3 (ECO): each side sees the other domain's reset through a new two-flop synchroniser. In a joint
+       reset both sides go idle with their pointers cleared and no flush follows, so after the power-up reset
+       every handshake register is known. A reset of one domain alone is unchanged (S2). Release 1.2 needed the
+       eight state flops started known in the chip's four-state simulations.
+     - ``make eco-reset-x-netlist``: the ECO's synthesised and final netlists from all unknowns, no flop started
+       known, every control output known. ``make eco-reset-x-netlist-fault``: release 1.2's final netlist fails
+       the same check. The reset sweep's STATUS check after joint resets (no flush after the release)
    * - C2
      - A reset asserted in any cycle of a transfer between clocks: the configuration, counter and timer-event
        handshakes, the ingress and prefetch pointer transfers and each FIFO's flush requested from either side,
@@ -260,3 +260,41 @@ plusargs.
        pins and bumps once and its integration notes give them. Release 1.2 keeps them, and ``make handoff``
        compares the LEF abstract with release 1.1's.
      - ``make handoff`` (outline and pin comparison) and sign-off goals
+   * - E1
+     - After a joint reset, the side whose reset ends first opened its port while the other domain was still in
+       reset, because neither side raised a flush request (``rst_fab_n`` at 200 ns and ``rst_core_n`` at 230 ns,
+       64 ns each: 15 to 30 writes into the FIFO in a handshake model). At the block's ports the core's own
+       ``s_axis_tready`` rule and the merger's idle slots hide it.
+     - high
+     - A side that sees the other side's reset keeps its port stopped and its pointer cleared, like a flush
+       request (``remote_reset_synced`` in ``stopped`` and ``clear``).
+     - ``make eco-fifo-reset``: both FIFOs alone under overlapping resets with unequal lengths, no push or pop
+       while the other domain is in reset, scoreboard of every entry. ``make eco-fifo-reset-fault`` runs the
+       first candidate, which fails
+   * - E2
+     - A reset of one domain started within the synchroniser's latency after the other domain's release took the
+       joint path from the stale copy of the other reset and cleared its write pointer in one edge under a
+       running reader (a three-bit Gray jump): 254 phantom entries in the handshake model.
+     - high
+     - Fixed by the change of E1: the running side sees the new reset and stops and clears before it could use
+       the pointer.
+     - ``make eco-fifo-reset`` (resets of one domain in every cycle from four before to four after the other's
+       release) and the reset sweep's offset episodes
+   * - E3
+     - With ``clk_b`` held low during the power-up reset, the mux cannot leave ``clk_b`` and ``clk_core`` may not
+       start, so the core side's registers stay unknown.
+     - medium
+     - The interface already requires every clock, ``clk_b`` included, to run during a chip reset. The
+       specification's Resets section now says so for the power-up reset.
+     - ``make eco-reset-x-netlist`` (every clock running, as required)
+   * - E4
+     - The joint reset chain counted two cycles per synchroniser, where a two-flop synchroniser can take three.
+     - low
+     - Corrected to 30.4 ns. Twice the chain is 60.8 ns, inside the 64 ns minimum.
+     - ``make eco-reset-x-netlist`` and the reset sweep at 64 ns
+   * - E5
+     - The crossing table called the new synchronisers reset synchronisers, and the flop counts left out that
+       the twelve new flops are not on the scan chains.
+     - low
+     - Table and counts corrected. The ECO adds the flops without scan (see Release 1.3 ECO).
+     - Sign-off crossings

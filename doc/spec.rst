@@ -20,27 +20,30 @@ onto new logic. The patched netlist is simulated on the same patterns and must e
 endpoint before the layout is touched, and the sign-off equivalence check proves it afterwards.
 
 The endpoints that change are the pointers and Gray registers of both FIFOs (52), the state and pending flops of the
-four handshakes (12), and the output controller's data register, beat counter and half flag (70), whose next state
-reads the prefetch FIFO's flush indication during a reset. The ECO stage adds the new cells, sweeps the cells that
-no longer drive anything, places the new cells with every other cell locked, hangs each new register on the leaf
-net of its domain's tree nearest it, repairs only the patch's nets, and routes incrementally. The size before the
-first ECO run, from the patch alone, is as below.
+four handshakes (12), the write and read enables and clock gate enables of both FIFOs (15), the section parser's
+ready, push and drop registers (5), the expander's half gates (2), and the output controller's data, tag, beat
+counter and half registers (101), which read the FIFOs' stopped and flush indications. The ECO stage adds the new
+cells, sweeps the cells that no longer drive anything, places the new cells with every other cell locked, hangs
+each new register on the leaf net of its domain's tree nearest it, repairs only the patch's nets, and routes
+incrementally. The size before the first ECO run of this patch, from the patch alone, is as below.
 
 =============================================== ============== =================================================
 Item                                            Estimate       Source
 =============================================== ============== =================================================
-New cells of the patch                          125            12 flops and 113 gates
-Cells swept                                     79             the old logic behind the moved pins
-Input pins moved                                1,940          on 522 kept gates and the 134 endpoints
-Nets routed again                               1,077          new nets and nets that gain or lose a pin
+New cells of the patch                          232            12 flops and 220 gates
+Cells swept                                     133            the old logic behind the moved pins
+Input pins moved                                2,209          on 598 kept gates and the 187 endpoints
+Nets routed again                               1,507          new nets and nets that gain or lose a pin
 Repair buffers on the patch's nets              at most 40     hold on the new synchronisers, slew
 Clock leaf nets that gain a register            at most 12
-Fill cells displaced and added                  at most 2 and  per new cell, where fill counts as a cell
-                                                1 per cell
 =============================================== ============== =================================================
 
-The ECO's own targets follow with about 20% margin: at most 400 cells added (125 + 40 + 165 fill), at most 500
-removed (79 + 330 fill and the rest for repair), and at most 1,400 nets routed again (1,077 + 40 + 12 and margin).
+The ECO's own targets follow with about 20% margin: at most 330 cells added (232 + 40 and margin), at most 160
+removed (133 and margin), and at most 1,900 nets routed again (1,507 + 40 + 12 and margin). Fill cells displaced by
+the new cells and new fill are not counted, as the sign-off frozen check counts neither. The first candidate of the
+change, before the review's findings 1 and 2 (see the design review, E1 and E2), gave a patch of 125 cells, 79
+swept and 1,077 nets, and its ECO run added 152 cells (27 of them repair buffers), removed 79 and routed 1,189 nets
+again.
 
 Release 1.2 has no spare cells, so the patch uses new cells and changes the base layers. A metal-only form of the
 same fix would have needed spares placed in release 1.2 beside the handshakes and the output controller: at least
@@ -430,12 +433,16 @@ joint reset. It then sets its state to idle, drops any pending flush, and clears
 cycle. The condition is kept in a register (``joint_reset_seen``) until the own reset ends, so a remote reset that
 ends first does not start a flush on this side. Both sides then leave the reset idle, with their pointers cleared,
 and no flush runs after the release. A flush cut by a joint reset is not needed any more, because both pointers are
-cleared by it. The port stays closed during the reset, as before.
+cleared by it. Whether or not its own domain is in reset, a side that sees the other side's reset treats it like a
+flush request. It keeps its port closed and its pointer and Gray copy cleared until the reset is no longer seen, so
+a side whose reset ends first stays stopped until the other's ends, and a stale joint reset, taken from the
+synchroniser's copy just after the other side's release, clears a pointer that the other side does not use.
 
 ========================================= ======================================================================
 Case                                      Each side after the release
 ========================================= ======================================================================
-Own reset alone                           Flush requested, port closed until the flush ends (unchanged)
+Own reset alone                           Flush requested, port closed until the flush ends (unchanged). The
+                                          other side is stopped and cleared from when it sees the reset
 Both domains in reset, both see it        Idle, no flush pending, pointer and Gray copy zero
 Overlap shorter than the other            The side that saw the joint reset is idle and cleared. The other side
 side's synchroniser                       sees a reset alone and runs its flush, which the first side answers
@@ -448,22 +455,27 @@ side's reset has just ended and its synchroniser still shows it. A reset of one 
 is unchanged, so a handshake under way is never cut by it (finding S2). After the power-up reset every register of
 the four handshakes is known, so the chip's four-state simulations need no register started known.
 
-The new crossings are listed below. Each is a synchroniser of a reset register, whose source changes only with its
-domain's reset.
+The new crossings are listed below. Each is a two-flop synchroniser of another domain's reset register, whose
+output is read as a level, like a flush request.
 
 =============================================== ============== ============== =============================
 Synchroniser                                    Source         Destination    Scheme
 =============================================== ============== ============== =============================
-``u_ingress_fifo.u_write_flush.u_sync_reset``   ``core_reset`` ``clk_fab``    two-stage reset synchroniser
-``u_ingress_fifo.u_read_flush.u_sync_reset``    fabric copy    ``clk_core``   two-stage reset synchroniser
-``u_prefetch_fifo.u_write_flush.u_sync_reset``  ``dfe_reset``  ``clk_core``   two-stage reset synchroniser
-``u_prefetch_fifo.u_read_flush.u_sync_reset``   ``core_reset`` ``clk_dfe``    two-stage reset synchroniser
+``u_ingress_fifo.u_write_flush.u_sync_reset``   ``core_reset`` ``clk_fab``    two-flop synchroniser
+``u_ingress_fifo.u_read_flush.u_sync_reset``    fabric copy    ``clk_core``   two-flop synchroniser
+``u_prefetch_fifo.u_write_flush.u_sync_reset``  ``dfe_reset``  ``clk_core``   two-flop synchroniser
+``u_prefetch_fifo.u_read_flush.u_sync_reset``   ``core_reset`` ``clk_dfe``    two-flop synchroniser
 =============================================== ============== ============== =============================
 
 The fabric copy is ``u_ahb_regs.fabric_reset``, and ``core_reset`` and ``dfe_reset`` are the last stages of the
 three-stage ``reset_sync`` of each domain. Release 1.2 already passes these three registers to other domains
 through synchronisers of their own, so the crossing entry that names them covers the new ones too. The change adds
-twelve flops: a two-stage synchroniser and ``joint_reset_seen`` in each of the four handshakes.
+twelve flops: a two-flop synchroniser and ``joint_reset_seen`` in each of the four handshakes. In release 1.3 they are
+added by an ECO and are not on the scan chains (see Release 1.3 ECO).
+
+The power-up reset needs every clock running, ``clk_b`` included, as the interface requires of the chip reset.
+With ``clk_b`` stopped, the mux cannot change its source, ``clk_core`` may not start, and the core side's registers
+stay unknown.
 
 The chip reset is the fabric and core resets asserted together. Only it clears the applied mode. While both are
 asserted, the mux select is forced to ``clk_a`` before the mux's synchronisers, so that ``clk_core`` runs from a
@@ -498,16 +510,17 @@ Step, fabric side of the ingress FIFO                             Time
 ================================================================= ==========
 ``clk_core`` stopped by a switch in progress                      6.8 ns
 Core synchroniser (3 ``clk_core`` cycles in mode B)               4.1 ns
-Core reset into ``clk_fab`` (2 cycles)                            4 ns
+Core reset into ``clk_fab`` (up to 3 cycles)                      6 ns
 Joint reset taken: state idle, pointer cleared (1 cycle)          2 ns
-Request low into ``clk_core`` (2 cycles)                          2.7 ns
+Request low into ``clk_core`` (up to 3 cycles)                    4.1 ns
 Core side's acknowledge register (1 cycle)                        1.4 ns
-Acknowledge low into ``clk_fab`` (2 cycles)                       4 ns
-Total                                                             25 ns
+Acknowledge low into ``clk_fab`` (up to 3 cycles)                 6 ns
+Total                                                             30.4 ns
 ================================================================= ==========
 
-The other three sides need 20 to 22 ns by the same steps. Twice the longest chain is 50 ns, so the minimum of 64 ns
-holds for the joint reset and the power-up reset too, and the table of minimum lengths does not change.
+A two-flop synchroniser can take up to three cycles of its clock from the source's change. The other three sides
+need 23 to 27 ns by the same steps. Twice the longest chain is 60.8 ns, so the minimum of 64 ns holds for the joint
+reset and the power-up reset too, and the table of minimum lengths does not change.
 
 Clock structure
 ---------------
