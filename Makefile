@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/dlur.toml

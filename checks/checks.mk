@@ -9,6 +9,7 @@ CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECK_CELL_MODELS ?= $(CHECK_PLATFORM)/verilog/stdcell
 CHECK_LEF_DIR ?= $(CHECK_PLATFORM)/lef
 CHECK_PYTHON ?= python3
+CHECK_RTL ?= rtl
 
 # frames of the gate-level mux switch run, cut by an early frame pulse after the next frame's first close
 MUX_FRAME_CYCLES ?= 36000
@@ -34,7 +35,7 @@ own-check-scan:
 		--work $(CHECK_BUILD)/scan
 
 own-check-reset-x:
-	@$(CHECK_PYTHON) checks/reset_x.py --rtl rtl --kit-models $(CHECK_CELL_MODELS) --simulator "$(SIM_CHECK)" \
+	@$(CHECK_PYTHON) checks/reset_x.py --rtl $(CHECK_RTL) --kit-models $(CHECK_CELL_MODELS) --simulator "$(SIM_CHECK)" \
 		--work $(CHECK_BUILD)/reset_x
 
 own-check-reset-x-netlist:
@@ -42,7 +43,7 @@ own-check-reset-x-netlist:
 		--simulator "$(SIM_CHECK)" --netlist-options="$(SIM_CHECK_NETLIST)" --work $(CHECK_BUILD)/reset_x_netlist
 
 own-check-mux-rtl:
-	@$(CHECK_PYTHON) checks/mux_switch.py --rtl rtl --kit-models $(CHECK_CELL_MODELS) --simulator "$(SIM_CHECK)" \
+	@$(CHECK_PYTHON) checks/mux_switch.py --rtl $(CHECK_RTL) --kit-models $(CHECK_CELL_MODELS) --simulator "$(SIM_CHECK)" \
 		--frame-cycles $(MUX_FRAME_CYCLES) --work $(CHECK_BUILD)/mux_rtl
 
 own-check-mux-netlist:
@@ -51,7 +52,7 @@ own-check-mux-netlist:
 		--frame-cycles $(MUX_FRAME_CYCLES) --work $(CHECK_BUILD)/mux_netlist
 
 own-check-timer-wrap:
-	@$(CHECK_PYTHON) checks/timer_wrap.py --rtl rtl --simulator "$(SIM_CHECK)" --work $(CHECK_BUILD)/timer_wrap
+	@$(CHECK_PYTHON) checks/timer_wrap.py --rtl $(CHECK_RTL) --simulator "$(SIM_CHECK)" --work $(CHECK_BUILD)/timer_wrap
 
 own-check-slvt:
 	@$(CHECK_PYTHON) checks/targets.py slvt --netlist $(CHECK_NETLIST)

@@ -7,15 +7,19 @@ import re
 import sys
 from collections import defaultdict
 
+import json
+
 import simulation
 
 SWEEP = os.path.join(simulation.ROOT, "tb", "reset_sweep.sv")
 PROBE = os.path.join(simulation.ROOT, "checks", "reset_windows_probe.sv")
+DESIGN = os.path.join(simulation.ROOT, "design.json")
 
-# bench domains and reset combinations, in the order of their numbers in the sweep
+# bench domains and reset combinations, in the order of their numbers in the sweep; the pairs are optional
 DOMAINS = ["FABRIC", "CORE", "DFE"]
-COMBOS = DOMAINS + ["ALL"]
-CLOCK_NAMES = {"FABRIC": "fabric", "CORE": "core", "DFE": "dfe"}
+COMBOS = DOMAINS + ["ALL", "FABRIC_CORE", "CORE_DFE"]
+REQUIRED_COMBOS = 4
+CLOCK_NAMES = {"FABRIC": "fabric", "CORE": "core", "DFE": "dfe", "CORE_B": "core_b"}
 
 # flush handshakes that a reset of each side requests
 FLUSHES = {
@@ -23,7 +27,7 @@ FLUSHES = {
     "FLUSH_FROM_FABRIC": ["ingress_write_flush"],
     "FLUSH_FROM_DFE": ["prefetch_read_flush"],
 }
-CROSSINGS = ["TIMER_EVENT", "CONFIG", "COUNTERS_CROSSING", "INGRESS_POINTERS", "PREFETCH_POINTERS"] + list(FLUSHES)
+CROSSINGS = ["TIMER_EVENT", "CONFIG", "COUNTERS_CROSSING", "INGRESS_POINTERS", "PREFETCH_POINTERS", "MUX_SWITCH"] + list(FLUSHES)
 
 # resets of the two domains of each transfer
 FABRIC_CORE = ("rst_fab_n", "rst_core_n")
@@ -39,7 +43,13 @@ TRANSFER_RESETS = {
     "ingress_write_flush": FABRIC_CORE,
     "prefetch_read_flush": CORE_DFE,
     "prefetch_write_flush": CORE_DFE,
+    "mux_switch": ("rst_fab_n", "rst_core_n", "rst_dfe_n"),
 }
+
+# the two sides of each FIFO's flush handshakes, whose joint reset flags the probes show
+JOINT_SIDES = {"ingress": ("ingress_write_flush_joint", "ingress_read_flush_joint"),
+               "prefetch": ("prefetch_write_flush_joint", "prefetch_read_flush_joint")}
+JOINT_PAIR_NS = 100.0
 
 # the log has 1 ps steps
 TIME_STEP = 0.0005
@@ -81,14 +91,17 @@ def read_constants(path):
         raise CheckError(f"no localparam WINDOWS in {where}")
     count = integer(found["WINDOWS"][2])
     for number, symbol in enumerate(COMBOS):
+        if number >= REQUIRED_COMBOS and symbol not in found:
+            continue
         if symbol not in found or integer(symbol) != number:
             raise CheckError(f"{symbol} in {where} is not {number}")
     names = re.findall(r'"([^"]+)"', found["CROSSING_NAMES"][2]) if "CROSSING_NAMES" in found else []
 
     windows = []
+    modes = listed("WINDOW_MODE_B", count) if "WINDOW_MODE_B" in found else ["1'b0"] * count
     columns = zip(listed("WINDOW_CROSSINGS", count), listed("WINDOW_SECOND_HALF", count),
-                  listed("WINDOW_CLOCK", count), listed("WINDOW_EDGES", count), listed("WINDOW_SPAN", count))
-    for index, (crossing, second_half, clock, edges, span) in enumerate(columns):
+                  listed("WINDOW_CLOCK", count), listed("WINDOW_EDGES", count), listed("WINDOW_SPAN", count), modes)
+    for index, (crossing, second_half, clock, edges, span, mode_b) in enumerate(columns):
         if crossing not in CROSSINGS:
             raise CheckError(f"window {index}: no transfer is known for crossing '{crossing}'")
         if integer(crossing) >= len(names):
@@ -98,10 +111,12 @@ def read_constants(path):
         if not re.fullmatch(r"\d+(\.\d+)?", span):
             raise CheckError(f"window {index}: cannot read the span '{span}'")
         second_half = bool(integer(second_half))
+        mode_b = bool(integer(mode_b))
         windows.append({
             "index": index,
             "crossing": crossing,
-            "name": names[integer(crossing)] + (" release" if second_half else ""),
+            "name": names[integer(crossing)] + (" release" if second_half else "") + (" in mode B" if mode_b else ""),
+            "mode_b": mode_b,
             "second_half": second_half,
             "clock": clock,
             "edges": integer(edges),
@@ -145,12 +160,15 @@ class Signal:
         return self.times[index - 1] if index else None
 
 
-def probe_names():
+def probe_names(joint):
     with open(PROBE) as handle:
-        return re.findall(r'^\s*`PROBE\("(\w+)"', handle.read(), re.M)
+        text = handle.read()
+    if not joint:
+        text = re.sub(r"`ifdef JOINT_RESET_PROBES.*?`endif", "", text, flags=re.S)
+    return re.findall(r'^\s*`PROBE\("(\w+)"', text, re.M)
 
 
-def read_log(path):
+def read_log(path, joint=False):
     signals = defaultdict(Signal)
     clocks = defaultdict(dict)
     episodes = {}
@@ -169,7 +187,7 @@ def read_log(path):
             elif len(words) == 3 and words[0] == "S":
                 starts[int(words[1])] = float(words[2])
 
-    probes = probe_names()
+    probes = probe_names(joint)
     missing = [name for name in probes if name not in signals]
     if len(missing) == len(probes):
         raise CheckError("the log holds no probe output")
@@ -196,7 +214,7 @@ def acknowledged(signals, prefix, request):
     return signals[prefix + "_acknowledge_seen"].first_value_after(request, value)
 
 
-def transfers(window, episode, signals):
+def transfers(window, episode, signals, grid):
     anchor = episode["anchor"]
     crossing = window["crossing"]
     found = []
@@ -223,6 +241,18 @@ def transfers(window, episode, signals):
         request = signals["ingress_write_gray"].first_change_after(anchor)
         seen = signals["ingress_read_gray_seen"].first_change_after(request) if request is not None else None
         found.append(("ingress_pointers", request, seen))
+
+    elif crossing == "MUX_SWITCH":
+        # from the close event to the first clk_core edge of the new source, once its gate has opened
+        request = signals["event_request"].first_change_after(anchor)
+        source = "CORE" if window["mode_b"] else "CORE_B"
+        gate = "mux_enable_a" if window["mode_b"] else "mux_enable_b"
+        opened = signals[gate].first_value_after(request, 1) if request is not None else None
+        first_edge = None
+        if opened is not None:
+            first, period = grid[source]
+            first_edge = first + (math.floor((opened - first) / period + 1.0e-3) + 1) * period
+        found.append(("mux_switch", request, first_edge))
 
     elif crossing == "PREFETCH_POINTERS":
         # the pop is seen by the core, which refills the entry, and the refill is seen back on the DFE side
@@ -281,8 +311,12 @@ def last_cycle(grid, clock, span):
     return math.ceil(span / grid[clock][1] - 1.0e-9)
 
 
-def swept_clock(combo):
-    return combo if combo in ("FABRIC", "DFE") else "CORE"
+def core_clock(clock, mode_b):
+    return "CORE_B" if clock == "CORE" and mode_b else clock
+
+
+def swept_clock(combo, mode_b=False):
+    return combo if combo in ("FABRIC", "DFE") else core_clock("CORE", mode_b)
 
 
 def derive(window, episodes, signals, grid):
@@ -290,7 +324,7 @@ def derive(window, episodes, signals, grid):
     if not episodes:
         raise CheckError(f"{label}: the sweep ran no episode")
     # the bench's own placing, against the clocks of the log
-    bench_clock = window["clock"]
+    bench_clock = core_clock(window["clock"], window["mode_b"])
     for episode in episodes:
         placed = edge_index(grid, bench_clock, episode["request"]) - edge_index(grid, bench_clock, episode["anchor"])
         if placed != window["edges"] or not on_edge(grid, bench_clock, episode["request"]):
@@ -299,7 +333,7 @@ def derive(window, episodes, signals, grid):
 
     measured = {}
     for episode in episodes:
-        for transfer, request, acknowledge in transfers(window, episode, signals):
+        for transfer, request, acknowledge in transfers(window, episode, signals, grid):
             measured.setdefault(transfer, [])
             if request is not None and acknowledge is not None and undisturbed(episode, transfer, acknowledge,
                                                                               signals):
@@ -311,7 +345,8 @@ def derive(window, episodes, signals, grid):
 
     # request edge
     requests = [(episode, request) for rows in measured.values() for episode, request, _ in rows]
-    clocks = [clock for clock in DOMAINS if all(on_edge(grid, clock, request) for _, request in requests)]
+    candidates = [core_clock(clock, window["mode_b"]) for clock in DOMAINS]
+    clocks = [clock for clock in candidates if all(on_edge(grid, clock, request) for _, request in requests)]
     if len(clocks) != 1:
         raise CheckError(f"{label}: the requests lie on the edges of {len(clocks)} clocks")
     clock = clocks[0]
@@ -325,10 +360,10 @@ def derive(window, episodes, signals, grid):
     span = next_half_ns(max(spans.values()))
     swept = {}
     for episode in episodes:
-        own = swept_clock(episode["combo"])
+        own = swept_clock(episode["combo"], window["mode_b"])
         swept[own] = max(swept.get(own, episode["cycle"]), episode["cycle"])
     cycles = {}
-    for own in DOMAINS:
+    for own in [core_clock(clock, window["mode_b"]) for clock in DOMAINS]:
         if own not in swept:
             continue
         committed = last_cycle(grid, own, window["span"])
@@ -345,7 +380,7 @@ def compare(window, derived):
     # that stops before the acknowledge, or a request on another edge, fails.
     label = f"window {window['index']} ({window['name']})"
     differences = []
-    if derived["clock"] != window["clock"] or derived["edge"] != window["edges"]:
+    if derived["clock"] != core_clock(window["clock"], window["mode_b"]) or derived["edge"] != window["edges"]:
         differences.append(f"request at {CLOCK_NAMES[derived['clock']]} edge {derived['edge']}, the bench places it "
                            f"at {CLOCK_NAMES[window['clock']]} edge {window['edges']}")
     short = [f"{CLOCK_NAMES[own]} {rtl} against {bench}" for own, (rtl, bench) in derived["cycles"].items()
@@ -383,9 +418,45 @@ def bench_outcome(log_path, status):
     return f"the simulation did not finish the reset sweep (exit {status})"
 
 
+def sweep_runs(design_path):
+    # the bench files and every reset sweep run of a design description
+    with open(design_path) as handle:
+        bench = json.load(handle)["bench"]
+    runs = []
+    for line in bench["plusargs"]:
+        words = line.split()
+        if words and words[0] == "+test=reset_sweep":
+            runs.append([word for word in words if not word.startswith("+verilator+")])
+    if not runs:
+        raise CheckError(f"{os.path.relpath(design_path, simulation.ROOT)} has no reset sweep run")
+    return [os.path.join(simulation.ROOT, path) for path in bench["files"]], runs
+
+
+def joint_coverage(signals):
+    # Each joint reset flag that rises is paired with the other side's within a short time, so a joint reset seen
+    # by both sides, by the write side alone and by the read side alone are counted apart.
+    counts = {}
+    for fifo, (write_side, read_side) in JOINT_SIDES.items():
+        rises = {}
+        for side in (write_side, read_side):
+            rises[side] = [when for when, now, before in signals[side].changes_after(-1.0)
+                           if now == 1 and before == 0]
+        both = sum(1 for when in rises[write_side]
+                   if any(abs(when - other) < JOINT_PAIR_NS for other in rises[read_side]))
+        counts[fifo] = (both, len(rises[write_side]) - both,
+                        sum(1 for when in rises[read_side]
+                            if not any(abs(when - other) < JOINT_PAIR_NS for other in rises[write_side])))
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True, help="folder of the RTL, with its models/ folder")
+    parser.add_argument("--design", default=DESIGN, help="design description whose bench runs the reset sweep")
+    parser.add_argument("--sweep", default=SWEEP, help="bench file that holds the windows")
+    parser.add_argument("--joint", action="store_true",
+                        help="probe the joint reset flags and require each FIFO to see them on both sides and on each "
+                             "side alone")
     parser.add_argument("--kit-models", required=True)
     parser.add_argument("--simulator", required=True, help="command template with {files}, {top} and {work}")
     parser.add_argument("--work", required=True)
@@ -393,37 +464,65 @@ def main():
 
     name = "reset sweep windows"
     problems = []
+    logs = []
+    seconds = 0.0
     try:
-        windows = read_constants(SWEEP)
-        files = simulation.rtl_files(args.rtl, args.kit_models) + simulation.bench_files() + [PROBE]
-        _, status, seconds = simulation.run(args.simulator, files, "dlur_tb", args.work, extra=["+test=reset_sweep"],
-                                            log_name="probe.log")
-        log_path = os.path.join(os.path.abspath(args.work), "probe.log")
-        failure = bench_outcome(log_path, status)
-        if failure:
-            problems.append(failure)
-        signals, grid, episodes = read_log(log_path)
+        windows = read_constants(os.path.abspath(args.sweep))
+        bench, runs = sweep_runs(os.path.abspath(args.design))
+        files = simulation.rtl_files(args.rtl, args.kit_models) + bench + [PROBE]
+        if args.joint:
+            files = ["+define+JOINT_RESET_PROBES"] + files
+        for number, plusargs in enumerate(runs):
+            work = args.work if len(runs) == 1 else os.path.join(args.work, f"run{number}")
+            _, status, run_seconds = simulation.run(args.simulator, files, "dlur_tb", work, extra=plusargs,
+                                                    log_name="probe.log")
+            seconds += run_seconds
+            log_path = os.path.join(os.path.abspath(work), "probe.log")
+            failure = bench_outcome(log_path, status)
+            if failure:
+                problems.append(f"{' '.join(plusargs)}: {failure}")
+            logs.append(read_log(log_path, args.joint))
     except (CheckError, OSError) as error:
         problems.append(str(error))
         return simulation.report(name, False, "; ".join(problems))
 
+    # each window is swept in one run, whose log gives its transfers
     by_window = defaultdict(list)
-    for number in sorted(episodes):
-        by_window[episodes[number]["window"]].append(episodes[number])
+    for run, (_, _, episodes) in enumerate(logs):
+        for number in sorted(episodes):
+            by_window[episodes[number]["window"]].append((run, episodes[number]))
     unknown = sorted(set(by_window) - {window["index"] for window in windows})
     if unknown:
         problems.append(f"episodes of windows {unknown}, which the constants do not list")
     matching = 0
     wider = 0
+    starts = sum(len(episodes) for _, _, episodes in logs)
     for window in windows:
+        rows = by_window[window["index"]]
         try:
-            covered, extra = compare(window, derive(window, by_window[window["index"]], signals, grid))
+            if len({run for run, _ in rows}) > 1:
+                raise CheckError(f"window {window['index']} ({window['name']}) is swept in more than one run")
+            signals, grid, _ = logs[rows[0][0]] if rows else logs[0]
+            covered, extra = compare(window, derive(window, [episode for _, episode in rows], signals, grid))
             matching += covered
             wider += extra
         except CheckError as error:
             print(f"MISMATCH {error}")
+
+    if args.joint:
+        totals = defaultdict(lambda: [0, 0, 0])
+        for signals, _, _ in logs:
+            for fifo, counts in joint_coverage(signals).items():
+                totals[fifo] = [total + count for total, count in zip(totals[fifo], counts)]
+        for fifo, (both, write_alone, read_alone) in totals.items():
+            print(f"joint resets of the {fifo} FIFO: {both} seen by both sides, {write_alone} by the write side alone, "
+                  f"{read_alone} by the read side alone")
+            if not (both and write_alone and read_alone):
+                problems.append(f"the {fifo} FIFO's joint resets miss a case ({both} both, {write_alone} write side "
+                                f"alone, {read_alone} read side alone)")
+
     figure = "; ".join([f"{matching} of {len(windows)} windows cover the RTL's transfers ({wider} of them sweep "
-                        f"past the acknowledge) in {len(episodes)} reset starts, {seconds:.0f} s"] + problems)
+                        f"past the acknowledge) in {starts} reset starts, {seconds:.0f} s"] + problems)
     return simulation.report(name, matching == len(windows) and not problems, figure)
 
 

@@ -46,6 +46,18 @@ module reset_windows_probe;
   `PROBE("prefetch_read_flush_state", dlur_tb.dut.u_prefetch_fifo.u_read_flush.state)
   `PROBE("prefetch_read_flush_acknowledge_seen", dlur_tb.dut.u_prefetch_fifo.u_read_flush.remote_acknowledge_synced)
 
+  // clock mux gates
+  `PROBE("mux_enable_a", dlur_tb.dut.u_clock_mux.enable_a)
+  `PROBE("mux_enable_b", dlur_tb.dut.u_clock_mux.enable_b)
+
+  // joint resets, in handshakes that have them
+`ifdef JOINT_RESET_PROBES
+  `PROBE("ingress_write_flush_joint", dlur_tb.dut.u_ingress_fifo.u_write_flush.joint_reset_seen)
+  `PROBE("ingress_read_flush_joint", dlur_tb.dut.u_ingress_fifo.u_read_flush.joint_reset_seen)
+  `PROBE("prefetch_write_flush_joint", dlur_tb.dut.u_prefetch_fifo.u_write_flush.joint_reset_seen)
+  `PROBE("prefetch_read_flush_joint", dlur_tb.dut.u_prefetch_fifo.u_read_flush.joint_reset_seen)
+`endif
+
   // sweep episodes, once the request edge is placed and once the swept resets have started
   always @(dlur_tb.u_reset_sweep.request_now)
     $display("R %0d %0d %0d %0d %0.3f %0.3f %0.3f", dlur_tb.u_reset_sweep.episodes, dlur_tb.u_reset_sweep.window_now,
@@ -67,6 +79,7 @@ module reset_windows_probe;
 
   `EDGES("fabric", dlur_tb.clk_fab)
   `EDGES("core", dlur_tb.clk_a)
+  `EDGES("core_b", dlur_tb.clk_b)
   `EDGES("dfe", dlur_tb.clk_dfe)
 
 endmodule

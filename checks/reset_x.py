@@ -72,6 +72,8 @@ def main():
     parser.add_argument("--kit-models", required=True)
     parser.add_argument("--simulator", required=True, help="command template with {files}, {top} and {work}")
     parser.add_argument("--netlist-options", default="")
+    parser.add_argument("--no-known-start", action="store_true",
+                        help="start every register of the netlist unknown, as for handshakes that the reset clears")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -92,9 +94,15 @@ def main():
     work = os.path.abspath(args.work)
     try:
         files = simulation.netlist_files(args.netlist, work, args.kit_models)
-        registers = start_registers(args.netlist)
+        registers = [] if args.no_known_start else start_registers(args.netlist)
     except (OSError, LookupError) as error:
         return simulation.report(name, False, f"cannot prepare the run: {error}")
+
+    if not registers:
+        log, status, seconds = simulation.run(args.simulator, files + bench, "reset_x_tb", work,
+                                              args.netlist_options.split())
+        passed, figure = summary(log, status, seconds)
+        return simulation.report(name, passed, f"no flop started known, {figure}")
 
     # one run with the listed registers at 0 and one at 1
     results = []

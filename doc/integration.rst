@@ -148,12 +148,12 @@ returns the applied mode to A, so a power-up sequence must use it. A fabric or c
 mode. After a core or DFE reset the core clears its grid for 256 ``clk_core`` cycles and ``s_axis_tready`` stays
 low until that is done. The uplink registers have no reset, so the bus passes beats through every reset.
 
-A reset leaves the state of the four flush handshakes as it is unless the handshake is idle, so that a reset never
-cuts a handshake under way. In hardware the handshakes end from every start state, but a four-state simulation of
-the chip that starts every register unknown cannot resolve them, and the output stream, the symbol request and
-``s_axis_tready`` then stay unknown. Such a simulation must start the state flops of
-``u_ingress_fifo.u_write_flush``, ``u_ingress_fifo.u_read_flush``, ``u_prefetch_fifo.u_write_flush`` and
-``u_prefetch_fifo.u_read_flush`` at a known value.
+A reset of one domain alone leaves the state of the flush handshakes it touches as it is unless the handshake is
+idle, so that it never cuts a handshake under way. From release 1.3, when both domains of a FIFO are in reset
+together, as in the power-up reset, both sides of its handshake go idle with their pointers cleared. After the
+power-up reset every register of the four handshakes is known, so a four-state simulation of the chip that starts
+every register unknown needs no register of the block started known. Release 1.2 needed the state flops of the
+four handshakes started known in such a simulation.
 
 Mode switch
 -----------
