@@ -40,7 +40,7 @@ eco-patch: eco-synth
 # checks of the ECO's layout and netlists, as for release 1.2
 ECO_OWN_CHECKS := scan reset-x mux-rtl mux-netlist timer-wrap slvt utilization uplink
 
-.PHONY: eco-checks eco-handoff eco-signoff-run eco-power-b eco-release
+.PHONY: eco-checks eco-handoff eco-signoff-run eco-power-b eco-release eco-picture
 
 eco-checks: $(ECO_BUILD)/design.json
 	@$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(ECO_LAYOUT) CHECK_RTL=$(ECO_SOURCE)/rtl \
@@ -63,3 +63,7 @@ eco-power-b:
 
 eco-release:
 	$(SIGNOFF) run signoff/dlur_eco1.toml --release --out build/signoff/eco1_release
+
+# README picture of release 1.3, with the patch's cells framed
+eco-picture: $(ECO_LAYOUT)/final.png
+	cp $< doc/figures/layout_release_1_3.png
