@@ -64,6 +64,11 @@ own-check-utilization:
 own-check-uplink:
 	@$(CHECK_PYTHON) checks/targets.py uplink --netlist $(CHECK_NETLIST)
 
+.PHONY: own-check-fifo-reset
+
+own-check-fifo-reset:
+	@$(CHECK_PYTHON) checks/fifo_reset.py --rtl $(CHECK_RTL) --simulator "$(SIM_CHECK)" --work $(CHECK_BUILD)/fifo_reset
+
 # Each check once more on a copy with one planted fault, which it must reject.
 FAULTS := $(CHECK_BUILD)/faults
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))

@@ -498,7 +498,9 @@ Acknowledge back (3 cycles)                                 6 ns      4.1 ns    
 Total                                                       22.3 ns   24.3 ns   19.5 ns
 =========================================================== ========= ========= =========
 
-The minimum of every reset is 64 ns, more than twice the longest chain: 32 ``clk_fab`` cycles, 63 ``clk_dfe``
+The flush request leaves its state register two cycles after the own reset register rises (idle to release to
+request), which the table leaves out. The minimum of every reset is 64 ns, more than twice the longest chain with
+these cycles added: 32 ``clk_fab`` cycles, 63 ``clk_dfe``
 cycles, and 48 ``clk_core`` cycles in mode B (71 in mode A). The grid sweep after a core or DFE reset (256 core
 cycles) comes after the release and is not part of the minimum. The ports stay closed until it is done.
 

@@ -4,7 +4,7 @@ ECO_NETLIST ?= $(ECO_SYNTH_DIR)/dlur.v
 # release 1.2's final netlist, whose flush handshakes stay unknown from all X
 ECO_FAULT_NETLIST ?= build/dlur/final.v
 
-.PHONY: eco-reset-x eco-reset-x-netlist eco-reset-x-netlist-fault eco-reset-windows
+.PHONY: eco-reset-x eco-reset-x-netlist eco-reset-x-netlist-fault eco-reset-windows eco-fifo-reset eco-fifo-reset-fault
 
 eco-reset-x: $(ECO_BUILD)/design.json
 	@$(CHECK_PYTHON) checks/reset_x.py --rtl $(ECO_SOURCE)/rtl --kit-models $(CHECK_CELL_MODELS) \
@@ -35,3 +35,33 @@ eco-reset-windows: $(ECO_BUILD)/design.json
 	@$(CHECK_PYTHON) checks/reset_windows.py --rtl $(ECO_SOURCE)/rtl --design $(ECO_BUILD)/design.json \
 		--sweep $(ECO_SOURCE)/tb/reset_sweep.sv --joint --kit-models $(CHECK_CELL_MODELS) --simulator "$(SIM_CHECK)" \
 		--work $(ECO_CHECK_BUILD)/reset_windows
+
+# flush handshakes of both two-clock FIFOs under overlapping resets
+eco-fifo-reset: $(ECO_BUILD)/design.json
+	@$(CHECK_PYTHON) checks/fifo_reset.py --rtl $(ECO_SOURCE)/rtl --simulator "$(SIM_CHECK)" \
+		--work $(ECO_CHECK_BUILD)/fifo_reset
+
+# The first form of the change, without the remote reset in clear and stopped, must fail both ways: pushes taken
+# while the core is in reset, and stale entries read after a joint reset decided too late.
+ECO_FIFO_FAULT := $(ECO_CHECK_BUILD)/faults/fifo_reset
+
+eco-fifo-reset-fault: $(ECO_BUILD)/design.json
+	@rm -rf $(ECO_FIFO_FAULT)
+	@mkdir -p $(ECO_FIFO_FAULT)
+	@cp -r $(ECO_SOURCE)/rtl $(ECO_FIFO_FAULT)/rtl
+	@sed -i -e '/a remote reset closes the port/,/stale joint reset clears/d' \
+		-e '/^  assign \(clear\|stopped\) = /s/ || remote_reset_synced//' $(ECO_FIFO_FAULT)/rtl/flush_handshake.sv
+	@if grep -q '^  assign \(clear\|stopped\) = .*remote_reset_synced' $(ECO_FIFO_FAULT)/rtl/flush_handshake.sv \
+		|| cmp -s $(ECO_SOURCE)/rtl/flush_handshake.sv $(ECO_FIFO_FAULT)/rtl/flush_handshake.sv; then \
+		echo "NOT CAUGHT fifo_reset: the fault could not be made in $(ECO_FIFO_FAULT)/rtl/flush_handshake.sv"; exit 1; \
+	fi
+	@if $(CHECK_PYTHON) checks/fifo_reset.py --rtl $(ECO_FIFO_FAULT)/rtl --simulator "$(SIM_CHECK)" \
+		--work $(ECO_FIFO_FAULT)/work > $(ECO_FIFO_FAULT)/fifo_reset.log 2>&1; then \
+		cat $(ECO_FIFO_FAULT)/fifo_reset.log; echo "NOT CAUGHT fifo_reset"; exit 1; \
+	elif grep -q '^ERROR WINDOW .*push accepted .* after the read domain' $(ECO_FIFO_FAULT)/fifo_reset.log \
+		&& grep -q '^ERROR SCOREBOARD ' $(ECO_FIFO_FAULT)/fifo_reset.log; then \
+		grep -E '^FAIL ' $(ECO_FIFO_FAULT)/fifo_reset.log; echo "caught fifo_reset"; \
+	else \
+		cat $(ECO_FIFO_FAULT)/fifo_reset.log; \
+		echo "NOT CAUGHT fifo_reset: no push in a read reset or no stale entry reported"; exit 1; \
+	fi

@@ -48,7 +48,7 @@ eco-checks: $(ECO_BUILD)/design.json
 	@$(MAKE) --no-print-directory eco-reset-x-netlist ECO_NETLIST=$(ECO_SYNTH_DIR)/dlur.v \
 		ECO_CHECK_BUILD=$(ECO_CHECK_BUILD)/synth
 	@$(MAKE) --no-print-directory eco-reset-x-netlist ECO_NETLIST=$(ECO_LAYOUT)/final.v
-	@$(MAKE) --no-print-directory eco-reset-x-netlist-fault eco-reset-windows
+	@$(MAKE) --no-print-directory eco-reset-x-netlist-fault eco-reset-windows eco-fifo-reset eco-fifo-reset-fault
 
 # hand-off views of release 1.3, from the ECO's database
 eco-handoff:

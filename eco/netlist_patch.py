@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Functional patch from a resynthesised netlist onto the routed database's netlist.
-
-Synthesis of the patched sources restructures logic far from the change, so nets of the old and new synthesised
-netlists are matched by function as well as by structure. Every net gets a value over a few thousand random
-patterns of the registers, macros and ports, whose names synthesis keeps, and nets with equal values are taken as
-equal. A net whose value is nearly constant is never matched that way, so a rare condition is rebuilt from the new
-netlist's gates rather than guessed. Endpoints (register, clock gate and macro inputs, output ports) whose value
-changed are moved onto new logic, which is built from the new netlist down to the first nets that match, and a
-matched net is taken from the routed database at the output of the same instance. The sign-off equivalence check
-proves the patched netlist equal to the new one afterwards.
-"""
 import argparse
 import collections
 import glob
@@ -616,7 +605,7 @@ def main():
             net = patched.instances[instance][1].get(pin)
         if net is None or patched_values.get(net) != new_values.get(new_net):
             mismatches.append(f"{instance}/{pin}")
-    if mismatches and os.environ.get("ECO_PATCH_DEBUG"):
+    if mismatches:
         for new_net, reference in built.items():
             if new_net in new_values and patched_values.get(resolved(reference)) != new_values[new_net]:
                 kind = "reused" if new_net in reused else "built"
