@@ -1,5 +1,12 @@
 lassign $argv out sdc
 set sources [lrange $argv 2 end]
+
+# an ECO builds its operators as the release did, so that the two netlists stay provable against each other
+set like {}
+if {[lindex $sources 0] eq "-like"} {
+    set like [list -like [lindex $sources 1]]
+    set sources [lrange $sources 2 end]
+}
 file mkdir $out
 set_thread_count 8
 
@@ -33,11 +40,12 @@ set_design_rules -same_polarity
 
 read_rtl -top dlur {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
-synthesize -stages $out/stages
+synthesize -stages $out/stages {*}$like
 
 # netlist and reports
 write_netlist $out/dlur.v
 write_register_record $out/registers.tsv
+report_choices > $out/choices.txt
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt

@@ -7,6 +7,8 @@ SIM_VERILATE = poppy verilate
 
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/dlur_mode_a.sdc
+# -like FILE: an earlier run's choices of operators, for a netlist that is proved against that run's layout
+SYNTH_LIKE ?=
 RTL_SOURCES ?= rtl/dlur_pkg.sv $(filter-out rtl/dlur_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PLACED_NETLIST ?= build/dlur/detail_place.v
@@ -23,7 +25,7 @@ equiv_libs = $(foreach vt,RVT LVT SLVT,$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS
 # synthesis
 $(SYNTH_DIR)/dlur.v: tools/synth.tcl $(RTL_SOURCES) $(wildcard constraints/*.sdc)
 	@mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_LIKE) $(RTL_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 
