@@ -9,41 +9,50 @@ testbench, constraints and layout scripts stay as they are, so make still builds
 applies to a copy under the build folder. The ECO's synthesis, testbench runs, coverage, mutants and equivalence
 read that copy.
 
-The copy is synthesised with the release's script. Synthesis restructures logic far from the change, so the patch
-is not taken from a comparison of the two netlists' structure (4,868 endpoints differ in it). ``eco/netlist_patch.py``
-matches nets by value instead: every net of the new netlist and of release 1.2's routed netlist gets a value over
-4,096 random patterns of the registers, macro outputs and ports, whose names synthesis keeps. Nets with equal
-values are taken as equal, and a nearly constant net is matched only by structure. An endpoint (a register, clock
-gate or macro input, or an output port) whose value changed is rebuilt. Where the routed logic of such an endpoint
-has the new netlist's structure, its gates are kept and only the input pins that read a changed value are moved
-onto new logic. The patched netlist is simulated on the same patterns and must equal the new netlist at every
-endpoint before the layout is touched, and the sign-off equivalence check proves it afterwards.
+The copy is synthesised with the release's script, which builds the operators (sums, products and comparisons) as
+release 1.2's synthesis did, from the choices that it reported (104 of 105 operators). Without that, synthesis
+restructured logic far from the change (4,868 endpoints differed in structure, and the merger's products came out
+in another form), and the sign-off equivalence check could not prove the ECO's netlist against the new synthesis in
+its effort (2,523 registers not proved). Even so the structure differs in places, so the patch is not taken from a
+comparison of the two netlists' structure. ``eco/netlist_patch.py`` matches nets by value instead: every net of the
+new netlist and of release 1.2's routed netlist gets a value over 4,096 random patterns of the registers, macro
+outputs and ports, whose names synthesis keeps. Nets with equal values are taken as equal, and a nearly constant net
+is matched only by structure. An endpoint (a register, clock gate or macro input, or an output port) whose value
+changed is rebuilt. Where the routed logic of such an endpoint has the new netlist's structure, its gates are kept
+and only the input pins that read a changed value are moved onto new logic. The tree builder copied the register
+groups' clock gates, and a copy reads its original's enable, so each register's gates, walked from its clock pin,
+are compared too, and a copy whose enable changed takes the new one. The patched netlist is simulated on the same
+patterns and must equal the new netlist at every endpoint and gate before the layout is touched, and the sign-off
+equivalence check proves it afterwards.
 
 The endpoints that change are the pointers and Gray registers of both FIFOs (52), the state and pending flops of the
 four handshakes (12), the write and read enables and clock gate enables of both FIFOs (15), the section parser's
 ready, push and drop registers (5), the expander's half gates (2), and the output controller's data, tag, beat
-counter and half registers (101), which read the FIFOs' stopped and flush indications. The ECO stage adds the new
-cells, sweeps the cells that no longer drive anything, places the new cells with every other cell locked, hangs
-each new register on the leaf net of its domain's tree nearest it, repairs only the patch's nets, and routes
-incrementally. The size before the first ECO run of this patch, from the patch alone, is as below.
+counter and half registers (101), which read the FIFOs' stopped and flush indications. 72 enable pins of copies of
+the changed clock gates follow them. The ECO stage adds the new cells, sweeps the cells that no longer drive
+anything, places the new cells with every other cell locked, hangs each new register on the leaf net of its
+domain's tree nearest it, repairs only the patch's nets, and routes incrementally. The size before the first ECO
+run of this patch, from the patch alone, is as below.
 
 =============================================== ============== =================================================
 Item                                            Estimate       Source
 =============================================== ============== =================================================
-New cells of the patch                          232            12 flops and 220 gates
-Cells swept                                     133            the old logic behind the moved pins
-Input pins moved                                2,209          on 598 kept gates and the 187 endpoints
-Nets routed again                               1,507          new nets and nets that gain or lose a pin
+New cells of the patch                          249            12 flops and 237 gates
+Cells swept                                     176            the old logic behind the moved pins
+Input pins moved                                1,647          on 448 kept gates, the endpoints and gate copies
+Nets routed again                               1,311          new nets and nets that gain or lose a pin
 Repair buffers on the patch's nets              at most 40     hold on the new synchronisers, slew
 Clock leaf nets that gain a register            at most 12
 =============================================== ============== =================================================
 
-The ECO's own targets follow with about 20% margin: at most 330 cells added (232 + 40 and margin), at most 160
-removed (133 and margin), and at most 1,900 nets routed again (1,507 + 40 + 12 and margin). Fill cells displaced by
-the new cells and new fill are not counted, as the sign-off frozen check counts neither. The first candidate of the
-change, before the review's findings 1 and 2 (see the design review, E1 and E2), gave a patch of 125 cells, 79
-swept and 1,077 nets, and its ECO run added 152 cells (27 of them repair buffers), removed 79 and routed 1,189 nets
-again.
+The ECO's own targets follow with about 20% margin: at most 350 cells added (249 + 40 and margin), at most 210
+removed (176 and margin), and at most 1,650 nets routed again (1,311 + 40 + 12 and margin). Fill cells displaced by
+the new cells and new fill are not counted, as the sign-off frozen check counts neither. The estimate was made
+again each time the patch changed, each time before the patch's first layout: the first candidate of the change,
+before the review's findings E1 and E2, gave a patch of 125 cells, 79 swept and 1,077 nets, and its ECO run added
+152 cells (27 of them repair buffers), removed 79 and routed 1,189 nets again. The reviewed change without the
+release's operator choices gave 232 cells, 151 swept with the gate copies and 1,517 nets, and its layout added 263,
+removed 151 and routed 1,403 nets again, but failed the equivalence check as above.
 
 Release 1.2 has no spare cells, so the patch uses new cells and changes the base layers. A metal-only form of the
 same fix would have needed spares placed in release 1.2 beside the handshakes and the output controller: at least

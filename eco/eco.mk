@@ -22,9 +22,15 @@ $(ECO_BUILD)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv) design.jso
 
 eco-source: $(ECO_BUILD)/design.json
 
-# synthesis of the patched copy, as of the release
+# synthesis of the patched copy, with the release's choices of operators
+RELEASE_CHOICES := build/synth/choices.txt
+$(RELEASE_CHOICES): build/synth/dlur.v ;
+$(ECO_SYNTH_DIR)/dlur.v: $(RELEASE_CHOICES)
+
 eco-synth: $(ECO_BUILD)/design.json
-	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_SOURCES="$(ECO_RTL)"
+	@$(MAKE) --no-print-directory synth
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_SOURCES="$(ECO_RTL)" \
+		SYNTH_LIKE="-like $(RELEASE_CHOICES)"
 
 # the patch: new logic and moved pins on release 1.2's routed netlist
 ECO_PATCH := $(ECO_BUILD)/patch.tcl

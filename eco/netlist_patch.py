@@ -497,6 +497,41 @@ def main():
             continue
         walk(layout.instances[instance][1][pin], new_points[(instance, pin)], (instance, pin))
 
+    # The tree builder copied the clock gates, and a register may hang on a copy that reads its original's enable
+    # through other buffers or cloned logic. Each register's gates, walked from its clock pin, must read the new
+    # netlist's enables, and a copy that does not takes them.
+    def gates_of(netlist, register):
+        gates = []
+        net = netlist.instances[register][1].get("CLK")
+        while net in netlist.driver:
+            instance, _ = netlist.driver[net]
+            master = netlist.master(instance)
+            if master.startswith("ICG"):
+                gates.append(instance)
+                net = netlist.instances[instance][1]["CLK"]
+            elif not netlist.boundary(instance) and len(netlist.input_pins(instance)) == 1:
+                net = netlist.instances[instance][1][netlist.input_pins(instance)[0]]
+            else:
+                break
+        return gates
+
+    copy_points = {}
+    for register, (master, connections) in new.instances.items():
+        if not master.startswith("DFF") or register not in layout.instances:
+            continue
+        new_gates = gates_of(new, register)
+        layout_gates = gates_of(layout, register)
+        if len(new_gates) != len(layout_gates):
+            raise SystemExit(f"{register} has {len(new_gates)} clock gates in the new netlist and "
+                             f"{len(layout_gates)} in the layout")
+        for new_gate, layout_gate in zip(new_gates, layout_gates):
+            for pin in ("ENA", "SE"):
+                new_net = new.instances[new_gate][1][pin]
+                layout_net = layout.instances[layout_gate][1][pin]
+                if new_values.get(new_net) != layout_values.get(layout_net) and (layout_gate, pin) not in cuts:
+                    cuts[(layout_gate, pin)] = new_net
+                    copy_points[(layout_gate, pin)] = new_net
+
     # nets below a kept gate change with it, so none of them is reused, which would also close a loop
     stack = [layout.instances[instance][1][pin] for instance in kept for pin in layout.output_pins(instance)]
     stack += [layout.instances[instance][1][pin] for instance, _ in cuts for pin in
@@ -605,6 +640,9 @@ def main():
             net = patched.instances[instance][1].get(pin)
         if net is None or patched_values.get(net) != new_values.get(new_net):
             mismatches.append(f"{instance}/{pin}")
+    for (instance, pin), new_net in copy_points.items():
+        if patched_values.get(patched.instances[instance][1][pin]) != new_values.get(new_net):
+            mismatches.append(f"{instance}/{pin}")
     if mismatches:
         for new_net, reference in built.items():
             if new_net in new_values and patched_values.get(resolved(reference)) != new_values[new_net]:
@@ -659,7 +697,8 @@ def main():
         handle.write(f"nets added {len(nets)}\n")
         handle.write(f"nets to route again, new ones included (estimate) {len(touched)}\n")
         handle.write(f"existing nets read by the patch {len(existing_nets)}\n")
-        handle.write(f"endpoints moved {len(moved)}\n")
+        handle.write(f"endpoints moved {len(moved)}, and {len(copy_points)} enable pins of clock gates that registers "
+                     f"hang on\n")
         for instance, pin in moved:
             handle.write(f"  {instance}/{pin}\n")
         handle.write(f"layout gates kept in the changed logic {len(kept)}, input pins moved {len(cuts)}, "

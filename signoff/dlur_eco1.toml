@@ -14,15 +14,15 @@ max = 8670
 # the patch's size, as the specification estimates it before the first ECO run (Release 1.3 ECO)
 [[goal]]
 figure = "cells_added"
-max = 330
+max = 350
 
 [[goal]]
 figure = "cells_removed"
-max = 160
+max = 210
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1900
+max = 1650
 
 [files]
 synth = "build/eco1/synth/dlur.v"
@@ -48,18 +48,21 @@ except = [
     "u_prefetch_fifo.u_write_flush.u_sync_reset.stage_reg[0]$_DFF_P_", "rebuffer4295", "_47176_", "_47498_",
     "rebuffer4286", "_47513_", "_63995_", "rebuffer4314", "remap9137", "_64347_", "_64350_", "_64354_", "_64362_",
     "rebuffer4819", "rebuffer4214", "rebuffer4218", "_64335_", "_63968_", "_47499_", "_47497_", "_69493_", "_69494_",
-    "_69495_", "_69502_", "_69505_", "_69490_", "_69594_", "_70420_", "_70437_", "rebuffer4294", "rebuffer5941",
-    "_70224_", "_69596_", "_70226_", "_69646_", "_69647_", "_63977_", "_63988_", "_69783_", "_70459_", "_69959_",
-    "_67451_", "_67502_", "_67842_", "_67910_", "_67961_", "_67978_", "_67995_", "_68029_", "_68046_", "_69573_",
-    "_69576_", "_69984_", "_69607_", "_69608_", "_70264_", "_47512_", "remap9091", "remap9136", "_64334_", "_47175_",
-    "_47496_", "_69498_", "_69504_", "_70419_", "_70434_", "_70436_", "_70223_", "_69591_", "_69587_", "_69586_",
-    "_69585_", "_69581_", "_63970_", "_63969_", "_63986_", "_69781_", "_70458_", "_69679_", "_67450_", "_67501_",
-    "_67841_", "_67909_", "_67960_", "_67977_", "_67994_", "_68028_", "_68045_", "_69572_", "_69574_", "_69575_",
-    "_69606_", "_69605_", "_69604_", "_70263_", "_47511_", "_46449_", "remap8974", "_69589_", "_69583_", "_69584_",
-    "_63967_", "_46426_", "rebuffer4839", "rebuffer4216", "rebuffer4211", "_67449_", "rebuffer4840", "rebuffer4219",
-    "_67500_", "rebuffer4217", "rebuffer4213", "_67840_", "_67908_", "_67959_", "_67976_", "_67993_", "_68027_",
-    "_68044_", "_69571_", "_69602_", "remap8973", "_69582_", "_46425_", "rebuffer4215", "rebuffer4212", "_69570_",
-    "_69601_", "_66965_", "_66957_", "_69569_", "_69600_", "_69568_", "_69599_",
+    "_69495_", "_69502_", "_69505_", "_69490_", "_69594_", "_47125_", "_70420_", "_70437_", "clkgate_enable7937",
+    "clkgate_enable7939", "_47124_", "clkgate_enable8013", "clkgate_enable8021", "clkgate_enable8025",
+    "clkgate_enable8031", "_46776_", "clkgate_enable8027", "rebuffer4294", "rebuffer5941", "_70224_", "_69596_",
+    "_70226_", "_69646_", "_69647_", "_63977_", "_63988_", "_69783_", "_70459_", "_69959_", "_67451_", "_67502_",
+    "_67842_", "_67910_", "_67961_", "_67978_", "_67995_", "_68029_", "_68046_", "_46748_", "_69573_", "_69576_",
+    "_69984_", "_69607_", "_69608_", "_70264_", "_47512_", "remap9091", "remap9136", "_64334_", "_47175_", "_47496_",
+    "_69498_", "_69504_", "_70419_", "_70434_", "_70436_", "_47117_", "_46462_", "_47120_", "_46781_", "_46761_",
+    "_70223_", "_69591_", "_69587_", "_69586_", "_69585_", "_69581_", "_63970_", "_63969_", "_63986_", "_69781_",
+    "_70458_", "_69679_", "_67450_", "_67501_", "_67841_", "_67909_", "_67960_", "_67977_", "_67994_", "_68028_",
+    "_68045_", "_69572_", "_69574_", "_69575_", "_69606_", "_69605_", "_69604_", "_70263_", "_47511_", "_46449_",
+    "remap8974", "rebuffer4041", "_69589_", "_69583_", "_69584_", "_63967_", "_46426_", "rebuffer4839",
+    "rebuffer4216", "rebuffer4211", "_67449_", "rebuffer4840", "rebuffer4219", "_67500_", "rebuffer4217",
+    "rebuffer4213", "_67840_", "_67908_", "_67959_", "_67976_", "_67993_", "_68027_", "_68044_", "_69571_", "_69602_",
+    "remap8973", "rebuffer4043", "_69582_", "_46425_", "rebuffer4215", "rebuffer4212", "_69570_", "_69601_",
+    "_66965_", "_66957_", "_69569_", "_69600_", "_69568_", "_69599_",
 ]
 reason = "the ECO hangs twelve new registers on the clock tree and sweeps the gates that drive nothing after the patch"
 
