@@ -12,10 +12,9 @@ read that copy.
 The copy is synthesised with the release's script, which builds the operators (sums, products and comparisons) as
 release 1.2's synthesis did, from the choices that it reported (104 of 105 operators). Without that, synthesis
 restructured logic far from the change (4,868 endpoints differed in structure, and the merger's products came out
-in another form), and the sign-off equivalence check could not prove the ECO's netlist against the new synthesis in
-its effort (2,523 registers not proved). Even so the structure differs in places, so the patch is not taken from a
+in another form). Even so the structure differs in places, so the patch is not taken from a
 comparison of the two netlists' structure. ``eco/netlist_patch.py`` matches nets by value instead: every net of the
-new netlist and of release 1.2's routed netlist gets a value over 4,096 random patterns of the registers, macro
+new netlist and of release 1.2's routed netlist gets a value over 16,384 random patterns of the registers, macro
 outputs and ports, whose names synthesis keeps. Nets with equal values are taken as equal, and a nearly constant net
 is matched only by structure. An endpoint (a register, clock gate or macro input, or an output port) whose value
 changed is rebuilt. Where the routed logic of such an endpoint has the new netlist's structure, its gates are kept
@@ -25,34 +24,44 @@ are compared too, and a copy whose enable changed takes the new one. The patched
 patterns and must equal the new netlist at every endpoint and gate before the layout is touched, and the sign-off
 equivalence check proves it afterwards.
 
-The endpoints that change are the pointers and Gray registers of both FIFOs (52), the state and pending flops of the
-four handshakes (12), the write and read enables and clock gate enables of both FIFOs (15), the section parser's
-ready, push and drop registers (5), the expander's half gates (2), and the output controller's data, tag, beat
-counter and half registers (101), which read the FIFOs' stopped and flush indications. 72 enable pins of copies of
-the changed clock gates follow them. The ECO stage adds the new cells, sweeps the cells that no longer drive
-anything, places the new cells with every other cell locked, hangs each new register on the leaf net of its
-domain's tree nearest it, repairs only the patch's nets, and routes incrementally. The size before the first ECO
-run of this patch, from the patch alone, is as below.
+Every change of the sources reads the new registers, so a net of the new netlist that depends on one of them has
+changed whatever the patterns show, and no net of the layout can stand for it. Such nets and the endpoints that read
+them are always rebuilt, and a net of the layout is taken for one of the new netlist first by structure and only
+then by value. The endpoints that change are the pointers, Gray registers and space flags of both FIFOs, the state
+and pending flops of the four handshakes, the write and read enables and clock gate enables of both FIFOs, the
+section parser's ready, push and drop registers, the expander's half gates, the merger's word, bank and queue
+registers, which stall on the prefetch FIFO's port, and the output controller's data, tag, beat counter and half
+registers (277 in all). 220 enable pins of copies of the changed clock gates follow them. The ECO stage adds the new
+cells, sweeps the cells that no longer drive anything, places the new cells with every other cell locked, hangs
+each new register on the leaf net of its domain's tree nearest it, repairs only the patch's nets, and routes
+incrementally.
 
-=============================================== ============== =================================================
-Item                                            Estimate       Source
-=============================================== ============== =================================================
-New cells of the patch                          249            12 flops and 237 gates
-Cells swept                                     176            the old logic behind the moved pins
-Input pins moved                                1,647          on 448 kept gates, the endpoints and gate copies
-Nets routed again                               1,311          new nets and nets that gain or lose a pin
-Repair buffers on the patch's nets              at most 40     hold on the new synchronisers, slew
-Clock leaf nets that gain a register            at most 12
-=============================================== ============== =================================================
+The patch's own figures give the estimate of the layout's: the new cells of the patch and at most 40 repair buffers
+for cells added, the swept cells for cells removed, and the nets that gain or lose a pin with the repair and clock
+leaf nets for nets routed again, each with about 20% margin. Fill cells displaced by the new cells and new fill are
+not counted, as the sign-off frozen check counts neither.
 
-The ECO's own targets follow with about 20% margin: at most 350 cells added (249 + 40 and margin), at most 210
-removed (176 and margin), and at most 1,650 nets routed again (1,311 + 40 + 12 and margin). Fill cells displaced by
-the new cells and new fill are not counted, as the sign-off frozen check counts neither. The estimate was made
-again each time the patch changed, each time before the patch's first layout: the first candidate of the change,
-before the review's findings E1 and E2, gave a patch of 125 cells, 79 swept and 1,077 nets, and its ECO run added
-152 cells (27 of them repair buffers), removed 79 and routed 1,189 nets again. The reviewed change without the
-release's operator choices gave 232 cells, 151 swept with the gate copies and 1,517 nets, and its layout added 263,
-removed 151 and routed 1,403 nets again, but failed the equivalence check as above.
+====================================== ======= ======= ======= ====================== ======================
+Patch                                  Cells   Swept   Nets    Layout (added,         Result
+                                                               removed, rerouted)
+====================================== ======= ======= ======= ====================== ======================
+First candidate, before the review     125     79      1,077   152, 79, 1,189         replaced (E1, E2)
+Reviewed change, own synthesis         232     151     1,517   263, 151, 1,403        equivalence failed
+With the release's operator choices    249     176     1,311   283, 176, 1,176        equivalence failed
+Stronger patterns, no adder entered    315     240     1,525   382, 240, 1,351        equivalence failed
+Nets that read new registers rebuilt   444     371     1,888   500, 370, 1,573        delivered
+====================================== ======= ======= ======= ====================== ======================
+
+The earlier forms matched nets by value alone. Values over random patterns miss conditions that hold rarely, and
+the sign-off equivalence check found registers whose next state differed: 2,523 behind the gate copies that the
+second form left out, 2,522 from a full adder that the walk entered through one of its two outputs, and 1,709 in
+the third and fourth forms, where the merger's stall on the prefetch FIFO's new reset term (a condition over six
+registers) and the pointer carry under a closed port looked unchanged. A gate-level run of the mux switch failed on
+the second and third layouts as well. The delivered form's targets, from its patch by the rule above and entered
+after its first layout, are at most 580 cells added, at most 445 removed and at most 2,330 nets routed again. The
+earlier forms' targets were 330, 160 and 1,900, then 350, 210 and 1,650, and then 420, 290 and 1,890. The two
+section parser registers of the third and fourth forms' failures (``full_block``, ``event_truncated``) are built
+from the new netlist's structure alone.
 
 Release 1.2 has no spare cells, so the patch uses new cells and changes the base layers. A metal-only form of the
 same fix would have needed spares placed in release 1.2 beside the handshakes and the output controller: at least

@@ -4,6 +4,8 @@ ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/test.patch)
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,rtl/dlur_pkg.sv $(filter-out rtl/dlur_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+# registers whose changed logic the equivalence check showed to hold a condition that the patterns miss
+ECO_PATCH_OPTIONS ?= --exact u_section_parser.full_block u_section_parser.event_truncated
 
 .PHONY: eco-source eco-synth eco-patch
 
@@ -36,7 +38,7 @@ eco-synth: $(ECO_BUILD)/design.json
 ECO_PATCH := $(ECO_BUILD)/patch.tcl
 $(ECO_PATCH): eco/netlist_patch.py $(SYNTH_DIR)/dlur.v $(ECO_SYNTH_DIR)/dlur.v $(PNR_BUILD)/final.v
 	$(PYTHON) eco/netlist_patch.py --old $(SYNTH_DIR)/dlur.v --new $(ECO_SYNTH_DIR)/dlur.v --layout $(PNR_BUILD)/final.v \
-		--lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM --ignore-port 'scan_out*' \
+		--lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM --ignore-port 'scan_out*' $(ECO_PATCH_OPTIONS) \
 		--out $@ --summary $(ECO_BUILD)/patch_summary.txt
 
 # synthesis first, in a make of its own, so that the patch sees the netlist's new date

@@ -184,22 +184,31 @@ class Keys:
         return keys
 
 
-PATTERN_WORDS = 64
-DENSITIES = (0.5, 0.25, 0.75, 0.1, 0.9, 0.03, 0.97, 0.5)
+PATTERN_WORDS = 256
+# ones in 1/32 to 31/32 of the bits, drawn for each leaf and word, so that conditions over many registers come true
+DENSITY_TERMS = (-5, -3, -2, 1, 2, 3, 5)
+LEAF_VALUES = {}
 
 
 def leaf_value(name):
     # the same name gives the same value in both netlists
+    if name in LEAF_VALUES:
+        return LEAF_VALUES[name]
     seed = int.from_bytes(hashlib.sha256(name.encode()).digest()[:8], "little")
     generator = random.Random(seed)
     value = 0
     for word in range(PATTERN_WORDS):
-        density = DENSITIES[word % len(DENSITIES)]
-        bits = 0
-        for bit in range(64):
-            if generator.random() < density:
-                bits |= 1 << bit
+        terms = DENSITY_TERMS[generator.randrange(len(DENSITY_TERMS))]
+        if terms == 1:
+            bits = generator.getrandbits(64)
+        else:
+            bits = (1 << 64) - 1
+            for _ in range(abs(terms)):
+                bits &= generator.getrandbits(64)
+            if terms > 0:
+                bits ^= (1 << 64) - 1
         value |= bits << (64 * word)
+    LEAF_VALUES[name] = value
     return value
 
 
@@ -269,6 +278,51 @@ def endpoints(netlist):
     return points
 
 
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else "\\" + name + " "
+
+
+def write_netlist(layout_path, netlist, path):
+    """Writes the netlist with the port declarations of the file that it was read from."""
+    with open(layout_path) as handle:
+        text = handle.read()
+    body = text[text.index(";") + 1:]
+    header = text[:text.index(";") + 1]
+    declarations = [line for line in body.splitlines() if re.match(r"\s*(input|output)\b", line)]
+    nets = set()
+    for _, connections in netlist.instances.values():
+        nets.update(connections.values())
+    ports = set(netlist.inputs) | set(netlist.outputs)
+    with open(path, "w") as handle:
+        handle.write(header + "\n" + "\n".join(declarations) + "\n")
+        for net in sorted(nets):
+            if net not in ports and not re.fullmatch(r"\d+'b[01]", net) and not re.match(r"[\w$]+\[\d+\]$", net):
+                handle.write(f" wire {escaped(net)};\n")
+        for name, (master, connections) in netlist.instances.items():
+            pins = collections.OrderedDict()
+            for pin, net in connections.items():
+                match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+                if match:
+                    pins.setdefault(match.group(1), {})[int(match.group(2))] = net
+                else:
+                    pins[pin] = net
+            parts = []
+            for pin, net in pins.items():
+                if isinstance(net, dict):
+                    bits = ", ".join(bit_name(net[i]) for i in sorted(net, reverse=True))
+                    parts.append(f".{pin}({{{bits}}})")
+                else:
+                    parts.append(f".{pin}({bit_name(net)})")
+            handle.write(f" {master} {escaped(name)} ({', '.join(parts)});\n")
+        handle.write("endmodule\n")
+
+
+def bit_name(net):
+    if re.fullmatch(r"\d+'b[01]", net) or re.fullmatch(r"[A-Za-z_][\w$]*\[\d+\]", net):
+        return net
+    return escaped(net)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="synthesised netlist of the release")
@@ -281,8 +335,13 @@ def main():
                         help="output ports that the layout adds to (scan), by pattern")
     parser.add_argument("--whole-cones", action="store_true",
                         help="move every changed endpoint onto new logic instead of keeping the layout's gates")
+    parser.add_argument("--structural-only", action="store_true",
+                        help="reuse a net of the layout only where its logic has the new netlist's structure")
+    parser.add_argument("--exact", nargs="*", default=[],
+                        help="registers whose logic is built from the new netlist's structure alone")
     parser.add_argument("--out", required=True, help="patch data file (Tcl)")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--write-netlist", help="the patched layout netlist as Verilog, for simulation")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
 
@@ -303,9 +362,25 @@ def main():
     layout_values = simulate(layout, functions)
     patterns = 64 * PATTERN_WORDS
 
+    # Every change of the sources reads the new registers, so a net of the new netlist that depends on one of
+    # them has changed, whatever the patterns show, and no net of the layout can stand for it.
+    new_registers_out = [new.instances[name][1][pin] for name in new.instances
+                         if new.boundary(name) and name not in old.instances
+                         and not new.master(name).startswith(("TIEHI", "TIELO")) for pin in new.output_pins(name)]
+    reads_new = set()
+    stack = list(new_registers_out)
+    while stack:
+        net = stack.pop()
+        if net in reads_new:
+            continue
+        reads_new.add(net)
+        for load, _ in new.loads.get(net, []):
+            if not new.boundary(load):
+                stack.extend(new.instances[load][1][p] for p in new.output_pins(load))
+
     def informative(value):
         ones = bin(value).count("1")
-        return 16 <= ones <= patterns - 16
+        return 64 <= ones <= patterns - 64
 
     def reference_of(layout_net):
         if layout_net in layout.inputs:
@@ -353,23 +428,30 @@ def main():
         counter[0] += 1
         return f"{args.prefix}{kind}{counter[0]}"
 
-    def net_for(new_net):
+    built_exact = {}
+
+    def net_for(new_net, exact=False):
         """Reference for a net of the new netlist in the patched layout."""
-        if new_net in built:
-            return built[new_net]
+        memo = built_exact if exact else built
+        if new_net in memo:
+            return memo[new_net]
         value = new_values.get(new_net)
         reference = None
-        if value is not None and informative(value):
+        if new_net in reads_new:
+            pass
+        elif new_net in new_keys and structural_reference(new_net):
+            reference = structural_reference(new_net)
+        elif value is not None and informative(value) and not (args.structural_only or exact):
             # an equal net inside the old logic of the moved endpoints first, so that no duplicate is swept instead
             candidates = sorted((net for net in layout_net_of_value.get(value, []) if net not in affected),
                                 key=lambda net: (net not in layout_cones, net))
             if candidates:
                 reference = reference_of(candidates[0])
-        elif new_net in new_keys:
+        elif new_net in new_keys or args.structural_only or exact:
             reference = structural_reference(new_net)
         if reference:
             reused[new_net] = reference
-            built[new_net] = reference
+            memo[new_net] = reference
             return reference
         if re.fullmatch(r"\d+'b[01]", new_net):
             raise SystemExit(f"constant {new_net} has no tie cell to reuse")
@@ -380,9 +462,10 @@ def main():
             # a register of the new netlist that the layout lacks
             if instance in layout.instances:
                 reference = ("@", instance, pin)
-                built[new_net] = reference
+                memo[new_net] = reference
                 return reference
-            add_register(instance)
+            if instance not in added_registers:
+                add_register(instance)
             return built[new_net]
         name = new_name("g")
         cells.append((name, new.master(instance)))
@@ -390,10 +473,10 @@ def main():
             net_name = new_name("n")
             nets.append(net_name)
             pins.append((name, output, net_name))
-            built[new.instances[instance][1][output]] = net_name
+            memo[new.instances[instance][1][output]] = net_name
         for input_pin in new.input_pins(instance):
-            pins.append((name, input_pin, net_for(new.instances[instance][1][input_pin])))
-        return built[new_net]
+            pins.append((name, input_pin, net_for(new.instances[instance][1][input_pin], exact)))
+        return memo[new_net]
 
     added_registers = []
 
@@ -437,7 +520,7 @@ def main():
         layout_net = pin if instance == "@port" else layout.instances[instance][1].get(pin)
         if layout_net is None:
             raise SystemExit(f"endpoint {instance}/{pin} is not in the layout")
-        if new_values.get(new_net) == layout_values.get(layout_net):
+        if new_net not in reads_new and new_values.get(new_net) == layout_values.get(layout_net):
             continue
         moved.append(point)
 
@@ -458,11 +541,11 @@ def main():
 
     # Where the layout's logic of a moved endpoint has the new netlist's structure, it is kept, and only the input
     # pins that read a changed value are moved onto new logic. A gate is entered only through a net with that one
-    # load, so no other reader of its output sees the change.
+    # load, and never one with two outputs (a full adder), so no other reader of its outputs sees the change.
     def single_load_driver(net):
         while net in layout.driver and len(layout.loads.get(net, [])) == 1 and net not in layout.outputs:
             instance, pin = layout.driver[net]
-            if layout.boundary(instance):
+            if layout.boundary(instance) or len(layout.output_pins(instance)) > 1:
                 return None
             if not kind_of(layout.master(instance)).startswith(BUFFERS):
                 return instance, pin
@@ -473,7 +556,7 @@ def main():
     kept = set()
 
     def walk(layout_net, new_net, load):
-        if layout_values.get(layout_net) == new_values.get(new_net):
+        if new_net not in reads_new and layout_values.get(layout_net) == new_values.get(new_net):
             return
         driver = single_load_driver(layout_net)
         if driver and new_net in new.driver:
@@ -491,8 +574,10 @@ def main():
         cuts[load] = new_net
 
     direct = []
+    exact_points = [point for point in new_points if point[0].split("$")[0] in args.exact and point[1] != "CLK"]
+    moved += [point for point in exact_points if point not in moved]
     for instance, pin in moved:
-        if instance == "@port" or args.whole_cones:
+        if instance == "@port" or args.whole_cones or (instance, pin) in exact_points:
             direct.append((instance, pin))
             continue
         walk(layout.instances[instance][1][pin], new_points[(instance, pin)], (instance, pin))
@@ -528,7 +613,8 @@ def main():
             for pin in ("ENA", "SE"):
                 new_net = new.instances[new_gate][1][pin]
                 layout_net = layout.instances[layout_gate][1][pin]
-                if new_values.get(new_net) != layout_values.get(layout_net) and (layout_gate, pin) not in cuts:
+                if ((new_net in reads_new or new_values.get(new_net) != layout_values.get(layout_net)) and (layout_gate, pin) not in cuts
+                        and (layout_gate, pin) not in moved):
                     cuts[(layout_gate, pin)] = new_net
                     copy_points[(layout_gate, pin)] = new_net
 
@@ -549,7 +635,7 @@ def main():
         pins.append((instance, pin, net_for(new_net)))
 
     for instance, pin in direct:
-        target = net_for(new_points[(instance, pin)])
+        target = net_for(new_points[(instance, pin)], (instance, pin) in exact_points)
         if instance == "@port":
             # the layout drives a port through its port buffer: move the buffer's input
             net = pin
@@ -652,6 +738,9 @@ def main():
     if mismatches:
         raise SystemExit(f"the patched layout differs from the new netlist at {len(mismatches)} endpoints, "
                          f"such as {mismatches[:5]}")
+
+    if args.write_netlist:
+        write_netlist(args.layout, patched, args.write_netlist)
 
     def tcl(reference):
         if isinstance(reference, tuple):
