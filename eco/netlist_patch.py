@@ -278,51 +278,6 @@ def endpoints(netlist):
     return points
 
 
-def escaped(name):
-    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else "\\" + name + " "
-
-
-def write_netlist(layout_path, netlist, path):
-    """Writes the netlist with the port declarations of the file that it was read from."""
-    with open(layout_path) as handle:
-        text = handle.read()
-    body = text[text.index(";") + 1:]
-    header = text[:text.index(";") + 1]
-    declarations = [line for line in body.splitlines() if re.match(r"\s*(input|output)\b", line)]
-    nets = set()
-    for _, connections in netlist.instances.values():
-        nets.update(connections.values())
-    ports = set(netlist.inputs) | set(netlist.outputs)
-    with open(path, "w") as handle:
-        handle.write(header + "\n" + "\n".join(declarations) + "\n")
-        for net in sorted(nets):
-            if net not in ports and not re.fullmatch(r"\d+'b[01]", net) and not re.match(r"[\w$]+\[\d+\]$", net):
-                handle.write(f" wire {escaped(net)};\n")
-        for name, (master, connections) in netlist.instances.items():
-            pins = collections.OrderedDict()
-            for pin, net in connections.items():
-                match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
-                if match:
-                    pins.setdefault(match.group(1), {})[int(match.group(2))] = net
-                else:
-                    pins[pin] = net
-            parts = []
-            for pin, net in pins.items():
-                if isinstance(net, dict):
-                    bits = ", ".join(bit_name(net[i]) for i in sorted(net, reverse=True))
-                    parts.append(f".{pin}({{{bits}}})")
-                else:
-                    parts.append(f".{pin}({bit_name(net)})")
-            handle.write(f" {master} {escaped(name)} ({', '.join(parts)});\n")
-        handle.write("endmodule\n")
-
-
-def bit_name(net):
-    if re.fullmatch(r"\d+'b[01]", net) or re.fullmatch(r"[A-Za-z_][\w$]*\[\d+\]", net):
-        return net
-    return escaped(net)
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="synthesised netlist of the release")
@@ -341,7 +296,6 @@ def main():
                         help="registers whose logic is built from the new netlist's structure alone")
     parser.add_argument("--out", required=True, help="patch data file (Tcl)")
     parser.add_argument("--summary", required=True)
-    parser.add_argument("--write-netlist", help="the patched layout netlist as Verilog, for simulation")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
 
@@ -738,9 +692,6 @@ def main():
     if mismatches:
         raise SystemExit(f"the patched layout differs from the new netlist at {len(mismatches)} endpoints, "
                          f"such as {mismatches[:5]}")
-
-    if args.write_netlist:
-        write_netlist(args.layout, patched, args.write_netlist)
 
     def tcl(reference):
         if isinstance(reference, tuple):
