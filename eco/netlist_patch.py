@@ -336,9 +336,16 @@ def main():
         ones = bin(value).count("1")
         return 64 <= ones <= patterns - 64
 
+    # an input port is read behind its port buffer, as every other reader of the port is
+    def port_reference(port):
+        for load, _ in layout.loads.get(port, []):
+            if not layout.boundary(load) and kind_of(layout.master(load)).startswith(BUFFERS):
+                return ("@", load, layout.output_pins(load)[0])
+        return ("@port", port)
+
     def reference_of(layout_net):
         if layout_net in layout.inputs:
-            return ("@port", layout_net)
+            return port_reference(layout_net)
         if layout_net not in layout.driver:
             return None
         instance, pin = layout.driver[layout_net]
@@ -360,7 +367,7 @@ def main():
     def structural_reference(new_net):
         for old_net in old_net_of_key.get(new_keys[new_net], []):
             if old_net in old.inputs:
-                return ("@port", old_net)
+                return port_reference(old_net)
             if old_net not in old.driver:
                 continue
             instance, pin = old.driver[old_net]
