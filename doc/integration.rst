@@ -6,10 +6,12 @@ holds eight instances, one per antenna, each with separate ports and supply conn
 block and the uplink compressor north of it, and the fabric and its AHB-Lite interconnect reach it from the west.
 What is seen at the ports and registers is given in the interface document (Tubingenite-DLUR interface), and the
 structure, floorplan and clocking in the specification (Tubingenite-DLUR specification). The figures below are
-those of the release 1.2 layout. Release 1.1 gates the block's clocks for power and changes no port, but its
+those of the release 1.3 layout, a functional ECO on release 1.2's routed database that keeps its outline, pins,
+placement and clock tree and adds twelve flops and the logic of the flush handshakes' joint reset. Release 1.1 gates the block's clocks for power and changes no port, but its
 outline is smaller than release 1.0's (260.82 x 173.88 um), so its pin positions and bump positions differ, and a
 chip floorplan made for release 1.0 must take them again from the views. The outline, every pin shape and the
-VDD and VSS straps of release 1.2's abstract are exactly those of release 1.1 (``make handoff`` compares them), so
+VDD and VSS straps of the abstracts of releases 1.2 and 1.3 are exactly those of release 1.1 (``make handoff`` and
+``make eco-handoff`` compare them), so
 a chip floorplan and bump array made for release 1.1 stay valid. Its timing views and netlist change with the new
 clock tree and repairs.
 
@@ -17,7 +19,8 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final layout and nothing older, running the flow
-first where the layout is out of date, and then reads every view back in fresh sessions.
+first where the layout is out of date, and then reads every view back in fresh sessions. ``make eco-handoff``
+writes release 1.3's views from the ECO's layout into ``build/eco1/handoff/`` in the same way.
 
 =================================== =================== ============= =============================================
 File                                Corners             Modes         Read back by

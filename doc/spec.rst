@@ -861,7 +861,8 @@ Run                      What it checks
 ``ahb_uplink``           Registers, a fabric reset with an access in its first cycle, the uplink bus
 ``long_frame``           A frame with a core reset in its middle
 ``reset_sweep``          Each reset alone and all three together at 64 ns, started in every cycle of one transfer
-                         of each crossing
+                         of each crossing. From release 1.3 two runs (``+sweep=a`` in mode A and ``+sweep=b`` in
+                         mode B) add joint resets and resets during mux switches
 ======================== ==========================================================================================
 
 The reset sweep covers the configuration, counter and timer-event handshakes, the flushes of both FIFOs requested
@@ -872,7 +873,20 @@ probes of the request, acknowledge and pointer signals in a separate harness, so
 must be followed by placing them again. After each reset the run checks the gain and data of a symbol at the
 output, the counters, the registers and the timer lock. Throughout, it checks that no port takes a transfer while
 the logic behind it is in reset, and that an AHB write, an ingress header and a frame pulse offered in the first
-cycle after each reset are taken. Mode B and resets during a mux switch are not part of the sweep.
+cycle after each reset are taken. In release 1.2 mode B and resets during a mux switch are not part of the sweep.
+
+Release 1.3's testbench patch splits the sweep into two runs and extends it. Part a adds, in mode A, the fabric and
+core resets and the core and DFE resets of each FIFO together, started in every cycle of each pointer and flush
+transfer of that FIFO, and 116 episodes in which the second reset starts from 4 ns before to 10 ns after the first
+ends, so that one side sees a joint reset and the other does not. Part b repeats the windows in mode B and asserts
+each reset alone and all three together in every cycle from a close event to the first ``clk_core`` edge of the new
+source, in both switch directions. After each episode it also checks the mode bit of ``m_axis_tuser``,
+STATUS.APPLIED_MODE and CNT_MODE_SWITCH, and after every joint reset that STATUS shows no flush after the release.
+``make eco-reset-windows`` derives the 24 windows again from the patched RTL (1,017 reset starts). Run on release
+1.2's RTL, the extended sweep fails only the no-flush check, since release 1.2 flushes after a joint reset, which is
+the behaviour that release 1.3 changes. The own check ``make eco-fifo-reset`` runs each FIFO alone under
+overlapping resets of unequal length and resets around the other domain's release, with a scoreboard of every
+entry (review findings E1 and E2).
 
 Size
 ----

@@ -23,9 +23,14 @@ r12    release run, 1.1          sign-off     +45.4      0        +17.5    0 ** 
 r13    hold causes, 1.1 tree     tree         n/a        n/a      -20.3 †  n/a        n/a       n/a         n/a
 r14    1.2 flow, make signoff    sign-off     +57.0      0        +17.4    0 (33) **  0         49,943      8,327
 r15    release run, 1.2          sign-off     +57.0      0        +17.4    0 (33) **  0         49,943      8,327
+r16    ECO forms, working build  ECO layout   +31.3 ‡    n/a      +18.0 ‡  n/a        0 ‡‡      50,070      n/a
+r17    1.3 ECO, make signoff     sign-off     +57.0      0        +17.7    n/a        0         50,070      8,343
 ====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
 
 \* the synthesis tool's timing of the whole before any repair, with wires estimated by fan-out.
+‡ the ECO stage's own timing of the delivered form on its repair's wire estimate; the flow's timing of the same
+layout gives +50.1 ps. ‡‡ router markers of the delivered form; one dropped form left 39,192 (``r16_eco.rst``).
+
 \** no gcell edge is short of real tracks; the number in parentheses counts edges that use part of the 20% routing
 reserve.
 † worst hold endpoint at FF before any hold repair, on release 1.1's tree (placement wire estimates).
@@ -45,6 +50,8 @@ The records below give cause and fix for each run that changed the design or the
    r13_hold_causes
    r14_area
    r15_release
+   r16_eco
+   r17_release_1_3
 
 r08 is the whole sign-off run on commit 6c5ead6, which ended SIGNOFF PASS after the fixes of r06 and r07. Its
 figures are recorded in runs/signoff.csv.
