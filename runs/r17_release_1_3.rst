@@ -43,7 +43,7 @@ clk_core skew / insertion, A, SS   57.6 / 295.1 ps      57.8 / 295.2 ps      80 
 clk_core skew / insertion, B, SS   57.8 / 285.8 ps      57.9 / 285.9 ps      80 / 420 ps
 Clock-pin slew at TT               32.7 ps              32.7 ps              60 ps
 IR drop VDD / VSS                  0.84 / 0.76%         0.84 / 0.76%         3%
-Power, mode A                      45.74 mW             45.77 mW             70 mW
+Power, mode A / mode B             45.74 / 44.78 mW     45.77 / 44.80 mW     70 mW (mode A)
 Standard cell area                 8,326.7 um2          8,343.4 um2          8,670 um2
 Placed standard cells              49,943               50,070               about 50,000 (planned)
 Lines / branches covered           99.5 / 99.1%         99.5 / 99.1%         90%
@@ -76,5 +76,20 @@ could reach in release 1.2 and which the joint reset now makes unreachable.
 
 Wall times (s): synth 7, pnr-final 196, pnr-report 125, layout-checks 65, own-checks 26, own-checks-faults 30,
 handoff 128, signoff-run 1,391, eco-patch 36, eco-layout 58, eco-layout-checks 45, eco-layout-timing 23, eco-checks
-39, eco-handoff 115, eco-signoff-run 1,723. The ECO stage itself: read 11.1, connect 0.4, place 0.5, repair 13.7,
+39, eco-handoff 115, eco-signoff-run 1,723, eco-power-b 694; 78.6 minutes in all. The ECO stage itself: read 11.1, connect 0.4, place 0.5, repair 13.7,
 refill 0.4, route 4.8, fill 0.5, report 4.2, write 0.7.
+
+Release run (r18)
+-----------------
+
+``make eco-release`` (``signoff run signoff/dlur_eco1.toml --release``) then ran in the same checkout on the same
+layout, with the ``runs/signoff.csv`` that r17 wrote:
+
+::
+
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dlur-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The report gives release true. Nothing was pending: ``tb/pending`` is empty and there is no ``signoff/pending``. The
+run took 30 minutes.

@@ -25,6 +25,7 @@ r14    1.2 flow, make signoff    sign-off     +57.0      0        +17.4    0 (33
 r15    release run, 1.2          sign-off     +57.0      0        +17.4    0 (33) **  0         49,943      8,327
 r16    ECO forms, working build  ECO layout   +31.3 ‡    n/a      +18.0 ‡  n/a        0 ‡‡      50,070      n/a
 r17    1.3 ECO, make signoff     sign-off     +57.0      0        +17.7    n/a        0         50,070      8,343
+r18    release run, 1.3          sign-off     +57.0      0        +17.7    n/a        0         50,070      8,343
 ====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
 
 \* the synthesis tool's timing of the whole before any repair, with wires estimated by fan-out.

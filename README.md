@@ -8,12 +8,67 @@ implemented flat in ASAP7 at 1105.92 MHz (mode A), 737.28 MHz (mode B) and 100 M
 
 ![Floorplan of the routed block](doc/figures/layout.png)
 
-The routed block of release 1.2 (r14, commit `8e22f6b`), 254.34 x 169.56 um: the ten 256x128 grid macros along the north edge in
+The routed block of release 1.2 (r14, commit `8e22f6b`), which release 1.3 keeps but for its patch, 254.34 x
+169.56 um: the ten 256x128 grid macros along the north edge in
 five face-to-face pairs (NR 0 to 6, LTE 0 to 2, light grey), the four two-clock macros of the ingress FIFO at the
 west end (orange), and the standard cells coloured by unit in the order of the data flow: ingress and registers
 (green), expander, writer and bank channels (blue), merger (purple), prefetch FIFO, output and timer (ochre), uplink
 registers (red-orange), and synthesized logic and buffers that no unit name marks (grey). The pale red lines are the
 M8 and M9 power straps. Signal wiring is not drawn.
+
+## Release 1.3
+
+Release 1.3 fixes review finding C1 as a functional ECO on release 1.2's routed database. In release 1.2 a reset
+left the four flush handshakes' state unless idle, so a four-state netlist run from all unknowns kept 12 of 15
+control outputs unknown after the power-up reset, and the chip had to start eight flops known. Each side of a
+handshake now sees the other domain's reset through a new two-flop synchroniser. When both domains are in reset,
+both sides go idle with their pointers cleared and no flush follows, and a side that sees the other's reset keeps
+its port closed and its pointer cleared like a flush request (review findings E1 to E5 in
+`doc/design_review.rst`). A reset of one domain alone still never cuts a flush under way. The change adds twelve
+flops, and every register of the handshakes is known after the power-up reset.
+
+Release 1.2's RTL, testbench, constraints and layout scripts are unchanged, and `make` still builds release 1.2's
+routed database: the final DEF of r17's clean checkout equals r14's byte for byte. `eco/` holds the RTL change and
+the testbench change as patches that make applies to a copy under `build/eco1/source/`. The ECO synthesises that copy with release 1.2's
+operator choices, computes the patch onto the routed netlist (`eco/netlist_patch.py`), and applies it in one
+scripted stage (`eco/layout.tcl`): new cells placed with every other cell locked, each new flop hung on the nearest
+leaf of its domain's tree, only the patch's nets repaired, incremental routing, fill and GDS. Release 1.2 has no
+spare cells, so the patch uses new cells; a metal-only form would have needed at least twelve spare flops and about
+430 spare gates placed beside the FIFOs, the parser, the merger and the output controller. The sign-off
+configuration `signoff/dlur_eco1.toml` has the same limits, the resynthesised copy as `files.synth`, and a
+`[frozen]` table that keeps ports, pins, pin order, outline, placement and clock tree of release 1.2's routed
+database, except the twelve new flops and the swept gates. How the patch was found is in `runs/r16_eco.rst`.
+
+![Routed block of release 1.3 with the patch's cells framed](doc/figures/layout_release_1_3.png)
+
+| Figure | Release 1.2 (r14) | Release 1.3 (r17) | Target of release 1.3 |
+|---|---|---|---|
+| Control outputs known after the power-up reset, netlist from all unknowns | 3 of 15 (12 unknown) | 15 of 15, no flop started known | 15 of 15 |
+| Sign-off run | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed, frozen among them | SIGNOFF PASS with frozen |
+| Cells added / removed / moved, nets routed again (frozen check) | | 497 / 370 / 0, 2,039 | at most 580 / 445 / 0, 2,330 (goals) |
+| Setup at SS, mode A / mode B | +57.0 / +153.1 ps | +57.0 / +112.7 ps | at least +30 / +80 ps |
+| Hold at FF / SS | +17.4 / +45.3 ps | +17.7 / +45.3 ps | >= 0 |
+| clk_core skew / insertion, mode A and B, SS | 57.6-57.8 / 285.8-295.1 ps | 57.8-57.9 / 285.9-295.2 ps | 80 / 420 ps |
+| Power, mode A / mode B | 45.74 / 44.78 mW | 45.77 / 44.80 mW | at most 70 mW (mode A) |
+| Standard cell area | 8,326.7 um2 | 8,343.4 um2 | at most 8,670 um2 (goal) |
+| IR drop VDD / VSS | 0.84 / 0.76% | 0.84 / 0.76% | 3% |
+| Mutants caught, coverage | 27/30, 19/20; 99.5 / 99.1% | 28/30, 18/20; 99.5 / 99.1% | 85%, 70%; 90% |
+
+The figures come from one whole `make signoff` from a clean checkout of commit `16c93b3` with an empty build
+folder (r17 in `runs/runs.rst`, record `runs/r17_release_1_3.rst`). It built release 1.2 (SIGNOFF PASS, 28 passed,
+final DEF equal to r14's) and then the ECO, whose run `signoff/dlur_eco1.toml` ended **SIGNOFF PASS** (29 passed,
+frozen and equivalence among them, all eight goals met) and wrote its figures to `runs/signoff.csv` under
+`dlur-eco1`. The own checks, layout checks and hand-off views of both releases passed in the same call, every
+planted fault was caught, and the LEF abstract equals release 1.1's listing. Mode B's power comes from the power
+check alone on the same layout (`make eco-power-b`). The release bars, `make eco-release` on the same layout
+(r18), ended **SIGNOFF PASS** (30 checks passed, record 19 of 19 and goals 8 of 8 among them) with release true
+and nothing pending: `tb/pending` is empty and there is no `signoff/pending`.
+Mode B's setup margin fell by 40 ps because its worst path now runs through the patch into the output
+controller. The control mutant draw of the patched copy keeps one survivor more than release 1.2's (the parser's
+stop term in `push_valid`, masked inside the ingress FIFO).
+
+Release 1.2 is commit `2e93ff3`. The repository's `make` still builds its routed database, byte for byte as r14
+(shown by r17), since the ECO only reads it.
 
 ## Release 1.2
 
@@ -94,6 +149,7 @@ exactly). `doc/integration.rst` gives what the chip needs to use them.
 
 ## Targets and measured results
 
+Release 1.3 keeps every figure of release 1.2 below but those in its own table above, which come from r17.
 Figures of release 1.2 come from the whole sign-off run of r14 (commit `8e22f6b`) and from the own checks and
 layout checks of the same `make signoff` call, those of release 1.1 from r11 (commit `c997081`) and those of
 release 1.0 from r09 (commit `c0312aa`), unless the row says otherwise. Where releases agree, one figure is given.
@@ -114,8 +170,8 @@ Timing, power and IR drop that involve the SRAMs rest on their typical-only view
 | Insertion delay | <= 350 ps, 420 ps for clk_core | clk_core 262.8, clk_dfe 177.4, clk_fab 112.0 ps | clk_core 298.0, clk_dfe 168.2, clk_fab 117.2 ps | clk_core 295.1, clk_dfe 171.9, clk_fab 116.1 ps | own clock check, SS | met |
 | Clock-pin slew at TT | <= 60 ps | 36.1 ps | 35.5 ps | 32.7 ps | sign-off clocks | met |
 | Mux switch A to B and B to A under traffic | no clk_core phase under 452 ps, no RE lost or repeated | 452 ps, RTL and netlist | 452 ps, RTL and netlist | 452 ps, RTL and netlist | own check | met |
-| Control outputs known after reset (four states) | none unknown | 15 of 15 on RTL; on the netlist with the eight flush state flops started at 0 and at 1 | same | same | own checks | met on RTL; netlist with a listed start (see open points) |
-| Resets in every cycle of a transfer between clocks | no transfer lost or repeated, no port open in reset | 343 starts pass | 343 starts pass | 343 starts pass; windows derived again from the RTL | bench, reset sweep | met |
+| Control outputs known after reset (four states) | none unknown | 15 of 15 on RTL; on the netlist with the eight flush state flops started at 0 and at 1 | same | same; release 1.3: 15 of 15 on its synthesised and final netlists with no flop started known (r17) | own checks | met in release 1.3 |
+| Resets in every cycle of a transfer between clocks | no transfer lost or repeated, no port open in reset | 343 starts pass | 343 starts pass | 343 starts pass; windows derived again from the RTL; release 1.3: 1,017 starts in modes A and B, joint resets and resets during mux switches (r17) | bench, reset sweep | met |
 | SLVT share | <= 28% of cells | 4.7% | 3.8% | 4.8% | own check | met |
 | Outline and starting utilization | 3:2 at 52%, die at most 45,352 um2 | 260.82 x 173.88 um (45,351 um2), 52.2% | 254.34 x 169.56 um (43,126 um2), 52.4% | as release 1.1, pins and straps compared | floorplan, own check, sign-off goals | met |
 | Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off routing | met |
@@ -150,11 +206,16 @@ Timing, power and IR drop that involve the SRAMs rest on their typical-only view
 - The block's IR drop (0.84% on VDD) counts from the bumps, so a chip budget of 3% per rail leaves 2.16% on VDD
   for the levels above, and a mirrored instance needs the bump pattern mirrored as well (`doc/integration.rst`).
   Release 1.1's die is smaller than release 1.0's, so its pin and bump positions differ.
-- A reset leaves the flush handshakes' state as it is unless the handshake is idle (review finding C1). A
-  four-state netlist run from all unknowns therefore keeps control outputs unknown, though each of the 16 start
-  states of a handshake pair ends known. The netlist check starts these eight flops at 0 and at 1, and the chip's
-  four-state simulations must start them known. No RTL fix was made: a fixed reset state clears a pointer before
-  the other side has stopped, and a reset of both sides needs a core-to-DFE reset synchroniser.
+- Release 1.2 leaves the flush handshakes' state through a reset unless idle (review finding C1), so its netlist
+  from all unknowns needs the eight state flops started known; release 1.3 fixes this. `make eco-reset-x-netlist-fault`
+  runs the release 1.3 check on release 1.2's final netlist and sees it fail (12 of 15 outputs unknown).
+- Release 1.3's twelve new flops are not on the scan chains, so scan does not test them. The chains, their ports
+  and lengths are those of release 1.2.
+- The ECO's patch is found by matching nets over random patterns, which cannot see a condition that the patterns
+  never make true. Three forms of the patch failed the sign-off equivalence check before the delivered one
+  (`runs/r16_eco.rst`); the sign-off equivalence check is what shows the delivered patch right.
+- The ECO's size targets were set from each form's patch by one rule; the delivered form's were entered after its
+  first layout (the specification's Release 1.3 ECO gives all of them).
 - Mutant survivors of the release 1.1 draw, drawn again the same in release 1.2 (same RTL): the timer's frame wrap
   (no bench run reaches 10 ms; the own timer wrap check catches it in about 2 s), the merger idle term and the
   prefetch flush reset term (shown equivalent by ABC on release 1.1 too, where the equivalence checker gave no
@@ -165,7 +226,10 @@ Timing, power and IR drop that involve the SRAMs rest on their typical-only view
   configuration acknowledge synchroniser by one stage, and the check then fails on the configuration window. Two
   windows (the flushes from the DFE side) sweep one or two cycles past the acknowledge, which only adds starts. The
   windows are derived in mode A at the clock phases that the sweep visits, so a deeper destination synchroniser
-  that the 2 ns fabric sampling hides there is not caught. Mode B and resets during a mux switch are not swept.
+  that the 2 ns fabric sampling hides there is not caught. Release 1.2's sweep covers neither mode B nor resets
+  during a mux switch; release 1.3's testbench patch adds both, and joint resets (`make eco-reset-windows`). The
+  fabric side of the ingress FIFO shows at no port or register whether it flushed after a joint reset, so the
+  no-flush check covers the core and DFE sides only.
 - Global routing leaves a few gcell edges in the 20% routing reserve, though none is short of real tracks.
 - The outline and pins of release 1.2 are checked by the project's comparison of the hand-off LEF abstract with
   release 1.1's listing. The sign-off command's own frozen check was not used, since it needs release 1.1's layout
@@ -186,7 +250,10 @@ Timing, power and IR drop that involve the SRAMs rest on their typical-only view
 | `make layout-checks` | clock skew, insertion and levels per mode and corner, and the chains traced through the final layout |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty and stand-alone constraints of each mode and corner, pin order and scan chains into `build/handoff/`, each read back, and the LEF abstract compared with release 1.1's outline and pins |
 | `make signoff` | all of the above, the layout checks, the planted faults and the whole sign-off run, step by step with wall times |
-| `make release` | the release run of the sign-off command on the layout that `make signoff` built |
+| `make release` | the release run of the sign-off command on release 1.3's layout that `make signoff` built |
+| `make eco-patch eco-layout` | release 1.3: the patched copy, its synthesis, the patch and the ECO stage into `build/eco1/` |
+| `make eco-checks eco-layout-checks eco-handoff` | release 1.3's own checks (outputs known from all unknowns, reset windows, FIFO resets and the release 1.2 checks), layout checks and hand-off views |
+| `make eco-signoff-run eco-power-b` | release 1.3's whole sign-off run and its mode B power run |
 | `signoff run signoff/dlur_mode_b_power.toml --only power --out build/signoff/power_mode_b` | the power check on mode B traffic, on the layout that `make signoff` built |
 | `make run-excerpts` | excerpts of the last sign-off run for its run record |
 
