@@ -1,74 +1,3 @@
-
-Release 1.3 ECO
----------------
-
-Release 1.3 changes the RTL once more, for the flush handshakes' state after a reset (see Resets). It is made as an
-ECO on release 1.2's routed database, the way a late fix lands on a block whose layout is done. Release 1.2's RTL,
-testbench, constraints and layout scripts stay as they are, so make still builds release 1.2's routed database.
-``eco/`` holds the change as two patches, one of the RTL and one of the testbench and its run list, which make
-applies to a copy under the build folder. The ECO's synthesis, testbench runs, coverage, mutants and equivalence
-read that copy.
-
-The copy is synthesised with the release's script, which builds the operators (sums, products and comparisons) as
-release 1.2's synthesis did, from the choices that it reported (104 of 105 operators). Without that, synthesis
-restructured logic far from the change (4,868 endpoints differed in structure, and the merger's products came out
-in another form). Even so the structure differs in places, so the patch is not taken from a
-comparison of the two netlists' structure. ``eco/netlist_patch.py`` matches nets by value instead: every net of the
-new netlist and of release 1.2's routed netlist gets a value over 16,384 random patterns of the registers, macro
-outputs and ports, whose names synthesis keeps. Nets with equal values are taken as equal, and a nearly constant net
-is matched only by structure. An endpoint (a register, clock gate or macro input, or an output port) whose value
-changed is rebuilt. Where the routed logic of such an endpoint has the new netlist's structure, its gates are kept
-and only the input pins that read a changed value are moved onto new logic. The tree builder copied the register
-groups' clock gates, and a copy reads its original's enable, so each register's gates, walked from its clock pin,
-are compared too, and a copy whose enable changed takes the new one. The patched netlist is simulated on the same
-patterns and must equal the new netlist at every endpoint and gate before the layout is touched, and the sign-off
-equivalence check proves it afterwards.
-
-Every change of the sources reads the new registers, so a net of the new netlist that depends on one of them has
-changed whatever the patterns show, and no net of the layout can stand for it. Such nets and the endpoints that read
-them are always rebuilt, and a net of the layout is taken for one of the new netlist first by structure and only
-then by value. The endpoints that change are the pointers, Gray registers and space flags of both FIFOs, the state
-and pending flops of the four handshakes, the write and read enables and clock gate enables of both FIFOs, the
-section parser's ready, push and drop registers, the expander's half gates, the merger's word, bank and queue
-registers, which stall on the prefetch FIFO's port, and the output controller's data, tag, beat counter and half
-registers (277 in all). 220 enable pins of copies of the changed clock gates follow them. The ECO stage adds the new
-cells, sweeps the cells that no longer drive anything, places the new cells with every other cell locked, hangs
-each new register on the leaf net of its domain's tree nearest it, repairs only the patch's nets, and routes
-incrementally.
-
-The patch's own figures give the estimate of the layout's: the new cells of the patch and at most 40 repair buffers
-for cells added, the swept cells for cells removed, and the nets that gain or lose a pin with the repair and clock
-leaf nets for nets routed again, each with about 20% margin. Fill cells displaced by the new cells and new fill are
-not counted, as the sign-off frozen check counts neither.
-
-====================================== ======= ======= ======= ====================== ======================
-Patch                                  Cells   Swept   Nets    Layout (added,         Result
-                                                               removed, rerouted)
-====================================== ======= ======= ======= ====================== ======================
-First candidate, before the review     125     79      1,077   152, 79, 1,189         replaced (E1, E2)
-Reviewed change, own synthesis         232     151     1,517   263, 151, 1,403        equivalence failed
-With the release's operator choices    249     176     1,311   283, 176, 1,176        equivalence failed
-Stronger patterns, no adder entered    315     240     1,525   382, 240, 1,351        equivalence failed
-Nets that read new registers rebuilt   444     371     1,888   500, 370, 1,573        delivered
-====================================== ======= ======= ======= ====================== ======================
-
-The earlier forms matched nets by value alone. Values over random patterns miss conditions that hold rarely, and
-the sign-off equivalence check found registers whose next state differed: 2,523 behind the gate copies that the
-second form left out, 2,522 from a full adder that the walk entered through one of its two outputs, and 1,709 in
-the third and fourth forms, where the merger's stall on the prefetch FIFO's new reset term (a condition over six
-registers) and the pointer carry under a closed port looked unchanged. A gate-level run of the mux switch failed on
-the second and third layouts as well. The delivered form's targets, from its patch by the rule above and entered
-after its first layout, are at most 580 cells added, at most 445 removed and at most 2,330 nets routed again. The
-earlier forms' targets were 330, 160 and 1,900, then 350, 210 and 1,650, and then 420, 290 and 1,890. The two
-section parser registers of the third and fourth forms' failures (``full_block``, ``event_truncated``) are built
-from the new netlist's structure alone.
-
-Release 1.2 has no spare cells, so the patch uses new cells and changes the base layers. A metal-only form of the
-same fix would have needed spares placed in release 1.2 beside the handshakes, the section parser, the merger and
-the output controller: at least 12 spare flops, three in each of the four handshakes' clocks, and about 430 spare
-gates of the patch's kinds (mostly inverters, AO21, AO32 and AND2 to AND3), or a hand-made patch in fewer generic
-gates. The 12 new flops are not
-on the scan chains, which keep their ports, order and lengths, so scan does not test them.
 Tubingenite-DLUR specification
 ==============================
 
@@ -941,3 +870,74 @@ gating). The change adds clock gates and takes the hold multiplexers out of the 
 function at the ports. The testbench stays as it was for release 1.0. Without the hold multiplexers the synthesized
 cell area falls from 7,542 to 6,460 um2, so the floorplan rule (52% starting utilization, 3:2) gives a smaller die
 of 254.34 x 169.56 um, which stays inside the locked die area of 45,352 um2.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 changes the RTL once more, for the flush handshakes' state after a reset (see Resets). It is made as an
+ECO on release 1.2's routed database, the way a late fix lands on a block whose layout is done. Release 1.2's RTL,
+testbench, constraints and layout scripts stay as they are, so make still builds release 1.2's routed database.
+``eco/`` holds the change as two patches, one of the RTL and one of the testbench and its run list, which make
+applies to a copy under the build folder. The ECO's synthesis, testbench runs, coverage, mutants and equivalence
+read that copy.
+
+The copy is synthesised with the release's script, which builds the operators (sums, products and comparisons) as
+release 1.2's synthesis did, from the choices that it reported (104 of 105 operators). Without that, synthesis
+restructured logic far from the change (4,868 endpoints differed in structure, and the merger's products came out
+in another form). Even so the structure differs in places, so the patch is not taken from a
+comparison of the two netlists' structure. ``eco/netlist_patch.py`` matches nets by value instead: every net of the
+new netlist and of release 1.2's routed netlist gets a value over 16,384 random patterns of the registers, macro
+outputs and ports, whose names synthesis keeps. Nets with equal values are taken as equal, and a nearly constant net
+is matched only by structure. An endpoint (a register, clock gate or macro input, or an output port) whose value
+changed is rebuilt. Where the routed logic of such an endpoint has the new netlist's structure, its gates are kept
+and only the input pins that read a changed value are moved onto new logic. The tree builder copied the register
+groups' clock gates, and a copy reads its original's enable, so each register's gates, walked from its clock pin,
+are compared too, and a copy whose enable changed takes the new one. The patched netlist is simulated on the same
+patterns and must equal the new netlist at every endpoint and gate before the layout is touched, and the sign-off
+equivalence check proves it afterwards.
+
+Every change of the sources reads the new registers, so a net of the new netlist that depends on one of them has
+changed whatever the patterns show, and no net of the layout can stand for it. Such nets and the endpoints that read
+them are always rebuilt, and a net of the layout is taken for one of the new netlist first by structure and only
+then by value. The endpoints that change are the pointers, Gray registers and space flags of both FIFOs, the state
+and pending flops of the four handshakes, the write and read enables and clock gate enables of both FIFOs, the
+section parser's ready, push and drop registers, the expander's half gates, the merger's word, bank and queue
+registers, which stall on the prefetch FIFO's port, and the output controller's data, tag, beat counter and half
+registers (277 in all). 220 enable pins of copies of the changed clock gates follow them. The ECO stage adds the new
+cells, sweeps the cells that no longer drive anything, places the new cells with every other cell locked, hangs
+each new register on the leaf net of its domain's tree nearest it, repairs only the patch's nets, and routes
+incrementally.
+
+The patch's own figures give the estimate of the layout's: the new cells of the patch and at most 40 repair buffers
+for cells added, the swept cells for cells removed, and the nets that gain or lose a pin with the repair and clock
+leaf nets for nets routed again, each with about 20% margin. Fill cells displaced by the new cells and new fill are
+not counted, as the sign-off frozen check counts neither.
+
+====================================== ======= ======= ======= ====================== ======================
+Patch                                  Cells   Swept   Nets    Layout (added,         Result
+                                                               removed, rerouted)
+====================================== ======= ======= ======= ====================== ======================
+First candidate, before the review     125     79      1,077   152, 79, 1,189         replaced (E1, E2)
+Reviewed change, own synthesis         232     151     1,517   263, 151, 1,403        equivalence failed
+With the release's operator choices    249     176     1,311   283, 176, 1,176        equivalence failed
+Stronger patterns, no adder entered    315     240     1,525   382, 240, 1,351        equivalence failed
+Nets that read new registers rebuilt   444     371     1,888   500, 370, 1,573        delivered
+====================================== ======= ======= ======= ====================== ======================
+
+The earlier forms matched nets by value alone. Values over random patterns miss conditions that hold rarely, and
+the sign-off equivalence check found registers whose next state differed: 2,523 behind the gate copies that the
+second form left out, 2,522 from a full adder that the walk entered through one of its two outputs, and 1,709 in
+the third and fourth forms, where the merger's stall on the prefetch FIFO's new reset term (a condition over six
+registers) and the pointer carry under a closed port looked unchanged. A gate-level run of the mux switch failed on
+the second and third layouts as well. The delivered form's targets, from its patch by the rule above and entered
+after its first layout, are at most 580 cells added, at most 445 removed and at most 2,330 nets routed again. The
+earlier forms' targets were 330, 160 and 1,900, then 350, 210 and 1,650, and then 420, 290 and 1,890. The two
+section parser registers of the third and fourth forms' failures (``full_block``, ``event_truncated``) are built
+from the new netlist's structure alone.
+
+Release 1.2 has no spare cells, so the patch uses new cells and changes the base layers. A metal-only form of the
+same fix would have needed spares placed in release 1.2 beside the handshakes, the section parser, the merger and
+the output controller: at least 12 spare flops, three in each of the four handshakes' clocks, and about 430 spare
+gates of the patch's kinds (mostly inverters, AO21, AO32 and AND2 to AND3), or a hand-made patch in fewer generic
+gates. The 12 new flops are not
+on the scan chains, which keep their ports, order and lengths, so scan does not test them.
