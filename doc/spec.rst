@@ -939,5 +939,5 @@ Release 1.2 has no spare cells, so the patch uses new cells and changes the base
 same fix would have needed spares placed in release 1.2 beside the handshakes, the section parser, the merger and
 the output controller: at least 12 spare flops, three in each of the four handshakes' clocks, and about 430 spare
 gates of the patch's kinds (mostly inverters, AO21, AO32 and AND2 to AND3), or a hand-made patch in fewer generic
-gates. The 12 new flops are not
-on the scan chains, which keep their ports, order and lengths, so scan does not test them.
+gates. The 12 new flops are not on the scan chains, which keep their ports, order and lengths, so scan does not
+test them.
