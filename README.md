@@ -209,6 +209,11 @@ Timing, power and IR drop that involve the SRAMs rest on their typical-only view
 - Release 1.2 leaves the flush handshakes' state through a reset unless idle (review finding C1), so its netlist
   from all unknowns needs the eight state flops started known; release 1.3 fixes this. `make eco-reset-x-netlist-fault`
   runs the release 1.3 check on release 1.2's final netlist and sees it fail (12 of 15 outputs unknown).
+- Release 1.3's mode B setup margin is +112.7 ps against release 1.2's +153.1 ps: the worst mode B path now runs
+  from the prefetch FIFO's read pointer through the patch into the output controller's symbol register.
+- The control mutant draw of release 1.3 keeps the parser's `!fifo_stopped` term of `push_valid` stuck at 1 as a
+  survivor. The ingress FIFO gates its writes with the same stop, so no port shows it; this is reasoned, not proved.
+- CI runs release 1.2's checks as before; the ECO's configuration runs only in `make signoff` and `make release`.
 - Release 1.3's twelve new flops are not on the scan chains, so scan does not test them. The chains, their ports
   and lengths are those of release 1.2.
 - The ECO's patch is found by matching nets over random patterns, which cannot see a condition that the patterns
