@@ -5,7 +5,6 @@ include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/dlur.toml
@@ -18,7 +17,7 @@ help:
 	@echo "make synth       synthesis of dlur"
 	@echo "make pnr-place   floorplan, power grid, scan, placement"
 	@echo "make signoff     every level to GDS, the hand-off views, the own checks and the whole sign-off run"
-	@echo "make release     the release bars on the ECO's layout (release 1.3)"
+	@echo "make release     the release bars on the layout of make signoff"
 
 # model and check tests
 model-test:
@@ -45,10 +44,7 @@ power-sources: $(PNR_BUILD)/final.def flow/bump_sources.py
 # whole rebuild and sign-off, timed by step
 # The sign-off run rewrites runs/signoff.csv.
 SIGNOFF_STEPS ?= synth pnr-final pnr-report power-sources layout-checks own-checks own-checks-faults handoff \
-	layout-picture signoff-run $(ECO_STEPS)
-# release 1.3: the ECO on the routed database above, its checks, views and sign-off runs
-ECO_STEPS ?= eco-patch eco-layout eco-layout-checks eco-layout-timing eco-checks eco-handoff eco-picture \
-	eco-signoff-run eco-power-b
+	layout-picture signoff-run
 SIGNOFF_ARGS ?= --record
 STEP_TIMES ?= build/step_times.txt
 signoff:
@@ -71,9 +67,9 @@ run-excerpts:
 		--account $(PNR_BUILD)/cell_account.txt --stage-times $(PNR_BUILD)/stage_times.txt --step-times $(STEP_TIMES) \
 		--out $(RUN_EXCERPTS)
 
-# release run of release 1.3 on the ECO's layout of make signoff
-release: $(filter-out signoff-run eco-signoff-run eco-power-b,$(SIGNOFF_STEPS))
-	$(SIGNOFF) run signoff/dlur_eco1.toml --release --out build/signoff/release
+# release run on the layout of make signoff
+release: $(filter-out signoff-run,$(SIGNOFF_STEPS))
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out build/signoff/release
 
 # README floorplan picture
 layout-picture: $(PNR_BUILD)/final.def flow/floorplan_picture.py

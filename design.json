@@ -95,7 +95,8 @@
    "+test=errors",
    "+test=ahb_uplink",
    "+test=long_frame",
-   "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5"
+   "+test=reset_sweep +sweep=a +verilator+rand+reset+2 +verilator+seed+5",
+   "+test=reset_sweep +sweep=b +verilator+rand+reset+2 +verilator+seed+7"
   ]
  },
  "spec": "doc/spec.rst",

@@ -14,7 +14,8 @@ CHECK_RTL ?= rtl
 # frames of the gate-level mux switch run, cut by an early frame pulse after the next frame's first close
 MUX_FRAME_CYCLES ?= 36000
 
-OWN_CHECKS := scan reset-x reset-x-netlist mux-rtl mux-netlist timer-wrap slvt utilization uplink reset-windows
+OWN_CHECKS := scan reset-x reset-x-netlist mux-rtl mux-netlist timer-wrap slvt utilization uplink reset-windows \
+	fifo-reset
 
 .PHONY: own-checks own-checks-faults $(addprefix own-check-,$(OWN_CHECKS))
 
@@ -64,8 +65,7 @@ own-check-utilization:
 own-check-uplink:
 	@$(CHECK_PYTHON) checks/targets.py uplink --netlist $(CHECK_NETLIST)
 
-.PHONY: own-check-fifo-reset
-
+# flush handshakes of both two-clock FIFOs under overlapping resets
 own-check-fifo-reset:
 	@$(CHECK_PYTHON) checks/fifo_reset.py --rtl $(CHECK_RTL) --simulator "$(SIM_CHECK)" --work $(CHECK_BUILD)/fifo_reset
 
@@ -115,6 +115,7 @@ own-checks-faults:
 	@$(call expect_fail,$(fault_uplink),uplink)
 	@$(call expect_fail,$(fault_missing),missing_netlist)
 	@$(CHECK_MAKE) reset-windows-fault
+	@$(CHECK_MAKE) fifo-reset-fault
 	@echo "own checks: every planted fault caught"
 
 # reset sweep windows derived again from the RTL's handshakes and pointers and compared with the testbench's
@@ -126,7 +127,7 @@ RESET_WINDOWS_BUILD ?= $(CHECK_BUILD)/reset_windows
 own-check-reset-windows: reset-windows
 
 reset-windows:
-	@$(CHECK_PYTHON) checks/reset_windows.py --rtl $(RESET_WINDOWS_RTL) --kit-models $(CHECK_CELL_MODELS) \
+	@$(CHECK_PYTHON) checks/reset_windows.py --rtl $(RESET_WINDOWS_RTL) --joint --kit-models $(CHECK_CELL_MODELS) \
 		--simulator "$(SIM_CHECK)" --work $(RESET_WINDOWS_BUILD)
 
 # the configuration acknowledge synchroniser one stage deeper must move the configuration window
@@ -141,4 +142,31 @@ reset-windows-fault:
 	else \
 		cat $(FAULTS)/reset_windows.log; echo "NOT CAUGHT reset_windows: no mismatch of the configuration window"; \
 		exit 1; \
+	fi
+
+# The handshake without the remote reset in clear and stopped must fail both ways: pushes taken while the core is
+# in reset, and stale entries read after a joint reset decided too late.
+FIFO_FAULT := $(FAULTS)/fifo_reset
+
+.PHONY: fifo-reset-fault
+
+fifo-reset-fault:
+	@rm -rf $(FIFO_FAULT)
+	@mkdir -p $(FIFO_FAULT)
+	@cp -r $(CHECK_RTL) $(FIFO_FAULT)/rtl
+	@sed -i -e '/a remote reset closes the port/,/stale joint reset clears/d' \
+		-e '/^  assign \(clear\|stopped\) = /s/ || remote_reset_synced//' $(FIFO_FAULT)/rtl/flush_handshake.sv
+	@if grep -q '^  assign \(clear\|stopped\) = .*remote_reset_synced' $(FIFO_FAULT)/rtl/flush_handshake.sv \
+		|| cmp -s $(CHECK_RTL)/flush_handshake.sv $(FIFO_FAULT)/rtl/flush_handshake.sv; then \
+		echo "NOT CAUGHT fifo_reset: the fault could not be made in $(FIFO_FAULT)/rtl/flush_handshake.sv"; exit 1; \
+	fi
+	@if $(CHECK_PYTHON) checks/fifo_reset.py --rtl $(FIFO_FAULT)/rtl --simulator "$(SIM_CHECK)" \
+		--work $(FIFO_FAULT)/work > $(FIFO_FAULT)/fifo_reset.log 2>&1; then \
+		cat $(FIFO_FAULT)/fifo_reset.log; echo "NOT CAUGHT fifo_reset"; exit 1; \
+	elif grep -q '^ERROR WINDOW .*push accepted .* after the read domain' $(FIFO_FAULT)/fifo_reset.log \
+		&& grep -q '^ERROR SCOREBOARD ' $(FIFO_FAULT)/fifo_reset.log; then \
+		grep -E '^FAIL ' $(FIFO_FAULT)/fifo_reset.log; echo "caught fifo_reset"; \
+	else \
+		cat $(FIFO_FAULT)/fifo_reset.log; \
+		echo "NOT CAUGHT fifo_reset: no push in a read reset or no stale entry reported"; exit 1; \
 	fi

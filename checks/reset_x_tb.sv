@@ -111,11 +111,6 @@ module reset_x_tb;
   // each output is watched from its domain's settle time after the release to the end of the run
   localparam int OUTPUTS = 15;
   localparam realtime SETTLE = 64.0;
-  localparam realtime FORCE_TIME = 50.0;
-
-`ifdef RESET_X_FORCE
-  `include "reset_x_force.svh"
-`endif
 
   string output_name [OUTPUTS] = '{"s_axis_tready", "ahb_hreadyout", "ahb_hresp", "m_axis_tvalid",
                                    "m_axis_tlast", "dfe_sym_req", "ul_out_valid", "m_axis_tuser[0]",
@@ -171,15 +166,7 @@ module reset_x_tb;
     $timeformat(-9, 1, " ns", 0);
 
     // chip reset, then the domains' settle time
-`ifdef RESET_X_FORCE
-    // the listed registers start from a known value, and the reset must do the rest alone
-    force_sources();
-    #(FORCE_TIME);
-    release_sources();
-    #(100 - FORCE_TIME);
-`else
     #100;
-`endif
     @(negedge clk_fab);
     rst_fab_n = 1'b1;
     #0.3;

@@ -138,13 +138,13 @@ plusargs.
        acknowledge synchronisers. The RTL run hides it, because an unknown case condition takes the reset branch
        there.
      - low
-     - Release 1.3 (ECO): each side sees the other domain's reset through a new two-flop synchroniser. In a joint
-       reset both sides go idle with their pointers cleared and no flush follows, so after the power-up reset
-       every handshake register is known. A reset of one domain alone is unchanged (S2). Release 1.2 needed the
-       eight state flops started known in the chip's four-state simulations.
-     - ``make eco-reset-x-netlist``: the ECO's synthesised and final netlists from all unknowns, no flop started
-       known, every control output known. ``make eco-reset-x-netlist-fault``: release 1.2's final netlist fails
-       the same check. The reset sweep's STATUS check after joint resets (no flush after the release)
+     - Release 1.3: each side sees the other domain's reset through a two-flop synchroniser. In a joint reset
+       both sides go idle with their pointers cleared and no flush follows, so after the power-up reset every
+       handshake register is known. A reset of one domain alone is unchanged (S2). Releases 1.0 to 1.2 needed
+       the eight state flops started known in the chip's four-state simulations.
+     - ``make own-check-reset-x-netlist``: the final netlist from all unknowns, no flop started known, every
+       control output known (release 1.2's final netlist failed it with 3 of 15 known). The STATUS check after joint
+       resets (no flush after the release) in ``+test=reset_sweep +sweep=a`` and ``+sweep=b``
    * - C2
      - A reset asserted in any cycle of a transfer between clocks: the configuration, counter and timer-event
        handshakes, the ingress and prefetch pointer transfers and each FIFO's flush requested from either side,
@@ -268,9 +268,9 @@ plusargs.
      - high
      - A side that sees the other side's reset keeps its port stopped and its pointer cleared, like a flush
        request (``remote_reset_synced`` in ``stopped`` and ``clear``).
-     - ``make eco-fifo-reset``: both FIFOs alone under overlapping resets with unequal lengths, no push or pop
-       while the other domain is in reset, scoreboard of every entry. ``make eco-fifo-reset-fault`` runs the
-       first candidate, which fails
+     - ``make own-check-fifo-reset``: both FIFOs alone under overlapping resets with unequal lengths, no push or
+       pop while the other domain is in reset, scoreboard of every entry. ``make fifo-reset-fault`` runs the
+       first candidate (no remote reset in ``stopped`` and ``clear``), which must fail
    * - E2
      - A reset of one domain started within the synchroniser's latency after the other domain's release took the
        joint path from the stale copy of the other reset and cleared its write pointer in one edge under a
@@ -278,23 +278,24 @@ plusargs.
      - high
      - Fixed by the change of E1: the running side sees the new reset and stops and clears before it could use
        the pointer.
-     - ``make eco-fifo-reset`` (resets of one domain in every cycle from four before to four after the other's
-       release) and the reset sweep's offset episodes
+     - ``make own-check-fifo-reset`` (resets of one domain in every cycle from four before to four after the
+       other's release) and the offset episodes of ``+test=reset_sweep +sweep=a``
    * - E3
      - With ``clk_b`` held low during the power-up reset, the mux cannot leave ``clk_b`` and ``clk_core`` may not
        start, so the core side's registers stay unknown.
      - medium
      - The interface already requires every clock, ``clk_b`` included, to run during a chip reset. The
        specification's Resets section now says so for the power-up reset.
-     - ``make eco-reset-x-netlist`` (every clock running, as required)
+     - ``make own-check-reset-x-netlist`` (every clock running, as required)
    * - E4
      - The joint reset chain counted two cycles per synchroniser, where a two-flop synchroniser can take three.
      - low
      - Corrected to 30.4 ns. Twice the chain is 60.8 ns, inside the 64 ns minimum.
-     - ``make eco-reset-x-netlist`` and the reset sweep at 64 ns
+     - ``make own-check-reset-x-netlist`` and both reset sweep runs at 64 ns
    * - E5
      - The crossing table called the new synchronisers reset synchronisers, and the flop counts left out that
        the twelve new flops are not on the scan chains.
      - low
-     - Table and counts corrected. The ECO adds the flops without scan (see Release 1.3 ECO).
-     - Sign-off crossings
+     - Table and counts corrected. From release 2.0 the twelve flops are scan flops on the chains like every
+       other register (specification, Scan).
+     - Sign-off crossings and the own scan shift check through every chain (``make own-check-scan``)

@@ -5,22 +5,20 @@ The block ``dlur`` is the downlink U-plane receiver for one antenna. It is harde
 holds eight instances, one per antenna, each with separate ports and supply connections. The DFE lies south of the
 block and the uplink compressor north of it, and the fabric and its AHB-Lite interconnect reach it from the west.
 What is seen at the ports and registers is given in the interface document (Tubingenite-DLUR interface), and the
-structure, floorplan and clocking in the specification (Tubingenite-DLUR specification). The figures below are
-those of the release 1.3 layout, a functional ECO on release 1.2's routed database that keeps its outline, pins,
-placement and clock tree and adds twelve flops and the logic of the flush handshakes' joint reset. Release 1.1 gates the block's clocks for power and changes no port, but its
-outline is smaller than release 1.0's (260.82 x 173.88 um), so its pin positions and bump positions differ, and a
-chip floorplan made for release 1.0 must take them again from the views. The outline, every pin shape and the
-VDD and VSS straps of the abstracts of releases 1.2 and 1.3 are exactly those of release 1.1 (``make handoff`` and
-``make eco-handoff`` compare them), so
-a chip floorplan and bump array made for release 1.1 stay valid. Its timing views and netlist change with the new
-clock tree and repairs.
+structure, floorplan and clocking in the specification (Tubingenite-DLUR specification). The figures below are those
+of release 1.3, whose layout keeps release 1.2's outline, pins, placement and clock tree. Release 1.1 gates the
+block's clocks for power and changes no port, but its outline is smaller than release 1.0's (260.82 x 173.88 um), so
+its pin positions and bump positions differ, and a chip floorplan made for release 1.0 must take them again from the
+views. The outline, every pin shape and the VDD and VSS straps of the abstracts of releases 1.2 and 1.3 are exactly
+those of release 1.1, and ``make handoff`` compares the abstract with release 1.1's, so a chip floorplan and bump
+array made for release 1.1 stay valid. The timing views and netlist of each release change with its clock tree and
+repairs.
 
 Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final layout and nothing older, running the flow
-first where the layout is out of date, and then reads every view back in fresh sessions. ``make eco-handoff``
-writes release 1.3's views from the ECO's layout into ``build/eco1/handoff/`` in the same way.
+first where the layout is out of date, and then reads every view back in fresh sessions.
 
 =================================== =================== ============= =============================================
 File                                Corners             Modes         Read back by
@@ -152,11 +150,11 @@ mode. After a core or DFE reset the core clears its grid for 256 ``clk_core`` cy
 low until that is done. The uplink registers have no reset, so the bus passes beats through every reset.
 
 A reset of one domain alone leaves the state of the flush handshakes it touches as it is unless the handshake is
-idle, so that it never cuts a handshake under way. From release 1.3, when both domains of a FIFO are in reset
-together, as in the power-up reset, both sides of its handshake go idle with their pointers cleared. After the
-power-up reset every register of the four handshakes is known, so a four-state simulation of the chip that starts
-every register unknown needs no register of the block started known. Release 1.2 needed the state flops of the
-four handshakes started known in such a simulation.
+idle, so that it never cuts a handshake under way. When both domains of a FIFO are in reset together, as in the
+power-up reset, both sides of its handshake go idle with their pointers cleared. After the power-up reset every
+register of the four handshakes is known, so a four-state simulation of the chip that starts every register unknown
+needs no register of the block started known. Releases 1.0 to 1.2 needed the state flops of the four handshakes
+started known in such a simulation.
 
 Mode switch
 -----------

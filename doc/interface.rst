@@ -357,8 +357,8 @@ that domain is in reset, including the flush handshakes. TIMER_LOCKED is high fr
 DFE reset. Each bit crosses into ``clk_fab`` through a synchroniser, so it follows its source within 4 ``clk_fab``
 cycles.
 
-From release 1.3, where both sides of every FIFO of a domain saw a joint reset (see the specification, Resets), no
-flush runs after the release, and CORE_RESET or DFE_RESET falls with the domain's own reset at the third edge of its clock after
+Where both sides of every FIFO of a domain saw a joint reset (see the specification, Resets), no flush runs after
+the release, and CORE_RESET or DFE_RESET falls with the domain's own reset at the third edge of its clock after
 ``rst_core_n`` or ``rst_dfe_n`` rises. A read whose address phase begins at the second ``clk_fab`` edge after that
 edge or later returns the bit low, and a mux switch in progress can delay the third ``clk_core`` edge by up to 6.8 ns.
 
@@ -415,8 +415,8 @@ Each reset clears its own domain and flushes the two-clock FIFOs it touches. A f
 FIFO. The side whose reset asserts requests the flush, the other side clears its pointer and acknowledges, and
 only then does the first side clear its own, so that neither side samples a pointer while it changes. No port
 accepts a transfer while the logic behind it is in reset, while a flush is under way, or while the grid is being
-swept. From release 1.3, when both domains of a FIFO are in reset together, both sides clear their
-pointers at once and no flush follows the release.
+swept. When both domains of a FIFO are in reset together, both sides clear their pointers at once and no flush
+follows the release.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

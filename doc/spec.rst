@@ -375,22 +375,22 @@ value. A reset of one domain alone does not set the handshake's state to a fixed
 handshake under way. From every state the handshake reaches idle through a full flush, and the port stays closed
 until then. A close event in flight across the DFE-to-core crossing is dropped by either reset.
 
-From release 1.3, each side of a handshake also sees the other domain's reset, through a two-stage synchroniser of
-the other domain's reset register. While its own reset is asserted and it sees the other side's, a side is in a
-joint reset. It then sets its state to idle, drops any pending flush, and clears its pointer and Gray copy in every
-cycle. The condition is kept in a register (``joint_reset_seen``) until the own reset ends, so a remote reset that
-ends first does not start a flush on this side. Both sides then leave the reset idle, with their pointers cleared,
-and no flush runs after the release. A flush cut by a joint reset is not needed any more, because both pointers are
-cleared by it. Whether or not its own domain is in reset, a side that sees the other side's reset treats it like a
-flush request. It keeps its port closed and its pointer and Gray copy cleared until the reset is no longer seen, so
-a side whose reset ends first stays stopped until the other's ends, and a stale joint reset, taken from the
-synchroniser's copy just after the other side's release, clears a pointer that the other side does not use.
+Each side of a handshake also sees the other domain's reset, through a two-flop synchroniser of the other domain's
+reset register. While its own reset is asserted and it sees the other side's, a side is in a joint reset. It then
+sets its state to idle, drops any pending flush, and clears its pointer and Gray copy in every cycle. The condition
+is kept in a register (``joint_reset_seen``) until the own reset ends, so a remote reset that ends first does not
+start a flush on this side. Both sides then leave the reset idle, with their pointers cleared, and no flush runs
+after the release. A flush cut by a joint reset is not needed any more, because both pointers are cleared by it.
+Whether or not its own domain is in reset, a side that sees the other side's reset treats it like a flush request.
+It keeps its port closed and its pointer and Gray copy cleared until the reset is no longer seen, so a side whose
+reset ends first stays stopped until the other's ends, and a stale joint reset, taken from the synchroniser's copy
+just after the other side's release, clears a pointer that the other side does not use.
 
 ========================================= ======================================================================
 Case                                      Each side after the release
 ========================================= ======================================================================
-Own reset alone                           Flush requested, port closed until the flush ends (unchanged). The
-                                          other side is stopped and cleared from when it sees the reset
+Own reset alone                           Flush requested, port closed until the flush ends. The other side
+                                          is stopped and cleared from when it sees the reset
 Both domains in reset, both see it        Idle, no flush pending, pointer and Gray copy zero
 Overlap shorter than the other            The side that saw the joint reset is idle and cleared. The other side
 side's synchroniser                       sees a reset alone and runs its flush, which the first side answers
@@ -398,13 +398,14 @@ Power-up reset from any state             Idle, no flush pending, pointers zero,
 ========================================= ======================================================================
 
 Where one side sees a joint reset and the other does not, the second side's flush stops its port and clears its
-pointer as for a reset alone, and the first side answers it, so both sides start again from zero pointers. This also holds where the other
-side's reset has just ended and its synchroniser still shows it. A reset of one domain while the other is running
-is unchanged, so a handshake under way is never cut by it (finding S2). After the power-up reset every register of
-the four handshakes is known, so the chip's four-state simulations need no register started known.
+pointer as for a reset alone, and the first side answers it, so both sides start again from zero pointers. This
+also holds where the other side's reset has just ended and its synchroniser still shows it. A reset of one domain
+while the other is running takes the flush path alone, so a handshake under way is never cut by it (finding S2).
+After the power-up reset every register of the four handshakes is known, so the chip's four-state simulations need
+no register started known.
 
-The new crossings are listed below. Each is a two-flop synchroniser of another domain's reset register, whose
-output is read as a level, like a flush request.
+The four synchronisers of the other domain's reset are crossings of their own and are listed below. Each output is
+read as a level, like a flush request.
 
 =============================================== ============== ============== =============================
 Synchroniser                                    Source         Destination    Scheme
@@ -416,10 +417,10 @@ Synchroniser                                    Source         Destination    Sc
 =============================================== ============== ============== =============================
 
 The fabric copy is ``u_ahb_regs.fabric_reset``, and ``core_reset`` and ``dfe_reset`` are the last stages of the
-three-stage ``reset_sync`` of each domain. Release 1.2 already passes these three registers to other domains
-through synchronisers of their own, so the crossing entry that names them covers the new ones too. The change adds
-twelve flops: a two-flop synchroniser and ``joint_reset_seen`` in each of the four handshakes. In release 1.3 they are
-added by an ECO and are not on the scan chains (see Release 1.3 ECO).
+three-stage ``reset_sync`` of each domain. These three registers also reach other domains through synchronisers of
+their own, so the crossing entry that names them covers these four as well. The joint reset takes twelve flops, the
+two stages of ``u_sync_reset`` and ``joint_reset_seen`` in each of the four handshakes. They are scan flops on the
+chains like every other register (see Scan).
 
 The power-up reset needs every clock running, ``clk_b`` included, as the interface requires of the chip reset.
 With ``clk_b`` stopped, the mux cannot change its source, ``clk_core`` may not start, and the core side's registers
@@ -470,7 +471,7 @@ Total                                                             30.4 ns
 
 A two-flop synchroniser can take up to three cycles of its clock from the source's change. The other three sides
 need 23 to 27 ns by the same steps. Twice the longest chain is 60.8 ns, so the minimum of 64 ns holds for the joint
-reset and the power-up reset too, and the table of minimum lengths does not change.
+reset and the power-up reset too.
 
 Clock structure
 ---------------
@@ -749,7 +750,8 @@ Scan
 
 Each chain stays in one clock domain (``clk_fab``, ``clk_core``, ``clk_dfe``) and holds at most 400 flops. ASAP7's
 SDFH has only an inverted output, so each chain inverts once per flop and the pattern generator takes the parity
-from the chain's length. The reset synchronisers and the mux's registers are not scanned. No chain ends on the
+from the chain's length. The reset synchronisers and the mux's registers are not scanned. Every other flop is
+scanned, the flush handshakes' ``u_sync_reset`` stages and ``joint_reset_seen`` included. No chain ends on the
 first stage of a synchroniser. ``scan_en`` reaches the flops through a buffer tree built after placement. The
 flops are swapped after the floorplan and stitched by location after the first global placement, which gives the
 chains their ports, domains and lengths for placement.
@@ -767,8 +769,8 @@ the same clock keeps the skew between them, at most the domain's 80 ps, and hold
 like any other path. The stitch report of the tree is the one that the scan check and the hand-off use.
 
 The first synthesis gives 12,984 flops, of which 24 (the reset synchronisers and the mux's registers) are not
-scanned. SCAN_CHAINS is 40: 31 core chains, 5 DFE chains and 4 fabric chains, each of at most 400 flops (338 at the
-most in the routed block).
+scanned. In release 2.0 the scan swap takes 12,957 flops and leaves out 39 of the same two kinds. SCAN_CHAINS is 40:
+31 core chains, 5 DFE chains and 4 fabric chains, each of at most 400 flops (338 at the most in the routed block).
 
 Verification
 ------------
@@ -790,33 +792,50 @@ Run                      What it checks
 ``errors``               Malformed, truncated, out-of-range and late sections against the counters
 ``ahb_uplink``           Registers, a fabric reset with an access in its first cycle, the uplink bus
 ``long_frame``           A frame with a core reset in its middle
-``reset_sweep``          Each reset alone and all three together at 64 ns, started in every cycle of one transfer
-                         of each crossing. From release 1.3 two runs (``+sweep=a`` in mode A and ``+sweep=b`` in
-                         mode B) add joint resets and resets during mux switches
+``reset_sweep +sweep=a`` Each reset alone and all three together at 64 ns in mode A, started in every cycle of one
+                         transfer of each crossing, and joint resets of the two domains of each FIFO
+``reset_sweep +sweep=b`` The windows of ``+sweep=a`` in mode B, and resets during a mux switch in both directions
 ======================== ==========================================================================================
 
 The reset sweep covers the configuration, counter and timer-event handshakes, the flushes of both FIFOs requested
-from each side, and the ingress and prefetch pointer transfers, with 343 reset starts. Each start is placed from
-the request edge, which the testbench derives from a port event and the clocks that it drives, and the
-free-running handshakes are restarted at a fixed ``clk_a`` to ``clk_fab`` phase. The windows were placed once with
-probes of the request, acknowledge and pointer signals in a separate harness, so a change of a synchroniser's depth
-must be followed by placing them again. After each reset the run checks the gain and data of a symbol at the
-output, the counters, the registers and the timer lock. Throughout, it checks that no port takes a transfer while
-the logic behind it is in reset, and that an AHB write, an ingress header and a frame pulse offered in the first
-cycle after each reset are taken. In release 1.2 mode B and resets during a mux switch are not part of the sweep.
+from each side, and the ingress and prefetch pointer transfers. Each start is placed from the request edge, which
+the testbench derives from a port event and the clocks that it drives, and the free-running handshakes are restarted
+at a fixed ``clk_a`` to ``clk_fab`` phase. The windows were placed once with probes of the request, acknowledge and
+pointer signals in a separate harness, so a change of a synchroniser's depth must be followed by placing them again.
+After each reset the run checks the gain and data of a symbol at the output, the counters, the registers and the
+timer lock. Throughout, it checks that no port takes a transfer while the logic behind it is in reset, and that an
+AHB write, an ingress header and a frame pulse offered in the first cycle after each reset are taken.
 
-Release 1.3's testbench patch splits the sweep into two runs and extends it. Part a adds, in mode A, the fabric and
-core resets and the core and DFE resets of each FIFO together, started in every cycle of each pointer and flush
+The first part (``+sweep=a``) runs in mode A. Besides each reset alone and all three together, it asserts the fabric
+and core resets and the core and DFE resets of each FIFO together, started in every cycle of each pointer and flush
 transfer of that FIFO, and 116 episodes in which the second reset starts from 4 ns before to 10 ns after the first
-ends, so that one side sees a joint reset and the other does not. Part b repeats the windows in mode B and asserts
-each reset alone and all three together in every cycle from a close event to the first ``clk_core`` edge of the new
-source, in both switch directions. After each episode it also checks the mode bit of ``m_axis_tuser``,
-STATUS.APPLIED_MODE and CNT_MODE_SWITCH, and after every joint reset that STATUS shows no flush after the release.
-``make eco-reset-windows`` derives the 24 windows again from the patched RTL (1,017 reset starts). Run on release
-1.2's RTL, the extended sweep fails only the no-flush check, since release 1.2 flushes after a joint reset, which is
-the behaviour that release 1.3 changes. The own check ``make eco-fifo-reset`` runs each FIFO alone under
-overlapping resets of unequal length and resets around the other domain's release, with a scoreboard of every
-entry (review findings E1 and E2).
+ends, so that one side sees a joint reset and the other does not. The second part (``+sweep=b``) repeats the windows
+in mode B and asserts each reset alone and all three together in every cycle from a close event to the first
+``clk_core`` edge of the new source, in both switch directions. The two parts hold 24 windows with 1,017 reset
+starts. After each episode the sweep also checks the mode bit of ``m_axis_tuser``, STATUS.APPLIED_MODE and
+CNT_MODE_SWITCH, and after every joint reset that STATUS shows no flush after the release. Run on release 1.2's RTL,
+which flushes after a joint reset, the sweep fails only this no-flush check.
+
+The own checks below cover the resets outside the bench. ``make own-checks`` runs them with the project's other own
+checks.
+
+=================================== =================================================================================
+Target                              What it checks
+=================================== =================================================================================
+``make own-check-reset-x``          Four-state simulation of the RTL from all unknowns, every control output known
+                                    after the chip reset
+``make own-check-reset-x-netlist``  The same on the final netlist, with every flop started unknown and none forced
+``make own-check-reset-windows``    The 24 windows derived again from the RTL's handshakes and pointers, joint resets
+                                    included, against those of the testbench
+``make own-check-fifo-reset``       Each FIFO alone under overlapping resets of unequal length and resets around the
+                                    other domain's release, with a scoreboard of every entry (findings E1 and E2)
+=================================== =================================================================================
+
+``make own-checks-faults`` runs each check once more on a copy with a planted fault, which it must reject. The two
+four-state checks get the ``m_axis_tvalid`` register without its reset, and the window check
+(``make reset-windows-fault``) a configuration acknowledge synchroniser one stage deeper. The FIFO check
+(``make fifo-reset-fault``) gets the handshake without the other domain's reset in its clear and stop terms, and
+must report both a push taken while the read domain is in reset and a scoreboard error.
 
 Size
 ----
@@ -871,73 +890,7 @@ function at the ports. The testbench stays as it was for release 1.0. Without th
 cell area falls from 7,542 to 6,460 um2, so the floorplan rule (52% starting utilization, 3:2) gives a smaller die
 of 254.34 x 169.56 um, which stays inside the locked die area of 45,352 um2.
 
-Release 1.3 ECO
----------------
-
-Release 1.3 changes the RTL once more, for the flush handshakes' state after a reset (see Resets). It is made as an
-ECO on release 1.2's routed database, the way a late fix lands on a block whose layout is done. Release 1.2's RTL,
-testbench, constraints and layout scripts stay as they are, so make still builds release 1.2's routed database.
-``eco/`` holds the change as two patches, one of the RTL and one of the testbench and its run list, which make
-applies to a copy under the build folder. The ECO's synthesis, testbench runs, coverage, mutants and equivalence
-read that copy.
-
-The copy is synthesised with the release's script, which builds the operators (sums, products and comparisons) as
-release 1.2's synthesis did, from the choices that it reported (104 of 105 operators). Without that, synthesis
-restructured logic far from the change (4,868 endpoints differed in structure, and the merger's products came out
-in another form). Even so the structure differs in places, so the patch is not taken from a
-comparison of the two netlists' structure. ``eco/netlist_patch.py`` matches nets by value instead: every net of the
-new netlist and of release 1.2's routed netlist gets a value over 16,384 random patterns of the registers, macro
-outputs and ports, whose names synthesis keeps. Nets with equal values are taken as equal, and a nearly constant net
-is matched only by structure. An endpoint (a register, clock gate or macro input, or an output port) whose value
-changed is rebuilt. Where the routed logic of such an endpoint has the new netlist's structure, its gates are kept
-and only the input pins that read a changed value are moved onto new logic. The tree builder copied the register
-groups' clock gates, and a copy reads its original's enable, so each register's gates, walked from its clock pin,
-are compared too, and a copy whose enable changed takes the new one. The patched netlist is simulated on the same
-patterns and must equal the new netlist at every endpoint and gate before the layout is touched, and the sign-off
-equivalence check proves it afterwards.
-
-Every change of the sources reads the new registers, so a net of the new netlist that depends on one of them has
-changed whatever the patterns show, and no net of the layout can stand for it. Such nets and the endpoints that read
-them are always rebuilt, and a net of the layout is taken for one of the new netlist first by structure and only
-then by value. The endpoints that change are the pointers, Gray registers and space flags of both FIFOs, the state
-and pending flops of the four handshakes, the write and read enables and clock gate enables of both FIFOs, the
-section parser's ready, push and drop registers, the expander's half gates, the merger's word, bank and queue
-registers, which stall on the prefetch FIFO's port, and the output controller's data, tag, beat counter and half
-registers (277 in all). 220 enable pins of copies of the changed clock gates follow them. The ECO stage adds the new
-cells, sweeps the cells that no longer drive anything, places the new cells with every other cell locked, hangs
-each new register on the leaf net of its domain's tree nearest it, repairs only the patch's nets, and routes
-incrementally.
-
-The patch's own figures give the estimate of the layout's: the new cells of the patch and at most 40 repair buffers
-for cells added, the swept cells for cells removed, and the nets that gain or lose a pin with the repair and clock
-leaf nets for nets routed again, each with about 20% margin. Fill cells displaced by the new cells and new fill are
-not counted, as the sign-off frozen check counts neither.
-
-====================================== ======= ======= ======= ====================== ======================
-Patch                                  Cells   Swept   Nets    Layout (added,         Result
-                                                               removed, rerouted)
-====================================== ======= ======= ======= ====================== ======================
-First candidate, before the review     125     79      1,077   152, 79, 1,189         replaced (E1, E2)
-Reviewed change, own synthesis         232     151     1,517   263, 151, 1,403        equivalence failed
-With the release's operator choices    249     176     1,311   283, 176, 1,176        equivalence failed
-Stronger patterns, no adder entered    315     240     1,525   382, 240, 1,351        equivalence failed
-Nets that read new registers rebuilt   444     371     1,888   500, 370, 1,573        delivered
-====================================== ======= ======= ======= ====================== ======================
-
-The earlier forms matched nets by value alone. Values over random patterns miss conditions that hold rarely, and
-the sign-off equivalence check found registers whose next state differed: 2,523 behind the gate copies that the
-second form left out, 2,522 from a full adder that the walk entered through one of its two outputs, and 1,709 in
-the third and fourth forms, where the merger's stall on the prefetch FIFO's new reset term (a condition over six
-registers) and the pointer carry under a closed port looked unchanged. A gate-level run of the mux switch failed on
-the second and third layouts as well. The delivered form's targets, from its patch by the rule above and entered
-after its first layout, are at most 580 cells added, at most 445 removed and at most 2,330 nets routed again. The
-earlier forms' targets were 330, 160 and 1,900, then 350, 210 and 1,650, and then 420, 290 and 1,890. The two
-section parser registers of the third and fourth forms' failures (``full_block``, ``event_truncated``) are built
-from the new netlist's structure alone.
-
-Release 1.2 has no spare cells, so the patch uses new cells and changes the base layers. A metal-only form of the
-same fix would have needed spares placed in release 1.2 beside the handshakes, the section parser, the merger and
-the output controller: at least 12 spare flops, three in each of the four handshakes' clocks, and about 430 spare
-gates of the patch's kinds (mostly inverters, AO21, AO32 and AND2 to AND3), or a hand-made patch in fewer generic
-gates. The 12 new flops are not on the scan chains, which keep their ports, order and lengths, so scan does not
-test them.
+Release 1.3 changes the RTL once more, for the state of the flush handshakes after a reset (see Resets), because
+the four-state simulation of the netlist kept control outputs unknown after the chip reset (finding C1 of the design
+review, and E1 and E2 on the change itself). It was made first as an ECO on release 1.2's layout, and from release
+2.0 it is part of the sources and of a full layout.

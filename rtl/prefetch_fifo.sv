@@ -61,6 +61,7 @@ module prefetch_fifo (
   flush_handshake u_write_flush (
     .clk               (write_clk),
     .reset             (write_reset),
+    .remote_reset      (read_reset),
     .remote_request    (read_request),
     .remote_acknowledge(read_acknowledge),
     .request           (write_request),
@@ -72,6 +73,7 @@ module prefetch_fifo (
   flush_handshake u_read_flush (
     .clk               (read_clk),
     .reset             (read_reset),
+    .remote_reset      (write_reset),
     .remote_request    (write_request),
     .remote_acknowledge(write_acknowledge),
     .request           (read_request),

@@ -20,6 +20,7 @@ module dfe_model (
   int  grant_delay_min = 1;
   int  grant_delay_max = 6;
   bit  tready_three_in_four = 1'b0;
+  bit  tready_random_gaps = 1'b1;
   bit  uplink_active = 1'b0;
   bit  grant_enable = 1'b1;
 
@@ -116,7 +117,7 @@ module dfe_model (
       tready <= 1'b1;
     else begin
       tready_phase <= (tready_phase + 1) % 4;
-      tready <= (tready_phase != 3) && ($urandom % 16 != 0);
+      tready <= (tready_phase != 3) && (!tready_random_gaps || $urandom % 16 != 0);
     end
   end
 

@@ -176,6 +176,7 @@ module dlur_tb;
   reset_sweep u_reset_sweep (
     .clk_fab         (clk_fab),
     .clk_a           (clk_a),
+    .clk_b           (clk_b),
     .clk_dfe         (clk_dfe),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tready   (s_axis_tready),
