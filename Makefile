@@ -8,16 +8,17 @@ include flow/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/dlur.toml
+SIGNOFF_FAST_CONFIG ?= signoff/dlur_fast.toml
 PYTEST ?= python3 -m pytest -q
 
-.PHONY: help ci model-test check-test bench early signoff signoff-run release run-excerpts power-sources cases layout-picture
+.PHONY: help ci model-test check-test bench early signoff signoff-run signoff-run-fast power-mode-b release run-excerpts power-sources cases layout-picture
 
 help:
 	@echo "make ci          checks run on every landing (bench, flow through placement, equivalence, early sign-off)"
 	@echo "make synth       synthesis of dlur"
 	@echo "make pnr-place   floorplan, power grid, scan, placement"
 	@echo "make signoff     every level to GDS, the hand-off views, the own checks and the whole sign-off run"
-	@echo "make release     the release bars on the layout of make signoff"
+	@echo "make release     the release bars of both speed grades on the layout of make signoff"
 
 # model and check tests
 model-test:
@@ -34,6 +35,7 @@ BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 early: $(PNR_BUILD)/detail_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_FAST_CONFIG) --early $< --out build/signoff/early_fast
 
 ci: model-test bench synth pnr-place floorplan-check equiv-placed early
 
@@ -44,7 +46,7 @@ power-sources: $(PNR_BUILD)/final.def flow/bump_sources.py
 # whole rebuild and sign-off, timed by step
 # The sign-off run rewrites runs/signoff.csv.
 SIGNOFF_STEPS ?= synth pnr-final pnr-report power-sources layout-checks own-checks own-checks-faults handoff \
-	layout-picture signoff-run
+	layout-picture signoff-run signoff-run-fast power-mode-b
 SIGNOFF_ARGS ?= --record
 STEP_TIMES ?= build/step_times.txt
 signoff:
@@ -60,6 +62,14 @@ signoff:
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
+signoff-run-fast:
+	$(SIGNOFF) run $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_ARGS)
+
+# mode B's power at each grade, reported beside mode A's target
+power-mode-b:
+	$(SIGNOFF) run signoff/dlur_mode_b_power.toml --only power --out build/signoff/power_mode_b
+	$(SIGNOFF) run signoff/dlur_fast_mode_b_power.toml --only power --out build/signoff/power_fast_mode_b
+
 # run record excerpts
 RUN_EXCERPTS ?= build/run_excerpts.txt
 run-excerpts:
@@ -67,9 +77,10 @@ run-excerpts:
 		--account $(PNR_BUILD)/cell_account.txt --stage-times $(PNR_BUILD)/stage_times.txt --step-times $(STEP_TIMES) \
 		--out $(RUN_EXCERPTS)
 
-# release run on the layout of make signoff
-release: $(filter-out signoff-run,$(SIGNOFF_STEPS))
+# release runs of both grades on the layout of make signoff
+release: $(filter-out signoff-run signoff-run-fast power-mode-b,$(SIGNOFF_STEPS))
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out build/signoff/release
+	$(SIGNOFF) run $(SIGNOFF_FAST_CONFIG) --release --out build/signoff/release_fast
 
 # README floorplan picture
 layout-picture: $(PNR_BUILD)/final.def flow/floorplan_picture.py

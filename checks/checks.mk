@@ -14,8 +14,12 @@ CHECK_RTL ?= rtl
 # frames of the gate-level mux switch run, cut by an early frame pulse after the next frame's first close
 MUX_FRAME_CYCLES ?= 36000
 
-OWN_CHECKS := scan reset-x reset-x-netlist mux-rtl mux-netlist timer-wrap slvt utilization uplink reset-windows \
-	fifo-reset
+# clk_a's period and the shortest clk_core phase allowed at each speed grade
+MUX_BASE_GRADE := --period-ns 0.9042 --shortest-phase-ps 452
+MUX_FAST_GRADE := --period-ns 0.8138 --shortest-phase-ps 406.9
+
+OWN_CHECKS := scan reset-x reset-x-netlist mux-rtl mux-netlist mux-rtl-fast mux-netlist-fast timer-wrap slvt \
+	utilization uplink reset-windows fifo-reset
 
 .PHONY: own-checks own-checks-faults $(addprefix own-check-,$(OWN_CHECKS))
 
@@ -43,14 +47,23 @@ own-check-reset-x-netlist:
 	@$(CHECK_PYTHON) checks/reset_x.py --netlist $(CHECK_NETLIST) --kit-models $(CHECK_CELL_MODELS) \
 		--simulator "$(SIM_CHECK)" --netlist-options="$(SIM_CHECK_NETLIST)" --work $(CHECK_BUILD)/reset_x_netlist
 
+mux_rtl = $(CHECK_PYTHON) checks/mux_switch.py --rtl $(CHECK_RTL) --kit-models $(CHECK_CELL_MODELS) \
+	--simulator "$(SIM_CHECK)" --frame-cycles $(MUX_FRAME_CYCLES) $(1) --work $(2)
+mux_netlist = $(CHECK_PYTHON) checks/mux_switch.py --netlist $(CHECK_NETLIST) --kit-models $(CHECK_CELL_MODELS) \
+	--simulator "$(SIM_CHECK)" --netlist-options="$(SIM_CHECK_NETLIST) $(SIM_CHECK_RANDOM_START)" \
+	--frame-cycles $(MUX_FRAME_CYCLES) $(1) --work $(2)
+
 own-check-mux-rtl:
-	@$(CHECK_PYTHON) checks/mux_switch.py --rtl $(CHECK_RTL) --kit-models $(CHECK_CELL_MODELS) --simulator "$(SIM_CHECK)" \
-		--frame-cycles $(MUX_FRAME_CYCLES) --work $(CHECK_BUILD)/mux_rtl
+	@$(call mux_rtl,$(MUX_BASE_GRADE),$(CHECK_BUILD)/mux_rtl)
 
 own-check-mux-netlist:
-	@$(CHECK_PYTHON) checks/mux_switch.py --netlist $(CHECK_NETLIST) --kit-models $(CHECK_CELL_MODELS) \
-		--simulator "$(SIM_CHECK)" --netlist-options="$(SIM_CHECK_NETLIST) $(SIM_CHECK_RANDOM_START)" \
-		--frame-cycles $(MUX_FRAME_CYCLES) --work $(CHECK_BUILD)/mux_netlist
+	@$(call mux_netlist,$(MUX_BASE_GRADE),$(CHECK_BUILD)/mux_netlist)
+
+own-check-mux-rtl-fast:
+	@$(call mux_rtl,$(MUX_FAST_GRADE),$(CHECK_BUILD)/mux_rtl_fast)
+
+own-check-mux-netlist-fast:
+	@$(call mux_netlist,$(MUX_FAST_GRADE),$(CHECK_BUILD)/mux_netlist_fast)
 
 own-check-timer-wrap:
 	@$(CHECK_PYTHON) checks/timer_wrap.py --rtl $(CHECK_RTL) --simulator "$(SIM_CHECK)" --work $(CHECK_BUILD)/timer_wrap

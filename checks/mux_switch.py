@@ -7,7 +7,6 @@ import sys
 
 import simulation
 
-SHORTEST_PHASE_PS = 452
 SECTIONS_AHEAD = 150
 CORE_CLOCK = {"rtl": "dut.u_clock_mux.u_core_clock_or.Y", "netlist": "dut.\\u_clock_mux.u_core_clock_or .Y"}
 
@@ -43,6 +42,9 @@ def main():
     parser.add_argument("--netlist-options", default="")
     parser.add_argument("--frame-cycles", type=int, default=0,
                         help="cut every frame to this many clk_dfe cycles; 0 runs the committed case")
+    parser.add_argument("--period-ns", type=float, default=0.9042, help="clk_a's period of the speed grade")
+    parser.add_argument("--shortest-phase-ps", type=float, default=452.0,
+                        help="the speed grade's bound on every clk_core phase")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -67,7 +69,7 @@ def main():
     with open(header, "w") as handle:
         handle.write(f"`define CORE_CLOCK {CORE_CLOCK[level]}\n")
     files += [header] + simulation.bench_files() + [os.path.join(simulation.ROOT, "checks", "mux_switch_tb.sv")]
-    extra = (args.netlist_options.split() if args.netlist else []) + ["+test=mux_switch"]
+    extra = (args.netlist_options.split() if args.netlist else []) + ["+test=mux_switch", f"+period_ns={args.period_ns}"]
     log, status, seconds = simulation.run(args.simulator, files, "mux_switch_tb", work, extra, folder=folder)
 
     lines = log.splitlines()
@@ -79,14 +81,15 @@ def main():
         print("\n".join(lines[-10:]))
         return simulation.report(name, False, f"the simulation gave no result (exit {status})")
     figures = dict(re.findall(r"(\w+) (-?[\d.]+)", summary[-1]))
-    shortest = min(int(figures["shortest_high_ps"]), int(figures["shortest_low_ps"]))
+    shortest = min(float(figures["shortest_high_ps"]), float(figures["shortest_low_ps"]))
     bench_passed = "BENCH PASS" in lines and not any("BENCH FAIL" in line for line in lines)
     switched = int(figures["a_to_b"]) >= 1 and int(figures["b_to_a"]) >= 1
-    passed = (status == 0 and bench_passed and switched and shortest >= SHORTEST_PHASE_PS
+    passed = (status == 0 and bench_passed and switched and shortest >= args.shortest_phase_ps
               and int(figures["quiet"]) == 0 and int(figures["unknown"]) == 0)
     frames = f"frames cut to {args.frame_cycles} cycles, {symbols} symbols" if symbols else "committed case"
     return simulation.report(name, passed,
-                             f"shortest clk_core phase {shortest} ps, {figures['a_to_b']} A to B and "
+                             f"shortest clk_core phase {shortest:.1f} ps (bound {args.shortest_phase_ps:.1f} ps, clk_a "
+                             f"{args.period_ns * 1000:.1f} ps), {figures['a_to_b']} A to B and "
                              f"{figures['b_to_a']} B to A under traffic, bench {'passed' if bench_passed else 'failed'}"
                              f" ({frames}), {seconds:.0f} s")
 

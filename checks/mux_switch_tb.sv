@@ -5,7 +5,8 @@ module mux_switch_tb;
 
   wire clk_core = u_bench.`CORE_CLOCK;
 
-  localparam realtime PERIOD_A = 0.9042;
+  // clk_a's period of the speed grade, as the bench takes it
+  real period_a = 0.9042;
   localparam realtime PERIOD_B = 1.3563;
   localparam realtime STOPPED = 2.0;
   localparam realtime NEAR = 1000.0;
@@ -32,6 +33,10 @@ module mux_switch_tb;
   realtime ingress_last = -1.0e9;
   bit stream_near = 1'b0;
   bit ingress_near = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_a));
+  end
 
   always @(posedge u_bench.rst_core_n) begin
     watching = 1'b1;
@@ -72,7 +77,7 @@ module mux_switch_tb;
       ingress_near = ingress_last > stop_start - NEAR;
       return;
     end
-    now = (period < (PERIOD_A + PERIOD_B) / 2.0) ? "A" : "B";
+    now = (period < (period_a + PERIOD_B) / 2.0) ? "A" : "B";
     if (source != "-" && now != source) begin
       if (now == "B")
         a_to_b++;
@@ -102,8 +107,8 @@ module mux_switch_tb;
       ingress_last = $realtime;
 
   final
-    $display("MUXSWITCH shortest_high_ps %0d at %0.1f shortest_low_ps %0d at %0.1f a_to_b %0d b_to_a %0d quiet %0d unknown %0d",
-             $rtoi(shortest_high * 1000.0 + 0.5), high_at, $rtoi(shortest_low * 1000.0 + 0.5), low_at, a_to_b,
+    $display("MUXSWITCH shortest_high_ps %0.1f at %0.1f shortest_low_ps %0.1f at %0.1f a_to_b %0d b_to_a %0d quiet %0d unknown %0d",
+             shortest_high * 1000.0, high_at, shortest_low * 1000.0, low_at, a_to_b,
              b_to_a, quiet_switches, unknown_edges);
 
 endmodule

@@ -1,6 +1,11 @@
 # clocks
+# clk_a runs at the base grade's 1105.92 MHz unless a speed grade's file has set its period
+if {![info exists clk_a_period]} {
+    set clk_a_period 904.2
+}
 create_clock -name clk_fab -period 2000.0 [get_ports clk_fab]
-create_clock -name clk_a -period 904.2 [get_ports clk_a]
+create_clock -name clk_a -period $clk_a_period [get_ports clk_a]
+unset clk_a_period
 create_clock -name clk_b -period 1356.3 [get_ports clk_b]
 create_clock -name clk_dfe -period 1017.2 [get_ports clk_dfe]
 

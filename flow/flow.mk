@@ -1,8 +1,8 @@
 PNR_BUILD ?= build/dlur
 PNR_NETLIST ?= build/synth/dlur.v
 PNR_SDC_DIR ?= constraints
-PNR_FLOW_MODE ?= mode_a
-PNR_MODES ?= mode_a mode_b scan_shift
+PNR_FLOW_MODE ?= fast_mode_a
+PNR_MODES ?= fast_mode_a fast_mode_b fast_scan_shift mode_a mode_b scan_shift
 PNR_THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
@@ -148,7 +148,23 @@ $(PNR_BUILD)/cell_account.txt: $(PNR_BUILD)/final.odb $(foreach stage,$(ACCOUNT_
 	$(PYTHON) flow/cell_account.py --netlist $(PNR_NETLIST) --layout-report $(PNR_BUILD)/cell_account_layout.txt \
 		--stages $(foreach stage,$(ACCOUNT_STAGES),$(stage)=$(PNR_BUILD)/$(stage).def) --out $@
 
-pnr-report: $(PNR_BUILD)/pnr_report.txt $(PNR_BUILD)/cell_account.txt
+# worst setup endpoints of the final layout by path class, at SS in each grade's mode A
+PATH_CLASS_MODES ?= fast_mode_a mode_a
+PATH_CLASS_COUNT ?= 1000
+$(PNR_BUILD)/path_classes.txt: $(PNR_BUILD)/final.odb flow/path_classes.tcl flow/path_classes.py $(ROUTE_COMMON)
+	@rm -f $@ $@.new
+	@for mode in $(PATH_CLASS_MODES); do \
+		$(pnr_env) STAGE_INPUT=$< CORNER=SS MODE_SDC=$(PNR_SDC_DIR)/dlur_$$mode.sdc PATH_COUNT=$(PATH_CLASS_COUNT) \
+			PATH_CLASSES=$(PNR_BUILD)/path_classes_$$mode.tsv $(PNR) -exit flow/path_classes.tcl \
+			> $(PNR_BUILD)/path_classes_$$mode.log 2>&1 </dev/null || { tail -20 $(PNR_BUILD)/path_classes_$$mode.log; exit 1; }; \
+		$(PYTHON) flow/path_classes.py $(PNR_BUILD)/path_classes_$$mode.tsv >> $@.new || exit 1; \
+	done
+	@mv $@.new $@
+
+.PHONY: path-classes
+path-classes: $(PNR_BUILD)/path_classes.txt
+
+pnr-report: $(PNR_BUILD)/pnr_report.txt $(PNR_BUILD)/cell_account.txt $(PNR_BUILD)/path_classes.txt
 
 # clock tree checks, every mode and corner
 CLOCK_CHECK_DIR ?= $(PNR_BUILD)/clock_check

@@ -1,7 +1,7 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS ?= SS TT FF
-HANDOFF_MODES ?= mode_a mode_b scan_shift
+HANDOFF_MODES ?= mode_a mode_b scan_shift fast_mode_a fast_mode_b fast_scan_shift
 
 # the views take fewer threads than the flow
 handoff_env = $(pnr_env) PNR_THREADS=$(HANDOFF_THREADS)

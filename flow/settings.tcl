@@ -63,7 +63,7 @@ set scan_enable_fanout 24
 
 # corners and modes of the repairs
 set repair_corners {SS FF}
-set repair_modes {mode_a scan_shift}
+set repair_modes {fast_mode_a fast_scan_shift}
 
 # clock tree
 set cts_wire_layer M5
