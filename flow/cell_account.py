@@ -30,7 +30,8 @@ def cell_class(name, master):
         return "scan_enable_buffer"
     if name.startswith("hold"):
         return "hold_buffer"
-    if re.match(r"(rebuffer|split|remap|load_slew|max_length|max_cap|wire)", name):
+    # gates of cones rebuilt by setup repair (remap*) count as logic
+    if re.match(r"(rebuffer|split|load_slew|max_length|max_cap|wire)", name):
         return "repair"
     if re.match(r"(DFF|SDF|DHL|DLL|ASYNC)", master):
         return "flop"

@@ -16,7 +16,9 @@ proc cell_class {inst} {
   if {[regexp {^(input|output)\d+$} $name]} { return port_buffer }
   if {[string match scan_en_buffer* $name]} { return scan_enable_buffer }
   if {[string match hold* $name]} { return hold_buffer }
-  if {[regexp {^(rebuffer|split|remap|load_slew|max_length|max_cap|wire)} $name]} { return repair }
+  # Setup repair names the gates of the cones that it rebuilds remap*. They are logic, and a chain walked
+  # through them would count whole cones, and their shared gates many times, as buffers.
+  if {[regexp {^(rebuffer|split|load_slew|max_length|max_cap|wire)} $name]} { return repair }
   if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master_name]} { return flop }
   return logic
 }
