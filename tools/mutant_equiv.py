@@ -9,6 +9,75 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
+# The parser and the ingress FIFO as the top joins them. The macros are dropped from the check and the read data
+# is left open, because every entry is written under the pointers alone and no data bit reaches the control.
+PARSER_INGRESS = """module parser_ingress (
+  input  logic         scan_en,
+  input  logic         clk_fab,
+  input  logic         fabric_reset,
+  input  logic         rst_fab_n,
+  input  logic [255:0] s_axis_tdata,
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+  input  logic         s_axis_tlast,
+  input  logic         ingress_enable,
+  input  logic         core_not_ready,
+  output logic         event_malformed,
+  output logic         event_range_error,
+  output logic         event_truncated,
+  output logic         event_ingress_full,
+  input  logic         clk_core,
+  input  logic         core_reset,
+  output logic         read_request,
+  output logic         out_valid,
+  input  logic         out_pop
+);
+
+  logic         fifo_stopped;
+  logic [7:0]   fifo_free;
+  logic         push_valid;
+  logic [255:0] push_data;
+
+  section_parser u_section_parser (
+    .clk               (clk_fab),
+    .scan_en           (scan_en),
+    .reset             (fabric_reset),
+    .reset_n           (rst_fab_n),
+    .s_axis_tdata      (s_axis_tdata),
+    .s_axis_tvalid     (s_axis_tvalid),
+    .s_axis_tready     (s_axis_tready),
+    .s_axis_tlast      (s_axis_tlast),
+    .ingress_enable    (ingress_enable),
+    .core_not_ready    (core_not_ready),
+    .fifo_stopped      (fifo_stopped),
+    .fifo_free         (fifo_free),
+    .push_valid        (push_valid),
+    .push_data         (push_data),
+    .event_malformed   (event_malformed),
+    .event_range_error (event_range_error),
+    .event_truncated   (event_truncated),
+    .event_ingress_full(event_ingress_full)
+  );
+
+  ingress_fifo u_ingress_fifo (
+    .scan_en      (scan_en),
+    .write_clk    (clk_fab),
+    .write_reset  (fabric_reset),
+    .push_valid   (push_valid),
+    .push_data    (push_data),
+    .free_count   (fifo_free),
+    .write_stopped(fifo_stopped),
+    .read_clk     (clk_core),
+    .read_reset   (core_reset),
+    .read_request (read_request),
+    .out_valid    (out_valid),
+    .out_data     (),
+    .out_pop      (out_pop)
+  );
+
+endmodule
+"""
+
 # Each edit names a file, the text as written and the mutant's text. A derived module is a renamed copy of a
 # module that one instance takes, so that the mutant reaches that instance alone.
 MUTANTS = {
@@ -49,6 +118,20 @@ MUTANTS = {
         clocks=["write_clk", "read_clk"],
         reset={"write_reset": 1, "read_reset": 1},
         held=["push_data", "push_last", "push_carrier", "push_mode", "push_symbol"]),
+    # A stop of one or two fabric cycles that ends before the header's push lets the FIFO take that header, so
+    # the FIFO masks the mutant only where every stop lasts longer.
+    "parser_header_stop": dict(
+        top="parser_ingress",
+        files=["rtl/clock_gate.sv", "rtl/models/ICGx1_ASAP7_75t_R.sv", "rtl/sync_cell.sv", "rtl/flush_handshake.sv",
+               "rtl/sram_2clk_128x64.sv", "rtl/models/fakeregfile_128x64.sv", "rtl/ingress_fifo.sv",
+               "rtl/section_parser.sv", "parser_ingress.sv"],
+        texts={"parser_ingress.sv": PARSER_INGRESS},
+        macros=["fakeregfile_128x64"],
+        derived=("rtl/section_parser.sv", "section_parser_mutant",
+                 [("push_valid <= (good_header && !fifo_stopped) ||", "push_valid <= (good_header && 1'b1) ||")]),
+        edits=[("parser_ingress.sv", "section_parser u_section_parser (", "section_parser_mutant u_section_parser (")],
+        clocks=["clk_fab", "clk_core"],
+        reset={"fabric_reset": 1, "rst_fab_n": 0, "core_reset": 1}),
     # survivors that change only the timing
     "counters_snapshot_acknowledge": dict(
         top="event_counters",
@@ -88,7 +171,7 @@ def write_sources(spec, folder):
     golden_files = []
     mutant_files = []
     for name in spec["files"]:
-        text = (ROOT / name).read_text()
+        text = spec.get("texts", {}).get(name) or (ROOT / name).read_text()
         (golden / pathlib.Path(name).name).write_text(text)
         golden_files.append(golden / pathlib.Path(name).name)
         for path, old, new in spec["edits"]:
@@ -111,7 +194,9 @@ def eqcheck(spec, folder, golden_files, mutant_files, libraries, threads, wall):
     inputs = folder / "in"
     inputs.mkdir()
     top = spec["top"]
-    status = run(["gatesyn", "ref", "--top", top, "--ignore-assertions", "-o", str(inputs / "golden.v")]
+    # the library's macros take the place of their models, which ABC alone reads
+    macros = [word for library in libraries for word in ("--lib", library)] if spec.get("macros") else []
+    status = run(["gatesyn", "ref", "--top", top, "--ignore-assertions", "-o", str(inputs / "golden.v")] + macros
                  + [str(path) for path in golden_files], folder, "reference.log")
     if status:
         sys.exit(f"{top}: the reference was not written, see {folder}/reference.log")
@@ -142,6 +227,8 @@ def eqcheck(spec, folder, golden_files, mutant_files, libraries, threads, wall):
         lines += ["reset_cycles: 16", "settle_on: each_clock", "control_rule: off", "crossings: best_effort"]
     else:
         lines += ["reset_cycles: 1"]
+    if spec.get("macros"):
+        lines.append("ignored_cells: [%s]" % ", ".join(spec["macros"]))
     held = held_bits(spec, inputs / "golden.v")
     if held:
         lines.append("constants: {%s}" % ", ".join(f"'{bit}': 0" for bit in held))
@@ -201,10 +288,11 @@ def abc_check(spec, folder, golden_files, mutant_files, seconds):
                            stdout=handle, stderr=subprocess.STDOUT, timeout=seconds)
     except subprocess.TimeoutExpired:
         return 2
-    log = (folder / "dprove.log").read_text()
-    if "Networks are equivalent" in log:
+    # the bounded search reports a difference in capitals
+    log = (folder / "dprove.log").read_text().lower()
+    if "networks are equivalent" in log:
         return 0
-    if "Networks are not equivalent" in log:
+    if "networks are not equivalent" in log:
         return 1
     return 2
 

@@ -66,11 +66,11 @@ MUTANT_EQUIV_WALL ?= 300
 
 mutant-equiv: tools/mutant_equiv.py
 	@mkdir -p $(MUTANT_EQUIV_DIR)
-	python3 tools/mutant_equiv.py --folder $(realpath $(MUTANT_EQUIV_DIR)) --expect equivalent --threads $(EQUIV_THREADS) \
-		--wall $(MUTANT_EQUIV_WALL) $(addprefix --lib ,$(equiv_libs)) merger_idle_tag2 prefetch_write_flush_reset
-	python3 tools/mutant_equiv.py --folder $(realpath $(MUTANT_EQUIV_DIR)) --expect different --threads $(EQUIV_THREADS) \
+	python3 tools/mutant_equiv.py --folder $(abspath $(MUTANT_EQUIV_DIR)) --expect equivalent --threads $(EQUIV_THREADS) \
+		--wall $(MUTANT_EQUIV_WALL) $(addprefix --lib ,$(equiv_libs)) merger_idle_tag2
+	python3 tools/mutant_equiv.py --folder $(abspath $(MUTANT_EQUIV_DIR)) --expect different --threads $(EQUIV_THREADS) \
 		--wall $(MUTANT_EQUIV_WALL) $(addprefix --lib ,$(equiv_libs)) merger_phase_end prefetch_push_ready \
-		counters_snapshot_acknowledge bank_pin_slot
+		counters_snapshot_acknowledge bank_pin_slot parser_header_stop prefetch_write_flush_reset
 
 # four-state simulation for the checks
 SIM_CHECK = $(SIM) --timescale 1ns/1ps --threads 4 --build-threads 4 --cache {work}/cache -f {files} --top {top}
