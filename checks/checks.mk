@@ -19,7 +19,7 @@ MUX_BASE_GRADE := --period-ns 0.9042 --shortest-phase-ps 452
 MUX_FAST_GRADE := --period-ns 0.8138 --shortest-phase-ps 406.9
 
 OWN_CHECKS := scan reset-x reset-x-netlist mux-rtl mux-netlist mux-rtl-fast mux-netlist-fast timer-wrap slvt \
-	utilization uplink reset-windows fifo-reset
+	utilization uplink reset-windows fifo-reset parser-stop
 
 .PHONY: own-checks own-checks-faults $(addprefix own-check-,$(OWN_CHECKS))
 
@@ -82,6 +82,10 @@ own-check-uplink:
 own-check-fifo-reset:
 	@$(CHECK_PYTHON) checks/fifo_reset.py --rtl $(CHECK_RTL) --simulator "$(SIM_CHECK)" --work $(CHECK_BUILD)/fifo_reset
 
+# a header decoded under a FIFO stop is not pushed
+own-check-parser-stop:
+	@$(CHECK_PYTHON) checks/parser_stop.py --rtl $(CHECK_RTL) --simulator "$(SIM_CHECK)" --work $(CHECK_BUILD)/parser_stop
+
 # Each check once more on a copy with one planted fault, which it must reject.
 FAULTS := $(CHECK_BUILD)/faults
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -129,6 +133,7 @@ own-checks-faults:
 	@$(call expect_fail,$(fault_missing),missing_netlist)
 	@$(CHECK_MAKE) reset-windows-fault
 	@$(CHECK_MAKE) fifo-reset-fault
+	@$(CHECK_MAKE) parser-stop-fault
 	@echo "own checks: every planted fault caught"
 
 # reset sweep windows derived again from the RTL's handshakes and pointers and compared with the testbench's
@@ -182,4 +187,26 @@ fifo-reset-fault:
 	else \
 		cat $(FIFO_FAULT)/fifo_reset.log; \
 		echo "NOT CAUGHT fifo_reset: no push in a read reset or no stale entry reported"; exit 1; \
+	fi
+
+# the parser's header push without its stop term
+PARSER_FAULT := $(FAULTS)/parser_stop
+
+.PHONY: parser-stop-fault
+
+parser-stop-fault:
+	@rm -rf $(PARSER_FAULT)
+	@mkdir -p $(PARSER_FAULT)
+	@cp -r $(CHECK_RTL) $(PARSER_FAULT)/rtl
+	@sed -i 's/(good_header \&\& !fifo_stopped)/(good_header \&\& 1'"'"'b1)/' $(PARSER_FAULT)/rtl/section_parser.sv
+	@if cmp -s $(CHECK_RTL)/section_parser.sv $(PARSER_FAULT)/rtl/section_parser.sv; then \
+		echo "NOT CAUGHT parser_stop: the fault could not be made in $(PARSER_FAULT)/rtl/section_parser.sv"; exit 1; \
+	fi
+	@if $(CHECK_PYTHON) checks/parser_stop.py --rtl $(PARSER_FAULT)/rtl --simulator "$(SIM_CHECK)" \
+		--work $(PARSER_FAULT)/work > $(PARSER_FAULT)/parser_stop.log 2>&1; then \
+		cat $(PARSER_FAULT)/parser_stop.log; echo "NOT CAUGHT parser_stop"; exit 1; \
+	elif grep -q '^ERROR .*push_valid 1, expected 0' $(PARSER_FAULT)/parser_stop.log; then \
+		grep -E '^FAIL ' $(PARSER_FAULT)/parser_stop.log; echo "caught parser_stop"; \
+	else \
+		cat $(PARSER_FAULT)/parser_stop.log; echo "NOT CAUGHT parser_stop: no header pushed under a stop"; exit 1; \
 	fi
