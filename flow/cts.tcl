@@ -75,6 +75,20 @@ proc free_leaf {inst} {
   net_driver $free
 }
 
+# leaf buffers of every register by clock root, and the clock arrival at each leaf's input on the tree as built
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set root_leaves {}
+foreach inst [$block getInsts] {
+  if {![master_is $inst {DFF* SDF*}]} { continue }
+  set leaf [free_leaf $inst]
+  if {$leaf eq "NULL" || ![master_is $leaf {BUF*}]} { continue }
+  dict set root_leaves [clock_root [$inst findITerm CLK] $scan_clock_mux_output] [$leaf getName] 1
+}
+proc input_arrival {leaf} {
+  get_property [get_pins [plain_name $leaf]/A] arrival_max_rise
+}
+
 # Each macro's gate is placed beside the clock pin and fed from the input net of the free leaf buffer
 # that clocks most of the registers launching into the macro. The macro clock then arrives about a leaf
 # buffer ahead of those registers, and the tree down to that net is common to launch and capture. A
@@ -99,17 +113,41 @@ foreach entry $macro_gates {
   if {[dict size $counts] == 0} {
     error "no register on $root_name launches into [plain_name $macro]"
   }
-  set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  # A leaf that the tree builder hung higher up has an input net well ahead of the other leaves', which would
+  # clock the macro far too early, so only leaves whose input arrives near the root's median are taken.
+  set arrivals [lsort -real [lmap name [dict keys [dict get $root_leaves $root_name]] {input_arrival [$block findInst $name]}]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set usual {}
+  dict for {name count} $counts {
+    if {abs([input_arrival [$block findInst $name]] - $median) <= $cts_macro_feed_window} {
+      dict set usual $name $count
+    }
+  }
+  # where no launching leaf qualifies, the nearest leaf of the same root that does
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  if {[dict size $usual] == 0} {
+    set nearest {}
+    foreach name [dict keys [dict get $root_leaves $root_name]] {
+      set candidate [$block findInst $name]
+      if {abs([input_arrival $candidate] - $median) > $cts_macro_feed_window} { continue }
+      lassign [$candidate getLocation] cx cy
+      lappend nearest [list $name [expr {abs($cx - $x) + abs($cy - $y)}]]
+    }
+    if {[llength $nearest] == 0} {
+      error "no leaf of $root_name has its input within $cts_macro_feed_window ps of the median"
+    }
+    dict set usual [lindex [lsort -integer -index 1 $nearest] 0 0] 0
+  }
+  set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $usual] 0]
   set leaf [$block findInst $leaf_name]
   set feed [[$leaf findITerm A] getNet]
   [$gate findITerm CLK] connect $feed
   $gate swapMaster $macro_gate_master
-  lassign [lrange [$iterm getAvgXY] 1 2] x y
   set box [$gate getBBox]
   $gate setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
-  puts [format "macro clock %s/%s gated by %s, fed above leaf %s (%d of %d launching registers)" \
+  puts [format "macro clock %s/%s gated by %s, fed above leaf %s (%d of %d launching registers, input at %.1f ps, median %.1f ps)" \
     [plain_name $macro] [[$iterm getMTerm] getName] [plain_name $gate] [plain_name $leaf] \
-    [dict get $counts $leaf_name] [tcl::mathop::+ {*}[dict values $counts]]]
+    [dict get $usual $leaf_name] [tcl::mathop::+ {*}[dict values $counts]] [input_arrival $leaf] $median]
 }
 source $flow_dir/scan_order.tcl
 global_connect

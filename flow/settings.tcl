@@ -72,6 +72,8 @@ set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_max_skew 50.0
 set cts_small_tree_buffer BUFx4_ASAP7_75t_SL
 set cts_macro_gate ICGx5_ASAP7_75t_SL
+# a macro's gate hangs above a leaf whose input arrives within this much of the median leaf input (ps)
+set cts_macro_feed_window 15.0
 set setup_repair_margin 10.0
 set setup_repair_clock_margins {clk_dfe 70.0}
 set hold_repair_margin 20.0
