@@ -5,8 +5,9 @@ The plan was worked through with concrete cases against the requirements and the
 budgets were recomputed. Findings R1 to R11 come from the plan's review, S1 to S5 from a second reading of the
 fixed plan, C1 onwards from the closure of the frozen design, G1 to G6 from a reading of the clock gating plan
 of release 1.1 against the requirements alone, and H1 to H8 from a reading of release 1.2's plan for the hold
-buffers against the requirements alone, and E1 to E5 from a reading of release 1.3's reset change against the
-requirements and the specification alone. Each fix is part of the specification. Bench runs are named by their
+buffers against the requirements alone, E1 to E5 from a reading of release 1.3's reset change against the
+requirements and the specification alone, and F1 to F9 from a reading of release 2.0's fast grade plan against the
+requirements, the specification and the constraints alone. Each fix is part of the specification. Bench runs are named by their
 plusargs.
 
 .. list-table::
@@ -299,3 +300,73 @@ plusargs.
      - Table and counts corrected. From release 2.0 the twelve flops are scan flops on the chains like every
        other register (specification, Scan).
      - Sign-off crossings and the own scan shift check through every chain (``make own-check-scan``)
+   * - F1
+     - The bank channel inputs (expander lanes to the channels, channel to macro) use about 605 ps in 6 to 8
+       levels, 76 to 101 ps a level against 33 to 38 on the merger's gain, so their delay is load and wire, not
+       depth. The macro clock's lead takes about 30 ps from the paths into a macro, twice the class's 15.4 ps miss
+       on release 1.3's layout, and the budget left it out.
+     - medium
+     - The Fast grade budget now takes the macro clock's lead off that class, and the plan repairs it by
+       buffering and sizing. No useful skew is added, since the macro pins' hold at FF is what the lead pays for.
+     - Sign-off slack of the fast grade (``signoff/dlur_fast.toml``) and the path classes of the final layout
+       (``make path-classes``): register to macro +66.3 ps on the layout of r20
+   * - F2
+     - The mux select (``u_symbol_scheduler.mux_sel``, a ``clk_core`` register) feeds the ``clk_a`` side's
+       synchroniser with no exception. Taken as a half-cycle path on the falling edge, as the specification said,
+       it would keep 5.9 ps at 813.8 ps and fail with the upper clock-to-output and setup figures.
+     - medium
+     - The synchroniser samples on the rising edge of ``clk_a`` (RTL), so the path has a whole cycle. The
+       specification's Clock mux text is corrected.
+     - Sign-off slack in mode A at both grades; measured on the layout of r20, +536.1 ps at the fast grade and
+       +626.5 ps at the base grade (SS)
+   * - F3
+     - The mux switch bound was given only as 452 ps. Held to every grade, each normal mode A phase of the fast
+       grade (406.9 ps) would fail, and a bound taken as the half period with no rounding rule fails at a coarser
+       time resolution.
+     - medium
+     - The bound is half of ``clk_a``'s period rounded down to 0.1 ps (452 and 406.9 ps), measured at the
+       simulator's 1 ps resolution.
+     - ``make own-check-mux-rtl-fast`` and ``own-check-mux-netlist-fast`` (407.0 ps measured), and the base
+       grade's pair (452.0 ps)
+   * - F4
+     - The clock gate enables were said to have 90 to 120 ps less than a register's input; against a register's
+       input with its own setup the loss is 32 to 61 ps, and the fast grade's budget was not given.
+     - low
+     - The Fast grade table gives 543 to 642 ps after clock-to-output.
+     - Sign-off slack of the fast grade (clock gate enables are timed as any endpoint)
+   * - F5
+     - The macros' setup and hold checks are not derated, only their delays, so 5 ps of each check is not
+       covered against a 15.4 ps miss and about 1,200 hold buffers on macro pins.
+     - low
+     - None in the constraints: the macros have a typical view only, and their checks keep its values. The
+       specification says so, and every figure on the macros is marked an estimate.
+     - Sign-off slack and hold at SS and FF in every mode of both grades
+   * - F6
+     - The reset figures used the base grade's ``clk_a``: 64 ns is 79 ``clk_core`` cycles in mode A at the fast
+       grade, not 71, and the reset sweep's windows were placed at the base grade's clocks, so at 813.8 ps a
+       start meant for one cycle of a transfer can land in the next.
+     - low
+     - Cycle counts given for both grades. The locked bench's reset sweep is run at the fast grade by the
+       fast grade's sign-off bench, where its calibrated windows are checked as they stand.
+     - ``+test=reset_sweep +sweep=a`` and ``+sweep=b`` in ``signoff/dlur_fast.toml`` (see the README's pending
+       list for the fast grade)
+   * - F7
+     - The plan's budget took 60 ps of flop setup (20 to 30 ps measured), left ``clk_fab``, ``clk_b`` and
+       ``rst_core_n`` out of the bounds that move with ``clk_a``, and gave the grid read two depths.
+     - low
+     - Budget and the list of moving bounds corrected in the Fast grade section.
+     - Sign-off slack of the fast grade, every mode
+   * - F8
+     - The threshold plan gave neither release 1.3's mix nor the run of its swap trial.
+     - low
+     - The Fast grade section gives release 1.3's 4.8% SLVT, the trial's run (r19) and the limit.
+     - Own SLVT share check on the final netlist (``make own-check-slvt``)
+   * - F9
+     - The fast grade's constraint files read the base grade's, and those read the sign-off tool's SDC helper
+       from its install folder, so they cannot be handed to a chip team as they stand.
+     - low
+     - The hand-off writes stand-alone SDC from the timer for each grade, mode and corner
+       (``build/handoff/sdc/dlur_fast_mode_a_SS.sdc`` and the rest), and the integration notes name the views
+       of each grade.
+     - ``make handoff``: each SDC read back alone in a fresh session, equal in slack within 1 ps, and the planted
+       ``source`` fault rejected

@@ -450,7 +450,7 @@ Total                                                       22.3 ns   24.3 ns   
 The flush request leaves its state register two cycles after the own reset register rises (idle to release to
 request), which the table leaves out. The minimum of every reset is 64 ns, more than twice the longest chain with
 these cycles added: 32 ``clk_fab`` cycles, 63 ``clk_dfe``
-cycles, and 48 ``clk_core`` cycles in mode B (71 in mode A). The grid sweep after a core or DFE reset (256 core
+cycles, and 48 ``clk_core`` cycles in mode B (71 in mode A, 79 at the fast grade). The grid sweep after a core or DFE reset (256 core
 cycles) comes after the release and is not part of the minimum. The ports stay closed until it is done.
 
 A joint reset has its own chain, from the assertion to every handshake register known. The worst case is the
@@ -480,11 +480,14 @@ Clock mux
 ~~~~~~~~~
 
 ``clock_mux`` has two ``clock_gate`` instances, ``u_gate_a`` on ``clk_a`` and ``u_gate_b`` on ``clk_b``, and an
-``OR2x2_ASAP7_75t_R`` instance ``u_core_clock_or`` that drives ``clk_core``. Each gate's enable comes from a
-two-flop synchroniser clocked on the falling edge of its own source. The a side samples ``not sel and not
+``OR2x2_ASAP7_75t_R`` instance ``u_core_clock_or`` that drives ``clk_core``. Each gate's enable comes from
+registers on the rising edge of its own source, behind a two-flop synchroniser of the select (a side) or of the
+grant (b side), and the gate's latch takes it while the source is low. The a side samples ``not sel and not
 enable_b`` and the b side ``sel and not enable_a``, so one gate closes before the other opens. A gate changes only
 while its source is low, so ``clk_core`` has only whole source phases and stays low during the change. The
-shortest phase is that of ``clk_a``, 452 ps at 50% duty.
+shortest phase is that of ``clk_a``, half its period: 452 ps at the base grade and 406.9 ps at the fast grade, each
+rounded down to 0.1 ps. The mux switch check measures every phase at the simulator's 1 ps resolution and holds it
+to the grade's bound.
 
 In scan shift the test enable of ``u_gate_a`` is ``test_mode``, the test enable of ``u_gate_b`` is tied low and its
 functional enable is forced low while ``test_mode`` is high. ``clk_core`` is then ``clk_a`` alone and never
@@ -593,7 +596,11 @@ arrives ahead of them, with the tree down to that net common to launch and captu
 sit below a gate that has a buffer tree of its own, the count goes to the buffer above that gate, so the macro's
 gate always hangs on a net that no other gate controls. Registers under other leaves launch into the same macro
 (part of the address and data of a channel whose copies are spread), and those pins keep the skew of their own
-branch, so some of them still need hold buffers. Release 1.1 fed the gate beside the nearest leaf buffer instead, which was often on another
+branch, so some of them still need hold buffers. Only leaves whose input arrives within 15 ps of the median leaf
+input of the clock are taken, because the tree builder hangs a few leaves two or three levels higher than the
+rest, and the net above such a leaf runs a whole level ahead (release 2.0's first layout put a grid macro's clock
+35 ps ahead of the other macros' that way, and missed the 80 ps skew). Where none of the launching registers'
+leaves qualifies, the nearest leaf that does feeds the gate. Release 1.1 fed the gate beside the nearest leaf buffer instead, which was often on another
 branch than the channel's registers, so the macro clock arrived about 36 ps after them at FF with only the first
 level of the tree in common. The macro's hold time is 50 ps at every corner, so that cost a hold buffer chain on
 most macro inputs. The macro's setup time is also 50 ps, and the earlier clock takes about 30 ps from the paths
@@ -874,6 +881,81 @@ inputs (986), the scan inputs (386) and the section parser's inputs (223). The p
 cells now holds for the routed block, with 8,327 um2 of standard cells.
 Six lanes halve the masked rates and the expander rate. In mode B the expander gives 368.64 M PRB/s, 74% of the
 ingress line rate.
+
+Fast grade
+----------
+
+The fast grade is the same block with ``clk_a``, and so ``clk_core`` in mode A, at 1228.8 MHz (813.8 ps). Every
+other clock, uncertainty, port budget, corner and limit is the base grade's, and so are the function, the outline,
+the pins and their order, and the supply straps. One layout and one GDS serve both grades. The layout is signed off
+against the base grade's limits and against the fast grade's, each with its own constraints (the ``dlur_fast_*``
+files, which set ``clk_a``'s period and then read the base grade's file of the same mode). In mode B ``clk_core``
+runs from ``clk_b`` at either grade, and only the ``clk_a`` side of the mux and the crossings bounded by ``clk_a``'s
+period see the faster clock.
+
+Budgets
+~~~~~~~
+
+A register-to-register path in ``clk_core`` has 813.8 ps less 30 ps of uncertainty, the launching flop's
+clock-to-output (50 to 120 ps at SS) and the capturing flop's setup (20 to 30 ps), so 630 to 710 ps of logic and
+wire before the net skew. The bounds that move with ``clk_a`` are the register paths of ``clk_core`` in mode A, the
+``clk_a`` side of the mux in both modes, every crossing bounded by the faster of its two periods where that is
+``clk_a`` or ``clk_core`` in mode A (to and from ``clk_fab``, ``clk_dfe`` and ``clk_b``), and ``rst_core_n``'s bound
+to its synchronisers, which is 813.8 ps in both modes because the mux sources are among them. Release 1.3's layout timed at the fast grade misses by 40.3 ps on 180 endpoints, exactly those that had less
+than 90.4 ps at the base grade. Cells take 85 to 92% of each failing path, wires under 1% and the net clock skew
+18 ps on average, so the misses come from logic depth and not from the floorplan.
+
+================================== ========================= ============= ============= ======================
+Class                              Path                      Logic depth   Release 1.3   Budget at 813.8 ps
+                                                                           at 813.8 ps
+================================== ========================= ============= ============= ======================
+Merger gain                        ``align_data`` to         18 to 21      -39.4 ps,     about 650 ps after
+                                   ``product``, two stages                 155 ends      clock-to-output
+Close order queue                  ``slot_symbol`` to        15 to 22      -40.3 ps,     about 620 ps
+                                   ``order``                               6 ends
+Start offset quotient              expander entry to         18 to 24      -29.3 ps,     about 640 ps
+                                   ``setup_quotient``                      6 ends
+Event counters                     32-bit increment          20 to 26      -31.9 ps,     about 670 ps
+                                                                           10 ends
+Bank channel inputs                expander lanes to the     6 to 8        -15.4 ps,     about 640 ps, less the
+                                   banks, channel to macro                 3 ends        macro's setup and the
+                                                                                         macro clock's lead
+Grid read                          macro to read register    3             +95.1 ps      544 ps for the bank
+                                                                                         select and register
+Clock gate enables                 registers to ICG enable   2 to 10       met           543 to 642 ps after
+                                                                                         clock-to-output
+Crossings                          max delay of the faster   1 to 3        met           813.8 ps from and to
+                                   period                                                ``clk_a`` and
+                                                                                         ``clk_core``
+================================== ========================= ============= ============= ======================
+
+The bank channel inputs are short paths with long wires into weak cells (111 ps of clock-to-output and 40 ps of
+wire on the worst), and a channel's paths into its macro lose the lead of the macro's clock (about 30 ps, see
+Timing), so they are repaired by buffering and sizing, not by restructuring. The grid read keeps one core cycle.
+Of 813.8 ps, 30 ps of uncertainty and the macro's clock-to-output of 240 ps
+(est., typical view with the memories' doubled derate) leave 544 ps for the bank select and the read register,
+against 634 ps at the base grade. The layout's worst read bit uses 379 ps of select logic, 31 ps of wire, 23 ps of
+setup and 16 ps of net skew.
+
+Plan
+~~~~
+
+No path class needs more than the layout's repair can give, so the RTL does not change and every port's cycle
+behaviour, the grant latency, the uplink's two stages and the one-cycle grid read stay as they are. The flow
+repairs against the fast grade's mode A and scan shift at SS and FF and times both grades' three modes. Synthesis
+keeps the base grade's constraints. Built for 813.8 ps it gives a netlist 90 um2 larger, whose starting utilization
+in the fixed outline is 52.6% against the target of 52%, and after layout it had less slack (+23.4 ps against +40.0
+ps in the flow's timing, run r20).
+
+The repairs take low and super-low threshold cells where a path needs them. Release 1.3's layout has 4.8% SLVT
+cells (2,415 of 50,070, 3,788 LVT), and on its failing paths 70% of the cells are SLVT already while 179 of the 180
+capture registers are RVT. Swapping every RVT and LVT cell on those paths to SLVT (641 cells, run r19) would leave
+13 endpoints failing and take FF hold from +18.7 to +7.1 ps, so depth is repaired by sizing and restructuring first
+and the share of SLVT cells stays below 10%, against the limit of 28%. The leakage that the low threshold cells add
+is part of the power figure at SS. The macros' setup and hold checks keep the typical view's values, since the
+doubled derate applies to their delays only. No useful
+skew is planned: the tree keeps every domain balanced within the skew limit, and the port budgets follow the tree's
+arrivals.
 
 RTL freeze
 ----------
