@@ -26,9 +26,13 @@ r15    release run, 1.2          sign-off     +57.0      0        +17.4    0 (33
 r16    ECO forms, working build  ECO layout   +31.3 ‡    n/a      +18.0 ‡  n/a        0 ‡‡      50,070      n/a
 r17    1.3 ECO, make signoff     sign-off     +57.0      0        +17.7    n/a        0         50,070      8,343
 r18    release run, 1.3          sign-off     +57.0      0        +17.7    n/a        0         50,070      8,343
+r19    1.3 at the fast grade     final        -40.3 §    -2837 §  +18.7    n/a        n/a       50,070      n/a
+r20    2.0 layouts, 4 attempts   final        +29.5 §§   0        +17.0    0 (43) **  0         50,501      n/a
 ====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
 
 \* the synthesis tool's timing of the whole before any repair, with wires estimated by fan-out.
+§ release 1.3's routed layout timed at the fast grade (813.8 ps) by the flow's timer, no new layout.
+§§ the kept attempt D, mode A at the fast grade in the flow's timing of the final layout (``r20_fast_layout.rst``).
 ‡ the ECO stage's own timing of the delivered form on its repair's wire estimate; the flow's timing of the same
 layout gives +50.1 ps. ‡‡ router markers of the delivered form; one dropped form left 39,192 (``r16_eco.rst``).
 
@@ -53,6 +57,8 @@ The records below give cause and fix for each run that changed the design or the
    r15_release
    r16_eco
    r17_release_1_3
+   r19_fast_causes
+   r20_fast_layout
 
 r08 is the whole sign-off run on commit 6c5ead6, which ended SIGNOFF PASS after the fixes of r06 and r07. Its
 figures are recorded in runs/signoff.csv.
