@@ -196,30 +196,40 @@ proc clock_network_pins {block} {
   return $pins
 }
 
-if {$slew_limit eq ""} {
-  puts [format "%-28s clock slew: no set_max_transition -clock_path in the constraints, not checked" $label]
-} else {
-  set worst 0.0
-  set worst_pin ""
-  set count 0
-  set over 0
-  foreach name [clock_network_pins $block] {
-    set pin [get_pins $name]
-    set slew [get_property $pin slew_max]
-    incr count
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin $name
-    }
-    if {$slew > $slew_limit} {
-      incr over
-      if {$over <= 20} { fail [format "slew %.1f ps over %s ps at %s" $slew $slew_limit $name] }
-    }
-  }
-  puts [format "%-28s clock slew: %d pins, worst %.1f ps at %s (limit %s), %d over" $label $count $worst \
-    $worst_pin $slew_limit $over]
-  if {$count == 0} { fail "no clock network pin found for the slew check" }
+# Every pin of the network is measured. A limit from the constraints holds on all of them. Without one, the
+# clock pins at the network's ends (registers and macros) are held to the kit's sink limit at every corner, and the
+# pins inside the network are reported.
+set sink_limit [expr {[info exists ::env(CLOCK_SINK_SLEW_LIMIT)] ? $::env(CLOCK_SINK_SLEW_LIMIT) : ""}]
+if {$slew_limit eq "" && $sink_limit eq ""} {
+  fail "no slew limit from the constraints, CLOCK_SLEW_LIMIT or CLOCK_SINK_SLEW_LIMIT"
 }
+set worst [dict create sink 0.0 inner 0.0]
+set worst_pin [dict create sink "" inner ""]
+set count [dict create sink 0 inner 0]
+set over 0
+foreach name [clock_network_pins $block] {
+  set pin [get_pins $name]
+  set slew [get_property $pin slew_max]
+  set cell [get_cells -of_objects $pin]
+  set inst [$block findInst [get_full_name $cell]]
+  set kind [expr {[[$inst getMaster] isBlock] || [master_is $inst {DFF* SDF* DHL* DLL*}] ? "sink" : "inner"}]
+  dict incr count $kind
+  if {$slew > [dict get $worst $kind]} {
+    dict set worst $kind $slew
+    dict set worst_pin $kind $name
+  }
+  set limit [expr {$slew_limit ne "" ? $slew_limit : ($kind eq "sink" ? $sink_limit : "")}]
+  if {$limit ne "" && $slew > $limit} {
+    incr over
+    if {$over <= 20} { fail [format "slew %.1f ps over %s ps at %s" $slew $limit $name] }
+  }
+}
+set sink_shown [expr {$slew_limit ne "" ? $slew_limit : $sink_limit}]
+set inner_shown [expr {$slew_limit ne "" ? $slew_limit : "none"}]
+puts [format "%-28s clock slew: %d clock pins, worst %.1f ps at %s (limit %s); %d network pins, worst %.1f ps at %s (limit %s); %d over" \
+  $label [dict get $count sink] [dict get $worst sink] [dict get $worst_pin sink] $sink_shown \
+  [dict get $count inner] [dict get $worst inner] [dict get $worst_pin inner] $inner_shown $over]
+if {[dict get $count sink] == 0} { fail "no clock pin found for the slew check" }
 
 foreach line $failures { puts $line }
 if {[llength $failures] > 0} {
