@@ -6,13 +6,37 @@ holds eight instances, one per antenna, each with separate ports and supply conn
 block and the uplink compressor north of it, and the fabric and its AHB-Lite interconnect reach it from the west.
 What is seen at the ports and registers is given in the interface document (Tubingenite-DLUR interface), and the
 structure, floorplan and clocking in the specification (Tubingenite-DLUR specification). The figures below are those
-of release 1.3, whose layout keeps release 1.2's outline, pins, placement and clock tree. Release 1.1 gates the
+of release 2.0 (run r21), a new layout in the same outline with the same pins and straps. Release 1.1 gates the
 block's clocks for power and changes no port, but its outline is smaller than release 1.0's (260.82 x 173.88 um), so
 its pin positions and bump positions differ, and a chip floorplan made for release 1.0 must take them again from the
-views. The outline, every pin shape and the VDD and VSS straps of the abstracts of releases 1.2 and 1.3 are exactly
+views. The outline, every pin shape and the VDD and VSS straps of the abstracts of releases 1.2, 1.3 and 2.0 are exactly
 those of release 1.1, and ``make handoff`` compares the abstract with release 1.1's, so a chip floorplan and bump
 array made for release 1.1 stay valid. The timing views and netlist of each release change with its clock tree and
 repairs.
+
+Speed grades
+------------
+
+The block comes in two speed grades that share one layout: the base grade runs ``clk_a`` (and ``clk_core`` in mode A)
+at up to 1105.92 MHz, the fast grade at up to 1228.8 MHz. Every other clock, budget and limit is the same. One GDS,
+one LEF abstract, one netlist and one set of SPEF files serve both grades and all eight instances, and the layout is
+signed off against the limits of each grade. Only the constraints and the timing views differ, and the chip takes
+those of the grade at which it runs ``clk_a``.
+
+=================== ============================================= ==============================================
+Grade               Constraints in the repository                 Hand-off timing views and constraints
+=================== ============================================= ==============================================
+Base, 1105.92 MHz   ``constraints/dlur_mode_a.sdc``,              ``dlur_<mode>_<corner>.lib`` and
+                    ``dlur_mode_b.sdc``, ``dlur_scan_shift.sdc``  ``sdc/dlur_<mode>_<corner>.sdc``
+Fast, 1228.8 MHz    ``constraints/dlur_fast_mode_a.sdc``,         ``dlur_fast_<mode>_<corner>.lib`` and
+                    ``dlur_fast_mode_b.sdc``,                     ``sdc/dlur_fast_<mode>_<corner>.sdc``
+                    ``dlur_fast_scan_shift.sdc``
+=================== ============================================= ==============================================
+
+The fast grade's files set ``clk_a`` to 813.8 ps and read the base grade's file of the same mode, so they differ in
+that period alone. Scan shift runs every clock at 100 MHz in both grades, so its two sets of views time the same
+paths. A chip that runs ``clk_a`` at 1105.92 MHz takes the base grade's views and one at 1228.8 MHz the fast
+grade's.
 
 Views
 -----
@@ -165,7 +189,8 @@ at the next frame boundary, once the last symbols of the old frame on both carri
 frame, and CNT_MODE_SWITCH counts once. The chip must keep ``clk_a``, ``clk_b``, ``clk_fab`` and ``clk_dfe``
 running and must not assert a reset during the switch. Sections for the new frame may be sent before the switch,
 because they are range-checked against 273 and 100 PRBs in both modes. The switch was simulated on the routed
-netlist, A to B and B to A under traffic, with the shortest ``clk_core`` phase at 452 ps.
+netlist, A to B and B to A under traffic, with the shortest ``clk_core`` phase at 452 ps at the base grade and
+407 ps at the fast grade (half of ``clk_a``'s period).
 
 Test
 ----

@@ -844,6 +844,14 @@ four-state checks get the ``m_axis_tvalid`` register without its reset, and the 
 (``make fifo-reset-fault``) gets the handshake without the other domain's reset in its clear and stop terms, and
 must report both a push taken while the read domain is in reset and a scoreboard error.
 
+Both speed grades run the same testbench. Its runs receive ``clk_a``'s period from the design description
+(``design.json`` for the base grade, ``design_fast.json`` for the fast grade), so the fast grade's sign-off runs the
+bench, the netlist simulations, coverage and mutants at 813.8 ps. The mux switch own check runs at each grade
+(``make own-check-mux-rtl`` and ``own-check-mux-netlist``, and the same with ``-fast``), with the bench's
+``+period_ns`` and the grade's phase bound. ``make own-check-parser-stop`` drives the section parser alone with
+stops of one to three cycles from a header's decode and compares ``push_valid`` with a model every cycle, which
+catches the stop term stuck at 1 that the sign-off mutant draw keeps as a survivor.
+
 Size
 ----
 
@@ -879,6 +887,10 @@ repair removed, 1,446 port buffers, 61 scan enable buffers, 4,542 setup and slew
 668 copies of the clock gates and 293 clock buffers. The hold buffers serve the macro pins (1,183), the uplink
 inputs (986), the scan inputs (386) and the section parser's inputs (223). The planned size of about 50,000 placed
 cells now holds for the routed block, with 8,327 um2 of standard cells.
+Release 2.0 adds the twelve flops of the joint reset and repairs for the fast grade. Its routed block holds 50,501
+standard cells: 40,710 from synthesis (12,996 flops, 124 clock gates) less repair's changes to the logic, 1,449
+port buffers, 3,523 setup and slew repair buffers, 3,433 hold buffers, 736 clock gate copies, 129 scan enable
+buffers and 387 clock buffers, with 8,372 um2 of standard cells.
 Six lanes halve the masked rates and the expander rate. In mode B the expander gives 368.64 M PRB/s, 74% of the
 ingress line rate.
 
