@@ -4,71 +4,113 @@ Tubingenite-DLUR (`dlur`) is the downlink U-plane receiver for one antenna of an
 It takes O-RAN 7.2x sections for one NR 100 MHz carrier (30 kHz) and one LTE 20 MHz carrier (15 kHz) from the
 fabric on a 256-bit AXI4-Stream, expands the block-floating-point PRBs, places them in frequency-domain grids held
 in ten SRAM macros, and streams each symbol to the DFE's shared IFFT in bin order on a 64-bit AXI4-Stream. It is
-implemented flat in ASAP7 at 1105.92 MHz (mode A), 737.28 MHz (mode B) and 100 MHz scan shift on one layout.
+implemented flat in ASAP7 in two speed grades on one layout: `clk_a` (mode A) at 1105.92 MHz or 1228.8 MHz, mode B
+at 737.28 MHz and scan shift at 100 MHz.
 
 ![Floorplan of the routed block](doc/figures/layout.png)
 
-The routed block of release 1.2 (r14, commit `8e22f6b`), which release 1.3 keeps but for its patch, 254.34 x
-169.56 um: the ten 256x128 grid macros along the north edge in
-five face-to-face pairs (NR 0 to 6, LTE 0 to 2, light grey), the four two-clock macros of the ingress FIFO at the
-west end (orange), and the standard cells coloured by unit in the order of the data flow: ingress and registers
-(green), expander, writer and bank channels (blue), merger (purple), prefetch FIFO, output and timer (ochre), uplink
-registers (red-orange), and synthesized logic and buffers that no unit name marks (grey). The pale red lines are the
-M8 and M9 power straps. Signal wiring is not drawn.
+The routed block of release 2.0 (r21, commit `512c79a`), 254.34 x 169.56 um: the ten 256x128 grid macros along the
+north edge in five face-to-face pairs (NR 0 to 6, LTE 0 to 2, light grey), the four two-clock macros of the ingress
+FIFO at the west end (orange), and the standard cells coloured by unit in the order of the data flow: ingress and
+registers (green), expander, writer and bank channels (blue), merger (purple), prefetch FIFO, output and timer
+(ochre), uplink registers (red-orange), and synthesized logic and buffers that no unit name marks (grey). The pale
+red lines are the M8 and M9 power straps. Signal wiring is not drawn.
+
+## Release 2.0
+
+Release 2.0 adds a fast speed grade, a drop-in for all eight instances with `clk_a`, and so `clk_core` in mode A,
+at 1228.8 MHz (813.8 ps). Every other clock, budget, corner and limit is the base grade's, and so are the function,
+the outline, the pins and their order, and the supply straps. One layout and one GDS serve both grades. It is
+signed off against the base grade's limits (`signoff/dlur.toml`) and against the fast grade's
+(`signoff/dlur_fast.toml`), each with its own constraints (`constraints/dlur_fast_*.sdc` set `clk_a`'s period and
+read the base grade's file of the same mode) and its own hand-off timing views.
+
+Release 1.3's joint reset of the flush handshakes is now part of the sources: its RTL is in `rtl/`, its testbench in
+`tb/`, and the ECO stage and its configuration have left the repository's head. The twelve flops that it adds are
+scan flops on the chains like every other register. Release 1.3 stays buildable from commit `3929a2f`.
+
+Release 1.3's routed layout timed at 813.8 ps missed mode A by 40.3 ps on 180 endpoints, from logic depth in the
+merger's gain stages, the event counters, the start offset quotient and the close order queue, while the grid read
+kept +95.1 ps (`runs/r19_fast_causes.rst`). The plan (specification, Fast grade, reviewed as findings F1 to F9 in
+`doc/design_review.rst`) needs no RTL change: synthesis keeps the base grade's constraints and the layout's repairs
+close the fast grade's mode A and scan shift at SS and FF. Two flow changes came out of the four layouts of
+`runs/r20_fast_layout.rst`. Each macro's clock gate now hangs only above a leaf whose input arrives near the
+median, since one gate above a leaf that the tree builder had hung under its root buffer broke the 80 ps skew. The
+timing-driven global placement's own repair buffers, which r19 found to be most of the block's 4,500 "repair
+buffers", are taken out before the placement repair. The setup repair "trees" on the expander's `phase` and the
+ingress FIFO's head bits that earlier records reported were cones of logic that the repair rebuilt and that the
+project's cell account counted as buffers many times over; the account is corrected (r19).
+
+| Figure | Release 1.3 (r17) | Release 2.0, base grade (r21) | Release 2.0, fast grade (r21) | Target of release 2.0 |
+|---|---|---|---|---|
+| Sign-off run | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 24 passed, open: bench, coverage, mutants, gatesim (pending rows) | SIGNOFF PASS at each grade |
+| Setup at SS, mode A / B / shift | +57.0 / +112.7 / +5,382 ps | +127.1 / +136.0 / +5,405 ps | +36.7 / +136.0 / +5,405 ps | >= 0, mode B at least +80 ps |
+| Hold at FF / SS, every mode | +17.7 / +45.3 ps | +15.0 / +43.3 ps | +15.0 / +43.3 ps | >= 0 |
+| clk_core skew / insertion at SS, mode A and B | 57.8-57.9 / 285.9-295.2 ps | 47.3-47.6 / 260.1-263.3 ps | 47.3-47.6 / 260.1-263.3 ps | 80 / 420 ps |
+| Clock pin slew, worst of every mode and corner (own check) | not measured | 47.9 ps (SS) | 47.9 ps (SS) | 60 ps at registers' and macros' clock pins |
+| Power, sustained mode A / mode B traffic | 45.77 / 44.80 mW | 45.93 / 44.92 mW | 46.42 / 45.14 mW | at most 70 mW in mode A at the fast grade |
+| Standard cell area | 8,343.4 um2 | 8,372.2 um2 | 8,372.2 um2 | at most 9,177 um2 (goal of the fast grade) |
+| Placed standard cells | 50,070 | 50,501 | 50,501 | planned about 50,000 |
+| SLVT share | 4.8% | 7.8% | 7.8% | at most 28% |
+| IR drop VDD / VSS | 0.84 / 0.76% | 0.91 / 0.76% | 0.94 / 0.77% | 3% per rail |
+| Mux switch, A to B and B to A under traffic | 452 ps, RTL and netlist | 452.0 ps, RTL and netlist | 407.0 ps, RTL and netlist | no phase under 452 / 406.9 ps |
+| Coverage, mutants | 99.5 / 99.1%; 28/30, 18/20 | 99.5 / 99.1%; 28/30, 18/20 | not judged (pending) | at least release 1.3's |
+| Control outputs known after reset, netlist from all unknowns | 15 of 15 | 15 of 15, no flop started known | 15 of 15 | 15 of 15 |
+| Scan chains through every flop | 40 chains, twelve flops left out | 40 chains of at most 338 flops, every flop but the reset synchronisers and the mux | same | every register on a chain |
+| DRC, LVS, uplink stages, LEF abstract, pin order | 0, clean, 2, equal to release 1.1's | 0, clean, 2, equal to release 1.1's | same layout | unchanged |
+
+The figures come from one whole `make signoff` in a clean checkout of commit `512c79a` with an empty build folder
+(r21, `runs/r21_release_2_0.rst`): synthesis, the layout, the layout checks, the own checks at both grades with
+their planted faults, the hand-off views of both grades with their read-back, the picture, the sign-off runs of
+both grades and the mode B power runs, in 96.8 minutes. Its final DEF equals the working build's layout D
+of r20 byte for byte. @RELEASE_SENTENCE@ The clock check's slew measurement was added after r21 (commit `3410bc8`);
+its figures above come from a run of the new check on r21's layout.
+
+Worst setup paths of release 2.0 at SS in the fast grade's mode A (`make path-classes`, r21):
+
+| Unit and path | Worst slack | Endpoints of the 1,000 worst | Logic depth | Cells / wire / setup and uncertainty |
+|---|---|---|---|---|
+| Merger gain stages (`align_data`, `gain` to `product`, `product` to `part_sum`) | +29.5 ps | 410 | 17.4 | 88 / 1 / 8% |
+| Close order queue (`slot_symbol` to `order`) | +32.3 ps | 17 | 15.9 | 90 / 1 / 8% |
+| Start offset quotient (expander entry to `setup_quotient`) | +44.6 ps | 11 | 19.5 | 90 / 1 / 9% |
+| Bank channels into the grid macros | +53.1 ps | 317 | 6.5 | 84 / 2 / 12% |
+| Event counters (32-bit increment) | +64.7 ps | 45 | 20.4 | 90 / 1 / 8% |
+
+Depth is the mean count of cells after the launching register, and the shares are of the time each path uses, with
+the clock skew making up the rest. At the base grade the same classes lead (+119.9 ps on the merger).
+
+### Pending at the fast grade
+
+The fast grade's configuration ends SIGNOFF OPEN, not PASS, so the fast grade is not signed off. Every check that
+the sign-off command makes on the layout passes at the fast grade; what is open is the locked testbench, three of
+whose 18 runs hold expectations that are true only at the base grade's `clk_a`. Each was traced in simulation,
+each passes at 0.9042 ns and fails at 0.8138 ns, and in none does the design leave the specification. `tb/pending`
+gives them under `dlur_fast` with their reasons:
+
+- `masked`: the case expects the ingress FIFO to fill at least once. At the fast grade the writer keeps up and the
+  FIFO peaks at 90 of 128 beats, so CNT_INGRESS_FULL is correctly 0. Every symbol matches the model.
+- `mux_switch`: a fabric reset before frame 2 requests mode A, and at this period the configuration handshake's
+  phase lets the reset value reach the core before frame 2, which is then switched to mode A as the specification
+  allows; the case expects mode B. The run also fails at 0.85, 0.89, 0.90, 0.91 and 0.93 ns. The own mux switch
+  checks at the fast grade pass on RTL and netlist.
+- The first reset sweep (`+sweep=a`): its configuration episodes expect the request 21 to 22 `clk_dfe` cycles after
+  the close, measured at 904.2 ps. The path is about 19 core cycles at both grades, 1.7 ns shorter at 813.8 ps, so
+  every request comes after 20.
+
+The same three runs fail on the synthesised and final netlists (gatesim), and the coverage and mutant checks of
+the fast grade, which need every run to pass, report an error; they are listed too. Coverage and mutants are
+judged by the base grade's configuration on the same RTL and testbench. Since the release bars allow nothing
+pending, `make release` cannot pass at the fast grade while these rows stand.
 
 ## Release 1.3
 
-Release 1.3 fixes review finding C1 as a functional ECO on release 1.2's routed database. In release 1.2 a reset
-left the four flush handshakes' state unless idle, so a four-state netlist run from all unknowns kept 12 of 15
-control outputs unknown after the power-up reset, and the chip had to start eight flops known. Each side of a
-handshake now sees the other domain's reset through a new two-flop synchroniser. When both domains are in reset,
-both sides go idle with their pointers cleared and no flush follows, and a side that sees the other's reset keeps
-its port closed and its pointer cleared like a flush request (review findings E1 to E5 in
-`doc/design_review.rst`). A reset of one domain alone still never cuts a flush under way. The change adds twelve
-flops, and every register of the handshakes is known after the power-up reset.
-
-Release 1.2's RTL, testbench, constraints and layout scripts are unchanged, and `make` still builds release 1.2's
-routed database: the final DEF of r17's clean checkout equals r14's byte for byte. `eco/` holds the RTL change and
-the testbench change as patches that make applies to a copy under `build/eco1/source/`. The ECO synthesises that copy with release 1.2's
-operator choices, computes the patch onto the routed netlist (`eco/netlist_patch.py`), and applies it in one
-scripted stage (`eco/layout.tcl`): new cells placed with every other cell locked, each new flop hung on the nearest
-leaf of its domain's tree, only the patch's nets repaired, incremental routing, fill and GDS. Release 1.2 has no
-spare cells, so the patch uses new cells; a metal-only form would have needed at least twelve spare flops and about
-430 spare gates placed beside the FIFOs, the parser, the merger and the output controller. The sign-off
-configuration `signoff/dlur_eco1.toml` has the same limits, the resynthesised copy as `files.synth`, and a
-`[frozen]` table that keeps ports, pins, pin order, outline, placement and clock tree of release 1.2's routed
-database, except the twelve new flops and the swept gates. How the patch was found is in `runs/r16_eco.rst`.
-
-![Routed block of release 1.3 with the patch's cells framed](doc/figures/layout_release_1_3.png)
-
-| Figure | Release 1.2 (r14) | Release 1.3 (r17) | Target of release 1.3 |
-|---|---|---|---|
-| Control outputs known after the power-up reset, netlist from all unknowns | 3 of 15 (12 unknown) | 15 of 15, no flop started known | 15 of 15 |
-| Sign-off run | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed, frozen among them | SIGNOFF PASS with frozen |
-| Cells added / removed / moved, nets routed again (frozen check) | | 497 / 370 / 0, 2,039 | at most 580 / 445 / 0, 2,330 (goals) |
-| Setup at SS, mode A / mode B | +57.0 / +153.1 ps | +57.0 / +112.7 ps | at least +30 / +80 ps |
-| Hold at FF / SS | +17.4 / +45.3 ps | +17.7 / +45.3 ps | >= 0 |
-| clk_core skew / insertion, mode A and B, SS | 57.6-57.8 / 285.8-295.1 ps | 57.8-57.9 / 285.9-295.2 ps | 80 / 420 ps |
-| Power, mode A / mode B | 45.74 / 44.78 mW | 45.77 / 44.80 mW | at most 70 mW (mode A) |
-| Standard cell area | 8,326.7 um2 | 8,343.4 um2 | at most 8,670 um2 (goal) |
-| IR drop VDD / VSS | 0.84 / 0.76% | 0.84 / 0.76% | 3% |
-| Mutants caught, coverage | 27/30, 19/20; 99.5 / 99.1% | 28/30, 18/20; 99.5 / 99.1% | 85%, 70%; 90% |
-
-The figures come from one whole `make signoff` from a clean checkout of commit `16c93b3` with an empty build
-folder (r17 in `runs/runs.rst`, record `runs/r17_release_1_3.rst`). It built release 1.2 (SIGNOFF PASS, 28 passed,
-final DEF equal to r14's) and then the ECO, whose run `signoff/dlur_eco1.toml` ended **SIGNOFF PASS** (29 passed,
-frozen and equivalence among them, all eight goals met) and wrote its figures to `runs/signoff.csv` under
-`dlur-eco1`. The own checks, layout checks and hand-off views of both releases passed in the same call, every
-planted fault was caught, and the LEF abstract equals release 1.1's listing. Mode B's power comes from the power
-check alone on the same layout (`make eco-power-b`). The release bars, `make eco-release` on the same layout
-(r18), ended **SIGNOFF PASS** (30 checks passed, record 19 of 19 and goals 8 of 8 among them) with release true
-and nothing pending: `tb/pending` is empty and there is no `signoff/pending`.
-Mode B's setup margin fell by 40 ps because its worst path now runs through the patch into the output
-controller. The control mutant draw of the patched copy keeps one survivor more than release 1.2's (the parser's
-stop term in `push_valid`, masked inside the ingress FIFO).
-
-Release 1.2 is commit `2e93ff3`. The repository's `make` still builds its routed database, byte for byte as r14
-(shown by r17), since the ECO only reads it.
+Release 1.3 is commit `3929a2f`. It fixed review finding C1 (the flush handshakes' state after a reset) as a
+functional ECO on release 1.2's routed database: each side of a handshake sees the other domain's reset through a
+two-flop synchroniser, and a joint reset leaves both sides idle with their pointers cleared (review findings E1 to
+E5). Its patches, its scripted ECO stage and its configuration `signoff/dlur_eco1.toml` are in that commit, whose
+`make signoff` rebuilds release 1.2 and then the ECO (r17, SIGNOFF PASS, 29 passed; release run r18, SIGNOFF PASS,
+nothing pending). How the patch was found is in `runs/r16_eco.rst`, and its layout picture is
+`doc/figures/layout_release_1_3.png`. The twelve new flops were not on the scan chains in release 1.3.
 
 ## Release 1.2
 
@@ -149,117 +191,87 @@ exactly). `doc/integration.rst` gives what the chip needs to use them.
 
 ## Targets and measured results
 
-Release 1.3 keeps every figure of release 1.2 below but those in its own table above, which come from r17.
-Figures of release 1.2 come from the whole sign-off run of r14 (commit `8e22f6b`) and from the own checks and
-layout checks of the same `make signoff` call, those of release 1.1 from r11 (commit `c997081`) and those of
-release 1.0 from r09 (commit `c0312aa`), unless the row says otherwise. Where releases agree, one figure is given.
-Timing, power and IR drop that involve the SRAMs rest on their typical-only views and are estimates.
+Figures of release 2.0 come from r21 (commit `512c79a`): the sign-off runs of each grade and the own checks and
+layout checks of the same `make signoff` call. Figures of earlier releases are in their sections above and in
+`runs/`. Timing, power and IR drop that involve the SRAMs rest on their typical-only views and are estimates.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Source | Status |
-|---|---|---|---|---|---|---|
-| Setup, mode A, SS 0.63 V 100 C | >= 0 at 0.9042 ns, 30 ps uncertainty | +82.2 ps | +45.4 ps | +57.0 ps | sign-off slack | met |
-| Setup, mode B, SS | >= 0 at 1.3563 ns, 40 ps | +148.1 ps | +95.1 ps | +153.1 ps | sign-off slack | met |
-| Setup, scan shift, SS | >= 0 at 10 ns | +5,345.8 ps | +5,343.2 ps | +5,381.2 ps | sign-off slack | met |
-| Hold, SS and FF, every mode | >= 0 with 8 ps | +12.9 ps (FF), +25.6 ps (SS) | +17.5 ps (FF), +40.1 ps (SS) | +17.4 ps (FF), +45.3 ps (SS) | sign-off slack | met |
-| Clock gating checks, every mode and corner | >= 0 | (18 gates) | met; +105.2 ps setup at SS on clk_core (flow timer) | met | sign-off slack | met |
-| Port budgets (west 900 ps, south 460 ps, uplink 510/410 ps) | as the specification | port skew 8.9 ps | port skew 9.8 ps | port skew 9.4 ps | sign-off sdc, constrained, clocks | met |
-| Uplink, exactly two clk_dfe cycles | 2 stages | 513 of 513 bits | 513 of 513 bits | 513 of 513 bits | own check | met |
-| First output beat after the grant | <= 4 clk_dfe cycles | 2 cycles | 2 cycles | 2 cycles | bench goal | met |
-| Ingress at line rate | >= 990 per 1,000 | 1,000 | 1,000 | 1,000 | bench goal (workload) | met |
-| Skew per domain, clk_core in both modes | <= 80 ps | clk_core 31.2, clk_dfe 24.2, clk_fab 20.3 ps | clk_core 53.6, clk_dfe 18.8, clk_fab 20.0 ps | clk_core 57.6, clk_dfe 21.4, clk_fab 17.6 ps | own clock check, SS | met |
-| Insertion delay | <= 350 ps, 420 ps for clk_core | clk_core 262.8, clk_dfe 177.4, clk_fab 112.0 ps | clk_core 298.0, clk_dfe 168.2, clk_fab 117.2 ps | clk_core 295.1, clk_dfe 171.9, clk_fab 116.1 ps | own clock check, SS | met |
-| Clock-pin slew at TT | <= 60 ps | 36.1 ps | 35.5 ps | 32.7 ps | sign-off clocks | met |
-| Mux switch A to B and B to A under traffic | no clk_core phase under 452 ps, no RE lost or repeated | 452 ps, RTL and netlist | 452 ps, RTL and netlist | 452 ps, RTL and netlist | own check | met |
-| Control outputs known after reset (four states) | none unknown | 15 of 15 on RTL; on the netlist with the eight flush state flops started at 0 and at 1 | same | same; release 1.3: 15 of 15 on its synthesised and final netlists with no flop started known (r17) | own checks | met in release 1.3 |
-| Resets in every cycle of a transfer between clocks | no transfer lost or repeated, no port open in reset | 343 starts pass | 343 starts pass | 343 starts pass; windows derived again from the RTL; release 1.3: 1,017 starts in modes A and B, joint resets and resets during mux switches (r17) | bench, reset sweep | met |
-| SLVT share | <= 28% of cells | 4.7% | 3.8% | 4.8% | own check | met |
-| Outline and starting utilization | 3:2 at 52%, die at most 45,352 um2 | 260.82 x 173.88 um (45,351 um2), 52.2% | 254.34 x 169.56 um (43,126 um2), 52.4% | as release 1.1, pins and straps compared | floorplan, own check, sign-off goals | met |
-| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off routing | met |
-| Static IR drop per rail | <= 3% | VDD 2.84%, VSS 2.23% | VDD 0.84%, VSS 0.76% | VDD 0.84%, VSS 0.76% | sign-off ir (estimate) | met |
-| DRC, LVS | no error beyond a stock block's | 0, clean | 0, clean | 0, clean | sign-off drc, lvs | met |
-| Placed cells | planned about 50,000 | 61,004 (50,095 at synthesis) | 57,811 (40,615 at synthesis) | 49,943 (40,615 at synthesis) | sign-off placement | planned size corrected in the specification |
-| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 99.5% / 99.2%; 27/30 and 18/20 | 99.5% / 99.1%; 27/30 and 19/20 | 99.5% / 99.1%; 27/30 and 19/20 | sign-off coverage, mutants | met |
-| Power, sustained mode A workload | 70 mW in release 1.1 (project goal) | 106.9 mW | 45.8 mW | 45.7 mW | sign-off power (estimate) | met |
-| Power, mode B traffic | below mode A | not measured | 44.8 mW | 44.8 mW | sign-off power, mode B run of its own | met |
-| Hold buffers | 4,028 at most in release 1.2 (project target) | 4,028 | 11,042 | 3,061 | own cell account | met |
-| Standard cell area | 8,670 um2 at most in release 1.2 (project goal) | 9,436 um2 | 9,036 um2 | 8,327 um2 | sign-off goals | met |
-| Setup kept in release 1.2 | mode A at least +30 ps, mode B at least +80 ps (project target) | | +45.4 / +95.1 ps | +57.0 / +153.1 ps | sign-off slack | met |
+| Target | Limit | Base grade (1105.92 MHz) | Fast grade (1228.8 MHz) | Source | Status |
+|---|---|---|---|---|---|
+| Setup, mode A, SS 0.63 V 100 C | >= 0 at 0.9042 / 0.8138 ns, 30 ps uncertainty | +127.1 ps | +36.7 ps | sign-off slack | met |
+| Setup, mode B, SS | >= 0 at 1.3563 ns, 40 ps; at least +80 ps (release 2.0) | +136.0 ps | +136.0 ps | sign-off slack | met |
+| Setup, scan shift, SS | >= 0 at 10 ns | +5,405 ps | +5,405 ps | sign-off slack | met |
+| Hold, SS and FF, every mode | >= 0 with 8 ps | +15.0 ps (FF), +43.3 ps (SS) | +15.0 ps (FF), +43.3 ps (SS) | sign-off slack | met |
+| Port budgets (west 900 ps, south 460 ps, uplink 510/410 ps) | as the specification | port skew 12.8 ps | port skew 12.8 ps | sign-off sdc, constrained, clocks | met |
+| Uplink, exactly two clk_dfe cycles | 2 stages | 513 of 513 bits | same netlist | own check | met |
+| First output beat after the grant | <= 4 clk_dfe cycles | 2 cycles | 2 cycles | bench goal | met |
+| Ingress at line rate | >= 990 per 1,000 | 1,000 | 1,000 | bench goal (workload) | met |
+| Skew per domain, clk_core in both modes on one tree | <= 80 ps | clk_core 47.3 to 47.6, clk_dfe 20.4, clk_fab 24.8 ps | same tree | own clock check, SS | met |
+| Insertion delay | <= 350 ps, 420 ps for clk_core | clk_core 263.3, clk_dfe 184.1, clk_fab 121.2 ps | same tree | own clock check, SS | met |
+| Clock pin slew, each corner and mode | 60 ps at registers' and macros' clock pins (the kit's sign-off bar at TT) | 47.9 ps at SS; 27.8 ps at TT (sign-off) | same tree | own clock check, sign-off clocks | met |
+| Mux switch A to B and B to A under traffic | no clk_core phase under 452 / 406.9 ps, no RE lost or repeated | 452.0 ps, RTL and netlist | 407.0 ps, RTL and netlist | own check | met |
+| Control outputs known after reset (four states) | none unknown | 15 of 15 on RTL and netlist, no flop started known | same netlist | own checks | met |
+| Resets in every cycle of a transfer between clocks | no transfer lost or repeated, no port open in reset | 1,017 starts in modes A and B pass | first sweep pending (see above) | bench, reset sweep, own window check | met at the base grade |
+| SLVT share | <= 28% of cells | 7.8% | same netlist | own check | met |
+| Outline and starting utilization | 3:2 at 52%, die at most 45,352 um2 | 254.34 x 169.56 um (43,126 um2), 52.4%; outline, pins and straps equal to release 1.1's | same layout | floorplan, own check, hand-off comparison, sign-off goals | met |
+| Signal routing layers | M1 to M7 | M2 to M7 | same layout | sign-off routing | met |
+| Static IR drop per rail | <= 3% | VDD 0.91%, VSS 0.76% | VDD 0.94%, VSS 0.77% | sign-off ir (estimate) | met |
+| DRC, LVS | no error beyond a stock block's | 0, clean | same layout | sign-off drc, lvs | met |
+| Placed cells | planned about 50,000 | 50,501 (40,710 at synthesis) | same layout | sign-off placement | reported |
+| Coverage, mutants | at least release 1.3's (99.5% / 99.1%; 28/30, 18/20) | 99.5 / 99.1%; 28/30, 18/20 | not judged (pending) | sign-off coverage, mutants | met at the base grade |
+| Power, sustained mode A workload | at most 70 mW at the fast grade | 45.93 mW | 46.42 mW | sign-off power (estimate) | met |
+| Power, mode B traffic | reported | 44.92 mW | 45.14 mW | sign-off power, mode B run of its own | reported |
+| Standard cell area | at most 8,670 um2 (base goal), 9,177 um2 (fast goal) | 8,372.2 um2 | 8,372.2 um2 | sign-off goals | met |
 
 ## Open points
 
-- Release 1.2 has 49,943 placed standard cells: 40,601 from synthesis less 729 logic cells that repair removed,
-  1,446 port buffers, 4,542 setup and slew repair buffers, 3,061 hold buffers, 668 copies of the clock gates, 61
-  scan enable buffers and 293 clock buffers. The specification's planned size was corrected; nothing was padded
-  or cut.
-- The setup and slew repair buffers did not fall in release 1.2 (4,437 to 4,542). The tree stage's setup repair
-  builds trees of several hundred buffers on a few nets with much setup slack (the expander's `phase`, the ingress
-  FIFO's head bits 216 to 219) in some runs and not in others (3,692 in a release candidate). Taking the placer's
-  buffers out before the placement repair was tried and gave more cells and less setup slack, so it was not kept.
-- The uplink and parser input registers keep 1,209 hold buffers. Their hold need is their late clock against the
-  early clock of the register to which the input delays are referenced, and clocking them one tree level earlier
-  gained only 4 to 6 ps.
-- `clk_core` skew rose from 31 to 54 ps (limit 80) with the gates in release 1.1, and is 58 ps in release 1.2,
-  where each macro's gate hangs above its launching registers' leaf.
+- The fast grade is not signed off: three runs of the locked testbench, their gate-level runs and the coverage and
+  mutant checks are pending (Release 2.0 above). The design meets the specification in each traced case.
+- The fabric reset can cut a configuration transfer under way: a trace of the mux switch run at the fast grade
+  shows the reset replacing the held configuration value (mode and both gains, 33 bits) one `clk_fab` cycle after
+  the request had risen, and the core taking it 1.9 ns after the change. In silicon those bits could be sampled
+  while they change. The specification requires this of the flush handshakes but is silent on the configuration
+  crossing. It was seen in simulation only and is not specific to the fast grade; the RTL is unchanged.
+- The control mutant survivor of release 1.3 (the parser's `!fifo_stopped` term of `push_valid` stuck at 1) is
+  different from the RTL at the boundary of the parser and the ingress FIFO, by proof (`make mutant-equiv`, both
+  tools), and `make own-check-parser-stop` catches it. Whether any traffic at the block's ports can show it, given
+  the resets' minimum length, was not proved, so the locked testbench keeps it as a survivor.
+- On the folded RTL the prefetch flush reset mutant, which release 1.1's job proved equivalent, is different; it is
+  not in the current draw.
+- The grid macros' clock gates see up to 93.7 ps of slew at their clock inputs at SS (the nets above their leaves
+  run to the gate beside the macro). No constraint limits it, and the clock pins at the network's ends stay at
+  47.9 ps or less; sign-off's electrical check passes on them.
+- Records r13 and r14, and the README text of releases 1.1 to 1.3, took the setup repair's rebuilt cones for buffer
+  trees of 300 to 2,100 cells; those counts overstate them (r19).
+- The reset sweep's windows are derived again from the RTL at the base grade's clocks only (`make
+  own-check-reset-windows`); they were not derived at 813.8 ps.
 - The SRAM macros have typical-only timing and power views, so every slack, power and IR-drop figure that
   involves them is an estimate. Sign-off adds the limits' macro power (36 mW in all) to the power that their
-  Liberty views give, and that fixed part is now most of the block's 45.8 mW.
-- The block's IR drop (0.84% on VDD) counts from the bumps, so a chip budget of 3% per rail leaves 2.16% on VDD
-  for the levels above, and a mirrored instance needs the bump pattern mirrored as well (`doc/integration.rst`).
-  Release 1.1's die is smaller than release 1.0's, so its pin and bump positions differ.
-- Release 1.2 leaves the flush handshakes' state through a reset unless idle (review finding C1), so its netlist
-  from all unknowns needs the eight state flops started known; release 1.3 fixes this. `make eco-reset-x-netlist-fault`
-  runs the release 1.3 check on release 1.2's final netlist and sees it fail (12 of 15 outputs unknown).
-- Release 1.3's mode B setup margin is +112.7 ps against release 1.2's +153.1 ps: the worst mode B path now runs
-  from the prefetch FIFO's read pointer through the patch into the output controller's symbol register.
-- The control mutant draw of release 1.3 keeps the parser's `!fifo_stopped` term of `push_valid` stuck at 1 as a
-  survivor. The ingress FIFO gates its writes with the same stop, so no port shows it; this is reasoned, not proved.
-- CI runs release 1.2's checks as before; the ECO's configuration runs only in `make signoff` and `make release`.
-- Release 1.3's twelve new flops are not on the scan chains, so scan does not test them. The chains, their ports
-  and lengths are those of release 1.2.
-- The ECO's patch is found by matching nets over random patterns, which cannot see a condition that the patterns
-  never make true. Three forms of the patch failed the sign-off equivalence check before the delivered one
-  (`runs/r16_eco.rst`); the sign-off equivalence check is what shows the delivered patch right.
-- The ECO's size targets were set from each form's patch by one rule; the delivered form's were entered after its
-  first layout (the specification's Release 1.3 ECO gives all of them).
-- Mutant survivors of the release 1.1 draw, drawn again the same in release 1.2 (same RTL): the timer's frame wrap
-  (no bench run reaches 10 ms; the own timer wrap check catches it in about 2 s), the merger idle term and the
-  prefetch flush reset term (shown equivalent by ABC on release 1.1 too, where the equivalence checker gave no
-  answer in 300 s), and the bank slot tag of channel 8, which changes only timing that the specification allows. On
-  release 1.1 `make mutant-equiv` also finds the four mutants that it must find different different.
-- The reset sweep's windows are derived again from the RTL by `make reset-windows` (one of the own checks), which
-  runs the sweep with probes of every handshake and pointer transfer. `make reset-windows-fault` deepens the
-  configuration acknowledge synchroniser by one stage, and the check then fails on the configuration window. Two
-  windows (the flushes from the DFE side) sweep one or two cycles past the acknowledge, which only adds starts. The
-  windows are derived in mode A at the clock phases that the sweep visits, so a deeper destination synchroniser
-  that the 2 ns fabric sampling hides there is not caught. Release 1.2's sweep covers neither mode B nor resets
-  during a mux switch; release 1.3's testbench patch adds both, and joint resets (`make eco-reset-windows`). The
-  fabric side of the ingress FIFO shows at no port or register whether it flushed after a joint reset, so the
-  no-flush check covers the core and DFE sides only.
-- Global routing leaves a few gcell edges in the 20% routing reserve, though none is short of real tracks.
-- The outline and pins of release 1.2 are checked by the project's comparison of the hand-off LEF abstract with
-  release 1.1's listing. The sign-off command's own frozen check was not used, since it needs release 1.1's layout
-  as a start file, which the repository does not hold. The specification's die-area limit is met, though the
-  comment beside it names the outline of release 1.0 (review finding H8).
-- The stages' hold margins (20 ps at the tree and global route, 10 ps routed) were not changed, so the block keeps
-  +17.4 ps of hold at FF.
+  Liberty views give, and that fixed part is most of the block's power.
+- The block's IR drop counts from the bumps, so a chip budget of 3% per rail leaves the rest to the levels above,
+  and a mirrored instance needs the bump pattern mirrored as well (`doc/integration.rst`).
+- The uplink and parser input registers keep about 1,250 hold buffers, and the macro pins about 1,600.
+- Global routing leaves 43 gcell edges in the 20% routing reserve, none short of real tracks.
+- The outline and pins are checked by the project's comparison of the hand-off LEF abstract with release 1.1's
+  listing, not by the sign-off command's frozen check, which would need release 1.1's layout as a start file.
 - The flow's constraint files source the sign-off command's SDC helper; the hand-off constraint files do not.
+- Release 1.0 to 1.2 figures and their open points are in their sections and run records; release 1.3's ECO
+  checks, patches and layout stage are in commit `3929a2f`.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks run on every landing: model tests, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, placement with the floorplan check, equivalence of the placed netlist, and the early sign-off run |
+| `make ci` | the checks run on every landing: model tests, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, placement with the floorplan check, equivalence of the placed netlist, and the early sign-off runs of both grades |
 | `make synth` | synthesis into `build/synth/` |
 | `make pnr-final` | floorplan, power grid, scan, placement, clock trees, routing, ECO, fill and GDS into `build/dlur/` |
-| `make own-checks` | the project's own checks: scan shift through every chain, outputs known after reset on RTL and netlist, mux switch on RTL and netlist, SLVT share, starting utilization, uplink stages, reset sweep windows against the RTL |
-| `make layout-checks` | clock skew, insertion and levels per mode and corner, and the chains traced through the final layout |
-| `make handoff` | GDS, LEF, netlist, SPEF, Liberty and stand-alone constraints of each mode and corner, pin order and scan chains into `build/handoff/`, each read back, and the LEF abstract compared with release 1.1's outline and pins |
-| `make signoff` | all of the above, the layout checks, the planted faults and the whole sign-off run, step by step with wall times |
-| `make release` | the release run of the sign-off command on release 1.3's layout that `make signoff` built |
-| `make eco-patch eco-layout` | release 1.3: the patched copy, its synthesis, the patch and the ECO stage into `build/eco1/` |
-| `make eco-checks eco-layout-checks eco-handoff` | release 1.3's own checks (outputs known from all unknowns, reset windows, FIFO resets and the release 1.2 checks), layout checks and hand-off views |
-| `make eco-signoff-run eco-power-b` | release 1.3's whole sign-off run and its mode B power run |
-| `signoff run signoff/dlur_mode_b_power.toml --only power --out build/signoff/power_mode_b` | the power check on mode B traffic, on the layout that `make signoff` built |
+| `make pnr-report` | timing of every stage in the six modes of both grades at SS and FF, the cell account and the path classes |
+| `make own-checks` | the project's own checks: scan shift through every chain, outputs known after reset on RTL and netlist, mux switch on RTL and netlist at both grades, timer wrap, SLVT share, starting utilization, uplink stages, reset sweep windows, FIFO resets, the parser's header stop |
+| `make own-checks-faults` | each own check once more on a planted fault, which it must reject |
+| `make layout-checks` | clock skew, insertion, levels and slew per grade, mode and corner, and the chains traced through the final layout |
+| `make handoff` | GDS, LEF, netlist, SPEF, Liberty and stand-alone constraints of each grade, mode and corner, pin order and scan chains into `build/handoff/`, each read back, and the LEF abstract compared with release 1.1's outline and pins |
+| `make signoff` | all of the above and the whole sign-off runs of both grades and their mode B power runs, step by step with wall times |
+| `make release` | the release bars of both grades on the layout that `make signoff` built |
+| `make mutant-equiv` | the single-unit mutant equivalence job (`tools/README.rst`) |
 | `make run-excerpts` | excerpts of the last sign-off run for its run record |
 
 The test command is `bash .ci/run`, which installs pytest if needed and runs `make ci`.
