@@ -303,11 +303,12 @@ plusargs.
    * - F1
      - The bank channel inputs (expander lanes to the channels, channel to macro) use about 605 ps in 6 to 8
        levels, 76 to 101 ps a level against 33 to 38 on the merger's gain, so their delay is load and wire, not
-       depth. The macro clock's lead takes about 30 ps from the paths into a macro, twice the class's 15.4 ps miss
-       on release 1.3's layout, and the budget left it out.
+       depth. The macro clock's early arrival takes about 30 ps from the paths into a macro, twice the class's
+       15.4 ps miss on release 1.3's layout, and the budget left it out.
      - medium
-     - The Fast grade budget now takes the macro clock's lead off that class, and the plan repairs it by
-       buffering and sizing. No useful skew is added, since the macro pins' hold at FF is what the lead pays for.
+     - The Fast grade budget now takes the macro clock's early arrival off that class, and the plan repairs it by
+       buffering and sizing. No useful skew is added, since the macro pins' hold at FF is what the early arrival
+       pays for.
      - Sign-off slack of the fast grade (``signoff/dlur_fast.toml``) and the path classes of the final layout
        (``make path-classes``): register to macro +66.3 ps on the layout of r20
    * - F2
@@ -362,7 +363,7 @@ plusargs.
      - The Fast grade section gives release 1.3's 4.8% SLVT, the trial's run (r19) and the limit.
      - Own SLVT share check on the final netlist (``make own-check-slvt``)
    * - F9
-     - The fast grade's constraint files read the base grade's, and those read the sign-off tool's SDC helper
+     - The fast grade's constraint files read the base grade's, and those read the sign-off tool's SDC procedures
        from its install folder, so they cannot be handed to a chip team as they stand.
      - low
      - The hand-off writes stand-alone SDC from the timer for each grade, mode and corner

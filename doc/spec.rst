@@ -931,7 +931,8 @@ Event counters                     32-bit increment          20 to 26      -31.9
                                                                            10 ends
 Bank channel inputs                expander lanes to the     6 to 8        -15.4 ps,     about 640 ps, less the
                                    banks, channel to macro                 3 ends        macro's setup and the
-                                                                                         macro clock's lead
+                                                                                         macro clock's head
+                                                                                         start
 Grid read                          macro to read register    3             +95.1 ps      544 ps for the bank
                                                                                          select and register
 Clock gate enables                 registers to ICG enable   2 to 10       met           543 to 642 ps after
@@ -942,7 +943,7 @@ Crossings                          max delay of the faster   1 to 3        met  
 ================================== ========================= ============= ============= ======================
 
 The bank channel inputs are short paths with long wires into weak cells (111 ps of clock-to-output and 40 ps of
-wire on the worst), and a channel's paths into its macro lose the lead of the macro's clock (about 30 ps, see
+wire on the worst), and a channel's paths into its macro lose the macro clock's early arrival (about 30 ps, see
 Timing), so they are repaired by buffering and sizing, not by restructuring. The grid read keeps one core cycle.
 Of 813.8 ps, 30 ps of uncertainty and the macro's clock-to-output of 240 ps
 (est., typical view with the memories' doubled derate) leave 544 ps for the bank select and the read register,

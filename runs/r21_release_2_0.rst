@@ -44,7 +44,7 @@ Setup at SS, mode A / B / shift     +57.0 / +112.7 /       +127.1 / +136.0 /    
                                     +5,382 ps              +5,405 ps              +5,405 ps
 Hold at FF / SS                     +17.7 / +45.3 ps       +15.0 / +43.3 ps       +15.0 / +43.3 ps
 Power, mode A workload              45.77 mW               45.93 mW               46.42 mW
-Power, mode B traffic               44.80 mW               44.92 mW           45.14 mW
+Power, mode B traffic               44.80 mW               44.92 mW               45.14 mW
 Standard cell area                  8,343.4 um2            8,372.2 um2            8,372.2 um2
 Placed standard cells               50,070                 50,501                 50,501
 IR drop VDD / VSS                   0.84 / 0.76%           0.91 / 0.76%           0.94 / 0.77%
@@ -56,8 +56,7 @@ The flow's own timing of the final layout read +29.5 ps in the fast grade's mode
 grade's, 7 ps below sign-off's, and +17.0 ps of hold at FF, 2 ps above it. The mutant draw is release 1.3's: its
 survivors are the timer's frame wrap (caught by the own timer wrap check), the merger idle term (proved equivalent
 by ``make mutant-equiv``) and, in the control draw, channel 8's ``sweep_active`` condition stuck at 1 and the
-parser's stop term of
-``push_valid``, which the mutant equivalence job finds different at the boundary of the parser and the FIFO and the
+parser's stop term of ``push_valid``, which the mutant equivalence job finds different at the boundary of the parser and the FIFO and the
 own parser stop check catches.
 
 Own checks at both grades (14 of 14), every planted fault caught, the clock check in the six modes at SS, TT and FF
