@@ -29,11 +29,13 @@ r18    release run, 1.3          sign-off     +57.0      0        +17.7    n/a  
 r19    1.3 at the fast grade     final        -40.3 §    -2837 §  +18.7    n/a        n/a       50,070      n/a
 r20    2.0 layouts, 4 attempts   final        +29.5 §§   0        +17.0    0 (43) **  0         50,501      n/a
 r21    2.0, make signoff         sign-off     +36.7 ¶    0        +15.0    0 (43) **  0         50,501      8,372
+r22    release runs, 2.0         sign-off     +36.7 ¶    0        +15.0    0 (43) **  0         50,501      8,372
 ====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
 
 \* the synthesis tool's timing of the whole before any repair, with wires estimated by fan-out.
 § release 1.3's routed layout timed at the fast grade (813.8 ps) by the flow's timer, no new layout.
-¶ the fast grade's mode A; the base grade's is +127.1 ps (SIGNOFF PASS), the fast grade's run ended SIGNOFF OPEN.
+¶ the fast grade's mode A; the base grade's is +127.1 ps. r21: base SIGNOFF PASS, fast SIGNOFF OPEN; r22: base
+release SIGNOFF PASS, fast release SIGNOFF FAIL on the pending bench runs.
 §§ the kept attempt D, mode A at the fast grade in the flow's timing of the final layout (``r20_fast_layout.rst``).
 ‡ the ECO stage's own timing of the delivered form on its repair's wire estimate; the flow's timing of the same
 layout gives +50.1 ps. ‡‡ router markers of the delivered form; one dropped form left 39,192 (``r16_eco.rst``).
@@ -62,6 +64,7 @@ The records below give cause and fix for each run that changed the design or the
    r19_fast_causes
    r20_fast_layout
    r21_release_2_0
+   r22_release_run_2_0
 
 r08 is the whole sign-off run on commit 6c5ead6, which ended SIGNOFF PASS after the fixes of r06 and r07. Its
 figures are recorded in runs/signoff.csv.

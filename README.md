@@ -63,8 +63,11 @@ The figures come from one whole `make signoff` in a clean checkout of commit `51
 (r21, `runs/r21_release_2_0.rst`): synthesis, the layout, the layout checks, the own checks at both grades with
 their planted faults, the hand-off views of both grades with their read-back, the picture, the sign-off runs of
 both grades and the mode B power runs, in 96.8 minutes. Its final DEF equals the working build's layout D
-of r20 byte for byte. @RELEASE_SENTENCE@ The clock check's slew measurement was added after r21 (commit `3410bc8`);
-its figures above come from a run of the new check on r21's layout.
+of r20 byte for byte. The release bars, `make release` on the same layout at commit `623c023` (r22, `runs/r22_release_run_2_0.rst`),
+ended **SIGNOFF PASS** at the base grade (29 passed, record 19 of 19 and goals 5 of 5, release true, nothing
+pending for `dlur`) and **SIGNOFF FAIL** at the fast grade (25 passed; bench, gatesim, coverage and mutants failed
+on the three pending bench runs), so release 2.0 is released at the base grade only. The clock check's slew measurement was added after r21 (commit `3410bc8`);
+its figures above come from the new check's run on r21's layout within r22.
 
 Worst setup paths of release 2.0 at SS in the fast grade's mode A (`make path-classes`, r21):
 
@@ -84,7 +87,8 @@ the clock skew making up the rest. At the base grade the same classes lead (+119
 The fast grade's configuration ends SIGNOFF OPEN, not PASS, so the fast grade is not signed off. Every check that
 the sign-off command makes on the layout passes at the fast grade; what is open is the locked testbench, three of
 whose 18 runs hold expectations that are true only at the base grade's `clk_a`. Each was traced in simulation,
-each passes at 0.9042 ns and fails at 0.8138 ns, and in none does the design leave the specification. `tb/pending`
+each passes at 0.9042 ns and fails at 0.8138 ns, and in each the behaviour traced is one that the specification
+allows. In the mux switch run, frame 2's output at the fast grade was not compared with a mode A model. `tb/pending`
 gives them under `dlur_fast` with their reasons:
 
 - `masked`: the case expects the ingress FIFO to fill at least once. At the fast grade the writer keeps up and the
@@ -224,8 +228,9 @@ layout checks of the same `make signoff` call. Figures of earlier releases are i
 
 ## Open points
 
-- The fast grade is not signed off: three runs of the locked testbench, their gate-level runs and the coverage and
-  mutant checks are pending (Release 2.0 above). The design meets the specification in each traced case.
+- The fast grade is not signed off and not released: three runs of the locked testbench, their gate-level runs and
+  the coverage and mutant checks are pending (Release 2.0 above), and its release run fails on them (r22). In each
+  traced case the behaviour is one that the specification allows.
 - The fabric reset can cut a configuration transfer under way: a trace of the mux switch run at the fast grade
   shows the reset replacing the held configuration value (mode and both gains, 33 bits) one `clk_fab` cycle after
   the request had risen, and the core taking it 1.9 ns after the change. In silicon those bits could be sampled
