@@ -273,4 +273,21 @@ module ahb_regs (
       ahb_hrdata <= read_value;
   end
 
+  // snapshot copy checks
+  // the checks start once the fabric reset has lasted three cycles
+  logic [1:0] fabric_reset_cycles = 2'd0;
+  logic       fabric_checking;
+
+  always_ff @(posedge clk) begin
+    if (!fabric_checking)
+      fabric_reset_cycles <= fabric_reset ? fabric_reset_cycles + 2'd1 : 2'd0;
+  end
+
+  assign fabric_checking = fabric_reset_cycles == 2'd3;
+
+  core_snapshot_at_copy: assert property (@(posedge clk) $past(fabric_checking) !== 1'b1 || chip_reset
+    || core_count_acknowledge_synced != core_count_request || core_count_snapshot === $past(core_count_snapshot));
+  dfe_snapshot_at_copy: assert property (@(posedge clk) $past(fabric_checking) !== 1'b1 || (fabric_reset && dfe_reset_seen[0])
+    || dfe_count_acknowledge_synced != dfe_count_request || dfe_count_snapshot === $past(dfe_count_snapshot));
+
 endmodule

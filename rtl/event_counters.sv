@@ -65,4 +65,22 @@ module event_counters #(
     end
   end
 
+  // snapshot checks
+  // The checks start once the reset has lasted three cycles. The fabric toggles its request only as it copies
+  // the snapshot, so a new snapshot may be taken only in the cycle after request_synced has toggled, or in the
+  // first cycle after a chip reset, which leaves a request standing against the cleared acknowledge.
+  logic [1:0] counter_reset_cycles = 2'd0;
+  logic       counter_checking;
+
+  always_ff @(posedge clk) begin
+    if (!counter_checking)
+      counter_reset_cycles <= reset ? counter_reset_cycles + 2'd1 : 2'd0;
+  end
+
+  assign counter_checking = counter_reset_cycles == 2'd3;
+
+  snapshot_until_copied: assert property (@(posedge clk) $past(counter_checking) !== 1'b1
+    || !$past(request_synced != acknowledge) || $past(request_synced) != $past(request_synced, 2)
+    || ($past(initialize, 2) && !$past(initialize)) || snapshot === $past(snapshot));
+
 endmodule

@@ -91,4 +91,21 @@ module event_crossing (
     end
   end
 
+  // held event checks
+  // both checks start once the source reset has lasted three cycles
+  logic [1:0] source_reset_cycles = 2'd0;
+  logic       source_checking;
+
+  always_ff @(posedge source_clk) begin
+    if (!source_checking)
+      source_reset_cycles <= source_reset ? source_reset_cycles + 2'd1 : 2'd0;
+  end
+
+  assign source_checking = source_reset_cycles == 2'd3;
+
+  held_until_acknowledged: assert property (@(posedge source_clk) $past(source_checking) !== 1'b1 || !$past(busy)
+    || {held_kind, held_carrier, held_symbol} === $past({held_kind, held_carrier, held_symbol}));
+  held_at_capture: assert property (@(posedge destination_clk) $past(source_checking) !== 1'b1 || !capture
+    || {held_kind, held_carrier, held_symbol} === $past({held_kind, held_carrier, held_symbol}));
+
 endmodule

@@ -218,4 +218,40 @@ module ingress_fifo (
   assign out_valid = head_valid & ~read_stopped;
   assign out_data = head_data;
 
+  // pointer checks
+  // Each side checks once its reset has lasted three cycles, since the start state and the first outputs of
+  // its reset synchroniser are arbitrary.
+  logic [1:0] write_reset_cycles = 2'd0;
+  logic       write_checking;
+
+  always_ff @(posedge write_clk) begin
+    if (!write_checking)
+      write_reset_cycles <= write_reset ? write_reset_cycles + 2'd1 : 2'd0;
+  end
+
+  assign write_checking = write_reset_cycles == 2'd3;
+
+  logic [1:0] read_reset_cycles = 2'd0;
+  logic       read_checking;
+
+  always_ff @(posedge read_clk) begin
+    if (!read_checking)
+      read_reset_cycles <= read_reset ? read_reset_cycles + 2'd1 : 2'd0;
+  end
+
+  assign read_checking = read_reset_cycles == 2'd3;
+
+  // A pointer changes by more than one Gray step only while the other side is stopped. A running side sees the
+  // other pointer move forward by at most three entries per cycle, so a cleared pointer never reaches it before
+  // it has settled.
+  write_jump_when_stopped: assert property (@(posedge write_clk) $past(write_checking, 2) !== 1'b1 || read_checking !== 1'b1
+    || $past(read_stopped) || ((write_gray ^ $past(write_gray)) & 8'((write_gray ^ $past(write_gray)) - 8'd1)) == 8'd0);
+  read_jump_when_stopped: assert property (@(posedge read_clk) $past(read_checking, 2) !== 1'b1 || write_checking !== 1'b1
+    || $past(write_stopped) || ((read_gray ^ $past(read_gray)) & 8'((read_gray ^ $past(read_gray)) - 8'd1)) == 8'd0);
+  write_pointer_settled: assert property (@(posedge read_clk) $past(read_checking) !== 1'b1 || write_checking !== 1'b1
+    || read_stopped || 8'(write_pointer_seen - $past(write_pointer_seen)) <= 8'd3);
+  read_pointer_settled: assert property (@(posedge write_clk) $past(write_checking, 2) !== 1'b1 || read_checking !== 1'b1
+    || write_stopped || (8'(read_pointer_seen - $past(read_pointer_seen)) <= 8'd3
+    && 8'($past(read_pointer_seen) - $past(read_pointer_seen, 2)) <= 8'd3));
+
 endmodule

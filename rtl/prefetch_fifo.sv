@@ -160,4 +160,42 @@ module prefetch_fifo (
   // the write side asked for this flush, so what it had sent is lost
   assign flushed = read_clear & ~read_request;
 
+  // pointer checks
+  // Each side checks once its reset has lasted three cycles, since the start state and the first outputs of
+  // its reset synchroniser are arbitrary.
+  logic [1:0] write_reset_cycles = 2'd0;
+  logic       write_checking;
+
+  always_ff @(posedge write_clk) begin
+    if (!write_checking)
+      write_reset_cycles <= write_reset ? write_reset_cycles + 2'd1 : 2'd0;
+  end
+
+  assign write_checking = write_reset_cycles == 2'd3;
+
+  logic [1:0] read_reset_cycles = 2'd0;
+  logic       read_checking;
+
+  always_ff @(posedge read_clk) begin
+    if (!read_checking)
+      read_reset_cycles <= read_reset ? read_reset_cycles + 2'd1 : 2'd0;
+  end
+
+  assign read_checking = read_reset_cycles == 2'd3;
+
+  // A pointer changes by more than one Gray step only while the other side is stopped. A running side sees the
+  // other pointer move forward by at most three entries per cycle, so a cleared pointer never reaches it before
+  // it has settled.
+  write_jump_when_stopped: assert property (@(posedge write_clk) $past(write_checking, 2) !== 1'b1 || read_checking !== 1'b1
+    || $past(read_stopped) || ((write_gray ^ $past(write_gray)) & 5'((write_gray ^ $past(write_gray)) - 5'd1)) == 5'd0);
+  read_jump_when_stopped: assert property (@(posedge read_clk) $past(read_checking, 2) !== 1'b1 || write_checking !== 1'b1
+    || $past(write_stopped) || ((read_gray ^ $past(read_gray)) & 5'((read_gray ^ $past(read_gray)) - 5'd1)) == 5'd0);
+  write_pointer_settled: assert property (@(posedge read_clk) $past(read_checking) !== 1'b1 || write_checking !== 1'b1
+    || read_stopped || 5'(write_pointer_seen - $past(write_pointer_seen)) <= 5'd3);
+  read_pointer_settled: assert property (@(posedge write_clk) $past(write_checking, 2) !== 1'b1 || read_checking !== 1'b1
+    || write_stopped || (5'(read_pointer_seen - $past(read_pointer_seen)) <= 5'd3
+    && 5'($past(read_pointer_seen) - $past(read_pointer_seen, 2)) <= 5'd3));
+  head_held: assert property (@(posedge read_clk) $past(read_checking) !== 1'b1 || write_checking !== 1'b1 || !head_valid
+    || read_pointer != $past(read_pointer) || head_entry === $past(head_entry));
+
 endmodule
