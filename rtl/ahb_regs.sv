@@ -2,6 +2,8 @@ module ahb_regs (
   input  logic         clk,
   input  logic         reset_n,
   output logic         fabric_reset,
+  output logic         chip_reset,
+  output logic         dfe_chip_reset,
   input  logic         ahb_hsel,
   // accesses are words, and htrans[1] alone marks a transfer
   // verilator lint_off UNUSEDSIGNAL
@@ -69,7 +71,6 @@ module ahb_regs (
   logic        sweep_busy_synced;
   logic        core_reset_synced;
   logic        timer_locked_synced;
-  logic        chip_reset;
 
   logic [31:0] fabric_count [4];
   logic        core_count_acknowledge_synced;
@@ -178,6 +179,7 @@ module ahb_regs (
   assign core_not_ready = core_reset_synced | sweep_busy_synced;
   assign status = {timer_locked_synced, |dfe_reset_seen, core_reset_synced, sweep_busy_synced, applied_mode_synced};
   assign chip_reset = fabric_reset && core_reset_seen[0];
+  assign dfe_chip_reset = fabric_reset && dfe_reset_seen[0];
 
   // fabric counters
   for (genvar i = 0; i < 4; i++) begin : g_fabric_counter
@@ -225,7 +227,7 @@ module ahb_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (fabric_reset && dfe_reset_seen[0])
+    if (dfe_chip_reset)
       dfe_count <= 32'd0;
     else if (dfe_count_acknowledge_synced == dfe_count_request)
       dfe_count <= dfe_count_snapshot;

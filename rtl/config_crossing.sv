@@ -4,6 +4,7 @@ module config_crossing #(
 ) (
   input  logic             source_clk,
   input  logic             source_reset,
+  input  logic             source_clear,
   input  logic [WIDTH-1:0] source_value,
   input  logic             destination_clk,
   input  logic             destination_reset,
@@ -15,7 +16,11 @@ module config_crossing #(
   logic             acknowledge;
   logic             request_synced;
   logic             acknowledge_synced;
+  logic             busy;
+  logic             load;
   logic [WIDTH-1:0] held_value;
+  logic [3:0]       settle_count;
+  logic             taking;
 
   // source side
   sync_cell u_sync_acknowledge (
@@ -24,15 +29,22 @@ module config_crossing #(
     .data_out(acknowledge_synced)
   );
 
+  assign busy = request ^ acknowledge_synced;
+  assign load = !source_reset && !busy;
+
+  // A reset of the source holds the request and the held value, so that a transfer under way keeps its bits
+  // until the destination has taken them. The chip reset sets the request to the returned acknowledge, which the
+  // destination holds low then, so both sides start from zero without a new transfer.
   always_ff @(posedge source_clk) begin
-    if (source_reset) begin
-      request    <= 1'b0;
-      held_value <= RESET_VALUE;
-    end
-    else if (acknowledge_synced == request) begin
-      request    <= ~request;
+    if (source_clear)
+      request <= acknowledge_synced;
+    else if (load)
+      request <= ~request;
+  end
+
+  always_ff @(posedge source_clk) begin
+    if (load)
       held_value <= source_value;
-    end
   end
 
   // destination side
@@ -42,18 +54,31 @@ module config_crossing #(
     .data_out(request_synced)
   );
 
+  // The source sees this reset up to three of its cycles late and may take it for a chip reset then, so for
+  // 16 cycles after the release the acknowledge holds and nothing is taken. A request that rises and falls again
+  // in that time is then no transfer at all.
   always_ff @(posedge destination_clk) begin
     if (destination_reset)
+      settle_count <= 4'd15;
+    else if (settle_count != 4'd0)
+      settle_count <= settle_count - 4'd1;
+  end
+
+  assign taking = !destination_reset && settle_count == 4'd0;
+
+  // during a reset alone the acknowledge follows the request, so transfers are dropped
+  always_ff @(posedge destination_clk) begin
+    if (destination_clear)
       acknowledge <= 1'b0;
-    else
+    else if (destination_reset || taking)
       acknowledge <= request_synced;
   end
 
-  // a reset of the destination alone keeps the value
+  // a reset of the destination alone keeps the value and takes no transfer
   always_ff @(posedge destination_clk) begin
     if (destination_clear)
       destination_value <= RESET_VALUE;
-    else if (request_synced != acknowledge)
+    else if (taking && request_synced != acknowledge)
       destination_value <= held_value;
   end
 

@@ -54,8 +54,14 @@ module dlur #(
   logic         dfe_reset;
   logic         fabric_reset_in_core;
   logic         fabric_reset_in_dfe;
+  logic         core_reset_in_dfe;
+  logic         dfe_reset_in_core;
   logic         chip_reset;
   logic         dfe_chip_reset;
+  logic         dfe_core_reset;
+  logic         core_dfe_reset;
+  logic         fabric_chip_reset;
+  logic         fabric_dfe_chip_reset;
 
   logic         ingress_enable;
   logic         mode_request;
@@ -167,14 +173,30 @@ module dlur #(
     .data_out(fabric_reset_in_dfe)
   );
 
+  sync_cell u_sync_dfe_reset_core (
+    .clk     (clk_core),
+    .data_in (dfe_reset),
+    .data_out(dfe_reset_in_core)
+  );
+
+  sync_cell u_sync_core_reset_dfe (
+    .clk     (clk_dfe),
+    .data_in (core_reset),
+    .data_out(core_reset_in_dfe)
+  );
+
   assign chip_reset = core_reset & fabric_reset_in_core;
   assign dfe_chip_reset = dfe_reset & fabric_reset_in_dfe;
+  assign dfe_core_reset = dfe_reset & core_reset_in_dfe;
+  assign core_dfe_reset = core_reset & dfe_reset_in_core;
 
   // fabric side
   ahb_regs u_ahb_regs (
     .clk                   (clk_fab),
     .reset_n               (rst_fab_n),
     .fabric_reset          (fabric_reset),
+    .chip_reset            (fabric_chip_reset),
+    .dfe_chip_reset        (fabric_dfe_chip_reset),
     .ahb_hsel              (ahb_hsel),
     .ahb_haddr             (ahb_haddr),
     .ahb_htrans            (ahb_htrans),
@@ -251,6 +273,7 @@ module dlur #(
   ) u_core_config (
     .source_clk       (clk_fab),
     .source_reset     (fabric_reset),
+    .source_clear     (fabric_chip_reset),
     .source_value     ({mode_request, gain_nr, gain_lte}),
     .destination_clk  (clk_core),
     .destination_reset(core_reset),
@@ -264,6 +287,7 @@ module dlur #(
   ) u_dfe_config (
     .source_clk       (clk_fab),
     .source_reset     (fabric_reset),
+    .source_clear     (fabric_dfe_chip_reset),
     .source_value     (close_lead),
     .destination_clk  (clk_dfe),
     .destination_reset(dfe_reset),
@@ -339,20 +363,23 @@ module dlur #(
   );
 
   event_crossing u_event_crossing (
-    .source_clk     (clk_dfe),
-    .source_reset   (dfe_reset),
-    .source_valid   (timer_event_valid),
-    .source_kind    (timer_event_kind),
-    .source_carrier (timer_event_carrier),
-    .source_symbol  (timer_event_symbol),
-    .source_ready   (timer_event_ready),
-    .destination_clk(clk_core),
-    .ev_close       (ev_close),
-    .ev_carrier     (ev_carrier),
-    .ev_symbol      (ev_symbol),
-    .ev_frame_start (ev_frame_start),
-    .ev_frame_cut   (ev_frame_cut),
-    .ev_dfe_reset   (ev_dfe_reset)
+    .source_clk       (clk_dfe),
+    .source_reset     (dfe_reset),
+    .source_clear     (dfe_core_reset),
+    .source_valid     (timer_event_valid),
+    .source_kind      (timer_event_kind),
+    .source_carrier   (timer_event_carrier),
+    .source_symbol    (timer_event_symbol),
+    .source_ready     (timer_event_ready),
+    .destination_clk  (clk_core),
+    .destination_reset(core_reset),
+    .destination_clear(core_dfe_reset),
+    .ev_close         (ev_close),
+    .ev_carrier       (ev_carrier),
+    .ev_symbol        (ev_symbol),
+    .ev_frame_start   (ev_frame_start),
+    .ev_frame_cut     (ev_frame_cut),
+    .ev_dfe_reset     (ev_dfe_reset)
   );
 
   prefetch_fifo u_prefetch_fifo (

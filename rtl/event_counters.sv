@@ -14,6 +14,8 @@ module event_counters #(
   logic [31:0] count [COUNTERS];
   logic        request_synced;
   logic        snapshot_clk;
+  logic [3:0]  settle_count;
+  logic        settling;
 
   // the gate opens for the reset too, since the count is cleared synchronously
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
@@ -45,16 +47,28 @@ module event_counters #(
     .data_out(request_synced)
   );
 
+  // The fabric side may still be copying the snapshot that an earlier acknowledge offered when the chip reset
+  // pulls the acknowledge low, so the acknowledge holds and no snapshot is taken until 16 cycles after the chip
+  // reset.
+  always_ff @(posedge clk) begin
+    if (initialize)
+      settle_count <= 4'd15;
+    else if (settle_count != 4'd0)
+      settle_count <= settle_count - 4'd1;
+  end
+
+  assign settling = initialize || settle_count != 4'd0;
+
   always_ff @(posedge clk) begin
     if (initialize)
       acknowledge <= 1'b0;
-    else
+    else if (!settling)
       acknowledge <= request_synced;
   end
 
   clock_gate u_snapshot_gate (
     .clk        (clk),
-    .enable     (request_synced != acknowledge),
+    .enable     (request_synced != acknowledge && !settling),
     .test_enable(scan_en),
     .gated_clk  (snapshot_clk)
   );
@@ -68,7 +82,8 @@ module event_counters #(
   // snapshot checks
   // The checks start once the reset has lasted three cycles. The fabric toggles its request only as it copies
   // the snapshot, so a new snapshot may be taken only in the cycle after request_synced has toggled, or in the
-  // first cycle after a chip reset, which leaves a request standing against the cleared acknowledge.
+  // first cycle after the chip reset's settling time, which leaves a request standing against the cleared
+  // acknowledge.
   logic [1:0] counter_reset_cycles = 2'd0;
   logic       counter_checking;
 
@@ -81,6 +96,6 @@ module event_counters #(
 
   snapshot_until_copied: assert property (@(posedge clk) $past(counter_checking) !== 1'b1
     || !$past(request_synced != acknowledge) || $past(request_synced) != $past(request_synced, 2)
-    || ($past(initialize, 2) && !$past(initialize)) || snapshot === $past(snapshot));
+    || ($past(settling, 2) && !$past(settling)) || snapshot === $past(snapshot));
 
 endmodule

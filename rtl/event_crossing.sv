@@ -1,12 +1,15 @@
 module event_crossing (
   input  logic       source_clk,
   input  logic       source_reset,
+  input  logic       source_clear,
   input  logic       source_valid,
   input  logic [1:0] source_kind,
   input  logic       source_carrier,
   input  logic [8:0] source_symbol,
   output logic       source_ready,
   input  logic       destination_clk,
+  input  logic       destination_reset,
+  input  logic       destination_clear,
   output logic       ev_close,
   output logic       ev_carrier,
   output logic [8:0] ev_symbol,
@@ -15,7 +18,6 @@ module event_crossing (
   output logic       ev_dfe_reset
 );
 
-  localparam logic [2:0] KIND_NONE = 3'd0;
   localparam logic [2:0] KIND_DFE_RESET = 3'd4;
 
   logic       request;
@@ -27,6 +29,8 @@ module event_crossing (
   logic       held_carrier;
   logic [8:0] held_symbol;
   logic       busy;
+  logic       load;
+  logic [3:0] settle_count;
   logic       capture;
 
   // one event in flight, and the first one after a reset reports the reset
@@ -39,22 +43,28 @@ module event_crossing (
   assign busy = request ^ acknowledge_synced;
   assign source_ready = ~busy & ~reset_pending & ~source_reset;
 
-  // a reset may toggle the request, which then carries KIND_NONE
+  // A reset of the source holds the request and the held event, so that an event under way is taken as it was
+  // sent. A joint reset with the core sets the request to the returned acknowledge, which the core holds low
+  // then, so both sides start from zero without a new event.
+  assign load = !source_reset && !busy && (reset_pending || source_valid);
+
   always_ff @(posedge source_clk) begin
-    if (source_reset) begin
-      request       <= 1'b0;
+    if (source_clear)
+      request <= acknowledge_synced;
+    else if (load)
+      request <= ~request;
+  end
+
+  always_ff @(posedge source_clk) begin
+    if (source_reset)
       reset_pending <= 1'b1;
-      held_kind     <= KIND_NONE;
-    end
-    else if (!busy && reset_pending) begin
-      request       <= ~request;
+    else if (load)
       reset_pending <= 1'b0;
-      held_kind     <= KIND_DFE_RESET;
-    end
-    else if (source_ready && source_valid) begin
-      request   <= ~request;
-      held_kind <= {1'b0, source_kind};
-    end
+  end
+
+  always_ff @(posedge source_clk) begin
+    if (load)
+      held_kind <= reset_pending ? KIND_DFE_RESET : {1'b0, source_kind};
   end
 
   always_ff @(posedge source_clk) begin
@@ -71,10 +81,24 @@ module event_crossing (
     .data_out(request_synced)
   );
 
-  assign capture = request_synced ^ acknowledge;
-
+  // The DFE side sees a core reset up to three of its cycles late and may take it for a joint reset then, so
+  // for 16 cycles after the release the acknowledge holds and no event is taken. A request that rises and falls
+  // again in that time is then no event at all.
   always_ff @(posedge destination_clk) begin
-    acknowledge <= request_synced;
+    if (destination_reset)
+      settle_count <= 4'd15;
+    else if (settle_count != 4'd0)
+      settle_count <= settle_count - 4'd1;
+  end
+
+  assign capture = (request_synced ^ acknowledge) & ~destination_reset & (settle_count == 4'd0);
+
+  // during a core reset alone the acknowledge follows the request, so events are dropped
+  always_ff @(posedge destination_clk) begin
+    if (destination_clear)
+      acknowledge <= 1'b0;
+    else if (destination_reset || settle_count == 4'd0)
+      acknowledge <= request_synced;
   end
 
   always_ff @(posedge destination_clk) begin
