@@ -199,7 +199,7 @@ module dlur_tb;
   logic [31:0]  config_words [64];
   logic [111:0] section_lines [MAX_SECTIONS];
   logic [259:0] beat_lines [MAX_BEATS];
-  logic [91:0]  symbol_lines [MAX_SYMBOLS];
+  logic [123:0] symbol_lines [MAX_SYMBOLS];
 
   string test_name;
   string case_folder;
@@ -268,6 +268,9 @@ module dlur_tb;
     offset = symbol_lines[index][31:0];
     entry.offset = offset == 32'hFFFF_FFFF ? -1 : int'(offset);
     entry.zero_fill_ok = 1'b0;
+    entry.either_mode = symbol_lines[index][57];
+    offset = symbol_lines[index][123:92];
+    entry.alternate_offset = offset == 32'hFFFF_FFFF ? -1 : int'(offset);
     return entry;
   endfunction
 
@@ -304,6 +307,23 @@ module dlur_tb;
 
   function automatic longint close_cycle(input int frame, input bit carrier, input int n);
     return frame_pulse_cycle[frame] + symbol_start(carrier, n) - frame_lead(frame);
+  endfunction
+
+  // The free frame's mode is whichever the core applied. If it took the other mode, every frame follows the
+  // case's alternate modes and counter bounds.
+  function automatic int free_frame();
+    return int'(config_words[13]) - 1;
+  endfunction
+
+  function automatic bit alternate_taken();
+    int frame;
+    frame = free_frame();
+    return frame >= 0 && frame < 16 && config_words[14][frame] != config_words[5][frame]
+        && u_monitor.frame_mode[frame] == int'(config_words[14][frame]);
+  endfunction
+
+  function automatic bit frame_mode(input int frame);
+    return alternate_taken() ? config_words[14][frame] : config_words[5][frame];
   endfunction
 
   function automatic bit closed_by_timer(input int frame, input bit carrier, input int n);
@@ -519,8 +539,8 @@ module dlur_tb;
       frame_seen[record.frame] = 1'b1;
       if (record.droppable || !closed_by_timer(record.frame, record.carrier, record.n))
         continue;
-      mode = config_words[5][record.frame];
-      if (first_of_frame && record.frame > 0 && mode != config_words[5][record.frame - 1])
+      mode = record.mode;
+      if (first_of_frame && record.frame > 0 && mode != frame_mode(record.frame - 1))
         continue;
       close = close_cycle(record.frame, record.carrier, record.n);
       if (i > 0 && u_monitor.sent[i - 1].last_cycle >= close)
@@ -553,6 +573,7 @@ module dlur_tb;
   endtask
 
   // counters against the case's bounds
+  localparam int ALTERNATE_BOUNDS = 56;
   logic [31:0] counter_value [COUNTERS];
 
   task automatic read_counters();
@@ -575,6 +596,14 @@ module dlur_tb;
       logic [31:0] high;
       low = config_words[16 + i];
       high = config_words[28 + i];
+      if (alternate_taken() && i == CNT_OUT_OF_CARRIER) begin
+        low = config_words[ALTERNATE_BOUNDS];
+        high = config_words[ALTERNATE_BOUNDS + 1];
+      end
+      if (alternate_taken() && i == CNT_MODE_SWITCH) begin
+        low = config_words[ALTERNATE_BOUNDS + 2];
+        high = config_words[ALTERNATE_BOUNDS + 3];
+      end
       check_count++;
       if (counter_value[i] < low || counter_value[i] > high)
         fail($sformatf("%s = %0d, expected %0d..%0d", names[i], counter_value[i], low, high));
@@ -677,7 +706,7 @@ module dlur_tb;
       check_close_timing();
     u_ingress.wait_idle();
     check_counters();
-    u_ahb.read_expect(REG_STATUS, {31'h0, config_words[5][frames - 1]}, 32'h1);
+    u_ahb.read_expect(REG_STATUS, {31'h0, frame_mode(frames - 1)}, 32'h1);
   endtask
 
   // tests
@@ -700,10 +729,23 @@ module dlur_tb;
     if (s_axis_tvalid && u_ingress.current_tag == 2'd2 && u_monitor.in_symbol && u_monitor.first_user[0])
       overlap_beats <= overlap_beats + 1;
 
-  // masked NR and LTE PRBs outrun the fabric while the merger is idle, so they go at the line rate. During
-  // an LTE merge masked LTE PRBs go slower than the fabric, and the ingress FIFO fills.
+  // cycles in which the ingress port holds a beat back, which in the masked run only a full FIFO does
+  int ingress_stalls = 0;
+  always @(posedge clk_fab)
+    if (rst_fab_n === 1'b1 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0)
+      ingress_stalls <= ingress_stalls + 1;
+
+  // Masked NR and LTE PRBs outrun the fabric while the merger is idle in mode A, so they go at the line rate. In
+  // mode B the expander takes one PRB every two clk_b cycles, below the line rate, so the timed masked LTE
+  // sections of frame 1 fill the ingress FIFO whatever clk_a's period.
   task automatic test_masked();
     traffic_run();
+    $display("ingress port stalled in %0d cycles", ingress_stalls);
+    check_count++;
+    if (ingress_stalls == 0)
+      fail("s_axis_tready never held a beat back in the masked run");
+    expect_equal("CNT_INGRESS_FULL against the cycles in which s_axis_tready held a beat back",
+                 counter_value[CNT_FIFO_FULL], ingress_stalls);
     $display("masked LTE beats offered during an LTE merge: %0d", overlap_beats);
     check_count++;
     if (overlap_beats < 100)
@@ -723,8 +765,9 @@ module dlur_tb;
     check_close_split();
   endtask
 
-  // The fabric reset leaves the core and its clock alone, so the request after an NR close inside a long fabric
-  // reset keeps mode B's delay. Nothing is in the stream then, and CTRL is written again after the release.
+  // The fabric reset meets the frame's switch point, the first NR symbol ready to merge. Its reset value of
+  // MODE_REQ may or may not reach the core before that point, so the frame is merged in either mode. Nothing is
+  // in the stream then, and CTRL is written again after the release.
   task automatic fabric_reset_at_close(input int frame);
     wait_frame(frame);
     wait_dfe_cycle(close_cycle(frame, 1'b0, 1) - 60);
@@ -738,12 +781,51 @@ module dlur_tb;
     u_ahb.read_expect(REG_CTRL, ctrl_value(frame));
   endtask
 
+  // ingress beats taken from the close of a frame's first NR symbol to its request, the span of the switch
+  longint switch_beats [16];
+
+  task automatic watch_switch_point(input int frame);
+    longint first;
+    wait_frame(frame);
+    wait_dfe_cycle(close_cycle(frame, 1'b0, 1));
+    first = u_ingress.total_beats;
+    while (dfe_sym_req !== 1'b1)
+      @(posedge clk_dfe);
+    switch_beats[frame] = u_ingress.total_beats - first;
+  endtask
+
   task automatic test_mux_switch();
+    int a_to_b;
+    int b_to_a;
     fork
       traffic_run();
       if (config_words[10][3])
-        fabric_reset_at_close(2);
+        fabric_reset_at_close(free_frame());
+      for (int frame = 1; frame < frames && frame < 16; frame++)
+        watch_switch_point(frame);
     join
+
+    // switches as the output tags show them
+    a_to_b = 0;
+    b_to_a = 0;
+    for (int frame = 1; frame < frames && frame < 16; frame++) begin
+      if (u_monitor.frame_mode[frame] == u_monitor.frame_mode[frame - 1])
+        continue;
+      $display("switch %s into frame %0d, %0d ingress beats taken from the close of NR symbol 1 to its request",
+               u_monitor.frame_mode[frame] == 1 ? "A to B" : "B to A", frame, switch_beats[frame]);
+      if (switch_beats[frame] == 0)
+        continue;
+      if (u_monitor.frame_mode[frame] == 1)
+        a_to_b++;
+      else
+        b_to_a++;
+    end
+    check_count++;
+    if (a_to_b == 0 || b_to_a == 0)
+      fail($sformatf("%0d switches from A to B and %0d from B to A under ingress traffic", a_to_b, b_to_a));
+    if (free_frame() >= 0)
+      $display("frame %0d merged in mode %s after the fabric reset at its switch point", free_frame(),
+               u_monitor.frame_mode[free_frame()] == 1 ? "B" : "A");
   endtask
 
   task automatic test_errors();

@@ -115,6 +115,8 @@ package dlur_tb_pkg;
     int  prefix_count;
     bit  zero_fill_ok;  // tuser[2] may be set
     bit  droppable;      // may be dropped by a reset
+    bit  either_mode;    // merged in either mode, with alternate_offset for the other one
+    int  alternate_offset;
   } expected_t;
 
   // a symbol seen at the output
@@ -124,6 +126,7 @@ package dlur_tb_pkg;
     int     n;
     int     kind;
     bit     droppable;
+    bit     mode;
     longint last_cycle;
     longint request_cycle;
   } sent_t;

@@ -38,6 +38,7 @@ module output_monitor (
   int consumed_lte = 0;
   int bins_nonzero_checked = 0;
   int mode_b_symbols = 0;
+  int frame_mode [16] = '{default: -1};
 
   sent_t  sent [$];
   longint cycle = 0;
@@ -320,7 +321,18 @@ module output_monitor (
       end
     end
 
+    if (entry.either_mode && first_user[3] != entry.mode) begin
+      entry.mode = first_user[3];
+      entry.offset = entry.alternate_offset;
+    end
     expect_equal($sformatf("%s symbol %0d: tuser mode", carrier ? "LTE" : "NR", entry.n), first_user[3], entry.mode);
+    if (!entry.droppable && entry.frame < 16) begin
+      if (frame_mode[entry.frame] < 0)
+        frame_mode[entry.frame] = int'(first_user[3]);
+      else if (frame_mode[entry.frame] != int'(first_user[3]))
+        fail($sformatf("%s symbol %0d of frame %0d sent in mode %0d, an earlier symbol of the frame in mode %0d",
+                       carrier ? "LTE" : "NR", entry.n, entry.frame, first_user[3], frame_mode[entry.frame]));
+    end
     begin
       sent_t record;
       record.carrier = carrier;
@@ -328,6 +340,7 @@ module output_monitor (
       record.n = entry.n;
       record.kind = entry.kind;
       record.droppable = entry.droppable;
+      record.mode = first_user[3];
       record.last_cycle = cycle - 1;
       record.request_cycle = symbol_request_cycle;
       sent.push_back(record);
