@@ -132,34 +132,63 @@ own-checks-faults:
 	@$(call expect_fail,$(fault_uplink),uplink)
 	@$(call expect_fail,$(fault_missing),missing_netlist)
 	@$(CHECK_MAKE) reset-windows-fault
+	@$(CHECK_MAKE) reset-request-fault
 	@$(CHECK_MAKE) fifo-reset-fault
 	@$(CHECK_MAKE) parser-stop-fault
 	@echo "own checks: every planted fault caught"
 
-# reset sweep windows derived again from the RTL's handshakes and pointers and compared with the testbench's
+# Reset sweep windows derived again from the RTL's handshakes and pointers and compared with the testbench's, and
+# each configuration episode's symbol request held to the window of its close-to-request path, at both speed grades.
 RESET_WINDOWS_RTL ?= rtl
 RESET_WINDOWS_BUILD ?= $(CHECK_BUILD)/reset_windows
+RESET_WINDOWS_GRADES ?= --design design.json --design design_fast.json
 
-.PHONY: reset-windows reset-windows-fault own-check-reset-windows
+.PHONY: reset-windows reset-windows-fault reset-request-fault own-check-reset-windows
 
 own-check-reset-windows: reset-windows
 
 reset-windows:
-	@$(CHECK_PYTHON) checks/reset_windows.py --rtl $(RESET_WINDOWS_RTL) --joint --kit-models $(CHECK_CELL_MODELS) \
-		--simulator "$(SIM_CHECK)" --work $(RESET_WINDOWS_BUILD)
+	@$(CHECK_PYTHON) checks/reset_windows.py --rtl $(RESET_WINDOWS_RTL) $(RESET_WINDOWS_GRADES) --joint \
+		--kit-models $(CHECK_CELL_MODELS) --simulator "$(SIM_CHECK)" --work $(RESET_WINDOWS_BUILD)
 
-# the configuration acknowledge synchroniser one stage deeper must move the configuration window
+# the configuration acknowledge synchroniser one stage deeper must move the configuration window at the base grade
 reset-windows-fault:
 	@mkdir -p $(FAULTS)
 	@$(CHECK_PYTHON) tests/plant_fault.py sync_depth $(RESET_WINDOWS_RTL) $(FAULTS)/rtl_sync_depth
 	@if $(CHECK_MAKE) reset-windows RESET_WINDOWS_RTL=$(FAULTS)/rtl_sync_depth \
-		RESET_WINDOWS_BUILD=$(FAULTS)/reset_windows > $(FAULTS)/reset_windows.log 2>&1; then \
+		RESET_WINDOWS_GRADES="--design design.json" RESET_WINDOWS_BUILD=$(FAULTS)/reset_windows \
+		> $(FAULTS)/reset_windows.log 2>&1; then \
 		cat $(FAULTS)/reset_windows.log; echo "NOT CAUGHT reset_windows"; exit 1; \
 	elif grep -E '^MISMATCH window [0-9]+ \(configuration\):' $(FAULTS)/reset_windows.log; then \
 		echo "caught reset_windows"; \
 	else \
 		cat $(FAULTS)/reset_windows.log; echo "NOT CAUGHT reset_windows: no mismatch of the configuration window"; \
 		exit 1; \
+	fi
+
+# One more clk_core cycle on the close-to-request path, a third cycle of closed age before the merge starts,
+# must take requests out of their window at both grades.
+REQUEST_FAULT := $(FAULTS)/reset_request
+
+reset-request-fault:
+	@rm -rf $(REQUEST_FAULT)
+	@mkdir -p $(REQUEST_FAULT)
+	@cp -r $(RESET_WINDOWS_RTL) $(REQUEST_FAULT)/rtl
+	@sed -i 's/closed_age\[head_slot\] >= 2'"'"'d2/closed_age[head_slot] >= 2'"'"'d3/' \
+		$(REQUEST_FAULT)/rtl/symbol_scheduler.sv
+	@if cmp -s $(RESET_WINDOWS_RTL)/symbol_scheduler.sv $(REQUEST_FAULT)/rtl/symbol_scheduler.sv; then \
+		echo "NOT CAUGHT reset_request: the fault could not be made in $(REQUEST_FAULT)/rtl/symbol_scheduler.sv"; \
+		exit 1; \
+	fi
+	@if $(CHECK_MAKE) reset-windows RESET_WINDOWS_RTL=$(REQUEST_FAULT)/rtl RESET_WINDOWS_BUILD=$(REQUEST_FAULT)/work \
+		> $(REQUEST_FAULT)/reset_windows.log 2>&1; then \
+		cat $(REQUEST_FAULT)/reset_windows.log; echo "NOT CAUGHT reset_request"; exit 1; \
+	elif grep -q '^MISMATCH request of .* at clk_a 0.9042 ns' $(REQUEST_FAULT)/reset_windows.log \
+		&& grep -q '^MISMATCH request of .* at clk_a 0.8138 ns' $(REQUEST_FAULT)/reset_windows.log; then \
+		grep -E '^requests in mode' $(REQUEST_FAULT)/reset_windows.log; echo "caught reset_request"; \
+	else \
+		cat $(REQUEST_FAULT)/reset_windows.log; \
+		echo "NOT CAUGHT reset_request: no request outside its window at one of the grades"; exit 1; \
 	fi
 
 # The handshake without the remote reset in clear and stopped must fail both ways: pushes taken while the core is

@@ -99,9 +99,11 @@ def read_constants(path):
 
     windows = []
     modes = listed("WINDOW_MODE_B", count) if "WINDOW_MODE_B" in found else ["1'b0"] * count
+    spreads = listed("WINDOW_SPREAD", count) if "WINDOW_SPREAD" in found else ["0"] * count
     columns = zip(listed("WINDOW_CROSSINGS", count), listed("WINDOW_SECOND_HALF", count),
-                  listed("WINDOW_CLOCK", count), listed("WINDOW_EDGES", count), listed("WINDOW_SPAN", count), modes)
-    for index, (crossing, second_half, clock, edges, span, mode_b) in enumerate(columns):
+                  listed("WINDOW_CLOCK", count), listed("WINDOW_EDGES", count), listed("WINDOW_SPAN", count), modes,
+                  spreads)
+    for index, (crossing, second_half, clock, edges, span, mode_b, spread) in enumerate(columns):
         if crossing not in CROSSINGS:
             raise CheckError(f"window {index}: no transfer is known for crossing '{crossing}'")
         if integer(crossing) >= len(names):
@@ -120,9 +122,21 @@ def read_constants(path):
             "second_half": second_half,
             "clock": clock,
             "edges": integer(edges),
+            "spread": integer(spread),
             "span": float(span),
         })
     return windows
+
+
+def read_request_path(path):
+    with open(path) as handle:
+        text = re.sub(r"//[^\n]*", "", handle.read())
+    found = dict(re.findall(r"localparam\s+int\s+(REQUEST_\w+)\s*=\s*(\d+)\s*;", text))
+    names = ("REQUEST_DFE_CYCLES", "REQUEST_CORE_CYCLES", "REQUEST_CORE_CYCLES_B")
+    missing = [name for name in names if name not in found]
+    if missing:
+        raise CheckError(f"no {', '.join(missing)} in {os.path.relpath(path, simulation.ROOT)}")
+    return {"dfe": int(found[names[0]]), "core": int(found[names[1]]), "core_b": int(found[names[2]])}
 
 
 class Signal:
@@ -203,6 +217,8 @@ def read_log(path, joint=False):
     unstarted = sorted(set(episodes) - set(starts))
     if unstarted:
         raise CheckError(f"episodes {unstarted[:5]} placed a request but started no reset")
+    for number, episode in episodes.items():
+        episode["start"] = starts[number]
     return signals, grid, episodes
 
 
@@ -223,8 +239,8 @@ def transfers(window, episode, signals, grid):
         found.append(("event", request, acknowledged(signals, "event", request)))
 
     elif crossing == "CONFIG":
-        # The first toggle after the fabric reset carries the reset values, and the one that loads the values
-        # written after it is the transfer under test.
+        # The handshakes restart at the anchor with a toggle that carries the reset values, and the next one,
+        # which loads the values written after the reset, is the transfer under test.
         for prefix in ("core_config", "dfe_config"):
             request = signals[prefix + "_held"].first_change_after(anchor)
             if request is not None and not signals[prefix + "_request"].changed_at(request):
@@ -280,12 +296,15 @@ def transfers(window, episode, signals, grid):
 
 def undisturbed(episode, transfer, acknowledge, signals):
     # A transfer counts when neither of its two domains saw a reset edge from the placing of the request to the
-    # acknowledge, apart from the release of the reset that triggered a flush, which the anchor marks.
+    # acknowledge, apart from the release of the reset that triggered a flush, which the anchor marks. A swept reset
+    # whose cycle lies before the placing starts in that time step, so its edge counts there too.
     for port in TRANSFER_RESETS[transfer]:
-        for when, _, _ in signals[port].changes_after(episode["placed"]):
+        for when, _, _ in signals[port].changes_after(episode["placed"] - 2 * TIME_STEP):
             if when > acknowledge + TIME_STEP:
                 break
-            if abs(when - episode["anchor"]) > TIME_STEP:
+            if when <= episode["placed"] + TIME_STEP and abs(when - episode["start"]) > TIME_STEP:
+                continue
+            if not transfer.endswith("_flush") or abs(when - episode["anchor"]) > TIME_STEP:
                 return False
     return True
 
@@ -352,12 +371,19 @@ def derive(window, episodes, signals, grid):
     clock = clocks[0]
     edges = sorted({edge_index(grid, clock, request) - edge_index(grid, clock, episode["anchor"])
                     for episode, request in requests})
-    if len(edges) != 1:
+    if len(edges) != 1 and not window["spread"]:
         raise CheckError(f"{label}: the request leaves at {CLOCK_NAMES[clock]} edges {edges} after the anchor")
 
-    # span, and the last cycle of each swept clock as the RTL needs it and as the bench swept it
-    spans = {name: max(acknowledge - request for _, request, acknowledge in rows) for name, rows in measured.items()}
+    # span from the window's first edge, where the bench placed the request, to the latest acknowledge, and the
+    # last cycle of each swept clock as the RTL needs it and as the bench swept it
+    def later(episode, request):
+        offset = edge_index(grid, clock, request) - edge_index(grid, clock, episode["anchor"]) - window["edges"]
+        return offset * grid[clock][1]
+
+    spans = {name: max(acknowledge - request + later(episode, request) for episode, request, acknowledge in rows)
+             for name, rows in measured.items()}
     span = next_half_ns(max(spans.values()))
+    bench_span = window["span"] + window["spread"] * grid[bench_clock][1]
     swept = {}
     for episode in episodes:
         own = swept_clock(episode["combo"], window["mode_b"])
@@ -366,13 +392,13 @@ def derive(window, episodes, signals, grid):
     for own in [core_clock(clock, window["mode_b"]) for clock in DOMAINS]:
         if own not in swept:
             continue
-        committed = last_cycle(grid, own, window["span"])
+        committed = last_cycle(grid, own, bench_span)
         if swept[own] != committed:
             raise CheckError(f"{label}: the bench swept {CLOCK_NAMES[own]} cycles to {swept[own]}, where "
-                             f"{window['span']} ns gives {committed}")
+                             f"{bench_span:.3f} ns gives {committed}")
         cycles[own] = (last_cycle(grid, own, span), committed)
-    return {"clock": clock, "edge": edges[0], "spans": spans, "span": span, "cycles": cycles,
-            "transfers": len(requests)}
+    return {"clock": clock, "edges": edges, "spans": spans, "span": span, "bench_span": bench_span,
+            "cycles": cycles, "transfers": len(requests)}
 
 
 def compare(window, derived):
@@ -380,27 +406,147 @@ def compare(window, derived):
     # that stops before the acknowledge, or a request on another edge, fails.
     label = f"window {window['index']} ({window['name']})"
     differences = []
-    if derived["clock"] != core_clock(window["clock"], window["mode_b"]) or derived["edge"] != window["edges"]:
-        differences.append(f"request at {CLOCK_NAMES[derived['clock']]} edge {derived['edge']}, the bench places it "
-                           f"at {CLOCK_NAMES[window['clock']]} edge {window['edges']}")
+    first, last = window["edges"], window["edges"] + window["spread"]
+    edges = ", ".join(str(edge) for edge in derived["edges"])
+    bench_edges = f"edge {first}" if first == last else f"edges {first} to {last}"
+    if (derived["clock"] != core_clock(window["clock"], window["mode_b"]) or derived["edges"][0] < first
+            or derived["edges"][-1] > last or (not window["spread"] and derived["edges"] != [first])):
+        differences.append(f"request at {CLOCK_NAMES[derived['clock']]} edge {edges}, the bench places it at "
+                           f"{CLOCK_NAMES[window['clock']]} {bench_edges}")
     short = [f"{CLOCK_NAMES[own]} {rtl} against {bench}" for own, (rtl, bench) in derived["cycles"].items()
              if rtl > bench]
     wide = [f"{CLOCK_NAMES[own]} {rtl} against {bench}" for own, (rtl, bench) in derived["cycles"].items()
             if rtl < bench]
     if short:
-        differences.append(f"span {derived['span']:.1f} ns against the bench's {window['span']:.1f} ns, last swept "
-                           f"cycle {', '.join(short)}")
+        differences.append(f"span {derived['span']:.1f} ns against the bench's {derived['bench_span']:.1f} ns, last "
+                           f"swept cycle {', '.join(short)}")
     if differences:
         print(f"MISMATCH {label}: " + "; ".join(differences))
     elif wide:
         print(f"note: {label} sweeps past the acknowledge, span {derived['span']:.1f} ns against the bench's "
-              f"{window['span']:.1f} ns, last swept cycle {', '.join(wide)}")
+              f"{derived['bench_span']:.1f} ns, last swept cycle {', '.join(wide)}")
     longest = ", ".join(f"{name.replace('_', ' ')} {span:.3f} ns" for name, span in derived["spans"].items())
-    print(f"{label}: request at {CLOCK_NAMES[derived['clock']]} edge {derived['edge']}; longest of "
-          f"{derived['transfers']} transfers: {longest}; span {derived['span']:.1f} ns (bench {window['span']:.1f} "
-          f"ns); last swept cycle "
+    print(f"{label}: request at {CLOCK_NAMES[derived['clock']]} edge {edges} (bench {bench_edges}); longest of "
+          f"{derived['transfers']} transfers: {longest}; span {derived['span']:.1f} ns (bench "
+          f"{derived['bench_span']:.1f} ns); last swept cycle "
           + ", ".join(f"{CLOCK_NAMES[own]} {rtl}" for own, (rtl, _) in derived["cycles"].items()))
     return (not differences, bool(wide) and not differences)
+
+
+def request_window(path, mode_b, grid):
+    # the first stage of the event synchroniser takes the toggle within one clk_core cycle, and the write pointer's
+    # first stage takes it at the next clk_dfe edge
+    core = path["core_b" if mode_b else "core"]
+    ratio = grid["CORE_B" if mode_b else "CORE"][1] / grid["DFE"][1]
+    return (path["dfe"] + math.ceil(core * ratio - 1.0e-6), path["dfe"] + math.floor((core + 1) * ratio + 1.0e-6) + 1)
+
+
+def next_edge(grid, clock, time):
+    # an edge in the same time step as the change samples the old value
+    first, period = grid[clock]
+    return first + (math.floor((time - first + TIME_STEP) / period) + 1) * period
+
+
+def measure_requests(windows, episodes, signals, grid):
+    # The configuration episodes that reach the request check, from the first pulse after the resets to the first
+    # request, and the close of NR symbol 1 before it.
+    rows = {False: [], True: []}
+    for number in sorted(episodes):
+        episode = episodes[number]
+        window = windows[episode["window"]] if episode["window"] < len(windows) else None
+        if window is None or window["crossing"] != "CONFIG" or episode["combo"] == "CORE":
+            continue
+        if window["mode_b"] and episode["combo"] == "ALL":
+            continue
+        label = f"episode {number} ({window['name']}, {episode['combo'].lower()} reset)"
+        pulse = signals["frame_pulse"].first_value_after(episode["placed"], 1)
+        rise = signals["symbol_request"].first_value_after(pulse, 1) if pulse is not None else None
+        if rise is None:
+            raise CheckError(f"{label}: no symbol request after the frame pulse")
+        close = None
+        for when, now, before in signals["close_due"].changes_after(pulse):
+            if when > rise + TIME_STEP:
+                break
+            if now == 1 and before == 0:
+                close = when
+        toggle = signals["event_request"].first_change_after(close) if close is not None else None
+        written = signals["prefetch_write_gray"].first_change_after(toggle) if toggle is not None else None
+        if written is None or written > rise:
+            raise CheckError(f"{label}: no close, event and prefetch push before the request at {rise:.3f} ns")
+        core = "CORE_B" if window["mode_b"] else "CORE"
+        taken = next_edge(grid, core, toggle)
+        seen = next_edge(grid, "DFE", written)
+        delay = edge_index(grid, "DFE", rise) + 1 - edge_index(grid, "DFE", close)
+        crossing = edge_index(grid, "DFE", seen) - edge_index(grid, "DFE", toggle)
+        rows[window["mode_b"]].append({
+            "label": label,
+            "delay": delay,
+            "core": edge_index(grid, core, written) - edge_index(grid, core, taken),
+            "dfe": delay - crossing,
+            "crossing": crossing,
+            "elapsed": written - toggle,
+        })
+    return rows
+
+
+def bench_windows(log_path):
+    found = {}
+    with open(log_path) as handle:
+        for line in handle:
+            match = re.match(r"reset sweep: requests (\d+) to (\d+) clk_dfe cycles .* in mode ([AB]), window (\d+) to "
+                             r"(\d+)", line)
+            if match:
+                found[match.group(3) == "B"] = (int(match.group(4)), int(match.group(5)))
+    return found
+
+
+def compare_requests(path, rows, grid, period_ns, bench):
+    # A shift of the core part of the path by some nanoseconds moves the first stage in clk_dfe, and so the request,
+    # once it passes the next edge. The smallest shift that takes one request out of the window is reported.
+    problems = []
+    for mode_b, requests in rows.items():
+        if not requests:
+            continue
+        mode = "B" if mode_b else "A"
+        label = f"requests in mode {mode} at clk_a {period_ns} ns"
+        core = "CORE_B" if mode_b else "CORE"
+        core_period = grid[core][1]
+        dfe_period = grid["DFE"][1]
+        low, high = request_window(path, mode_b, grid)
+        outside = [row for row in requests if not low <= row["delay"] <= high]
+        for row in outside[:5]:
+            print(f"MISMATCH request of {row['label']} at clk_a {period_ns} ns: {row['delay']} clk_dfe cycles after "
+                  f"the close, window {low} to {high}")
+        if outside:
+            problems.append(f"{label}: {len(outside)} of {len(requests)} outside the window {low} to {high}")
+        stages = sorted({(row["dfe"], row["core"]) for row in requests})
+        expected = (path["dfe"], path["core_b" if mode_b else "core"])
+        if stages != [expected]:
+            text = ", ".join(f"{dfe} clk_dfe and {core_cycles} clk_core" for dfe, core_cycles in stages)
+            print(f"MISMATCH request path in mode {mode} at clk_a {period_ns} ns: {text} cycles, the bench's table "
+                  f"{expected[0]} and {expected[1]}")
+            problems.append(f"{label}: path of {text} cycles against {expected[0]} and {expected[1]}")
+        if mode_b in bench and bench[mode_b] != (low, high):
+            problems.append(f"{label}: the bench's window {bench[mode_b][0]} to {bench[mode_b][1]}, derived {low} "
+                            f"to {high}")
+        elif mode_b not in bench:
+            problems.append(f"{label}: the bench printed no window")
+
+        delays = [row["delay"] for row in requests]
+        summary = (f"{label}: {len(requests)} requests {min(delays)} to {max(delays)} clk_dfe cycles after the close, "
+                   f"window {low} to {high} (clk_core {core_period:.4f} ns, clk_dfe {dfe_period:.4f} ns)")
+        if not outside:
+            first_low, first_high = low - path["dfe"], high - path["dfe"]
+            late = min(first_high * dfe_period - row["elapsed"] for row in requests)
+            early = min(row["elapsed"] - (first_low - 1) * dfe_period for row in requests)
+            late_cycles = math.ceil(late / core_period - 1.0e-9)
+            early_cycles = math.floor(early / core_period + 1.0e-9) + 1
+            later = "later" if high in delays else "not later"
+            earlier = "earlier" if low in delays else "not earlier"
+            summary += (f"; caught from {late:.3f} ns or {late_cycles} clk_core cycles later and {early:.3f} ns or "
+                        f"{early_cycles} clk_core cycles earlier, one clk_dfe cycle {later} and {earlier}")
+        print(summary)
+    return problems
 
 
 def bench_outcome(log_path, status):
@@ -419,9 +565,11 @@ def bench_outcome(log_path, status):
 
 
 def sweep_runs(design_path):
-    # the bench files and every reset sweep run of a design description
+    # the bench files, every reset sweep run of a design description and the first clock's period, which the bench
+    # runs get last
     with open(design_path) as handle:
-        bench = json.load(handle)["bench"]
+        design = json.load(handle)
+    bench = design["bench"]
     runs = []
     for line in bench["plusargs"]:
         words = line.split()
@@ -429,7 +577,7 @@ def sweep_runs(design_path):
             runs.append([word for word in words if not word.startswith("+verilator+")])
     if not runs:
         raise CheckError(f"{os.path.relpath(design_path, simulation.ROOT)} has no reset sweep run")
-    return [os.path.join(simulation.ROOT, path) for path in bench["files"]], runs
+    return [os.path.join(simulation.ROOT, path) for path in bench["files"]], runs, design["clocks"][0]["period_ns"]
 
 
 def joint_coverage(signals):
@@ -452,7 +600,10 @@ def joint_coverage(signals):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True, help="folder of the RTL, with its models/ folder")
-    parser.add_argument("--design", default=DESIGN, help="design description whose bench runs the reset sweep")
+    parser.add_argument("--design", action="append",
+                        help="design description whose bench runs the reset sweep, once for each speed grade")
+    parser.add_argument("--period-ns", action="append", type=float, default=[],
+                        help="a further clk_a period for the first design's sweep runs")
     parser.add_argument("--sweep", default=SWEEP, help="bench file that holds the windows")
     parser.add_argument("--joint", action="store_true",
                         help="probe the joint reset flags and require each FIFO to see them on both sides and on each "
@@ -464,54 +615,76 @@ def main():
 
     name = "reset sweep windows"
     problems = []
-    logs = []
+    grades = []
     seconds = 0.0
     try:
         windows = read_constants(os.path.abspath(args.sweep))
-        bench, runs = sweep_runs(os.path.abspath(args.design))
-        files = simulation.rtl_files(args.rtl, args.kit_models) + bench + [PROBE]
-        if args.joint:
-            files = ["+define+JOINT_RESET_PROBES"] + files
-        for number, plusargs in enumerate(runs):
-            work = args.work if len(runs) == 1 else os.path.join(args.work, f"run{number}")
-            _, status, run_seconds = simulation.run(args.simulator, files, "dlur_tb", work, extra=plusargs,
-                                                    log_name="probe.log")
-            seconds += run_seconds
-            log_path = os.path.join(os.path.abspath(work), "probe.log")
-            failure = bench_outcome(log_path, status)
-            if failure:
-                problems.append(f"{' '.join(plusargs)}: {failure}")
-            logs.append(read_log(log_path, args.joint))
+        path = read_request_path(os.path.abspath(args.sweep))
+        for design in args.design or [DESIGN]:
+            bench, runs, period_ns = sweep_runs(os.path.abspath(design))
+            grades.append((bench, runs, period_ns))
+        grades += [(grades[0][0], grades[0][1], period_ns) for period_ns in args.period_ns]
+        logs = []
+        for bench, runs, period_ns in grades:
+            files = simulation.rtl_files(args.rtl, args.kit_models) + bench + [PROBE]
+            if args.joint:
+                files = ["+define+JOINT_RESET_PROBES"] + files
+            for number, plusargs in enumerate(runs):
+                plusargs = plusargs + [f"+period_ns={period_ns}"]
+                work = os.path.join(args.work, f"clk_a_{period_ns}", f"run{number}")
+                _, status, run_seconds = simulation.run(args.simulator, files, "dlur_tb", work, extra=plusargs,
+                                                        log_name="probe.log")
+                seconds += run_seconds
+                log_path = os.path.join(os.path.abspath(work), "probe.log")
+                failure = bench_outcome(log_path, status)
+                if failure:
+                    problems.append(f"{' '.join(plusargs)}: {failure}")
+                logs.append((period_ns, read_log(log_path, args.joint), bench_windows(log_path)))
     except (CheckError, OSError) as error:
         problems.append(str(error))
         return simulation.report(name, False, "; ".join(problems))
 
-    # each window is swept in one run, whose log gives its transfers
-    by_window = defaultdict(list)
-    for run, (_, _, episodes) in enumerate(logs):
-        for number in sorted(episodes):
-            by_window[episodes[number]["window"]].append((run, episodes[number]))
-    unknown = sorted(set(by_window) - {window["index"] for window in windows})
-    if unknown:
-        problems.append(f"episodes of windows {unknown}, which the constants do not list")
+    # each window is swept in one run of each grade, whose log gives its transfers
     matching = 0
     wider = 0
-    starts = sum(len(episodes) for _, _, episodes in logs)
-    for window in windows:
-        rows = by_window[window["index"]]
-        try:
-            if len({run for run, _ in rows}) > 1:
-                raise CheckError(f"window {window['index']} ({window['name']}) is swept in more than one run")
-            signals, grid, _ = logs[rows[0][0]] if rows else logs[0]
-            covered, extra = compare(window, derive(window, [episode for _, episode in rows], signals, grid))
-            matching += covered
-            wider += extra
-        except CheckError as error:
-            print(f"MISMATCH {error}")
+    starts = 0
+    requests = 0
+    for period_ns in dict.fromkeys(period for period, _, _ in logs):
+        grade_logs = [log for period, log, _ in logs if period == period_ns]
+        print(f"clk_a {period_ns} ns")
+        by_window = defaultdict(list)
+        for run, (_, _, episodes) in enumerate(grade_logs):
+            for number in sorted(episodes):
+                by_window[episodes[number]["window"]].append((run, episodes[number]))
+        unknown = sorted(set(by_window) - {window["index"] for window in windows})
+        if unknown:
+            problems.append(f"clk_a {period_ns} ns: episodes of windows {unknown}, which the constants do not list")
+        starts += sum(len(episodes) for _, _, episodes in grade_logs)
+        for window in windows:
+            rows = by_window[window["index"]]
+            try:
+                if len({run for run, _ in rows}) > 1:
+                    raise CheckError(f"window {window['index']} ({window['name']}) is swept in more than one run")
+                signals, grid, _ = grade_logs[rows[0][0]] if rows else grade_logs[0]
+                covered, extra = compare(window, derive(window, [episode for _, episode in rows], signals, grid))
+                matching += covered
+                wider += extra
+            except CheckError as error:
+                print(f"MISMATCH {error}")
+
+        # requests after the configuration episodes' closes, against the window of this grade's clocks
+        for (period, (signals, grid, episodes), bench) in [item for item in logs if item[0] == period_ns]:
+            try:
+                rows = measure_requests(windows, episodes, signals, grid)
+                requests += sum(len(found) for found in rows.values())
+                problems += compare_requests(path, rows, grid, period, bench)
+            except CheckError as error:
+                print(f"MISMATCH {error}")
+                problems.append(f"clk_a {period_ns} ns: {error}")
 
     if args.joint:
         totals = defaultdict(lambda: [0, 0, 0])
-        for signals, _, _ in logs:
+        for _, (signals, _, _), _ in logs:
             for fifo, counts in joint_coverage(signals).items():
                 totals[fifo] = [total + count for total, count in zip(totals[fifo], counts)]
         for fifo, (both, write_alone, read_alone) in totals.items():
@@ -521,9 +694,14 @@ def main():
                 problems.append(f"the {fifo} FIFO's joint resets miss a case ({both} both, {write_alone} write side "
                                 f"alone, {read_alone} read side alone)")
 
-    figure = "; ".join([f"{matching} of {len(windows)} windows cover the RTL's transfers ({wider} of them sweep "
-                        f"past the acknowledge) in {starts} reset starts, {seconds:.0f} s"] + problems)
-    return simulation.report(name, matching == len(windows) and not problems, figure)
+    if not requests:
+        problems.append("no configuration episode reached its symbol request")
+    total = len(windows) * len(grades)
+    periods = ", ".join(f"{period_ns} ns" for _, _, period_ns in grades)
+    figure = "; ".join([f"{matching} of {total} windows cover the RTL's transfers ({wider} of them sweep past the "
+                        f"acknowledge) and {requests} requests checked against their windows, in {starts} reset "
+                        f"starts at clk_a {periods}, {seconds:.0f} s"] + problems)
+    return simulation.report(name, matching == total and not problems, figure)
 
 
 if __name__ == "__main__":

@@ -46,6 +46,11 @@ module reset_windows_probe;
   `PROBE("prefetch_read_flush_state", dlur_tb.dut.u_prefetch_fifo.u_read_flush.state)
   `PROBE("prefetch_read_flush_acknowledge_seen", dlur_tb.dut.u_prefetch_fifo.u_read_flush.remote_acknowledge_synced)
 
+  // close-to-request path
+  `PROBE("frame_pulse", dlur_tb.dfe_frame_pulse)
+  `PROBE("close_due", dlur_tb.dut.u_symbol_timer.due[0])
+  `PROBE("symbol_request", dlur_tb.dut.u_output_ctrl.dfe_sym_req)
+
   // clock mux gates
   `PROBE("mux_enable_a", dlur_tb.dut.u_clock_mux.enable_a)
   `PROBE("mux_enable_b", dlur_tb.dut.u_clock_mux.enable_b)

@@ -53,6 +53,9 @@ module reset_sweep (
   // count), and the span reaches the latest acknowledge seen back at the source with no reset in the way. Windows
   // 11 to 21 repeat the first eleven in mode B. A mux switch window starts in the given mode and ends in the other,
   // and its span reaches the first edge of the new source.
+  // The counter snapshot request never stops, so the edge at which it carries the new count moves with the core
+  // period (6 at 0.9042 ns, 7 at 0.8138 ns, 8 at 0.859 ns). That window starts at the earliest of these edges and
+  // is longer by the spread, in cycles of the window's clock, so that it reaches the latest.
   localparam int  WINDOWS = 24;
   localparam int  WINDOW_CROSSINGS [WINDOWS] = '{TIMER_EVENT, CONFIG, COUNTERS_CROSSING, INGRESS_POINTERS,
                                                  PREFETCH_POINTERS, FLUSH_FROM_CORE, FLUSH_FROM_CORE,
@@ -70,10 +73,12 @@ module reset_sweep (
   localparam int  WINDOW_CLOCK [WINDOWS] = '{DFE, FABRIC, FABRIC, FABRIC, DFE, CORE, CORE, FABRIC, FABRIC, DFE,
                                              DFE, DFE, FABRIC, FABRIC, FABRIC, DFE, CORE, CORE, FABRIC, FABRIC,
                                              DFE, DFE, DFE, DFE};
-  localparam int  WINDOW_EDGES [WINDOWS] = '{3, 6, 6, 2, 3, 5, 7, 3, 5, 5, 7, 3, 6, 6, 2, 3, 5, 7, 3, 5, 5, 7, 3,
+  localparam int  WINDOW_EDGES [WINDOWS] = '{3, 4, 6, 2, 3, 5, 7, 3, 5, 5, 7, 3, 4, 6, 2, 3, 5, 7, 3, 5, 5, 7, 3,
                                              3};
+  localparam int  WINDOW_SPREAD [WINDOWS] = '{0, 0, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                              0};
   localparam real WINDOW_SPAN [WINDOWS] = '{4.5, 6.5, 6.5, 6.5, 5.5, 7.5, 8.0, 6.5, 6.5, 5.0, 5.5, 5.5, 6.5, 6.5,
-                                            6.5, 7.5, 19.0, 8.5, 6.5, 8.5, 5.5, 5.5, 16.5, 19.5};
+                                            8.5, 7.5, 19.0, 8.5, 8.5, 8.5, 5.5, 5.5, 16.5, 19.5};
 
   // Joint resets of the two domains of a FIFO start the second reset this far before the first one ends, from
   // two cycles after it to well past both reset synchronisers.
@@ -94,13 +99,12 @@ module reset_sweep (
   localparam int PLACED_ALL = 0;
   localparam int PLACED_PREFIX = 1;
 
-  // NR symbol 1 start and close-to-request delay
+  // NR symbol 1 start, and its close-to-request path with the merger and output idle: clk_dfe cycles outside the
+  // two synchronisers' first stages, and clk_core cycles between them
   localparam int NR_FIRST_START = 35584;
-  localparam int REQUEST_DELAY_MIN = 21;
-  localparam int REQUEST_DELAY_MAX = 22;
-  // in mode B each of the two crossings on the way adds up to one cycle to the measured 28
-  localparam int REQUEST_DELAY_MIN_B = 28;
-  localparam int REQUEST_DELAY_MAX_B = 30;
+  localparam int REQUEST_DFE_CYCLES = 4;
+  localparam int REQUEST_CORE_CYCLES = 19;
+  localparam int REQUEST_CORE_CYCLES_B = 18;
   localparam int CLOSE_LEAD_BUDGET_B = 64;
 
   // clk_core stops for up to three cycles of each source during a switch
@@ -132,8 +136,8 @@ module reset_sweep (
   bit  switching = 1'b0;
   int  first_prb = FIRST_PRB;
   int  guard_offset = NR_GUARD_OFFSET;
-  int  request_delay_min = REQUEST_DELAY_MIN;
-  int  request_delay_max = REQUEST_DELAY_MAX;
+  int  request_delay_min = 0;
+  int  request_delay_max = 0;
 
   function automatic logic [31:0] ctrl_value();
     return {30'h0, mode_b, 1'b1};
@@ -897,8 +901,7 @@ module reset_sweep (
     switching = during_switch;
     first_prb = b ? FIRST_PRB_B : FIRST_PRB;
     guard_offset = b ? NR_GUARD_OFFSET_B : NR_GUARD_OFFSET;
-    request_delay_min = b ? REQUEST_DELAY_MIN_B : REQUEST_DELAY_MIN;
-    request_delay_max = b ? REQUEST_DELAY_MAX_B : REQUEST_DELAY_MAX;
+    request_window(b, request_delay_min, request_delay_max);
     dlur_tb.u_dfe.tready_three_in_four = b || during_switch;
     core = clock_of(CORE);
     core_period_short = period[CORE];
@@ -910,20 +913,37 @@ module reset_sweep (
       core_close_ns = 3 * period[core] + 3 * period[FABRIC] + 0.01;
       dfe_sweep_close_ns = 4 * period[DFE] + 7 * period[core] + 3 * period[FABRIC];
     end
-    lock_period = 0.0;
-    for (int cycles = 1; cycles <= 1000 && lock_period == 0.0; cycles++) begin
-      real turns;
-      turns = cycles * period[FABRIC] / period[core];
-      if (turns - $floor(turns + 1.0e-6) < 1.0e-6)
-        lock_period = cycles * period[FABRIC];
-    end
-    if (lock_period == 0.0)
-      fail("bench: the core clock and clk_fab never return to the same phase");
+    lock_period = locked_period(core);
   endtask
 
-  task automatic wait_locked();
-    wait_until(lock_reference + $ceil(($realtime - lock_reference) / lock_period + 1.0e-6) * lock_period);
+  function automatic real locked_period(input int clock);
+    for (int cycles = 1; cycles <= 1000; cycles++) begin
+      real turns;
+      turns = cycles * period[FABRIC] / period[clock];
+      if (turns - $floor(turns + 1.0e-6) < 1.0e-6)
+        return cycles * period[FABRIC];
+    end
+    fail("bench: the core clock and clk_fab never return to the same phase");
+    return period[FABRIC];
+  endfunction
+
+  task automatic wait_locked(input real locked = 0.0);
+    if (locked == 0.0)
+      locked = lock_period;
+    wait_until(lock_reference + $ceil(($realtime - lock_reference) / locked + 1.0e-6) * locked);
   endtask
+
+  // The first stage of the event synchroniser takes the request within one clk_core cycle, and the write pointer
+  // synchroniser's first stage takes the pointer at the next clk_dfe edge. The bench clocks run at their periods
+  // rounded to the 1 ps step, so the window is taken from the periods measured at their first edges.
+  function automatic void request_window(input bit b, output int low, output int high);
+    int  core_cycles;
+    real core_period;
+    core_cycles = b ? REQUEST_CORE_CYCLES_B : REQUEST_CORE_CYCLES;
+    core_period = period[b ? CORE_B : CORE];
+    low = REQUEST_DFE_CYCLES + int'($ceil(core_cycles * core_period / period[DFE] - 1.0e-6));
+    high = REQUEST_DFE_CYCLES + int'($floor((core_cycles + 1) * core_period / period[DFE] + 1.0e-6)) + 1;
+  endfunction
 
   // The swept reset starts in the given cycle of its own clock, counted from the cycle in which the request
   // leaves. A fabric reset starts at the falling edge inside that cycle, the others just after its rising edge.
@@ -975,9 +995,45 @@ module reset_sweep (
     expect_counts(1, 1, first_sections + (opened ? 0 : 1), first_sections + (opened ? 0 : 1), core_cleared(combo));
   endtask
 
-  // Both configuration handshakes start afresh when a fabric reset ends, and their second transfers carry the
-  // gain and close lead written in the first cycles after it.
+  // Both configuration handshakes start afresh at the second clk_fab edge after a fabric reset ends, which is the
+  // anchor, and their second transfers carry the gain and close lead written in the first cycles after it.
   logic [15:0] config_gains [4] = '{16'h3000, 16'h5A00, 16'h2400, 16'h6C00};
+
+  // The destination acknowledges at its third edge after a request, so the second request leaves at the fourth
+  // clk_fab edge after the anchor only if that acknowledge falls in the second clk_fab cycle. At clk_dfe's period
+  // it always does, and at the core periods it depends on the phase. The fabric reset therefore starts at a locked
+  // edge from which the core phase puts it there, and puts the second acknowledge inside two clk_fab cycles too.
+  localparam real CONFIG_PHASE_MARGIN_NS = 0.05;
+
+  function automatic bit config_phase_ok(input real released);
+    real request;
+    real acknowledge;
+    request = edge_after(FABRIC, released, 2);
+    for (int transfer = 0; transfer < 2; transfer++) begin
+      foreach (period[clock])
+        if (clock == clock_of(CORE) || clock == DFE) begin
+          acknowledge = edge_after(clock, request, 3);
+          if (acknowledge > request + 2.0 * period[FABRIC] - CONFIG_PHASE_MARGIN_NS)
+            return 1'b0;
+          if (transfer == 0 && acknowledge < request + period[FABRIC] + CONFIG_PHASE_MARGIN_NS)
+            return 1'b0;
+        end
+      request = edge_after(FABRIC, request, 4);
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_config_phase();
+    int guard;
+    wait_locked();
+    guard = 0;
+    while (!config_phase_ok($realtime + RESET_NS) && guard < 1000) begin
+      #(period[FABRIC]);
+      guard++;
+    end
+    if (guard >= 1000)
+      fail("bench: no clk_fab edge puts the configuration acknowledges inside their cycles");
+  endtask
 
   task automatic config_episode(input int combo, input int cycle);
     logic [15:0] gain;
@@ -1003,11 +1059,11 @@ module reset_sweep (
     offer_after_reset = 1'b0;
     pulse_in_dfe_reset = 1'b1;
     pulse_after_dfe_reset = 1'b0;
-    wait_locked();
+    wait_config_phase();
     hold(FABRIC, 1'b1);
     while (low[FABRIC])
       @(negedge clk_fab);
-    anchor = rise_time[FABRIC];
+    anchor = edge_after(FABRIC, rise_time[FABRIC], 2);
     set_first_write(REG_CTRL, ctrl_value());
     add_first_write(REG_CLOSE_LEAD, {17'h0, lead_after});
     offer_after_reset = 1'b1;
@@ -1084,7 +1140,9 @@ module reset_sweep (
     begin_episode(COUNTERS_CROSSING, combo, cycle);
     pulse_after_dfe_reset = 1'b0;
     offer_after_reset = 1'b0;
-    wait_locked();
+
+    // The chip reset returns clk_core to clk_a until the next frame, so in mode B too the lock is taken with clk_a.
+    wait_locked(locked_period(CORE));
     hold(FABRIC, 1'b1);
     hold(CORE);
     hold(DFE);
@@ -1384,7 +1442,8 @@ module reset_sweep (
       if (combo == CORE_DFE && crossing != PREFETCH_POINTERS && crossing != FLUSH_FROM_CORE
           && crossing != FLUSH_FROM_DFE)
         continue;
-      last = int'($ceil(WINDOW_SPAN[window] / period[swept_clock(combo)]));
+      last = int'($ceil((WINDOW_SPAN[window] + WINDOW_SPREAD[window] * period[clock_of(WINDOW_CLOCK[window])])
+                        / period[swept_clock(combo)]));
       for (int cycle = -1; cycle <= last; cycle++)
         case (crossing)
           CONFIG:            config_episode(combo, cycle);
@@ -1494,9 +1553,13 @@ module reset_sweep (
                CROSSING_NAMES[crossing], starts[crossing][FABRIC], starts[crossing][CORE], starts[crossing][DFE],
                starts[crossing][ALL], starts[crossing][FABRIC_CORE], starts[crossing][CORE_DFE], "core and dfe");
     for (int b = 0; b < 2; b++)
-      if (delay_min[b] <= delay_max[b])
-        $display("reset sweep: requests %0d to %0d clk_dfe cycles after the close of NR symbol 1 in mode %s",
-                 delay_min[b], delay_max[b], b ? "B" : "A");
+      if (delay_min[b] <= delay_max[b]) begin
+        int low;
+        int high;
+        request_window(b, low, high);
+        $display("reset sweep: requests %0d to %0d clk_dfe cycles after the close of NR symbol 1 in mode %s, %s",
+                 delay_min[b], delay_max[b], b ? "B" : "A", $sformatf("window %0d to %0d", low, high));
+      end
     $display("reset sweep: %0d reset starts in %0.1f us", episodes, $realtime / 1000.0);
     $display("reset sweep: STATUS read after %0d joint resets, CORE_RESET checked in %0d reads, DFE_RESET in %0d",
              joint_resets, joint_checked[0], joint_checked[1]);
