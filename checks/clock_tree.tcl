@@ -163,6 +163,9 @@ while {[llength $files] > 0} {
 if {$slew_limit eq "" && [info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
   set slew_limit $::env(CLOCK_SLEW_LIMIT)
 }
+if {$slew_limit eq ""} {
+  fail "no slew limit from the constraints or CLOCK_SLEW_LIMIT"
+}
 
 # every pin of the clock network: buffers, inverters, gates, the mux, and the clock pins at its ends
 proc clock_network_pins {block} {
@@ -196,16 +199,11 @@ proc clock_network_pins {block} {
   return $pins
 }
 
-# Every pin of the network is measured. A limit from the constraints holds on all of them. Without one, the
-# clock pins at the network's ends (registers and macros) are held to the kit's sink limit at every corner, and the
-# pins inside the network are reported.
-set sink_limit [expr {[info exists ::env(CLOCK_SINK_SLEW_LIMIT)] ? $::env(CLOCK_SINK_SLEW_LIMIT) : ""}]
-if {$slew_limit eq "" && $sink_limit eq ""} {
-  fail "no slew limit from the constraints, CLOCK_SLEW_LIMIT or CLOCK_SINK_SLEW_LIMIT"
-}
+# slew at every pin of the network
 set worst [dict create sink 0.0 inner 0.0]
 set worst_pin [dict create sink "" inner ""]
 set count [dict create sink 0 inner 0]
+set shown [dict create sink 0 inner 0]
 set over 0
 foreach name [clock_network_pins $block] {
   set pin [get_pins $name]
@@ -218,17 +216,16 @@ foreach name [clock_network_pins $block] {
     dict set worst $kind $slew
     dict set worst_pin $kind $name
   }
-  set limit [expr {$slew_limit ne "" ? $slew_limit : ($kind eq "sink" ? $sink_limit : "")}]
-  if {$limit ne "" && $slew > $limit} {
+  if {$slew_limit ne "" && $slew > $slew_limit} {
     incr over
-    if {$over <= 20} { fail [format "slew %.1f ps over %s ps at %s" $slew $limit $name] }
+    dict incr shown $kind
+    set where [expr {$kind eq "sink" ? "clock pin" : "network pin"}]
+    if {[dict get $shown $kind] <= 20} { fail [format "slew %.1f ps over %s ps at %s %s" $slew $slew_limit $where $name] }
   }
 }
-set sink_shown [expr {$slew_limit ne "" ? $slew_limit : $sink_limit}]
-set inner_shown [expr {$slew_limit ne "" ? $slew_limit : "none"}]
-puts [format "%-28s clock slew: %d clock pins, worst %.1f ps at %s (limit %s); %d network pins, worst %.1f ps at %s (limit %s); %d over" \
-  $label [dict get $count sink] [dict get $worst sink] [dict get $worst_pin sink] $sink_shown \
-  [dict get $count inner] [dict get $worst inner] [dict get $worst_pin inner] $inner_shown $over]
+puts [format "%-28s clock slew: %d clock pins, worst %.1f ps at %s; %d network pins, worst %.1f ps at %s; limit %s; %d over" \
+  $label [dict get $count sink] [dict get $worst sink] [dict get $worst_pin sink] \
+  [dict get $count inner] [dict get $worst inner] [dict get $worst_pin inner] $slew_limit $over]
 if {[dict get $count sink] == 0} { fail "no clock pin found for the slew check" }
 
 foreach line $failures { puts $line }

@@ -89,11 +89,13 @@ proc input_arrival {leaf} {
   get_property [get_pins [plain_name $leaf]/A] arrival_max_rise
 }
 
-# Each macro's gate is placed beside the clock pin and fed from the input net of the free leaf buffer
-# that clocks most of the registers launching into the macro. The macro clock then arrives about a leaf
-# buffer ahead of those registers, and the tree down to that net is common to launch and capture. A
-# register behind a gate with a tree of its own counts for the buffer that feeds that gate.
+# Each macro's gate is placed beside the clock pin and fed, through a buffer of its own, from the input net
+# of the free leaf buffer that clocks most of the registers launching into the macro. The macro clock then
+# arrives a little ahead of those registers, and the tree down to that net is common to launch and capture.
+# A register behind a gate with a tree of its own counts for the buffer that feeds that gate.
 set macro_gate_master [[ord::get_db] findMaster $cts_macro_gate]
+set macro_feed_buffer_master [[ord::get_db] findMaster $cts_macro_feed_buffer]
+set macro_feeds {}
 foreach entry $macro_gates {
   lassign $entry gate iterm root_name
   set macro [$iterm getInst]
@@ -141,12 +143,23 @@ foreach entry $macro_gates {
   set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $usual] 0]
   set leaf [$block findInst $leaf_name]
   set feed [[$leaf findITerm A] getNet]
-  [$gate findITerm CLK] connect $feed
+
+  # The feed net comes from a buffer higher up, and a wire from there across to the macro slowed the gate's
+  # clock edge to 94 ps at SS. The buffer beside the leaf drives the gate alone.
+  set buffer [odb::dbInst_create $block $macro_feed_buffer_master clkbuf_macro_[llength $macro_feeds]]
+  set branch [odb::dbNet_create $block clknet_macro_[llength $macro_feeds]]
+  $branch setSigType [$feed getSigType]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $branch
+  [$gate findITerm CLK] connect $branch
+  $buffer setLocation {*}[$leaf getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend macro_feeds $buffer
   $gate swapMaster $macro_gate_master
   set box [$gate getBBox]
   $gate setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
-  puts [format "macro clock %s/%s gated by %s, fed above leaf %s (%d of %d launching registers, input at %.1f ps, median %.1f ps)" \
-    [plain_name $macro] [[$iterm getMTerm] getName] [plain_name $gate] [plain_name $leaf] \
+  puts [format "macro clock %s/%s gated by %s, fed by %s beside leaf %s (%d of %d launching registers, input at %.1f ps, median %.1f ps)" \
+    [plain_name $macro] [[$iterm getMTerm] getName] [plain_name $gate] [plain_name $buffer] [plain_name $leaf] \
     [dict get $usual $leaf_name] [tcl::mathop::+ {*}[dict values $counts]] [input_arrival $leaf] $median]
 }
 source $flow_dir/scan_order.tcl
@@ -170,6 +183,41 @@ foreach clock [all_clocks] {
     }
   }
 }
+
+# The tree builder aims at the register pins alone, and some of its nets above the leaves reached 66 ps
+# of slew at their far loads at SS, over the 60 ps that the clock check holds at every pin. The drivers of
+# such nets are taken a size up, twice at most, until the estimate at every load is within the aim.
+estimate_parasitics -placement
+set trunk_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+foreach round {1 2} {
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { continue }
+    set size [lsearch -exact $trunk_sizes [[$driver getMaster] getName]]
+    if {$size < 0 || $size == [llength $trunk_sizes] - 1} { continue }
+    # a larger root behind the mux's OR gate or a clock gate slows the edge at its own input instead
+    set feeder [net_driver [[$driver findITerm A] getNet]]
+    if {$feeder ne "NULL" && [lsearch -exact $trunk_sizes [[$feeder getMaster] getName]] < 0} { continue }
+    set leaf_net 0
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [master_is $inst {DFF* SDF* DHL* DLL*}]} { set leaf_net 1 }
+      set worst [expr {max($worst, [get_property [get_pins [plain_name $inst]/[[$iterm getMTerm] getName]] slew_max])}]
+    }
+    if {$leaf_net || $worst <= $cts_trunk_slew_aim} { continue }
+    set bigger [lindex $trunk_sizes [expr {$size + 1}]]
+    puts [format "clock net %s: %.1f ps at its far load, %s taken up to %s" [$net getName] $worst [plain_name $driver] $bigger]
+    $driver swapMaster [[ord::get_db] findMaster $bigger]
+    incr resized
+  }
+  if {$resized == 0} { break }
+  estimate_parasitics -placement
+}
+detailed_placement
 
 source $flow_dir/read_modes.tcl
 estimate_parasitics -placement

@@ -174,13 +174,12 @@ CLOCK_CHECK_CORNERS ?= SS TT FF
 CLOCK_SKEW_LIMIT ?= 80
 CLOCK_INSERTION_LIMIT ?= 350
 CLOCK_MUX_INSERTION_LIMIT ?= 420
-CLOCK_SLEW_LIMIT ?=
-# the kit's slew limit at registers' clock pins, held at every corner and mode
-CLOCK_SINK_SLEW_LIMIT ?= 60
+# The kit's slew limit at clock pins is held at every pin of the clock network, at every corner and mode,
+# where the constraints set none.
+CLOCK_SLEW_LIMIT ?= 60
 clock_check_env = PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) CLOCK_CHECK_SDC_DIR=$(PNR_SDC_DIR) \
 	CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
-	CLOCK_MUX_INSERTION_LIMIT=$(CLOCK_MUX_INSERTION_LIMIT) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
-	CLOCK_SINK_SLEW_LIMIT=$(CLOCK_SINK_SLEW_LIMIT)
+	CLOCK_MUX_INSERTION_LIMIT=$(CLOCK_MUX_INSERTION_LIMIT) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT)
 
 # $(1) stage, $(2) mode, $(3) corner
 define clock_check
@@ -213,13 +212,14 @@ clock-check-test: $(PNR_BUILD)/cts.odb checks/clock_tree.tcl
 	fi
 	@grep '^FAIL clock check .* skew .* over 1 ps' $(CLOCK_CHECK_TEST) \
 		|| { echo "clock check test: FAIL (no skew line behind the failure)"; exit 1; }
-	@if $(clock_check_env) CLOCK_SINK_SLEW_LIMIT=1 CLOCK_CHECK_DB=$< CLOCK_CHECK_MODE=mode_a CLOCK_CHECK_CORNER=SS \
+	@if $(clock_check_env) CLOCK_SLEW_LIMIT=1 CLOCK_CHECK_DB=$< CLOCK_CHECK_MODE=mode_a CLOCK_CHECK_CORNER=SS \
 		CLOCK_CHECK_PARASITICS=estimate $(PNR) checks/clock_tree.tcl > $(CLOCK_CHECK_TEST).slew 2>&1 </dev/null; then \
-		echo "clock check test: FAIL (a 1 ps clock pin slew limit passed)"; exit 1; \
+		echo "clock check test: FAIL (a 1 ps slew limit passed)"; exit 1; \
 	fi
-	@grep -m1 '^FAIL clock check .* slew .* over 1 ps' $(CLOCK_CHECK_TEST).slew \
-		|| { echo "clock check test: FAIL (no slew line behind the failure)"; exit 1; }
-	@echo "clock check test: PASS (a 1 ps skew limit and a 1 ps clock pin slew limit failed)"
+	@grep -m1 '^FAIL clock check .* slew .* over 1 ps at clock pin' $(CLOCK_CHECK_TEST).slew \
+		&& grep -m1 '^FAIL clock check .* slew .* over 1 ps at network pin' $(CLOCK_CHECK_TEST).slew \
+		|| { echo "clock check test: FAIL (no clock pin and network pin slew lines behind the failure)"; exit 1; }
+	@echo "clock check test: PASS (a 1 ps skew limit and a 1 ps slew limit failed)"
 
 # the chains as stitched again after the tree, traced through the final layout
 floorplan-check-final: $(PNR_BUILD)/final.def

@@ -71,7 +71,10 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx1
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_max_skew 50.0
 set cts_small_tree_buffer BUFx4_ASAP7_75t_SL
-set cts_macro_gate ICGx5_ASAP7_75t_SL
+set cts_macro_gate ICGx8DC_ASAP7_75t_SL
+set cts_macro_feed_buffer BUFx12f_ASAP7_75t_SL
+# slew aim at the placement estimate on clock nets above the leaves, below the 60 ps limit for the routed wire (ps)
+set cts_trunk_slew_aim 50.0
 # a macro's gate hangs above a leaf whose input arrives within this much of the median leaf input (ps)
 set cts_macro_feed_window 15.0
 set setup_repair_margin 10.0
