@@ -299,10 +299,38 @@ Only the DFE reset withdraws a request. In mode B the DFE holds ``m_axis_tready`
 four. The symbols must be granted within 16 cycles of the request for the default CLOSE_LEAD to meet every
 symbol's start.
 
-When the merger and the output are idle at a close, ``dfe_sym_req`` rises a fixed number of ``clk_dfe`` cycles
-after the close, which varies only by the two clock-domain crossings on the way (at most one cycle each). The
-measured figures are 21 to 22 cycles in mode A and 28 to 29 in mode B, within the close lead budget of 47 and 64
-cycles. The first merge after a mode switch also waits for the clock mux.
+When the merger and the output are idle at the close of an NR symbol, ``dfe_sym_req`` follows the close on the
+path below. The close cycle is start(n) - CLOSE_LEAD, and the delay D counts ``clk_dfe`` cycles from it to the
+first cycle in which ``dfe_sym_req`` is high.
+
+=================================================================== ========== =======================
+Step                                                                Clock      Cycles
+=================================================================== ========== =======================
+Timer due register and the event crossing's request register        clk_dfe    2
+Event request synchroniser, first stage                             clk_core   phase, 0 to 1
+Synchroniser second stage and the event register                    clk_core   2
+Scheduler event register, slot closed, two cycles of closed age     clk_core   4
+Merger from the start register to its output register               clk_core   12 (11 in mode B)
+Prefetch FIFO write pointer                                         clk_core   1
+Write pointer synchroniser, first stage                             clk_dfe    phase, 0 to 1
+Synchroniser second stage and the request register                  clk_dfe    2
+=================================================================== ========== =======================
+
+Between the two first stages lie N = 19 ``clk_core`` cycles in mode A and 18 in mode B. Only the phase of the
+first synchroniser is free, because the path starts and ends on ``clk_dfe`` and the second synchroniser's phase
+follows from the first. With the periods T_core and T_dfe, D therefore lies between 4 + ceil(N T_core / T_dfe)
+and 5 + floor((N + 1) T_core / T_dfe).
+
+=========================== ====== ==== =================== =========
+Core clock                  Mode   N    T_core / T_dfe      D
+=========================== ====== ==== =================== =========
+clk_a at 1105.92 MHz        A      19   8/9                 21 to 22
+clk_a at 1228.8 MHz         A      19   4/5                 20 to 21
+clk_b at 737.28 MHz         B      18   4/3                 28 to 30
+=========================== ====== ==== =================== =========
+
+These lie within the close lead budget of 47 cycles in mode A and 64 in mode B. A testbench applies the rule at
+the periods at which its own clocks run. The first merge after a mode switch also waits for the clock mux.
 
 Uplink bus
 ----------
@@ -395,14 +423,15 @@ assertion, the old count.
 Mode switch
 -----------
 
-CTRL.MODE_REQ asks for a mode. The core applies it between frames. The switch takes place once the merger has sent
-the last symbol of the frame on both carriers (NR 279 and LTE 139, or the last symbols closed by a frame cut) into
-the prefetch FIFO, and before it starts the next frame's first symbol. The mux stops ``clk_core`` low for a few
-cycles of each source, then runs it from the new source. The shortest phase of ``clk_core`` is 452 ps. The ingress
-FIFO keeps accepting beats until it is full, and the DFE side keeps draining the prefetch FIFO, so the last
+CTRL.MODE_REQ asks for a mode. The core applies it between frames. It takes MODE_REQ for the next frame at the
+switch point, the cycle in which that frame's first symbol is ready to merge. The switch takes place once the merger
+has sent the last symbol of the frame on both carriers (NR 279 and LTE 139, or the last symbols closed by a frame
+cut) into the prefetch FIFO, and before it starts the next frame's first symbol. The mux stops ``clk_core`` low for
+a few cycles of each source, then runs it from the new source. The shortest phase of ``clk_core`` is 452 ps. The
+ingress FIFO keeps accepting beats until it is full, and the DFE side keeps draining the prefetch FIFO, so the last
 symbol of the old frame leaves as usual. No RE is lost or repeated. The NR active PRB count changes with the mode,
-273 in mode A and 106 in mode B. A request written while the frame's last symbols are being merged may be applied
-at this switch point or at the next one.
+273 in mode A and 106 in mode B. A request written while the frame's last symbols are being merged may be applied at
+this switch point or at the next one.
 
 The applied mode is held in a register that a core reset alone does not clear. A core reset keeps the mode. It is
 cleared to mode A only by a chip reset, which is the fabric and core resets asserted together. While both are
@@ -449,7 +478,10 @@ release alike.
   no wait state is inserted in practice. ``ahb_hreadyout`` would hold the data phase if the register logic were
   still in reset.
 * CTRL, CLOSE_LEAD, GAIN_NR and GAIN_LTE return to their reset values. Ingress is disabled and mode A is requested.
-  The new gains and CLOSE_LEAD reach the core and the timer as after any write.
+  The core and the timer keep the values that they had until the release, because the configuration crossings send
+  nothing while the fabric logic is in reset. A transfer already under way at the assertion completes with the
+  value that it carried. The reset values and any later write reach the core and the timer after the release, as
+  after any write.
 * The fabric counters are cleared.
 * The section parser drops the section it is receiving. The source must start with a header after the reset.
 * The ingress FIFO is flushed. The section being written by the core loses the PRBs still in the FIFO, and the
@@ -474,6 +506,10 @@ Core reset
 * After the release the core writes zero to every word of all ten banks (256 ``clk_core`` cycles), with
   STATUS.SWEEP_BUSY high. ``s_axis_tready`` stays low until the sweep is done.
 * The core counters are cleared. The applied mode is kept.
+* The core takes no configuration transfer and no timer event while it is in reset and for 16 ``clk_core`` cycles
+  after the release. It keeps its gains and MODE_REQ and takes the current values within 40 ns of the release.
+  Timer events that cross during the reset are dropped. One that crosses in the 16 cycles after it is taken once
+  they have passed.
 * The slots stay free until each carrier's first close event after the sweep, and are then assigned the next two
   symbols.
 * The fabric registers, the timer, the output controller and the uplink are not affected.
@@ -495,6 +531,9 @@ DFE reset
   ``s_axis_tready`` low during the sweep. The news of the reset crosses into ``clk_core`` first, so STATUS can
   read all clear for about one ``clk_fab`` cycle before SWEEP_BUSY rises, within about 20 ns of the release. The
   slots stay free until the first frame pulse, and are then assigned symbols 1 and 2.
+* A timer event already crossing into ``clk_core`` at the assertion reaches the core as it was sent, and the next
+  event that crosses reports the DFE reset. The timer keeps its close lead, and a CLOSE_LEAD written during the
+  reset reaches it within 40 ns of the release.
 * CNT_ZERO_FILLED is cleared.
 * The uplink registers have no reset and keep passing beats.
 * The fabric registers and the ingress FIFO are not affected.
@@ -527,6 +566,11 @@ AHB read against a counter update               The event is in this read or the
 AHB write of a gain against a merge             The symbol being merged keeps one gain. Symbols merged 1 us after
                                                 the write use the new one.
 MODE_REQ write against the switch point         Applied at this frame boundary or the next. Free.
+Fabric reset against the switch point           MODE_REQ returns to mode A with the reset. If that value reaches
+                                                the core before the frame's first symbol is ready to merge, the
+                                                frame is merged in mode A. Otherwise it is merged in the mode
+                                                requested before the reset, and mode A, or a mode written after
+                                                the release, is applied at the next switch point. Free.
 Mode switch against ingress traffic             Beats wait in the ingress FIFO, then in the stream. Nothing is lost.
 Mode switch against output traffic              The DFE drains the prefetch FIFO while ``clk_core`` is stopped.
 Frame pulse against an open slot                A cut closes every open slot. Those symbols are merged and sent

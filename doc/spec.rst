@@ -156,9 +156,13 @@ The block is built with 6 lanes (see Size), so the expander gives one PRB every 
 and LTE PRBs alike to one every two cycles when the merger is idle. At 12 lanes a masked NR PRB would go at one a
 cycle and a masked LTE PRB at one every two, as the table shows. The merger runs at its full rate only while the
 prefetch FIFO has room. Over a symbol its duty is the output rate over its own, about 44% in mode A
-(983.04 M beats/s out of 2211.84) and 50% in mode B, so the LTE writer keeps on average about 2.1 accesses a cycle
-during an LTE merge. A masked LTE section during an LTE merge therefore runs below the ingress rate (0.45 PRB per
-core cycle in mode A), the ingress FIFO fills, and ``s_axis_tready`` falls until the merge ends. Nothing is lost.
+(983.04 M beats/s out of 2211.84), 40% at the fast grade and 50% in mode B, so the LTE writer keeps on average
+about 2.1 accesses a cycle during an LTE merge in mode A. A masked LTE section during an LTE merge therefore runs at
+about 0.35 PRB per core cycle, 389 M PRB/s at the base grade and 451 M PRB/s at the fast grade, below the ingress
+rate. An LTE merge lasts 1,024 beats (1.04 us), so it adds at most 116 entries to the ingress FIFO at the base grade
+and 51 at the fast grade, and the FIFO fills only if it holds the rest when the merge begins. In mode B the expander
+alone takes 368.64 M PRB/s, 74% of the ingress rate, so a section burst at the line rate fills the FIFO after about
+480 beats at either grade, and ``s_axis_tready`` falls until the burst ends. Nothing is lost.
 
 Rates
 ~~~~~
@@ -329,11 +333,20 @@ The applied mode (the mux select and the NR active PRB count) lives in a ``clk_c
 these steps.
 
 1. The scheduler finishes merging the frame's last symbols on both carriers (NR 279 and LTE 139, or the symbols
-   closed by a cut) and compares the applied mode with the synchronised MODE_REQ.
+   closed by a cut). The switch point is the cycle in which the next frame's first symbol is ready to merge: it
+   heads the close order, it has been closed for two cycles, the writer has drained its slot and the merger is
+   idle. In that cycle the scheduler compares the applied mode with the synchronised MODE_REQ, and that value
+   decides the mode of the whole frame. The first symbol is usually NR symbol 1, so the switch point falls within
+   36 ``clk_dfe`` cycles of its close in mode A and 51 in mode B (the first two rows of the close lead table).
 2. If they differ, the merger does not start the next symbol and the writer stops reading the ingress FIFO.
 3. The scheduler changes the applied mode register. The mux stops ``clk_core`` low and starts it again from the
    other source (about 7 ns).
 4. The merger continues with the next frame's first symbol in the new mode, and CNT_MODE_SWITCH counts once.
+
+A fabric reset returns MODE_REQ to mode A, and the core takes that value only after the reset has ended (see
+Held-data crossings). Whether it arrives before the switch point depends on when the reset ends and on the phase
+of the configuration crossing, so a fabric reset that meets the switch point leaves the next frame in either mode.
+The interface lists this case as free.
 
 =========================== ===================================================================================
 Item                        During the switch
@@ -373,7 +386,7 @@ The requesting side then clears its pointers and keeps its port closed until the
 release. No side clears a pointer that the other samples, so the other domain never sees a partly cleared Gray
 value. A reset of one domain alone does not set the handshake's state to a fixed value, because it must not cut a
 handshake under way. From every state the handshake reaches idle through a full flush, and the port stays closed
-until then. A close event in flight across the DFE-to-core crossing is dropped by either reset.
+until then.
 
 Each side of a handshake also sees the other domain's reset, through a two-flop synchroniser of the other domain's
 reset register. While its own reset is asserted and it sees the other side's, a side is in a joint reset. It then
@@ -429,6 +442,54 @@ stay unknown.
 The chip reset is the fabric and core resets asserted together. Only it clears the applied mode. While both are
 asserted, the mux select is forced to ``clk_a`` before the mux's synchronisers, so that ``clk_core`` runs from a
 known source and the core reset takes effect even when the applied mode register is unknown at power-up.
+
+Held-data crossings
+~~~~~~~~~~~~~~~~~~~
+
+The configuration, timer-event and counter crossings carry a held register from one domain to another. The source
+loads the register and toggles its request in one cycle, and only when the previous request has come back as the
+synchronised acknowledge. The destination takes the register in the cycle in which the synchronised request differs
+from its acknowledge, and the acknowledge follows the request one cycle later. The held bits therefore stay
+unchanged from the request until the destination has taken them, and neither side's reset may change them in that
+time. A source reset alone holds the request and the held register, so a transfer under way completes with the bits
+it was sent with, and no new transfer starts until the release. During a destination reset alone the acknowledge
+follows the request but nothing is taken, so transfers are dropped and the destination's copy keeps its value.
+
+==================== =================== ====================================== ======================================
+Crossing             Source, destination Source reset alone                     Destination reset alone
+==================== =================== ====================================== ======================================
+``u_core_config``    fabric, core        The core keeps the last value taken.   The core keeps its value. The first
+                                         After the release the registers' reset transfer taken 16 cycles after the
+                                         values (mode A, unity gains) are sent  release brings the current value
+``u_dfe_config``     fabric, DFE         As above, with CLOSE_LEAD's reset      As above
+                                         value
+``u_event_crossing`` DFE, core           An event in flight is taken as sent.   Events are dropped. One that arrives in
+                                         The next event reports the DFE reset   the 16 cycles after it is then taken
+Counter snapshots    core or DFE, fabric The counts are cleared, and the        The copies keep refreshing, since the
+                                         snapshots that the fabric keeps        request never stops
+                                         requesting read 0
+==================== =================== ====================================== ======================================
+
+A joint reset of a crossing's two domains (the fabric reset with the core reset or with the DFE reset, and for the
+timer events the DFE reset with the core reset) is taken on each side that is in reset and sees the other's reset
+through its synchroniser. The destination then holds its acknowledge low, and sets a configuration copy to its reset
+value (mode A and unity gains in the core, CLOSE_LEAD 6,144 in the timer). The source sets its request to the
+returned acknowledge, so both sides reach zero without a new transfer, and the source loads nothing until its own
+reset, at least 64 ns, has ended. This is also what makes the handshake registers known after the power-up reset.
+
+Each side sees the other's reset up to three of its own cycles late. A source may therefore take the joint reset
+just after the destination's reset has ended, and if a transfer is then under way its request falls back, which the
+destination would take as a repeat of the last transfer (a timer event twice, or the configuration from before the
+chip reset). For 16 cycles of its clock after its own reset ends, the destination therefore holds its acknowledge
+and takes nothing. A request that rises and falls in that time is then no transfer at all, and one that arrives and
+stays is taken after the 16 cycles. The 16 cycles cover three source cycles, the clear and the request synchroniser
+at every grade and mode (13.0 ns at the fast grade's ``clk_a`` against at most 10.1 ns). The counters hold their
+acknowledge and take no snapshot for the same 16 cycles after a chip reset, because the fabric side may still be
+copying the snapshot that an acknowledge offered just before it.
+
+A full transfer takes at most three cycles of each clock and one more on each side, 13.4 ns from the fabric into the
+core in mode B, and a source loads a new value as soon as the previous one has come back, so the destination's copy
+follows its source within twice that time once the 16 cycles have passed.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -581,8 +642,9 @@ free, because it captures the one-cycle grid read and draws 0.2 mW.
 Gate placement
 ~~~~~~~~~~~~~~
 
-A macro's gate sits beside the macro's clock pin and drives that pin alone. It is an ICGx5, because the pin and its
-wire load it with about 25 fF, on which an ICGx1 gave 92 ps of delay and 160 ps of slew at FF. A register group's
+A macro's gate sits beside the macro's clock pin and drives that pin alone. It is an ICGx8DC, because the pin and
+its wire load it with about 26 fF, on which an ICGx1 gave 92 ps of delay and 160 ps of slew at FF, and an ICGx5
+61 to 63 ps of slew at SS, over the 60 ps that every pin of the clock tree must meet. A register group's
 gate is placed among its registers by the placer. The tree builder then copies it for each cluster of its registers,
 so that every copy drives one leaf cluster and stands where a leaf buffer would, and balances the gated leaves
 against the free ones.
@@ -605,6 +667,14 @@ branch than the channel's registers, so the macro clock arrived about 36 ps afte
 level of the tree in common. The macro's hold time is 50 ps at every corner, so that cost a hold buffer chain on
 most macro inputs. The macro's setup time is also 50 ps, and the earlier clock takes about 30 ps from the paths
 into a macro at SS, where release 1.1 had at least 75 ps. The read data leaves the macro earlier by as much.
+
+From release 2.1 each macro's gate is fed through a BUFx12f of its own, placed beside the chosen leaf buffer with
+its input on the leaf's input net. In release 2.0 the gate hung on that net directly, which already carried the
+leaves of its branch, and the added wire across to the macro slowed the edge at the gate's clock input to 93.7 ps
+at SS. The buffer's delay is mostly made up by the faster gate, so each macro clock stays within 13 ps of its
+release 2.0 arrival and still arrives 3 to 19 ps ahead of its launching registers. After the tree is built, the
+driver of any clock net above the leaves whose estimated slew at a load exceeds 50 ps is taken one size up, twice
+at most, since routing adds up to 10 ps to that estimate.
 
 Scan and test
 ~~~~~~~~~~~~~
@@ -792,9 +862,11 @@ Run                      What it checks
 ======================== ==========================================================================================
 ``workload``             Sustained mode A traffic on both carriers, every RE, the ingress rate against the line rate
 ``mode_b``               Mode B traffic, out-of-carrier PRBs, grants at three beats in four
-``masked``               Complementary masked sections on both carriers, and masked LTE during an LTE merge
+``masked``               Complementary masked sections on both carriers, masked LTE during an LTE merge in mode A,
+                         and a full ingress FIFO in mode B
 ``close_sweep``          A close at every offset across a section, then the next symbol of that slot
-``mux_switch``           Switches from A to B and back under traffic, with a fabric reset at a close
+``mux_switch``           Switches from A to B and back under ingress traffic, then a fabric reset at a switch point,
+                         whose frame may take either mode
 ``resets``               Each reset alone and together at random points in traffic, twice from random start states
 ``errors``               Malformed, truncated, out-of-range and late sections against the counters
 ``ahb_uplink``           Registers, a fabric reset with an access in its first cycle, the uplink bus
@@ -823,6 +895,16 @@ starts. After each episode the sweep also checks the mode bit of ``m_axis_tuser`
 CNT_MODE_SWITCH, and after every joint reset that STATUS shows no flush after the release. Run on release 1.2's RTL,
 which flushes after a joint reset, the sweep fails only this no-flush check.
 
+Each crossing that carries held data also checks itself. The configuration and timer-event crossings assert that the
+held register does not change while the request is out, and that it was unchanged over the destination cycle before
+each capture. The counters assert that a snapshot changes only after the fabric has copied the previous one, and the
+fabric side that the snapshot was unchanged over the cycle before each copy. The two FIFOs assert that a pointer is
+cleared only while the other side is stopped, that a running side never sees the other pointer step back, and that
+the prefetch head is stable while it is shown. Each check starts once its domain's reset has lasted three cycles,
+since the start state is arbitrary. The bench runs evaluate them on the RTL. The netlist runs cannot, because the
+netlist has none of these signals. On release 2.0's RTL they fail in six of the twelve runs, and each FIFO check was
+seen to fail once on a planted fault.
+
 The own checks below cover the resets outside the bench. ``make own-checks`` runs them with the project's other own
 checks.
 
@@ -833,14 +915,18 @@ Target                              What it checks
                                     after the chip reset
 ``make own-check-reset-x-netlist``  The same on the final netlist, with every flop started unknown and none forced
 ``make own-check-reset-windows``    The 24 windows derived again from the RTL's handshakes and pointers, joint resets
-                                    included, against those of the testbench
+                                    included, against those of the testbench, and each configuration episode's
+                                    symbol request against the window of its path (interface, Request and grant),
+                                    at both speed grades
 ``make own-check-fifo-reset``       Each FIFO alone under overlapping resets of unequal length and resets around the
                                     other domain's release, with a scoreboard of every entry (findings E1 and E2)
 =================================== =================================================================================
 
 ``make own-checks-faults`` runs each check once more on a copy with a planted fault, which it must reject. The two
 four-state checks get the ``m_axis_tvalid`` register without its reset, and the window check
-(``make reset-windows-fault``) a configuration acknowledge synchroniser one stage deeper. The FIFO check
+(``make reset-windows-fault``) a configuration acknowledge synchroniser one stage deeper. The request check
+(``make reset-request-fault``) gets a third cycle of closed age before a merge starts, which must take requests out
+of their window at both grades. The FIFO check
 (``make fifo-reset-fault``) gets the handshake without the other domain's reset in its clear and stop terms, and
 must report both a push taken while the read domain is in reset and a scoreboard error.
 
