@@ -203,17 +203,18 @@ clock-check: $(clock_check_reports)
 	done; \
 	if test $$failed = 0; then echo "clock check: PASS"; else echo "clock check: FAIL"; exit 1; fi
 
-# The check must fail on a skew limit that no tree meets, and say so in a skew line.
+# The check must fail on a skew limit that no tree meets and on a slew limit that no pin of the final layout
+# meets, and say so in a skew line and in slew lines for a clock pin and an inner pin.
 CLOCK_CHECK_TEST = $(PNR_BUILD)/clock_check_test.log
-clock-check-test: $(PNR_BUILD)/cts.odb checks/clock_tree.tcl
+clock-check-test: $(PNR_BUILD)/cts.odb $(PNR_BUILD)/final.odb checks/clock_tree.tcl
 	@if $(clock_check_env) CLOCK_SKEW_LIMIT=1 CLOCK_CHECK_DB=$< CLOCK_CHECK_MODE=mode_a CLOCK_CHECK_CORNER=SS \
 		CLOCK_CHECK_PARASITICS=estimate $(PNR) checks/clock_tree.tcl > $(CLOCK_CHECK_TEST) 2>&1 </dev/null; then \
 		echo "clock check test: FAIL (a 1 ps skew limit passed)"; exit 1; \
 	fi
 	@grep '^FAIL clock check .* skew .* over 1 ps' $(CLOCK_CHECK_TEST) \
 		|| { echo "clock check test: FAIL (no skew line behind the failure)"; exit 1; }
-	@if $(clock_check_env) CLOCK_SLEW_LIMIT=1 CLOCK_CHECK_DB=$< CLOCK_CHECK_MODE=mode_a CLOCK_CHECK_CORNER=SS \
-		CLOCK_CHECK_PARASITICS=estimate $(PNR) checks/clock_tree.tcl > $(CLOCK_CHECK_TEST).slew 2>&1 </dev/null; then \
+	@if $(clock_check_env) CLOCK_SLEW_LIMIT=1 CLOCK_CHECK_DB=$(PNR_BUILD)/final.odb CLOCK_CHECK_MODE=mode_a CLOCK_CHECK_CORNER=SS \
+		CLOCK_CHECK_PARASITICS=extract $(PNR) checks/clock_tree.tcl > $(CLOCK_CHECK_TEST).slew 2>&1 </dev/null; then \
 		echo "clock check test: FAIL (a 1 ps slew limit passed)"; exit 1; \
 	fi
 	@grep -m1 '^FAIL clock check .* slew .* over 1 ps at clock pin' $(CLOCK_CHECK_TEST).slew \
