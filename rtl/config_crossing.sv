@@ -33,11 +33,11 @@ module config_crossing #(
   assign load = !source_reset && !busy;
 
   // A reset of the source holds the request and the held value, so that a transfer under way keeps its bits
-  // until the destination has taken them. The chip reset sets the request to the returned acknowledge, which the
-  // destination holds low then, so both sides start from zero without a new transfer.
+  // until the destination has taken them. Only the chip reset clears the request, while the destination is in
+  // reset and takes nothing.
   always_ff @(posedge source_clk) begin
     if (source_clear)
-      request <= acknowledge_synced;
+      request <= 1'b0;
     else if (load)
       request <= ~request;
   end
@@ -54,9 +54,10 @@ module config_crossing #(
     .data_out(request_synced)
   );
 
-  // The source sees this reset up to three of its cycles late and may take it for a chip reset then, so for
-  // 16 cycles after the release the acknowledge holds and nothing is taken. A request that rises and falls again
-  // in that time is then no transfer at all.
+  // The source sees this reset up to three of its cycles late and may take it for a chip reset then, which
+  // drops a request that the destination has already answered. For 16 cycles after the release nothing is
+  // taken, the acknowledge follows a falling request and holds against a rising one, so that a request cleared
+  // that way is no transfer and one loaded in that time is taken after it.
   always_ff @(posedge destination_clk) begin
     if (destination_reset)
       settle_count <= 4'd15;
@@ -66,12 +67,12 @@ module config_crossing #(
 
   assign taking = !destination_reset && settle_count == 4'd0;
 
-  // during a reset alone the acknowledge follows the request, so transfers are dropped
+  // during a reset the acknowledge follows the request, so transfers are dropped
   always_ff @(posedge destination_clk) begin
-    if (destination_clear)
-      acknowledge <= 1'b0;
-    else if (destination_reset || taking)
+    if (destination_reset || taking)
       acknowledge <= request_synced;
+    else
+      acknowledge <= acknowledge & request_synced;
   end
 
   // a reset of the destination alone keeps the value and takes no transfer

@@ -55,11 +55,9 @@ module dlur #(
   logic         fabric_reset_in_core;
   logic         fabric_reset_in_dfe;
   logic         core_reset_in_dfe;
-  logic         dfe_reset_in_core;
   logic         chip_reset;
   logic         dfe_chip_reset;
   logic         dfe_core_reset;
-  logic         core_dfe_reset;
   logic         fabric_chip_reset;
   logic         fabric_dfe_chip_reset;
 
@@ -173,12 +171,6 @@ module dlur #(
     .data_out(fabric_reset_in_dfe)
   );
 
-  sync_cell u_sync_dfe_reset_core (
-    .clk     (clk_core),
-    .data_in (dfe_reset),
-    .data_out(dfe_reset_in_core)
-  );
-
   sync_cell u_sync_core_reset_dfe (
     .clk     (clk_dfe),
     .data_in (core_reset),
@@ -188,7 +180,6 @@ module dlur #(
   assign chip_reset = core_reset & fabric_reset_in_core;
   assign dfe_chip_reset = dfe_reset & fabric_reset_in_dfe;
   assign dfe_core_reset = dfe_reset & core_reset_in_dfe;
-  assign core_dfe_reset = core_reset & dfe_reset_in_core;
 
   // fabric side
   ahb_regs u_ahb_regs (
@@ -373,7 +364,6 @@ module dlur #(
     .source_ready     (timer_event_ready),
     .destination_clk  (clk_core),
     .destination_reset(core_reset),
-    .destination_clear(core_dfe_reset),
     .ev_close         (ev_close),
     .ev_carrier       (ev_carrier),
     .ev_symbol        (ev_symbol),

@@ -9,7 +9,6 @@ module event_crossing (
   output logic       source_ready,
   input  logic       destination_clk,
   input  logic       destination_reset,
-  input  logic       destination_clear,
   output logic       ev_close,
   output logic       ev_carrier,
   output logic [8:0] ev_symbol,
@@ -44,13 +43,12 @@ module event_crossing (
   assign source_ready = ~busy & ~reset_pending & ~source_reset;
 
   // A reset of the source holds the request and the held event, so that an event under way is taken as it was
-  // sent. A joint reset with the core sets the request to the returned acknowledge, which the core holds low
-  // then, so both sides start from zero without a new event.
+  // sent. Only a joint reset with the core clears the request, while the core is in reset and takes nothing.
   assign load = !source_reset && !busy && (reset_pending || source_valid);
 
   always_ff @(posedge source_clk) begin
     if (source_clear)
-      request <= acknowledge_synced;
+      request <= 1'b0;
     else if (load)
       request <= ~request;
   end
@@ -81,9 +79,10 @@ module event_crossing (
     .data_out(request_synced)
   );
 
-  // The DFE side sees a core reset up to three of its cycles late and may take it for a joint reset then, so
-  // for 16 cycles after the release the acknowledge holds and no event is taken. A request that rises and falls
-  // again in that time is then no event at all.
+  // The DFE side sees a core reset up to three of its cycles late and may take it for a joint reset then, which
+  // drops a request that the core has already answered. For 16 cycles after the release no event is taken, the
+  // acknowledge follows a falling request and holds against a rising one, so that a request cleared that way
+  // repeats no event and the DFE reset's own event, which follows a joint reset, is taken after them.
   always_ff @(posedge destination_clk) begin
     if (destination_reset)
       settle_count <= 4'd15;
@@ -93,12 +92,12 @@ module event_crossing (
 
   assign capture = (request_synced ^ acknowledge) & ~destination_reset & (settle_count == 4'd0);
 
-  // during a core reset alone the acknowledge follows the request, so events are dropped
+  // during a core reset the acknowledge follows the request, so events are dropped
   always_ff @(posedge destination_clk) begin
-    if (destination_clear)
-      acknowledge <= 1'b0;
-    else if (destination_reset || settle_count == 4'd0)
+    if (destination_reset || settle_count == 4'd0)
       acknowledge <= request_synced;
+    else
+      acknowledge <= acknowledge & request_synced;
   end
 
   always_ff @(posedge destination_clk) begin
