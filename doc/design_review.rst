@@ -7,7 +7,8 @@ fixed plan, C1 onwards from the closure of the frozen design, G1 to G6 from a re
 of release 1.1 against the requirements alone, and H1 to H8 from a reading of release 1.2's plan for the hold
 buffers against the requirements alone, E1 to E5 from a reading of release 1.3's reset change against the
 requirements and the specification alone, and F1 to F9 from a reading of release 2.0's fast grade plan against the
-requirements, the specification and the constraints alone. Each fix is part of the specification. Bench runs are named by their
+requirements, the specification and the constraints alone, and V1 to V3 from a reading of release 2.1's crossing fix
+and testbench changes against the requirements and the specification alone. Each fix is part of the specification. Bench runs are named by their
 plusargs.
 
 .. list-table::
@@ -371,3 +372,31 @@ plusargs.
        of each grade.
      - ``make handoff``: each SDC read back alone in a fresh session, equal in slack within 1 ps, and the planted
        ``source`` fault rejected
+   * - V1
+     - A DFE reset that starts just as the core reset ends still sees the core reset for up to three
+       ``clk_dfe`` cycles. The first version of the crossing fix then dropped the timer-event request, which the
+       core, already out of reset, took as the last event again, so its slots opened at the end of the grid
+       sweep while the DFE was still in reset.
+     - medium
+     - For 16 cycles after its own reset a destination takes nothing, and its acknowledge follows a falling
+       request but holds against a rising one, so a request that a stale joint reset clears is no transfer and
+       the DFE reset's own event is taken after them (specification, Held-data crossings). Two earlier attempts
+       failed (r23): dropping every transfer in those cycles also dropped the DFE reset's own event, and a
+       joint reset that forced the core's acknowledge low left the request high against it.
+     - ``+test=reset_sweep +sweep=a`` (DFE resets from 8 ns before to 6 ns after the core release, each with
+       a section offered in the DFE reset after the core's sweep) at both grades, the crossing assertions
+   * - V2
+     - The changed ``mux_switch`` run accepted either mode for the frame whose switch point a fabric reset
+       spans, although the core keeps MODE_REQ until the reset has ended, so a source that sent the reset value
+       during the reset passed the run.
+     - medium
+     - The run requires the mode from before the reset where the release comes after the latest switch point,
+       the new value where the release and one transfer come before the earliest, and accepts either only in
+       between (interface, the fabric reset against the switch point).
+     - ``+test=mux_switch`` at both grades
+   * - V3
+     - The specification's mode switch took MODE_REQ when the frame's last symbols finish merging, while the RTL
+       takes it when the next frame's first symbol is ready to merge, up to 35,000 ``clk_dfe`` cycles later.
+     - low
+     - The specification's Mode switch names the switch point as the RTL has it, and the interface gives it.
+     - ``+test=mux_switch``, ``make own-check-mux-rtl`` and ``own-check-mux-rtl-fast``

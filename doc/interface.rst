@@ -508,8 +508,8 @@ Core reset
 * The core counters are cleared. The applied mode is kept.
 * The core takes no configuration transfer and no timer event while it is in reset and for 16 ``clk_core`` cycles
   after the release. It keeps its gains and MODE_REQ and takes the current values within 40 ns of the release.
-  Timer events that cross during the reset are dropped. One that crosses in the 16 cycles after it is taken once
-  they have passed.
+  Timer events that cross during the reset are dropped. One that crosses in the 16 cycles after it is dropped or
+  taken once they have passed.
 * The slots stay free until each carrier's first close event after the sweep, and are then assigned the next two
   symbols.
 * The fabric registers, the timer, the output controller and the uplink are not affected.
@@ -566,11 +566,17 @@ AHB read against a counter update               The event is in this read or the
 AHB write of a gain against a merge             The symbol being merged keeps one gain. Symbols merged 1 us after
                                                 the write use the new one.
 MODE_REQ write against the switch point         Applied at this frame boundary or the next. Free.
-Fabric reset against the switch point           MODE_REQ returns to mode A with the reset. If that value reaches
-                                                the core before the frame's first symbol is ready to merge, the
-                                                frame is merged in mode A. Otherwise it is merged in the mode
-                                                requested before the reset, and mode A, or a mode written after
-                                                the release, is applied at the next switch point. Free.
+Fabric reset against the switch point           The core keeps the MODE_REQ that it had until the fabric reset
+                                                ends, and takes the register's value (mode A, or a mode written
+                                                after the release) within 40 ns of the release. The switch point
+                                                lies between the close of the frame's first symbol and 36
+                                                ``clk_dfe`` cycles after it in mode A, or 51 in mode B (the mode of
+                                                the frame before). If the release comes after the latest switch
+                                                point, the frame is merged in the mode requested before the reset.
+                                                If it comes more than 40 ns before the earliest one, the frame is
+                                                merged in the register's value. In between the order is free. In
+                                                every case the register's value is applied at the next switch
+                                                point.
 Mode switch against ingress traffic             Beats wait in the ingress FIFO, then in the stream. Nothing is lost.
 Mode switch against output traffic              The DFE drains the prefetch FIFO while ``clk_core`` is stopped.
 Frame pulse against an open slot                A cut closes every open slot. Those symbols are merged and sent

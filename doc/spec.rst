@@ -464,28 +464,30 @@ Crossing             Source, destination Source reset alone                     
 ``u_dfe_config``     fabric, DFE         As above, with CLOSE_LEAD's reset      As above
                                          value
 ``u_event_crossing`` DFE, core           An event in flight is taken as sent.   Events are dropped. One that arrives in
-                                         The next event reports the DFE reset   the 16 cycles after it is then taken
+                                         The next event reports the DFE reset   the 16 cycles after it is dropped or
+                                                                                taken after them
 Counter snapshots    core or DFE, fabric The counts are cleared, and the        The copies keep refreshing, since the
                                          snapshots that the fabric keeps        request never stops
                                          requesting read 0
 ==================== =================== ====================================== ======================================
 
 A joint reset of a crossing's two domains (the fabric reset with the core reset or with the DFE reset, and for the
-timer events the DFE reset with the core reset) is taken on each side that is in reset and sees the other's reset
-through its synchroniser. The destination then holds its acknowledge low, and sets a configuration copy to its reset
-value (mode A and unity gains in the core, CLOSE_LEAD 6,144 in the timer). The source sets its request to the
-returned acknowledge, so both sides reach zero without a new transfer, and the source loads nothing until its own
-reset, at least 64 ns, has ended. This is also what makes the handshake registers known after the power-up reset.
+timer events the DFE reset with the core reset) is taken on the source side when it is in reset and sees the
+destination's reset through its synchroniser. It clears the request, while the destination is in reset and takes
+nothing, and the source loads nothing until its own reset, at least 64 ns, has ended. The destination's side of the
+chip reset sets a configuration copy to its reset value (mode A and unity gains in the core, CLOSE_LEAD 6,144 in the
+timer). This is also what makes the handshake registers known after the power-up reset.
 
-Each side sees the other's reset up to three of its own cycles late. A source may therefore take the joint reset
-just after the destination's reset has ended, and if a transfer is then under way its request falls back, which the
-destination would take as a repeat of the last transfer (a timer event twice, or the configuration from before the
-chip reset). For 16 cycles of its clock after its own reset ends, the destination therefore holds its acknowledge
-and takes nothing. A request that rises and falls in that time is then no transfer at all, and one that arrives and
-stays is taken after the 16 cycles. The 16 cycles cover three source cycles, the clear and the request synchroniser
-at every grade and mode (13.0 ns at the fast grade's ``clk_a`` against at most 10.1 ns). The counters hold their
-acknowledge and take no snapshot for the same 16 cycles after a chip reset, because the fabric side may still be
-copying the snapshot that an acknowledge offered just before it.
+The source sees the destination's reset up to three of its own cycles late. It may therefore take the joint reset
+just after the destination's reset has ended, and clear a request that the destination has already answered, which
+the destination would take as a repeat of the last transfer (a timer event twice, or the configuration from before
+the chip reset). For 16 cycles of its clock after its own reset ends, the destination therefore takes nothing, and
+its acknowledge follows a falling request but holds against a rising one. A request cleared in that time is then no
+transfer, and one loaded in that time, such as the DFE reset's own event after a joint reset, is taken once the 16
+cycles have passed. The 16 cycles cover three source cycles, the clear and the request synchroniser at every grade
+and mode (13.0 ns at the fast grade's ``clk_a`` against at most 10.1 ns). The counters hold their acknowledge and
+take no snapshot for the same 16 cycles after a chip reset, because the fabric side may still be copying the
+snapshot that an acknowledge offered just before it.
 
 A full transfer takes at most three cycles of each clock and one more on each side, 13.4 ns from the fabric into the
 core in mode B, and a source loads a new value as soon as the previous one has come back, so the destination's copy

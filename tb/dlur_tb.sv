@@ -765,9 +765,11 @@ module dlur_tb;
     check_close_split();
   endtask
 
-  // The fabric reset meets the frame's switch point, the first NR symbol ready to merge. Its reset value of
-  // MODE_REQ may or may not reach the core before that point, so the frame is merged in either mode. Nothing is
-  // in the stream then, and CTRL is written again after the release.
+  // The fabric reset meets the frame's switch point, the first NR symbol ready to merge. Nothing is in the stream
+  // then, and CTRL is written again in the first cycles after the release.
+  real fabric_release_ns = -1.0;
+  real switch_close_ns [16] = '{default: -1.0};
+
   task automatic fabric_reset_at_close(input int frame);
     wait_frame(frame);
     wait_dfe_cycle(close_cycle(frame, 1'b0, 1) - 60);
@@ -777,9 +779,35 @@ module dlur_tb;
     fabric_reset_assert();
     repeat (96) @(negedge clk_fab);
     rst_fab_n = 1'b1;
+    fabric_release_ns = $realtime;
     u_ahb.write_ok(REG_CTRL, ctrl_value(frame));
     u_ahb.read_expect(REG_CTRL, ctrl_value(frame));
+    while (switch_close_ns[frame] < 0.0)
+      @(posedge clk_dfe);
+    u_monitor.limit_modes(frame, free_frame_modes(frame));
   endtask
+
+  // The core keeps the MODE_REQ that it had until the fabric reset ends and holds the register's value from 40 ns
+  // after the release, mode A or what was written since. The switch point lies from the close of the frame's first
+  // symbol to 36 clk_dfe cycles after it in mode A and 51 in mode B, the mode of the frame before. Between the two
+  // cases the core may also hold the reset value for a while. Bit 0 allows mode A, bit 1 mode B.
+  localparam real CONFIG_SETTLE_NS = 40.0;
+
+  function automatic logic [1:0] free_frame_modes(input int frame);
+    bit requested;
+    logic [31:0] written;
+    real earliest;
+    real latest;
+    requested = config_words[5][frame];
+    written = ctrl_value(frame);
+    earliest = switch_close_ns[frame];
+    latest = earliest + (config_words[5][frame - 1] ? 51.0 : 36.0) * period_dfe;
+    if (fabric_release_ns > latest)
+      return 2'b01 << requested;
+    if (fabric_release_ns + CONFIG_SETTLE_NS < earliest)
+      return 2'b01 << written[1];
+    return (2'b01 << requested) | (2'b01 << written[1]) | 2'b01;
+  endfunction
 
   // ingress beats taken from the close of a frame's first NR symbol to its request, the span of the switch
   longint switch_beats [16];
@@ -788,6 +816,7 @@ module dlur_tb;
     longint first;
     wait_frame(frame);
     wait_dfe_cycle(close_cycle(frame, 1'b0, 1));
+    switch_close_ns[frame] = $realtime;
     first = u_ingress.total_beats;
     while (dfe_sym_req !== 1'b1)
       @(posedge clk_dfe);
@@ -823,9 +852,20 @@ module dlur_tb;
     check_count++;
     if (a_to_b == 0 || b_to_a == 0)
       fail($sformatf("%0d switches from A to B and %0d from B to A under ingress traffic", a_to_b, b_to_a));
-    if (free_frame() >= 0)
-      $display("frame %0d merged in mode %s after the fabric reset at its switch point", free_frame(),
-               u_monitor.frame_mode[free_frame()] == 1 ? "B" : "A");
+    if (free_frame() >= 0) begin
+      int frame;
+      logic [1:0] allowed;
+      string modes;
+      frame = free_frame();
+      allowed = free_frame_modes(frame);
+      modes = allowed == 2'b11 ? "either mode" : allowed[1] ? "mode B only" : "mode A only";
+      $display("frame %0d merged in mode %0d, fabric reset released %0.1f ns after its first close, %s allowed",
+               frame, u_monitor.frame_mode[frame], fabric_release_ns - switch_close_ns[frame], modes);
+      check_count++;
+      if (u_monitor.frame_mode[frame] < 0 || !allowed[u_monitor.frame_mode[frame]])
+        fail($sformatf("frame %0d merged in mode %0d with the fabric reset released %0.1f ns after its first close (%s)",
+                       frame, u_monitor.frame_mode[frame], fabric_release_ns - switch_close_ns[frame], modes));
+    end
   endtask
 
   task automatic test_errors();

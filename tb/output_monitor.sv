@@ -116,6 +116,25 @@ module output_monitor (
     end
   endfunction
 
+  // Once the bench knows which modes the free frame may take, an entry left with one mode is held to it.
+  function automatic expected_t limited(input expected_t entry, input int frame, input logic [1:0] allowed);
+    if (!entry.either_mode || entry.frame != frame || allowed == 2'b11)
+      return entry;
+    entry.either_mode = 1'b0;
+    if (!allowed[entry.mode]) begin
+      entry.mode = !entry.mode;
+      entry.offset = entry.alternate_offset;
+    end
+    return entry;
+  endfunction
+
+  function automatic void limit_modes(input int frame, input logic [1:0] allowed);
+    foreach (expected_nr[i])
+      expected_nr[i] = limited(expected_nr[i], frame, allowed);
+    foreach (expected_lte[i])
+      expected_lte[i] = limited(expected_lte[i], frame, allowed);
+  endfunction
+
   // n = -1 allows every symbol of the frame
   function automatic void allow_zero_fill(input bit carrier, input int frame, input int n);
     if (carrier) begin

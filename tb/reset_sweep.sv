@@ -42,10 +42,12 @@ module reset_sweep (
   localparam int FLUSH_FROM_DFE = 7;
   localparam int MUX_SWITCH = 8;
   localparam int JOINT_OFFSET = 9;
-  localparam int CROSSINGS = 10;
+  localparam int CORE_RELEASE = 10;
+  localparam int CROSSINGS = 11;
   localparam string CROSSING_NAMES [CROSSINGS] = '{"configuration", "counters", "timer event", "ingress pointers",
                                                    "prefetch pointers", "flush from core", "flush from fabric",
-                                                   "flush from dfe", "mux switch", "joint reset offset"};
+                                                   "flush from dfe", "mux switch", "joint reset offset",
+                                                   "dfe reset at the core release"};
 
   localparam real RESET_NS = 64.0;
 
@@ -1422,6 +1424,48 @@ module reset_sweep (
     expect_counts(1, 1, 0, first_sections, 1'b1);
   endtask
 
+  // The DFE reset starts from 8 ns before to 6 ns after the core release and lasts past the core's sweep. The DFE
+  // side sees the core reset a few cycles late, so it can take the joint reset and clear the event request after
+  // the core has left reset, which must not repeat the last event. The slots stay free until the DFE release, and
+  // the first pulse after it restarts the frames. Each step runs with the event request at either level, one event
+  // or two since the DFE reset before.
+  localparam real RELEASE_FIRST_NS = -8.0;
+  localparam int  RELEASE_STEPS = 29;
+  localparam real RELEASE_HOLD_NS = 250.0;
+
+  task automatic core_release_episode(input bit extra_event, input int step);
+    real released;
+    real swept;
+
+    begin_episode(CORE_RELEASE, CORE_DFE, step);
+    window_now = 0;
+    if (extra_event)
+      cleanup();
+    start_frame();
+    hold(CORE);
+    released = fall_time[CORE] + RESET_NS;
+    swept = released + (SWEEP_CYCLES + 8) * period[clock_of(CORE)];
+    wait_until(released + RELEASE_FIRST_NS + step * OFFSET_STEP_NS);
+    hold(DFE);
+    release_at[DFE] = swept + RELEASE_HOLD_NS;
+    start_now = fall_time[DFE] - released;
+
+    // section after the core's sweep, in the DFE reset
+    wait_until(swept + 40.0);
+    tag++;
+    push_section(1, first_prb, SECTION_PRBS, tag);
+    wait_ingress_idle();
+    check_count++;
+    if (!low[DFE])
+      episode_fail("bench schedule: the section after the sweep was taken after the DFE release");
+    recover(1'b1);
+    expect_counts(0, 0, first_sections + 1, first_sections + 1, 1'b1);
+
+    probe(1'b1);
+    cleanup();
+    expect_counts(1, 1, first_sections + 1, first_sections + 1, 1'b1);
+  endtask
+
   // Sweeps run from the cycle before the request to the one in which the acknowledge is seen. The reset that
   // requests a flush is already low during the request, so it is not swept there alone. The two domains of a
   // FIFO are also reset together in the windows of that FIFO. Each episode checks the FIFOs after the one before,
@@ -1537,6 +1581,9 @@ module reset_sweep (
         for (int core_first = 0; core_first < 2; core_first++)
           for (int step = 0; step < OFFSET_STEPS; step++)
             offset_episode(pair, core_first, step);
+      for (int step = 0; step < RELEASE_STEPS; step++)
+        for (int extra_event = 0; extra_event < 2; extra_event++)
+          core_release_episode(extra_event, step);
       probe(1'b0);
       cleanup();
     end
