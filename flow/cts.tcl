@@ -186,20 +186,21 @@ foreach clock [all_clocks] {
 
 # The tree builder aims at the register pins alone, and some of its nets above the leaves reached 66 ps
 # of slew at their far loads at SS, over the 60 ps that the clock check holds at every pin. The drivers of
-# such nets are taken a size up, twice at most, until the estimate at every load is within the aim.
+# such nets are taken a size up, three times at most, until the estimate at every load is within the aim.
 estimate_parasitics -placement
+# The mux's OR gate drives the clk_core root, which a larger root buffer loads more, so it is sized the same way.
+set mux_sizes {OR2x2_ASAP7_75t_R OR2x4_ASAP7_75t_R OR2x6_ASAP7_75t_R}
 set trunk_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-foreach round {1 2} {
+foreach round {1 2 3} {
   set resized 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} { continue }
     set driver [net_driver $net]
     if {$driver eq "NULL"} { continue }
-    set size [lsearch -exact $trunk_sizes [[$driver getMaster] getName]]
-    if {$size < 0 || $size == [llength $trunk_sizes] - 1} { continue }
-    # a larger root behind the mux's OR gate or a clock gate slows the edge at its own input instead
-    set feeder [net_driver [[$driver findITerm A] getNet]]
-    if {$feeder ne "NULL" && [lsearch -exact $trunk_sizes [[$feeder getMaster] getName]] < 0} { continue }
+    set master [[$driver getMaster] getName]
+    set sizes [expr {[lsearch -exact $trunk_sizes $master] >= 0 ? $trunk_sizes : $mux_sizes}]
+    set size [lsearch -exact $sizes $master]
+    if {$size < 0 || $size == [llength $sizes] - 1} { continue }
     set leaf_net 0
     set worst 0.0
     foreach iterm [$net getITerms] {
@@ -209,7 +210,7 @@ foreach round {1 2} {
       set worst [expr {max($worst, [get_property [get_pins [plain_name $inst]/[[$iterm getMTerm] getName]] slew_max])}]
     }
     if {$leaf_net || $worst <= $cts_trunk_slew_aim} { continue }
-    set bigger [lindex $trunk_sizes [expr {$size + 1}]]
+    set bigger [lindex $sizes [expr {$size + 1}]]
     puts [format "clock net %s: %.1f ps at its far load, %s taken up to %s" [$net getName] $worst [plain_name $driver] $bigger]
     $driver swapMaster [[ord::get_db] findMaster $bigger]
     incr resized

@@ -73,8 +73,8 @@ set cts_max_skew 50.0
 set cts_small_tree_buffer BUFx4_ASAP7_75t_SL
 set cts_macro_gate ICGx8DC_ASAP7_75t_SL
 set cts_macro_feed_buffer BUFx12f_ASAP7_75t_SL
-# slew aim at the placement estimate on clock nets above the leaves, below the 60 ps limit for the routed wire (ps)
-set cts_trunk_slew_aim 50.0
+# slew aim at the placement estimate on clock nets above the leaves; routing added up to 15 ps to it (ps)
+set cts_trunk_slew_aim 45.0
 # a macro's gate hangs above a leaf whose input arrives within this much of the median leaf input (ps)
 set cts_macro_feed_window 15.0
 set setup_repair_margin 10.0
