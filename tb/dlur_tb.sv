@@ -809,6 +809,74 @@ module dlur_tb;
     return (2'b01 << requested) | (2'b01 << written[1]) | 2'b01;
   endfunction
 
+  // The fabric reset over an NR close in mode B leaves the core and its clock alone, so the request follows the
+  // close on mode B's path through the reset. CTRL is written again after the release.
+  longint mode_b_reset_start = -1;
+  longint mode_b_reset_end = -1;
+
+  function automatic int mode_b_reset_frame();
+    return int'(config_words[15][7:0]) - 1;
+  endfunction
+
+  function automatic int mode_b_reset_symbol();
+    return int'(config_words[15][19:8]);
+  endfunction
+
+  task automatic fabric_reset_over_close(input int frame, input int n);
+    wait_frame(frame);
+    wait_dfe_cycle(close_cycle(frame, 1'b0, n) - 60);
+    check_count++;
+    if (!u_ingress.idle())
+      fail("bench schedule: ingress beats queued at the fabric reset in mode B");
+    fabric_reset_assert();
+    mode_b_reset_start = u_dfe.cycle;
+    repeat (96) @(negedge clk_fab);
+    rst_fab_n = 1'b1;
+    mode_b_reset_end = u_dfe.cycle;
+    u_ahb.write_ok(REG_CTRL, ctrl_value(frame));
+    u_ahb.read_expect(REG_CTRL, ctrl_value(frame));
+  endtask
+
+  // half periods are rounded to the 1 ps precision
+  function automatic real running_period(input real period);
+    return 2.0 * $floor(period * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  // D of mode B at the periods at which the bench's clocks run, as Request and grant derives it
+  task automatic check_mode_b_reset_close(input int frame, input int n);
+    longint close;
+    longint delay;
+    real ratio;
+    int lowest;
+    int highest;
+    int found;
+    close = close_cycle(frame, 1'b0, n);
+    ratio = running_period(period_b) / running_period(period_dfe);
+    lowest = 4 + int'($ceil(18.0 * ratio));
+    highest = 5 + int'($floor(19.0 * ratio));
+    found = -1;
+    foreach (u_monitor.sent[i])
+      if (u_monitor.sent[i].frame == frame && !u_monitor.sent[i].carrier && u_monitor.sent[i].n == n)
+        found = i;
+    check_count++;
+    if (found < 0) begin
+      fail($sformatf("NR symbol %0d of frame %0d, closed in the fabric reset, never sent", n, frame));
+      return;
+    end
+    delay = u_monitor.sent[found].request_cycle - close;
+    $display("fabric reset over NR symbol %0d of frame %0d: request %0d cycles after the close, mode B takes %0d to %0d",
+             n, frame, delay, lowest, highest);
+    if (close <= mode_b_reset_start || u_monitor.sent[found].request_cycle >= mode_b_reset_end)
+      fail("bench schedule: the close and request of the symbol do not fall inside the fabric reset");
+    if (found > 0 && u_monitor.sent[found - 1].last_cycle >= close)
+      fail("bench schedule: the symbol closed in the fabric reset met a busy merger or output");
+    if (!u_monitor.sent[found].mode)
+      fail($sformatf("NR symbol %0d of frame %0d, closed in the fabric reset, merged in mode A", n, frame));
+    if (delay < lowest || delay > highest)
+      fail($sformatf("NR symbol %0d of frame %0d: request %0d cycles after its close in the fabric reset, not %0d to %0d",
+                     n, frame, delay, lowest, highest));
+  endtask
+
   // ingress beats taken from the close of a frame's first NR symbol to its request, the span of the switch
   longint switch_beats [16];
 
@@ -830,9 +898,13 @@ module dlur_tb;
       traffic_run();
       if (config_words[10][3])
         fabric_reset_at_close(free_frame());
+      if (mode_b_reset_frame() >= 0)
+        fabric_reset_over_close(mode_b_reset_frame(), mode_b_reset_symbol());
       for (int frame = 1; frame < frames && frame < 16; frame++)
         watch_switch_point(frame);
     join
+    if (mode_b_reset_frame() >= 0)
+      check_mode_b_reset_close(mode_b_reset_frame(), mode_b_reset_symbol());
 
     // switches as the output tags show them
     a_to_b = 0;

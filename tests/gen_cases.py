@@ -111,6 +111,8 @@ class Run:
         # a frame whose mode a fabric reset at its switch point leaves free, and the modes if it takes the other one
         self.free_frame = None
         self.alternate_modes = list(modes)
+        # frame and NR symbol of a fabric reset over a close in mode B
+        self.mode_b_reset = None
 
     def symbols(self, frame, carrier):
         if (frame, carrier) in self.symbol_lists:
@@ -246,10 +248,12 @@ def build_runs():
                     run.cover(frame, carrier, n, first, first + 10, pieces=1)
     runs.append(run)
 
-    # mux_switch: A to B and B to A under traffic, then a fabric reset at the switch point of a frame that asks
-    # for B. The reset asks for A, so that frame is merged in A or B.
+    # mux_switch: A to B and B to A under traffic, a fabric reset over the close of NR symbol 2 in mode B, then a
+    # fabric reset at the switch point of a frame that asks for B. The last reset asks for A, so that frame is
+    # merged in A or B.
     run = Run("mux_switch", 4, [0, 1, 0, 1], seed=53)
     run.flags |= FABRIC_RESET_AT_CLOSE
+    run.mode_b_reset = (1, 2)
     run.free_frame = 3
     run.alternate_modes = [0, 1, 0, 0]
     for frame in range(run.frames):
@@ -463,7 +467,7 @@ def generate(model, run, folder):
               len(run.beats), int(run.tready_three_in_four), run.flags, len(expect_lines), run.traffic_start,
               0 if run.free_frame is None else run.free_frame + 1,
               0 if run.free_frame is None else sum(mode << frame for frame, mode in enumerate(run.alternate_modes)),
-              0]
+              0 if run.mode_b_reset is None else (run.mode_b_reset[0] + 1) | (run.mode_b_reset[1] << 8)]
     config += [run.counter_min[name] for name in COUNTER_NAMES]
     config += [run.counter_max[name] for name in COUNTER_NAMES]
     config += run.leads
