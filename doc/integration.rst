@@ -6,10 +6,10 @@ holds eight instances, one per antenna, each with separate ports and supply conn
 block and the uplink compressor north of it, and the fabric and its AHB-Lite interconnect reach it from the west.
 What is seen at the ports and registers is given in the interface document (Tubingenite-DLUR interface), and the
 structure, floorplan and clocking in the specification (Tubingenite-DLUR specification). The figures below are those
-of release 2.0 (run r21), a new layout in the same outline with the same pins and straps. Release 1.1 gates the
+of release 2.1 (run r27), a new layout in the same outline with the same pins and straps. Release 1.1 gates the
 block's clocks for power and changes no port, but its outline is smaller than release 1.0's (260.82 x 173.88 um), so
 its pin positions and bump positions differ, and a chip floorplan made for release 1.0 must take them again from the
-views. The outline, every pin shape and the VDD and VSS straps of the abstracts of releases 1.2, 1.3 and 2.0 are exactly
+views. The outline, every pin shape and the VDD and VSS straps of the abstracts of releases 1.2 to 2.1 are exactly
 those of release 1.1, and ``make handoff`` compares the abstract with release 1.1's, so a chip floorplan and bump
 array made for release 1.1 stay valid. The timing views and netlist of each release change with its clock tree and
 repairs.
@@ -179,6 +179,13 @@ power-up reset, both sides of its handshake go idle with their pointers cleared.
 register of the four handshakes is known, so a four-state simulation of the chip that starts every register unknown
 needs no register of the block started known. Releases 1.0 to 1.2 needed the state flops of the four handshakes
 started known in such a simulation.
+
+From release 2.1 the configuration, timer-event and counter crossings keep their held bits through a reset of
+either side until the destination has taken them (specification, Held-data crossings). A fabric reset alone leaves
+the core's and the timer's configuration as it was until the reset ends, and the register values then follow
+within 40 ns. A chip simulation that checks for the reset values in the core during a fabric reset must allow for
+this. Release 2.0 could replace the held bits one ``clk_fab`` cycle after a request, while the core was taking
+them.
 
 Mode switch
 -----------

@@ -848,7 +848,8 @@ the same clock keeps the skew between them, at most the domain's 80 ps, and hold
 like any other path. The stitch report of the tree is the one that the scan check and the hand-off use.
 
 The first synthesis gives 12,984 flops, of which 24 (the reset synchronisers and the mux's registers) are not
-scanned. In release 2.0 the scan swap takes 12,957 flops and leaves out 39 of the same two kinds. SCAN_CHAINS is 40:
+scanned. In release 2.0 the scan swap takes 12,957 flops and leaves out 39 of the same two kinds, and in release
+2.1, whose crossings add a synchroniser and five settling counters, 12,979 flops and the same 39. SCAN_CHAINS is 40:
 31 core chains, 5 DFE chains and 4 fabric chains, each of at most 400 flops (338 at the most in the routed block).
 
 Verification
@@ -979,6 +980,9 @@ Release 2.0 adds the twelve flops of the joint reset and repairs for the fast gr
 standard cells: 40,710 from synthesis (12,996 flops, 124 clock gates) less repair's changes to the logic, 1,449
 port buffers, 3,523 setup and slew repair buffers, 3,433 hold buffers, 736 clock gate copies, 129 scan enable
 buffers and 387 clock buffers, with 8,372 um2 of standard cells.
+Release 2.1's routed block holds 50,325 standard cells: 40,283 from synthesis (13,018 flops, 124 clock gates) less
+repair's changes to the logic, 1,450 port buffers, 3,578 setup and slew repair buffers, 3,466 hold buffers, 788
+clock gate copies and macro gates, 390 scan enable buffers and 386 clock buffers, with 8,406 um2 of standard cells.
 Six lanes halve the masked rates and the expander rate. In mode B the expander gives 368.64 M PRB/s, 74% of the
 ingress line rate.
 

@@ -43,6 +43,13 @@ File                              Case or check                     Before      
 ``tb/dlur_tb.sv``                 switches under traffic            not checked                     at least one A to B and one B
 test_mux_switch                                                                                     to A with ingress beats taken
                                                                                                     across the switch
+``tests/gen_cases.py``,           fabric reset in a mode B frame    none (release 2.0's reset at    frame 1 (mode B) gets a fabric
+``tb/dlur_tb.sv`` test_mux_switch                                   frame 2's first close was in    reset from 60 clk_dfe cycles
+                                                                    mode B)                         before NR symbol 2's close for
+                                                                                                    96 clk_fab cycles; the symbol
+                                                                                                    merged in mode B and requested
+                                                                                                    28 to 30 clk_dfe cycles after
+                                                                                                    its close
 ``tb/reset_sweep.sv``             configuration request after the   21 to 22 (A), 28 to 30 (B)      4 + ceil(N Tc / Td) to
                                   close of NR symbol 1              cycles, measured at 904.2 ps    5 + floor((N + 1) Tc / Td)
                                                                                                     with N = 19 (A), 18 (B) at the
@@ -98,3 +105,29 @@ full FIFO (no limit names it), and its overlap count from about 1,040 to about 4
 
 The bench's twelve runs take 62 to 75 s together on this machine, as release 2.0's did (66 to 71 s), against the
 40 s that the sign-off command recommends for netlist and mutant runs. The command notes it and passes.
+
+Mutant survivors
+----------------
+
+Release 2.0's draw left the timer's frame wrap (7), the merger's idle term (29), the parser's stop term of
+``push_valid`` (93) and channel 8's ``sweep_active`` condition stuck at 1 (103). Each of 7, 93 and 103 was worked
+once:
+
+- 7 acts only once LTE symbol 139 has closed, at least 9,727,489 ``clk_dfe`` cycles after a frame pulse, and a
+  pulse restarts the count, so no shorter frame reaches it. The bench runs at 52 to 90 us of simulated time per
+  second, so one wrap would add 110 to 190 s to one run. It stays a survivor, and ``make own-check-timer-wrap``
+  catches it on the timer alone.
+- 93 pushes a header decoded while the FIFO is stopped, which reaches the FIFO only when the stop lasts one or two
+  ``clk_fab`` cycles, as under a core reset of about one core cycle. The bench applies every reset for 64 ns. A
+  proof of the parser and the ingress FIFO against a mutated parser, from a start of zeros, with every reset held
+  for at least 8 ``clk_fab`` edges and the clocks bounded as the specification bounds them, found counterexamples
+  only where a bound was left out (a one-cycle core reset at step 9) and stayed undecided with all bounds in (abc pdr
+  with aigsmt z3 to frame 42, k-induction with smtbmc z3 not closed at step 22). It stays a survivor, and ``make
+  own-check-parser-stop`` catches it at the parser and FIFO boundary.
+- 103 keeps channel 8's ``pin_slot`` at its start value, so a read-modify-write on LTE bank 1 is reported against
+  the wrong slot, which moves the start of an LTE merge by up to two core cycles. Two directed runs with the mutant
+  (masked LTE cuts across a section, and a mode B frame with 16 extra masked LTE sections) passed with and without
+  it, the merge starting 25.8 ns and 40.7 ns later. No check that the specification supports sees it.
+
+Mutant 8 (the clock mux's chip reset term stuck at 1 on its core side) survived the first draw on the changed
+testbench, since the new ``mux_switch`` case had no fabric reset in a mode B frame, and is killed by the added one.
