@@ -70,3 +70,21 @@ to 42.2 ps and insertion of 272.3 to 279.6 ps at SS in modes A and B, 42.4 ps at
 at the worst pin of the tree (``clkbuf_leaf_0__14585_/A``), and the own checks and their faults passed as in the
 working build. The hand-off wrote and read back 18 Liberty views, each in a session of its own corner, 3 SPEF, 18
 stand-alone SDC files, the netlist, GDS and LEF, and the abstract equals release 1.1's listing.
+
+The twelve bench runs of the base grade's sign-off build were started once more by hand from their command files
+with ``+period_ns=0.859``, a period between the grades: all twelve printed BENCH PASS.
+
+r28: release runs
+-----------------
+
+``make release`` ran in the same checkout and build after r27, at the same commit, in 65.2 minutes: the steps
+before the sign-off runs found their inputs unchanged, and the release runs of both grades ended:
+
+::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dlur: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dlur_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both reports give release true with nothing pending.

@@ -30,6 +30,12 @@ r19    1.3 at the fast grade     final        -40.3 §    -2837 §  +18.7    n/a
 r20    2.0 layouts, 4 attempts   final        +29.5 §§   0        +17.0    0 (43) **  0         50,501      n/a
 r21    2.0, make signoff         sign-off     +36.7 ¶    0        +15.0    0 (43) **  0         50,501      8,372
 r22    release runs, 2.0         sign-off     +36.7 ¶    0        +15.0    0 (43) **  0         50,501      8,372
+r23    2.1 crossing fix, 5 forms bench        n/a        n/a      n/a      n/a        n/a       n/a         n/a
+r24    macro gate slew, 4 forms  final        +22.8 ¶¶   0        +18.6    n/a        0         n/a         n/a
+r25    2.1 testbench changes     bench        n/a        n/a      n/a      n/a        n/a       n/a         n/a
+r26    2.1, first make signoff   layout check +21.5 ¶¶   0        +17.4    0 **       n/a       50,386      n/a
+r27    2.1, make signoff         sign-off     +48.5 ¶¶¶  0        +15.2    0 (30) **  0         50,325      8,406
+r28    release runs, 2.1         sign-off     +48.5 ¶¶¶  0        +15.2    0 (30) **  0         50,325      8,406
 ====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
 
 \* the synthesis tool's timing of the whole before any repair, with wires estimated by fan-out.
@@ -37,6 +43,9 @@ r22    release runs, 2.0         sign-off     +36.7 ¶    0        +15.0    0 (4
 ¶ the fast grade's mode A; the base grade's is +127.1 ps. r21: base SIGNOFF PASS, fast SIGNOFF OPEN; r22: base
 release SIGNOFF PASS, fast release SIGNOFF FAIL on the pending bench runs.
 §§ the kept attempt D, mode A at the fast grade in the flow's timing of the final layout (``r20_fast_layout.rst``).
+¶¶ the fast grade's mode A in the flow's timing of the final layout: r24's kept form on release 2.0's netlist, r26's
+layout (stopped by the clock check, 64.0 ps at one tree pin) on release 2.1's. ¶¶¶ the fast grade's mode A in
+sign-off; the base grade's is +138.9 ps, and both grades ended SIGNOFF PASS.
 ‡ the ECO stage's own timing of the delivered form on its repair's wire estimate; the flow's timing of the same
 layout gives +50.1 ps. ‡‡ router markers of the delivered form; one dropped form left 39,192 (``r16_eco.rst``).
 
@@ -65,6 +74,10 @@ The records below give cause and fix for each run that changed the design or the
    r20_fast_layout
    r21_release_2_0
    r22_release_run_2_0
+   r23_crossing_fault
+   r24_macro_gate_slew
+   r25_testbench_2_1
+   r27_release_2_1
 
 r08 is the whole sign-off run on commit 6c5ead6, which ended SIGNOFF PASS after the fixes of r06 and r07. Its
 figures are recorded in runs/signoff.csv.

@@ -9,12 +9,80 @@ at 737.28 MHz and scan shift at 100 MHz.
 
 ![Floorplan of the routed block](doc/figures/layout.png)
 
-The routed block of release 2.0 (r21, commit `512c79a`), 254.34 x 169.56 um: the ten 256x128 grid macros along the
+The routed block of release 2.1 (r27, commit `5fb0713`), 254.34 x 169.56 um: the ten 256x128 grid macros along the
 north edge in five face-to-face pairs (NR 0 to 6, LTE 0 to 2, light grey), the four two-clock macros of the ingress
 FIFO at the west end (orange), and the standard cells coloured by unit in the order of the data flow: ingress and
 registers (green), expander, writer and bank channels (blue), merger (purple), prefetch FIFO, output and timer
 (ochre), uplink registers (red-orange), and synthesized logic and buffers that no unit name marks (grey). The pale
 red lines are the M8 and M9 power straps. Signal wiring is not drawn.
+
+## Release 2.1
+
+Release 2.1 signs off the fast grade and fixes the held-data crossings under a one-domain reset. Release 2.0 stays
+buildable from commit `6560ff5`.
+
+A fabric reset one `clk_fab` cycle after a configuration request rose could replace the 33 held bits that the core
+was about to take. Assertions in every crossing that carries held data (both configuration crossings, the timer
+event crossing, the counter snapshots and the two FIFOs) failed in six of the twelve bench runs on release 2.0's
+RTL: under a fabric reset, under a core or DFE reset that forced the destination's acknowledge, under a DFE reset
+that wrote an empty event kind with an event in flight, and under a chip reset that reloaded the counters'
+snapshot while the fabric copied it (`runs/r23_crossing_fault.rst`). Now a source reset alone holds the request and
+the held register, the joint reset of two domains clears the request while the destination is in reset, a
+destination takes nothing during its own reset and for 16 cycles after it, and the counters take no snapshot for
+16 cycles after a chip reset. The specification's Resets section gives what each crossing does when either side is
+reset (Held-data crossings). Five versions of the fix were run (r23). The first and fourth repeated the last
+timer event when a DFE reset starts as the core reset ends, which a review found, the second dropped the DFE
+reset's own event and the third tripped the counter copy assertion.
+
+The testbench and its cases changed for this release (`runs/r25_testbench_2_1.rst`, against `6560ff5`). `masked`
+fills the ingress FIFO in a mode B frame at any `clk_a` period, `mux_switch` makes both switches under traffic and
+accepts a fabric reset's outcome at the switch point only within the window that the interface gives, and the reset
+sweep's configuration request window comes from the stated path and the clock periods. Three review findings (V1 to
+V3 in `doc/design_review.rst`) added a reset sweep case with DFE resets around the core release, the outcome window
+of the mux switch and the switch point in the specification. The whole testbench, as released, passes its twelve
+runs at 0.859 ns, between the grades (r27's build, each run started by hand with that period). The grid macros' clock gates are fed through a buffer of their own, and every pin of the clock tree is now
+within 60 ps at SS (`runs/r24_macro_gate_slew.rst`).
+
+| Figure | Release 2.0, base (r21) | Release 2.0, fast (r21) | Release 2.1, base (r27) | Release 2.1, fast (r27) | Target of release 2.1 |
+|---|---|---|---|---|---|
+| Sign-off run | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 24 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS at each grade |
+| Release run | SIGNOFF PASS, release true (r22) | SIGNOFF FAIL on pending rows (r22) | SIGNOFF PASS, 29 passed, release true | SIGNOFF PASS, 29 passed, release true | release bars met, nothing pending |
+| Setup at SS, mode A / B / shift | +127.1 / +136.0 / +5,405 ps | +36.7 / +136.0 / +5,405 ps | +138.9 / +174.9 / +5,334 ps | +48.5 / +174.9 / +5,334 ps | >= 0, mode B at least +80 ps |
+| Hold at FF / SS, every mode | +15.0 / +43.3 ps | +15.0 / +43.3 ps | +15.2 / +42.6 ps | +15.2 / +42.6 ps | >= 0 |
+| clk_core skew / insertion at SS, modes A and B | 47.3-47.6 / 260.1-263.3 ps | same tree | 41.9-42.2 / 272.3-279.6 ps | same tree | 80 / 420 ps |
+| Clock tree slew at SS, worst (own check, every corner and mode) | clock pins 47.9 ps, macro gate inputs 93.7 ps | same tree | clock pins 42.4 ps, every pin 56.1 ps | same tree | 60 ps at every pin |
+| Power, sustained mode A / mode B traffic | 45.93 / 44.92 mW | 46.42 / 45.14 mW | 46.29 / 45.19 mW | 46.84 / 45.44 mW | at most 70 mW in mode A at the fast grade |
+| Standard cell area | 8,372.2 um2 | 8,372.2 um2 | 8,405.6 um2 | 8,405.6 um2 | goals 8,670 (base) and 9,177 um2 (fast) |
+| Placed standard cells | 50,501 | 50,501 | 50,325 | 50,325 | planned about 50,000 |
+| SLVT share | 7.8% | 7.8% | 8.9% | 8.9% | at most 28% |
+| IR drop VDD / VSS | 0.91 / 0.76% | 0.94 / 0.77% | 0.86 / 0.83% | 0.87 / 0.83% | 3% per rail |
+| Mux switch, A to B and B to A under traffic, RTL and netlist | 452.0 ps | 407.0 ps | 452.0 ps | 407.0 ps | no phase under 452 / 406.9 ps |
+| Coverage lines / branches; mutants all, control | 99.5 / 99.1%; 28/30, 18/20 | not judged (pending) | 99.5 / 99.2%; 28/30, 18/20 | 99.5 / 99.2%; 28/30, 18/20 | at least 99.5 / 99.1%; 28/30, 18/20 |
+| Control outputs known after reset, from all unknowns | 15 of 15, RTL and netlist | same | 15 of 15, RTL and netlist | same netlist | 15 of 15 |
+| Scan chains | 40 of at most 338 flops, 12,957 flops | same | 40 of at most 338 flops, 12,979 flops, all but the reset synchronisers and the mux | same | every register on a chain |
+| DRC, LVS, uplink stages, LEF abstract, pin order | 0, clean, 2, equal to release 1.1's | same layout | 0, clean, 2, equal to release 1.1's | same layout | unchanged |
+
+The figures come from one whole `make signoff` in a clean checkout of commit `5fb0713` with an empty build folder
+(r27, `runs/r27_release_2_1.rst`): synthesis, the layout, the layout checks, the own checks at both grades with
+their planted faults, the hand-off views of both grades with their read-back, the picture, and the sign-off runs of
+both grades, in 70.1 minutes. The mode B power runs of both grades (`make power-mode-b`) ran beside the second
+sign-off run in the same checkout and build, in 22.3 minutes. The release bars, `make release` on the same layout in the same checkout (r28), ended **SIGNOFF PASS** at both grades (29 passed each, the recorded figures 19 of 19, goals 5 of 5, release true, nothing pending), so release 2.1 is released at both grades. The release runs took 65.2 minutes. `bash .ci/run` with an empty HOME passed
+on `5fb0713` in 17.1 minutes. A first clean run at `2a282aa` (r26) stopped at the layout checks: one `clk_core` net
+reached 64.0 ps of slew on the final layout, and the tree's sizing was corrected (r24).
+
+Worst setup paths of release 2.1 at SS in the fast grade's mode A (`make path-classes`, r27, the flow's timing of the
+final layout, which reads 7 ps below sign-off's):
+
+| Unit and path | Worst slack | Endpoints of the 1,000 worst | Logic depth | Cells / wire / setup and uncertainty |
+|---|---|---|---|---|
+| Start offset quotient (expander entry to the writer's `setup_quotient`) | +41.7 ps | 8 | 18.1 | 90 / 1 / 8% |
+| Event counters (32-bit increment) | +42.2 ps | 42 | 22.1 | 90 / 0 / 8% |
+| Merger gain stages | +44.0 ps | 389 | 18.3 | 88 / 1 / 9% |
+| Close order queue (scheduler) | +56.7 ps | 18 | 16.9 | 89 / 1 / 8% |
+| Bank channels from the expander | +81.8 ps | 21 | 4.0 | 81 / 4 / 10% |
+
+Depth is the mean count of cells after the launching register, and the shares are of the time each path uses, with
+the clock skew making up the rest.
 
 ## Release 2.0
 
@@ -82,29 +150,18 @@ Worst setup paths of release 2.0 at SS in the fast grade's mode A (`make path-cl
 Depth is the mean count of cells after the launching register, and the shares are of the time each path uses, with
 the clock skew making up the rest. At the base grade the same classes lead (+119.9 ps on the merger).
 
-### Pending at the fast grade
+### Pending at the fast grade in release 2.0
 
-The fast grade's configuration ends SIGNOFF OPEN, not PASS, so the fast grade is not signed off. Every check that
-the sign-off command makes on the layout passes at the fast grade; what is open is the locked testbench, three of
-whose 18 runs hold expectations that are true only at the base grade's `clk_a`. Each was traced in simulation,
-each passes at 0.9042 ns and fails at 0.8138 ns, and in each the behaviour traced is one that the specification
-allows. In the mux switch run, frame 2's output at the fast grade was not compared with a mode A model. `tb/pending`
-gives them under `dlur_fast` with their reasons:
+In release 2.0 the fast grade's configuration ended SIGNOFF OPEN, so the fast grade was not signed off. Every check
+of the layout passed at the fast grade. Three runs of the then locked testbench held expectations that were true
+only at the base grade's `clk_a`, and their netlist runs, coverage and mutants stood in `tb/pending`:
 
-- `masked`: the case expects the ingress FIFO to fill at least once. At the fast grade the writer keeps up and the
-  FIFO peaks at 90 of 128 beats, so CNT_INGRESS_FULL is correctly 0. Every symbol matches the model.
-- `mux_switch`: a fabric reset before frame 2 requests mode A, and at this period the configuration handshake's
-  phase lets the reset value reach the core before frame 2, which is then switched to mode A as the specification
-  allows; the case expects mode B. The run also fails at 0.85, 0.89, 0.90, 0.91 and 0.93 ns. The own mux switch
-  checks at the fast grade pass on RTL and netlist.
-- The first reset sweep (`+sweep=a`): its configuration episodes expect the request 21 to 22 `clk_dfe` cycles after
-  the close, measured at 904.2 ps. The path is about 19 core cycles at both grades, 1.7 ns shorter at 813.8 ps, so
-  every request comes after 20.
+- `masked` expected the ingress FIFO to fill, which at the fast grade's rates it did not.
+- `mux_switch` expected one outcome of a fabric reset at frame 2's first close, which the configuration
+  handshake's phase decided. It also failed at 0.85, 0.89, 0.90, 0.91 and 0.93 ns.
+- The first reset sweep expected the request 21 to 22 `clk_dfe` cycles after the close, measured at 904.2 ps.
 
-The same three runs fail on the synthesised and final netlists (gatesim), and the coverage and mutant checks of
-the fast grade, which need every run to pass, report an error; they are listed too. Coverage and mutants are
-judged by the base grade's configuration on the same RTL and testbench. Since the release bars allow nothing
-pending, `make release` cannot pass at the fast grade while these rows stand.
+Release 2.1 changes all three runs (Release 2.1 above), and `tb/pending` is gone.
 
 ## Release 1.3
 
@@ -195,67 +252,70 @@ exactly). `doc/integration.rst` gives what the chip needs to use them.
 
 ## Targets and measured results
 
-Figures of release 2.0 come from r21 (commit `512c79a`): the sign-off runs of each grade and the own checks and
-layout checks of the same `make signoff` call. Figures of earlier releases are in their sections above and in
-`runs/`. Timing, power and IR drop that involve the SRAMs rest on their typical-only views and are estimates.
+Figures of release 2.1 come from r27 (commit `5fb0713`): the sign-off runs of each grade and the own checks and
+layout checks of the same `make signoff` call, and the mode B power runs beside it. Figures of earlier releases are
+in their sections above and in `runs/`. Timing, power and IR drop that involve the SRAMs rest on their typical-only
+views and are estimates.
 
 | Target | Limit | Base grade (1105.92 MHz) | Fast grade (1228.8 MHz) | Source | Status |
 |---|---|---|---|---|---|
-| Setup, mode A, SS 0.63 V 100 C | >= 0 at 0.9042 / 0.8138 ns, 30 ps uncertainty | +127.1 ps | +36.7 ps | sign-off slack | met |
-| Setup, mode B, SS | >= 0 at 1.3563 ns, 40 ps; at least +80 ps (release 2.0) | +136.0 ps | +136.0 ps | sign-off slack | met |
-| Setup, scan shift, SS | >= 0 at 10 ns | +5,405 ps | +5,405 ps | sign-off slack | met |
-| Hold, SS and FF, every mode | >= 0 with 8 ps | +15.0 ps (FF), +43.3 ps (SS) | +15.0 ps (FF), +43.3 ps (SS) | sign-off slack | met |
-| Port budgets (west 900 ps, south 460 ps, uplink 510/410 ps) | as the specification | port skew 12.8 ps | port skew 12.8 ps | sign-off sdc, constrained, clocks | met |
+| Setup, mode A, SS 0.63 V 100 C | >= 0 at 0.9042 / 0.8138 ns, 30 ps uncertainty | +138.9 ps | +48.5 ps | sign-off slack | met |
+| Setup, mode B, SS | >= 0 at 1.3563 ns, 40 ps; at least +80 ps | +174.9 ps | +174.9 ps | sign-off slack | met |
+| Setup, scan shift, SS | >= 0 at 10 ns | +5,334 ps | +5,334 ps | sign-off slack | met |
+| Hold, SS and FF, every mode | >= 0 with 8 ps | +15.2 ps (FF), +42.6 ps (SS) | +15.2 ps (FF), +42.6 ps (SS) | sign-off slack | met |
+| Port budgets (west 900 ps, south 460 ps, uplink 510/410 ps) | as the specification | port skew 12.2 ps | port skew 12.2 ps | sign-off sdc, constrained, clocks | met |
 | Uplink, exactly two clk_dfe cycles | 2 stages | 513 of 513 bits | same netlist | own check | met |
 | First output beat after the grant | <= 4 clk_dfe cycles | 2 cycles | 2 cycles | bench goal | met |
 | Ingress at line rate | >= 990 per 1,000 | 1,000 | 1,000 | bench goal (workload) | met |
-| Skew per domain, clk_core in both modes on one tree | <= 80 ps | clk_core 47.3 to 47.6, clk_dfe 20.4, clk_fab 24.8 ps | same tree | own clock check, SS | met |
-| Insertion delay | <= 350 ps, 420 ps for clk_core | clk_core 263.3, clk_dfe 184.1, clk_fab 121.2 ps | same tree | own clock check, SS | met |
-| Clock pin slew, each corner and mode | 60 ps at registers' and macros' clock pins (the kit's sign-off bar at TT) | 47.9 ps at SS; 27.8 ps at TT (sign-off) | same tree | own clock check, sign-off clocks | met |
-| Mux switch A to B and B to A under traffic | no clk_core phase under 452 / 406.9 ps, no RE lost or repeated | 452.0 ps, RTL and netlist | 407.0 ps, RTL and netlist | own check | met |
+| Skew per domain, clk_core in both modes on one tree | <= 80 ps | clk_core 41.9 to 42.2, clk_dfe 25.8, clk_fab 19.7 ps | same tree | own clock check, SS | met |
+| Insertion delay | <= 350 ps, 420 ps for clk_core | clk_core 279.6, clk_dfe 166.2, clk_fab 117.1 ps | same tree | own clock check, SS | met |
+| Clock tree slew, each corner and mode | 60 ps at every pin of the tree | clock pins 42.4 ps, every pin 56.1 ps at SS | same tree | own clock check | met |
+| Mux switch A to B and B to A under traffic | no clk_core phase under 452 / 406.9 ps, no RE lost or repeated | 452.0 ps, RTL and netlist | 407.0 ps, RTL and netlist | own check, bench | met |
 | Control outputs known after reset (four states) | none unknown | 15 of 15 on RTL and netlist, no flop started known | same netlist | own checks | met |
-| Resets in every cycle of a transfer between clocks | no transfer lost or repeated, no port open in reset | 1,017 starts in modes A and B pass | first sweep pending (see above) | bench, reset sweep, own window check | met at the base grade |
-| SLVT share | <= 28% of cells | 7.8% | same netlist | own check | met |
-| Outline and starting utilization | 3:2 at 52%, die at most 45,352 um2 | 254.34 x 169.56 um (43,126 um2), 52.4%; outline, pins and straps equal to release 1.1's | same layout | floorplan, own check, hand-off comparison, sign-off goals | met |
+| Resets in every cycle of a transfer between clocks, held bits unchanged until taken | no transfer lost, repeated or torn, no port open in reset | reset sweep and crossing assertions pass, 48 of 48 windows | same | bench, own window check | met |
+| SLVT share | <= 28% of cells | 8.9% | same netlist | own check | met |
+| Outline and starting utilization | 3:2 at 52%, die at most 45,352 um2 | 254.34 x 169.56 um (43,126 um2), 52.3%; outline, pins and straps equal to release 1.1's | same layout | floorplan, own check, hand-off comparison, sign-off goals | met |
 | Signal routing layers | M1 to M7 | M2 to M7 | same layout | sign-off routing | met |
-| Static IR drop per rail | <= 3% | VDD 0.91%, VSS 0.76% | VDD 0.94%, VSS 0.77% | sign-off ir (estimate) | met |
+| Static IR drop per rail | <= 3% | VDD 0.86%, VSS 0.83% | VDD 0.87%, VSS 0.83% | sign-off ir (estimate) | met |
 | DRC, LVS | no error beyond a stock block's | 0, clean | same layout | sign-off drc, lvs | met |
-| Placed cells | planned about 50,000 | 50,501 (40,710 at synthesis) | same layout | sign-off placement | reported |
-| Coverage, mutants | at least release 1.3's (99.5% / 99.1%; 28/30, 18/20) | 99.5 / 99.1%; 28/30, 18/20 | not judged (pending) | sign-off coverage, mutants | met at the base grade |
-| Power, sustained mode A workload | at most 70 mW at the fast grade | 45.93 mW | 46.42 mW | sign-off power (estimate) | met |
-| Power, mode B traffic | reported | 44.92 mW | 45.14 mW | sign-off power, mode B run of its own | reported |
-| Standard cell area | at most 8,670 um2 (base goal), 9,177 um2 (fast goal) | 8,372.2 um2 | 8,372.2 um2 | sign-off goals | met |
+| Placed cells | planned about 50,000 | 50,325 (40,283 at synthesis) | same layout | sign-off placement | reported |
+| Coverage, mutants | at least 99.5% / 99.1%; 28/30, 18/20 | 99.5 / 99.2%; 28/30, 18/20 | 99.5 / 99.2%; 28/30, 18/20 | sign-off coverage, mutants | met |
+| Power, sustained mode A workload | at most 70 mW at the fast grade | 46.29 mW | 46.84 mW | sign-off power (estimate) | met |
+| Power, mode B traffic | reported | 45.19 mW | 45.44 mW | sign-off power, mode B run of its own | reported |
+| Standard cell area | at most 8,670 um2 (base goal), 9,177 um2 (fast goal) | 8,405.6 um2 | 8,405.6 um2 | sign-off goals | met |
 
 ## Open points
 
-- The fast grade is not signed off and not released: three runs of the locked testbench, their gate-level runs and
-  the coverage and mutant checks are pending (Release 2.0 above), and its release run fails on them (r22). In each
-  traced case the behaviour is one that the specification allows.
-- The fabric reset can cut a configuration transfer under way: a trace of the mux switch run at the fast grade
-  shows the reset replacing the held configuration value (mode and both gains, 33 bits) one `clk_fab` cycle after
-  the request had risen, and the core taking it 1.9 ns after the change. In silicon those bits could be sampled
-  while they change. The specification requires this of the flush handshakes but is silent on the configuration
-  crossing. It was seen in simulation only and is not specific to the fast grade; the RTL is unchanged.
-- The control mutant survivor of release 1.3 (the parser's `!fifo_stopped` term of `push_valid` stuck at 1) is
-  different from the RTL at the boundary of the parser and the ingress FIFO, by proof (`make mutant-equiv`, both
-  tools), and `make own-check-parser-stop` catches it. Whether any traffic at the block's ports can show it, given
-  the resets' minimum length, was not proved, so the locked testbench keeps it as a survivor.
-- On the folded RTL the prefetch flush reset mutant, which release 1.1's job proved equivalent, is different; it is
-  not in the current draw.
-- The grid macros' clock gates see up to 93.7 ps of slew at their clock inputs at SS (the nets above their leaves
-  run to the gate beside the macro). No constraint limits it, and the clock pins at the network's ends stay at
-  47.9 ps or less; sign-off's electrical check passes on them.
+- Three mutant survivors of the sign-off draw were neither killed nor proved equivalent at the ports (one attempt
+  each, `runs/r25_testbench_2_1.rst`). The timer's frame wrap (7) acts only after LTE symbol 139 of a 10 ms frame,
+  which takes at least 110 s of one bench run against the 40 s that all runs should take; `make
+  own-check-timer-wrap` catches it on the timer alone. The parser's stop term of `push_valid` (93) shows only under
+  a core reset of one or two `clk_fab` cycles, far below the 64 ns minimum; a proof at the parser and FIFO boundary
+  with the resets held to 8 `clk_fab` cycles stayed undecided after 35 minutes (abc pdr to frame 42), and `make
+  own-check-parser-stop` catches it at that boundary. Channel 8's `sweep_active` condition stuck at 1 (103) moves
+  only the start of an LTE merge by some tens of ns, which no check that the specification supports sees; that it
+  never changes data rests on reading the RTL and two runs with the mutant, not on a proof. The merger's idle term
+  (29) stays proved equivalent by `make mutant-equiv`. The draw still reaches 28/30 and 18/20 at both grades.
+- The crossing assertions run in the RTL's bench runs only: the netlists have none of their signals. They look back
+  one destination cycle, and the FIFO checks miss a clear from a pointer within three entries of zero.
+- In the reset sweep's counter window in mode B (13), the chip reset returns `clk_core` to `clk_a` while the
+  sweep steps the core resets by `clk_b`'s period, so not every `clk_core` cycle of that transfer gets a core reset
+  start. The counter windows' spread of two `clk_fab` edges was seen to hold at 0.8138, 0.859 and 0.9042 ns only.
+- The `mux_switch` run's fabric reset ends after the latest switch point at every period tried, so only the
+  "mode from before the reset" outcome is exercised; the other two branches of its check never run there.
+- The twelve bench runs take 62 to 85 s together on this machine, as release 2.0's did, against the 40 s that the
+  sign-off command recommends for the netlist and mutant runs; the command notes it and passes.
+- A timer event that crosses in the 16 `clk_core` cycles after a core reset is dropped or taken after them,
+  depending on the request's level; the specification and interface say so, and no port shows which.
 - Records r13 and r14, and the README text of releases 1.1 to 1.3, took the setup repair's rebuilt cones for buffer
   trees of 300 to 2,100 cells; those counts overstate them (r19).
-- The reset sweep's windows are derived again from the RTL at the base grade's clocks only (`make
-  own-check-reset-windows`); they were not derived at 813.8 ps.
 - The SRAM macros have typical-only timing and power views, so every slack, power and IR-drop figure that
   involves them is an estimate. Sign-off adds the limits' macro power (36 mW in all) to the power that their
   Liberty views give, and that fixed part is most of the block's power.
 - The block's IR drop counts from the bumps, so a chip budget of 3% per rail leaves the rest to the levels above,
   and a mirrored instance needs the bump pattern mirrored as well (`doc/integration.rst`).
 - The uplink and parser input registers keep about 1,250 hold buffers, and the macro pins about 1,600.
-- Global routing leaves 43 gcell edges in the 20% routing reserve, none short of real tracks.
+- Global routing leaves 30 gcell edges in the 20% routing reserve, none short of real tracks.
 - The outline and pins are checked by the project's comparison of the hand-off LEF abstract with release 1.1's
   listing, not by the sign-off command's frozen check, which would need release 1.1's layout as a start file.
 - The flow's constraint files source the sign-off command's SDC helper; the hand-off constraint files do not.
