@@ -37,7 +37,7 @@ early: $(PNR_BUILD)/detail_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 	$(SIGNOFF) run $(SIGNOFF_FAST_CONFIG) --early $< --out build/signoff/early_fast
 
-ci: model-test bench synth pnr-place floorplan-check equiv-placed early
+ci: model-test bench synth pnr-place floorplan-check spare-reach equiv-placed early
 
 # supply feed points under the bumps
 power-sources: $(PNR_BUILD)/final.def flow/bump_sources.py

@@ -135,6 +135,7 @@ own-checks-faults:
 	@$(CHECK_MAKE) reset-request-fault
 	@$(CHECK_MAKE) fifo-reset-fault
 	@$(CHECK_MAKE) parser-stop-fault
+	@$(CHECK_MAKE) spare-reach-test
 	@echo "own checks: every planted fault caught"
 
 # Reset sweep windows derived again from the RTL's handshakes and pointers and compared with the testbench's, and
@@ -238,4 +239,29 @@ parser-stop-fault:
 		grep -E '^FAIL ' $(PARSER_FAULT)/parser_stop.log; echo "caught parser_stop"; \
 	else \
 		cat $(PARSER_FAULT)/parser_stop.log; echo "NOT CAUGHT parser_stop: no header pushed under a stop"; exit 1; \
+	fi
+
+# The placed design without the spare island nearest the die centre must leave more cells of some kind out of
+# reach than the design as placed. The copy differs in that island alone, and the design as placed may fail
+# the reach already.
+SPARE_FAULT := $(FAULTS)/spare_reach
+spare_reach_check = $(CHECK_PYTHON) checks/spare_reach.py --lef-dir $(CHECK_LEF_DIR) --settings flow/settings.tcl
+
+.PHONY: spare-reach-test
+
+spare-reach-test:
+	@rm -rf $(SPARE_FAULT)
+	@mkdir -p $(SPARE_FAULT)
+	@$(spare_reach_check) --def $(CHECK_LAYOUT)/detail_place.def --drop-central-island $(SPARE_FAULT)/placed.def
+	@$(spare_reach_check) --def $(CHECK_LAYOUT)/detail_place.def > $(SPARE_FAULT)/placed.log 2>&1; \
+		grep -q '^spare reach: ' $(SPARE_FAULT)/placed.log \
+		|| { cat $(SPARE_FAULT)/placed.log; echo "NOT CAUGHT spare_reach: no verdict on the design as placed"; exit 1; }
+	@if $(spare_reach_check) --def $(SPARE_FAULT)/placed.def > $(SPARE_FAULT)/spare_reach.log 2>&1; then \
+		cat $(SPARE_FAULT)/spare_reach.log; echo "NOT CAUGHT spare_reach"; exit 1; \
+	elif awk '/^FAIL [a-z0-9_]+: [0-9]+ cells over / { \
+			if (FILENAME == ARGV[1]) before[$$2] = $$3; else if ($$3 > before[$$2] + 0) { print; caught = 1 } } \
+		END { exit !caught }' $(SPARE_FAULT)/placed.log $(SPARE_FAULT)/spare_reach.log; then \
+		echo "caught spare_reach"; \
+	else \
+		cat $(SPARE_FAULT)/spare_reach.log; echo "NOT CAUGHT spare_reach: no kind has more cells out of reach"; exit 1; \
 	fi

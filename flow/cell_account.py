@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(
 from netlist import Netlist  # noqa: E402
 
 CLASSES = ("macro", "flop", "clock_gate", "logic", "port_buffer", "scan_enable_buffer", "repair", "hold_buffer",
-           "clock_buffer", "tap", "fill")
+           "clock_buffer", "spare", "tap", "fill")
 MACROS = ("fakeram_256x128", "fakeregfile_128x64")
 
 
@@ -20,6 +20,8 @@ def cell_class(name, master):
         return "fill"
     if name.startswith(("TAP_", "PHY_EDGE_ROW")):
         return "tap"
+    if name.startswith("spare_"):
+        return "spare"
     if master.startswith("ICG"):
         return "clock_gate"
     if re.match(r"(clkbuf|clkload|clkinv)", name) or name.endswith("_root"):
@@ -80,6 +82,9 @@ def main():
     # sign-off counts the standard cells without macros, taps and fill
     lines.append(f"{'standard cells':<20}" + "".join(
         f"{sum(value for key, value in counts.items() if key not in ('fill', 'tap', 'macro')):>14,}"
+        for _, counts in columns))
+    lines.append(f"{'standard, no spares':<20}" + "".join(
+        f"{sum(value for key, value in counts.items() if key not in ('fill', 'tap', 'macro', 'spare')):>14,}"
         for _, counts in columns))
     with open(args.layout_report) as handle:
         layout = handle.read()

@@ -11,6 +11,7 @@ proc cell_class {inst} {
   if {[$master isBlock]} { return macro }
   if {[string match FILLER* $name] || [string match DECAP* $master_name]} { return fill }
   if {[string match TAP_* $name] || [string match PHY_EDGE_ROW* $name]} { return tap }
+  if {[string match spare_* $name]} { return spare }
   if {[string match ICG* $master_name]} { return clock_gate }
   if {[regexp {^(clkbuf|clkload|clkinv)} $name] || [string match *_root $name]} { return clock_buffer }
   if {[regexp {^(input|output)\d+$} $name]} { return port_buffer }

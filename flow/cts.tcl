@@ -164,6 +164,11 @@ foreach entry $macro_gates {
 }
 source $flow_dir/scan_order.tcl
 global_connect
+
+# the spare flops have their clocks now, and are kept through the repairs like the other spares
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 detailed_placement
 
 # a clock with a handful of registers may be left with no tree, so its port gets a buffer

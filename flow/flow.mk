@@ -14,7 +14,7 @@ FLOW_SDCS = $(wildcard $(PNR_SDC_DIR)/*.sdc)
 pnr_env = PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) STAGE_DIR=$(PNR_BUILD) \
 	FLOW_MODE=$(PNR_FLOW_MODE) FLOW_SDC=$(PNR_SDC_DIR)/dlur_$(PNR_FLOW_MODE).sdc NETLIST=$(PNR_NETLIST)
 
-.PHONY: pnr-floorplan pnr-global-place pnr-place pnr-timing pnr-picture floorplan-check pnr-check-tools FORCE
+.PHONY: pnr-floorplan pnr-global-place pnr-place pnr-timing pnr-picture floorplan-check spare-reach pnr-check-tools FORCE
 
 pnr-check-tools:
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
@@ -47,7 +47,8 @@ $(eval $(call pnr_stage,floorplan,$(PNR_NETLIST) flow/floorplan.py flow/settings
 $(eval $(call pnr_stage,pdn,$(PNR_BUILD)/floorplan.odb,$(PNR_BUILD)/floorplan.odb))
 $(eval $(call pnr_stage,scan_swap,$(PNR_BUILD)/pdn.odb flow/scan_procs.tcl,$(PNR_BUILD)/pdn.odb))
 $(eval $(call pnr_stage,global_place,$(PNR_BUILD)/scan_swap.odb $(FLOW_SDCS),$(PNR_BUILD)/scan_swap.odb))
-$(eval $(call pnr_stage,scan_stitch,$(PNR_BUILD)/global_place.odb flow/scan_procs.tcl,$(PNR_BUILD)/global_place.odb))
+$(eval $(call pnr_stage,spares,$(PNR_BUILD)/global_place.odb flow/scan_procs.tcl flow/spares.py flow/settings.py,$(PNR_BUILD)/global_place.odb))
+$(eval $(call pnr_stage,scan_stitch,$(PNR_BUILD)/spares.odb flow/scan_procs.tcl,$(PNR_BUILD)/spares.odb))
 $(eval $(call pnr_stage,detail_place,$(PNR_BUILD)/scan_stitch.odb $(FLOW_SDCS),$(PNR_BUILD)/scan_stitch.odb))
 
 pnr-floorplan: $(PNR_BUILD)/pdn.odb
@@ -78,6 +79,13 @@ floorplan-check: $(PNR_BUILD)/detail_place.odb
 		--floorplan $(PNR_BUILD)/floorplan.def --placed $(PNR_BUILD)/detail_place.def \
 		--chains $(PNR_BUILD)/scan_chains.txt
 
+# every standard cell within reach of a spare of each kind
+spare_reach = $(PYTHON) checks/spare_reach.py --lef-dir $(PLATFORM_DIR)/lef --settings flow/settings.tcl \
+	--islands $(PNR_BUILD)/spare_islands.tcl --def $(1)
+
+spare-reach: $(PNR_BUILD)/detail_place.def
+	$(call spare_reach,$<)
+
 # clock tree to final layout
 ROUTE_COMMON := flow/corner_libs.tcl flow/read_modes.tcl $(FLOW_SDCS)
 $(eval $(call pnr_stage,cts,$(PNR_BUILD)/detail_place.odb $(ROUTE_COMMON) flow/scan_procs.tcl flow/scan_order.tcl,$(PNR_BUILD)/detail_place.odb))
@@ -89,7 +97,8 @@ $(eval $(call pnr_stage,final,$(PNR_BUILD)/fill.odb,$(PNR_BUILD)/fill.odb))
 
 $(PNR_BUILD)/final.def $(PNR_BUILD)/final.v: $(PNR_BUILD)/final.odb ;
 
-.PHONY: pnr-cts pnr-route pnr-final pnr-gds pnr-report clock-check clock-check-test layout-checks floorplan-check-final
+.PHONY: pnr-cts pnr-route pnr-final pnr-gds pnr-report clock-check clock-check-test layout-checks floorplan-check-final \
+	spare-reach-final
 
 pnr-cts: $(PNR_BUILD)/cts.odb
 pnr-route: $(PNR_BUILD)/eco.odb
@@ -228,4 +237,7 @@ floorplan-check-final: $(PNR_BUILD)/final.def
 		--floorplan $(PNR_BUILD)/floorplan.def --placed $(PNR_BUILD)/final.def \
 		--chains $(PNR_BUILD)/scan_chains_tree.txt
 
-layout-checks: clock-check clock-check-test floorplan-check-final
+spare-reach-final: $(PNR_BUILD)/final.def
+	$(call spare_reach,$<)
+
+layout-checks: clock-check clock-check-test floorplan-check-final spare-reach-final

@@ -148,12 +148,12 @@ foreach domain [lsort [dict keys $domains]] {
     set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
     if {[llength $members] == 0} { error "scan port $index gets no flop in $domain" }
 
-    # a chain must not end on a synchroniser's first stage
+    # a chain must not end on a synchroniser's first stage or a spare flop
     set last [expr {[llength $members] - 1}]
     for {set k $last} {$k >= 0} {incr k -1} {
-      if {![string match $scan_synchroniser_first_stage [plain_name [lindex $members $k 0]]]} { break }
+      if {![name_matches [plain_name [lindex $members $k 0]] $scan_chain_end_barred]} { break }
     }
-    if {$k < 0} { error "chain of only synchroniser first stages in $domain" }
+    if {$k < 0} { error "chain of only synchroniser first stages and spare flops in $domain" }
     if {$k != $last} {
       set moved [lindex $members $k]
       set members [lreplace $members $k $k]

@@ -2,6 +2,13 @@ proc plain_name {object} {
   string map {\\ {}} [$object getName]
 }
 
+proc name_matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
 proc master_is {inst patterns} {
   set name [[$inst getMaster] getName]
   foreach pattern $patterns {

@@ -91,12 +91,12 @@ foreach domain [lsort [dict keys $domains]] {
     }
     if {[llength $members] == 0} { continue }
 
-    # a chain must not end on a synchroniser's first stage
+    # a chain must not end on a synchroniser's first stage or a spare flop
     set last [expr {[llength $members] - 1}]
     for {set k $last} {$k >= 0} {incr k -1} {
-      if {![string match $scan_synchroniser_first_stage [plain_name [lindex $members $k]]]} { break }
+      if {![name_matches [plain_name [lindex $members $k]] $scan_chain_end_barred]} { break }
     }
-    if {$k < 0} { error "chain of only synchroniser first stages in $domain" }
+    if {$k < 0} { error "chain of only synchroniser first stages and spare flops in $domain" }
     if {$k != $last} {
       set tail [lindex $members $k]
       set members [lreplace $members $k $k]

@@ -13,8 +13,15 @@ def parse_value(text):
 
 def read_settings(path):
     settings = {}
+    pending = ""
     with open(path) as handle:
         for line in handle:
+            # a braced value may go on over several lines
+            line = pending + line
+            if line.count("{") > line.count("}"):
+                pending = line.rstrip("\n") + " "
+                continue
+            pending = ""
             match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = parse_value(match.group(2))

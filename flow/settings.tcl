@@ -53,12 +53,37 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 # the kit's hold buffers, which the pattern above would bar with the weak cells
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# spare cells, placed after global placement
+# kind and cell of each member of an island
+set spare_mix {
+  inv INVx2_ASAP7_75t_L buf BUFx4f_ASAP7_75t_L nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L
+  aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L xnor2 XNOR2x1_ASAP7_75t_L ao22 AO22x1_ASAP7_75t_L
+  flop SDFHx1_ASAP7_75t_L flop SDFHx1_ASAP7_75t_L tie TIELOx1_ASAP7_75t_L
+}
+# every standard cell lies within this Manhattan distance of a spare of each kind (um)
+set spare_reach 20.0
+# islands are placed for a smaller distance, which leaves room for the island's width and legalisation (um)
+set spare_place_reach 17.5
+set spare_sample_pitch 2.0
+# spare flops go to these clocks in turn, each as far as it needs to cover its scan flops
+set spare_flop_domains {clk_fab clk_core clk_dfe}
+
+# metal-only ECO on the spare cells
+# nets with more pins than this do not pull a patch cell towards their centre
+set eco_centroid_max_pins 16
+# free spare buffers tried on the longest net of the worst setup path, nearest to its driver first
+set eco_buffer_tries 6
+# the buffer is kept only if the routed path gains at least this much (ps)
+set eco_buffer_min_gain 0.0
+
 # scan
 set scan_max_chain_length 400
 set scan_unscanned_instances {u_clock_mux?*}
 set scan_clock_mux_output {u_clock_mux?u_core_clock_or}
 set scan_synchronised_resets {rst_core_n rst_dfe_n}
 set scan_synchroniser_first_stage {*stage_reg\[0\]*}
+# no chain ends on these either, so that an ECO can make any spare flop a synchroniser's first stage
+set scan_chain_end_barred [list $scan_synchroniser_first_stage spare_*_flop_*]
 set scan_enable_fanout 24
 
 # corners and modes of the repairs

@@ -1,4 +1,4 @@
-include = ["signoff/dlur.limits.toml", "signoff/dlur_design.toml", "signoff/power_sources.toml"]
+include = ["signoff/dlur.limits.toml", "signoff/dlur_design.toml", "signoff/dlur_layout.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # power target of release 1.1, a third below release 1.0's 106.9 mW, for the sustained mode A workload

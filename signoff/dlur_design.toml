@@ -1,8 +1,3 @@
-[files]
-synth = "build/synth/dlur.v"
-def = "build/dlur/final.def"
-gds = "build/dlur/final.gds"
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]

@@ -1,4 +1,4 @@
-include = ["signoff/dlur_fast.limits.toml", "signoff/dlur_design.toml", "signoff/power_sources.toml"]
+include = ["signoff/dlur_fast.limits.toml", "signoff/dlur_design.toml", "signoff/dlur_layout.toml", "signoff/power_sources.toml"]
 design = "design_fast.json"
 
 # power target of release 2.0, the base grade's 70 mW, for the sustained mode A workload at 1228.8 MHz
