@@ -366,7 +366,7 @@ def next_in_chain(net, index, layout, masters):
                 ended = ended or pin == f"scan_out[{index}]"
             elif pin == "SI":
                 loads.append(inst)
-            elif pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(inst, "")):
+            elif pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", masters.get(inst, "")):
                 out = layout["pin_net"].get((inst, "Y"))
                 if out:
                     nets.append(out)

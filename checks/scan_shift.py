@@ -27,7 +27,7 @@ def inverters_before(netlist, net):
         kind, _ = cell_kind(netlist.master(name))
         if kind.startswith(("BUF", "HB")):
             net = netlist.pin(name, "A")
-        elif kind.startswith("INV"):
+        elif kind.startswith(("INV", "CKINV")):
             count += 1
             net = netlist.pin(name, "A")
         else:
