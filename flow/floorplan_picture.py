@@ -33,7 +33,7 @@ picture = target.create_cell("floorplan")
 layers = {}
 for index, (name, _, _) in enumerate(UNITS):
     layers[name] = target.layer(pya.LayerInfo(1, index, name))
-for name in ("other", "macro", "fifo_macro", "strap", "die", "label"):
+for name in ("other", "macro", "fifo_macro", "strap", "die", "label", "spare"):
     layers[name] = target.layer(pya.LayerInfo(2, len(layers), name))
 
 # macro sizes from the LEFs, placements from the DEF's components
@@ -61,6 +61,7 @@ with open(def_file) as handle:
 die = top.bbox()
 picture.shapes(layers["die"]).insert(die)
 scale = 1.0 / (units * dbu)
+islands = {}
 for name, master, x, y, orient in components:
     name = name.replace("\\", "")
     if master not in sizes or re.match(r"(FILLER|TAP_|PHY_EDGE)", name):
@@ -82,8 +83,16 @@ for name, master, x, y, orient in components:
         label = f"FIFO {match.group(1)}" if match else master
         picture.shapes(layers["label"]).insert(pya.Text(label, pya.Trans(box.center())))
         continue
+    island = re.match(r"spare_(\d+)_", name)
+    if island:
+        islands[island.group(1)] = islands.get(island.group(1), box) + box
+        continue
     unit = next((unit for unit, pattern, _ in UNITS if re.match(pattern, name)), "other")
     picture.shapes(layers[unit]).insert(box)
+
+# spare islands, drawn larger than they are so that they show at this scale
+for box in islands.values():
+    picture.shapes(layers["spare"]).insert(box.enlarged(int(1.0 / dbu), int(1.0 / dbu)))
 
 # the top straps, which the special wiring puts on M8 and M9
 for metal in (80, 90):
@@ -108,7 +117,7 @@ view.set_config("text-font", "0")
 view.set_config("default-text-size", "3")
 styles = {name: (colour, 0) for name, _, colour in UNITS}
 styles.update({"other": ("#babdb6", 0), "macro": ("#eeeeec", 0), "fifo_macro": ("#fcaf3e", 0),
-               "strap": ("#e9a0a0", 1), "die": ("#000000", 1), "label": ("#000000", 1)})
+               "strap": ("#e9a0a0", 1), "die": ("#000000", 1), "label": ("#000000", 1), "spare": ("#ff00ff", 0)})
 by_number = {(info.layer, info.datatype): info.name for info in (target.get_info(index) for index in layers.values())}
 layer = view.begin_layers()
 while not layer.at_end():
@@ -116,7 +125,7 @@ while not layer.at_end():
     name = by_number.get((properties.source_layer, properties.source_datatype), "")
     colour, dither = styles.get(name, ("#000000", 1))
     properties.fill_color = int(colour[1:], 16)
-    properties.frame_color = 0x000000 if name in ("macro", "fifo_macro", "die") else properties.fill_color
+    properties.frame_color = 0x000000 if name in ("macro", "fifo_macro", "die", "spare") else properties.fill_color
     properties.dither_pattern = dither
     properties.width = 1
     view.set_layer_properties(layer, properties)
