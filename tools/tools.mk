@@ -9,6 +9,8 @@ SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/dlur_mode_a.sdc
 # -like FILE: an earlier run's choices of operators, for a netlist that is proved against that run's layout
 SYNTH_LIKE ?=
+# the release run's choices, for a changed copy of the RTL that an ECO maps onto the released layout
+SYNTH_LIKE_RELEASE = -like $(SYNTH_DIR)/choices.txt
 RTL_SOURCES ?= rtl/dlur_pkg.sv $(filter-out rtl/dlur_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PLACED_NETLIST ?= build/dlur/detail_place.v
