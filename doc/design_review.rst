@@ -7,8 +7,10 @@ fixed plan, C1 onwards from the closure of the frozen design, G1 to G6 from a re
 of release 1.1 against the requirements alone, and H1 to H8 from a reading of release 1.2's plan for the hold
 buffers against the requirements alone, E1 to E5 from a reading of release 1.3's reset change against the
 requirements and the specification alone, and F1 to F9 from a reading of release 2.0's fast grade plan against the
-requirements, the specification and the constraints alone, and V1 to V3 from a reading of release 2.1's crossing fix
-and testbench changes against the requirements and the specification alone. Each fix is part of the specification. Bench runs are named by their
+requirements, the specification and the constraints alone, V1 to V3 from a reading of release 2.1's crossing fix
+and testbench changes against the requirements and the specification alone, and W1 to W10 from a reading of
+release 2.2's plan for spare cells and metal-only ECOs against the requirements and the specification alone, with a
+trial layout of the plan's first version for distances. Each fix is part of the specification. Bench runs are named by their
 plusargs.
 
 .. list-table::
@@ -400,3 +402,81 @@ plusargs.
      - low
      - The specification's Mode switch names the switch point as the RTL has it, and the interface gives it.
      - ``+test=mux_switch``, ``make own-check-mux-rtl`` and ``own-check-mux-rtl-fast``
+   * - W1
+     - The reach was derived from the wire alone. A one-gate fix on the fast grade's worst mode A path
+       (+48.5 ps in release 2.1) at the 20 um reach costs 64 to 81 ps with an x1 RVT spare (NAND2 to AO22),
+       because the gate's own delay comes on top of the wire's 36 ps.
+     - high
+     - The spares are LVT, about a fifth faster at SS. The specification separates the wire's part of a fix
+       (about 31 ps at the reach) from the gate's (15 to 25 ps a level) and names the fast grade's path classes
+       that cannot take an added level of logic in metal, against the units where fixes are likeliest, which
+       have the room (Spare cells, Reach and places).
+     - ``make spare-reach`` and ``spare-reach-final``, r29; the rehearsal's slack before and after (r32)
+   * - W2
+     - A two-level fix in the timer on ``clk_dfe`` at the reach costs about 127 ps with RVT spares, against
+       the 94.9 ps that mode B's +80 ps bar leaves on the worst ``clk_dfe`` path.
+     - medium
+     - The specification gives a ``clk_dfe`` and mode B budget beside mode A's, with LVT spares (about 100 ps
+       for two levels at the reach), and the timer's slack.
+     - r30's mode B setup at both grades
+   * - W3
+     - An island holds one gate of each kind, so a fix spans several islands. In the trial the third to sixth
+       nearest island lay 20.5 to 32.5 um away at the median, and a 9-bit compare needed XNOR2s up to 40.5 um
+       away.
+     - medium
+     - The specification states the size of fix that the islands serve and gives the fourth and ninth nearest
+       spare of a kind in release 2.2 (27 and 43 um at the median), so that a fix with many gates on one path is
+       known to need slack to match. The mix stays at one gate of a kind so that the spares stay within 2% of the
+       cells.
+     - Measured on r30's final layout (specification, Mix)
+   * - W4
+     - With the first and second flop of an island given to the domains with most flops around it, 89
+       ``clk_dfe`` flops (worst 48.9 um, in the DFE counters) and 5 ``clk_fab`` flops (worst 47.4 um) had no
+       spare flop of their domain within 20 um.
+     - medium
+     - The spare flops are given to ``clk_fab``, ``clk_core`` and ``clk_dfe`` in turn, each covering its own
+       scan flops. ``clk_core`` and ``clk_fab`` then reach every scan flop within 20 um, and ``clk_dfe`` within
+       about 32 um, the farthest in the uplink's first stage. The reach check reports the figure for each domain.
+     - ``make spare-reach-final``, r29 and r30
+   * - W5
+     - The clock mux's flops on ``clk_a`` and ``clk_b`` (33) have no spare flop, so a fix of the mux's
+       synchronisers cannot be made in metal.
+     - medium
+     - The specification states that a fix of the clock mux changes how the clock is gated and is not made in
+       metal.
+     - Specification, Reach and places (a written limit; no run)
+   * - W6
+     - The plan gave 860 cells and 111.6 um2 from ten-cell islands while it asked for eleven. Above 91 islands
+       the spares pass 2% of the cells, and the trial extrapolated to 8,626.6 of the 8,670 um2 goal.
+     - medium
+     - The islands are placed with exact distances and counted from the layout (87 islands, 957 cells,
+       144.6 um2, 1.9%). The area goal is judged by sign-off on the release layout.
+     - r30's cell area at both grades, the cell account
+   * - W7
+     - The ECO configuration named only the resynthesised netlist, so the comparison with the RTL, the bench
+       and the gate-level runs would still read the unpatched ``rtl/``.
+     - medium
+     - Each ECO configuration has its own design file, generated into the build from the patched copy, and
+       the directed run of the change as an extra bench.
+     - ``make eco-rehearsal`` (r32)
+   * - W8
+     - ``base_layers`` compares cells and places, not drawn wires, so the routed M1 is not covered. The layer
+       list lacked SDT, and SDFHx1 and XNOR2x1 draw M2 and V1 inside the cell.
+     - low
+     - The layer list names SDT and the shapes inside cells. Keeping M1 whole with ``[frozen] layers`` was
+       tried on a trial ECO and failed on the 58 new V1 vias on spare pins, since every pin is on M1; the
+       specification states that an ECO draws in M1 only those vias' landing pads.
+     - A trial ECO's ``frozen`` run with ``layers = ["M1"]`` (r32)
+   * - W9
+     - A spare flop ended a scan chain in the trial. Made the first stage of a synchroniser by an ECO, it
+       would fail the crossing check.
+     - low
+     - No chain ends on a spare flop. The stitch treats them like a synchroniser's first stage.
+     - The final stitch report of r30 (no chain ends on ``spare_*_flop_*``)
+   * - W10
+     - 7 of 99 spare flops were resized in the trial, one to LVT, and scan hops to spare flops reached 115 um.
+     - low
+     - The spare flops are dont_touch from the tree's restitch on, before the repairs, and the final stage
+       fails on any resized spare. The long scan hops stay, since a spare flop hangs on its domain's root net
+       and the chains follow the tree.
+     - ``make pnr-final`` (the final stage's spare check), ``make spare-reach-final``

@@ -286,6 +286,22 @@ the bumps. In a mirrored instance the bump positions relative to the block mirro
 A chip that places the bumps elsewhere relative to the block, or feeds it through its own straps, must analyse the
 block's drop again.
 
+Spare cells and ECOs
+--------------------
+
+The block holds islands of spare cells for fixes after tape-out, in metal and vias only (see the specification,
+Spare cells and metal-only ECOs). They lie inside the outline and change no pin, so the LEF abstract and the pin
+order are those of release 1.1. Each island has an inverter, a buffer, a NAND2, a NOR2, an AOI21, an OAI21, an
+XNOR2, an AO22, two scan flops and a tie cell, and every standard cell lies within 20 um of a spare of each kind.
+The spare flops are on the block's clock trees and scan chains, so the views' clock latencies, the scan chain
+lengths and the power include them. The spare gates' inputs are tied low and their outputs are open.
+
+An ECO of the block changes only its signal routing on V1 to V6 and M2 to M7. Its cells, their places, the filler
+cells, the supply grid on M1, M2, M5, M6, M8 and M9, the pins and the outline stay as they are, so the chip's
+base-layer masks serve a block that has had an ECO. The block's views (GDS, netlist, SPEF, timing models) are
+written again after an ECO and replace the released ones. A fix that needs more logic than the islands within
+reach can give, a new clock gate, a port or a memory, is not possible in metal and needs new base layers.
+
 Left out of the views
 ---------------------
 

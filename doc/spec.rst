@@ -852,6 +852,134 @@ scanned. In release 2.0 the scan swap takes 12,957 flops and leaves out 39 of th
 2.1, whose crossings add a synchroniser and five settling counters, 12,979 flops and the same 39. SCAN_CHAINS is 40:
 31 core chains, 5 DFE chains and 4 fabric chains, each of at most 400 flops (338 at the most in the routed block).
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+The chip's eight instances share one set of base-layer masks, so a fix found after tape-out must be made in metal
+and vias only. The layout therefore holds islands of unused cells, the spares, spread over the whole standard-cell
+area, and a scripted ECO stage maps the new logic of a changed netlist onto them. From release 2.2 the spares are
+part of every layout.
+
+Mix
+~~~
+
+Each island holds eleven cells. Fixes are likeliest in the timer and scheduler (counts and compares), the crossings
+(one more synchroniser stage or a held-data enable), the registers (a decode term and one more status or control
+bit) and the merger's control (one more condition on a state change). The mix covers those with one cell of each
+kind but the flop, which has two. A fix of about 20 gates and four flops takes four to six neighbouring islands,
+and a fix that needs many gates of one kind (a 9-bit compare takes nine XNOR2) reaches further, to the ninth
+nearest island. In release 2.2 the fourth nearest spare of a gate kind lies 27 um from a cell at the median (49 um
+for 95% of cells) and the ninth 43 um (77 um), from a sample of 4,000 cells of the final layout. A fix whose gates
+all sit on one path therefore takes the reach's wire cost several times over, and is for paths with slack to
+match.
+
+======== ============ ====================================================================================
+Kind     Cell         Use in a fix
+======== ============ ====================================================================================
+inv      INVx2        Inversion, the select of a multiplexer, the true output of a spare flop
+buf      BUFx4f       A long net split in a timing fix, or a stronger driver for a long ECO wire
+nand2    NAND2x1      Address and state decode, enables
+nor2     NOR2x1       Address and state decode, enables
+aoi21    AOI21x1      A term added to a condition, the set or clear of a flag
+oai21    OAI21x1      A term added to a condition, the set or clear of a flag
+xnor2    XNOR2x1      Compares and count bits in the timer and scheduler
+ao22     AO22x1       A 2-input multiplexer with the island's inverter on the select, a register's load enable
+flop     SDFHx1       A new state bit, scanned like every register
+tie      TIELOx1      Holds the island's inputs low
+======== ============ ====================================================================================
+
+The kit has no 2-input multiplexer cell, so an AO22 with the inverter serves as one. The gates are x1 and the
+inverter and buffer x2 and x4, which drive an ECO wire of the reach below. Every spare is LVT. A threshold implant
+is a base layer and cannot be changed in an ECO, and an LVT gate at SS is about a fifth faster than an RVT one
+(NAND2x1 39.5 against 49.5 ps into 5.8 fF), which a fix on a path of the fast grade needs. The spares' leakage is
+small beside the block's, and no spare is SLVT.
+
+Reach and places
+~~~~~~~~~~~~~~~~
+
+Every standard cell must lie within 20 um (Manhattan, centre to centre) of a spare of each kind. The reach comes
+from the wire delay that a mode A path at the fast grade can take. A spare d um away from the logic that it joins
+adds about 2d of wire. At SS an x1 LVT spare drives about 5.1 kOhm and a typical x2 driver ahead of it 3.2 kOhm,
+and a wire has 0.173 fF and 32 Ohm per um, so the detour costs about 1.44 ps per um of d plus the wires' own
+delay, about 31 ps at d = 20 um. That is the wire's part of a fix. The spare gate's own delay, about 15 to 25 ps for
+one level of an x1 LVT gate at SS, comes with the fix wherever the spare stands, so a fix that adds one level of
+logic at the reach costs about 45 to 55 ps, and one that replaces a gate costs the difference.
+
+At the fast grade a register path of ``clk_core`` in mode A has 813.8 ps, and release 2.1's worst mode A slack at
+SS was +48.5 ps. The classes of the fast grade table (merger gain, close order queue, start offset quotient, event
+counters, bank channel inputs) run within about 60 ps of their bound, so a fix that adds a level of logic in those
+paths cannot be made in metal at the fast grade and needs a layout. The units where fixes are likeliest have more
+room: the AHB registers and the fabric side of the crossings run on the 2 ns ``clk_fab``, the timer on ``clk_dfe``
+(1.017 ns, more than 200 ps of slack in mode A), and the crossings are bounded by the faster clock's period with
+most of it to spare. In mode B, where ``clk_core`` runs at 1.356 ns and the bar is +80 ps, a ``clk_dfe`` path of
+the timer with a two-level fix at the reach (about 100 ps) needs 180 ps of slack, which the timer has.
+
+The islands are placed by the flow stage ``spares`` after global placement. It reads the rows of the floorplan,
+which are cut around the macros and so cover exactly the area where standard cells can stand, samples them every
+2 um along every fourth row, and covers the samples greedily with islands of 17.5 um reach, dropping any island
+that the others make redundant. The 2.5 um between 17.5 and 20 um leave room for the island's own width (its
+eleven cells stand in three rows about 2.2 um wide), for the rows between samples and for legalisation. The cover follows the data flow's area without a separate rule: the band
+under the macro row from the ingress FIFO block in the west to the output controller in the east, the FIFO block's
+channel, and the five channels between the grid macro pairs, each of which takes about five islands in a column.
+Release 2.2 has 87 islands, 957 cells (1.9% of the placed standard cells) and 144.6 um2 of cell area.
+
+Each island's two flops are given to the clock domains in turn, ``clk_fab``, ``clk_core`` and then ``clk_dfe``. Each
+domain takes a free flop in the island that reaches most of its scan flops not yet within 17.5 um of a spare flop
+of its own, until all are, and the remaining flops take the domain with most scan flops around the island. A new
+state bit can so take a spare flop of its own domain near the logic around it, also where two domains meet, such
+as the fabric and core sides of the ingress FIFO or the core and DFE sides of the prefetch FIFO. In release 2.2,
+87 spare flops are on ``clk_core``, 73 on ``clk_dfe`` and 14 on ``clk_fab``, and the farthest scan flop of
+``clk_core`` and ``clk_fab`` lies within 20 um of a spare flop of its domain. ``clk_dfe`` takes its flops last,
+and its farthest scan flops, in the uplink's first stage along the south edge, lie about 32 um from one, where
+an uplink fix is unlikely. The 33 flops of the clock mux on ``clk_a`` and ``clk_b`` get no spare flop. A fix of
+the clock mux changes how the clock is gated and is not made in metal.
+
+Electrical state
+~~~~~~~~~~~~~~~~
+
+Every gate input and the flops' data inputs are tied to the island's TIELOx1, and every gate output is left open.
+The spare flop's clock input is on its domain's clock tree, and its scan input, scan enable and output are stitched
+into the domain's chains like every other flop's, so every register of the block is still on a chain and the scan
+shift simulation shifts through the spares. A spare flop is therefore a sink of its tree, and the skew, insertion,
+clock slew and power figures of release 2.2 include it. The spares' leakage and the spare flops' clock power are
+part of the power figure; the tied inputs never switch.
+
+The gates, the ties and the tie nets are marked dont_touch when they are created, so that no repair resizes,
+buffers or removes them as unloaded. The flops must stay free until the clock tree is built, because the tree
+builder connects their clocks. They are marked dont_touch once the tree stands and the chains are stitched in its
+order, before the tree stage's repairs. No chain ends on a spare flop, so that an ECO can make any spare flop the
+first stage of a synchroniser. The final stage fails if any
+spare is missing or has another cell. ``make spare-reach`` holds the placed design to the reach of every kind in
+CI, and the final layout in the layout checks.
+
+Layers of a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's layer map puts the devices and the local interconnect below M1: well, fin, gate, dummy gate, gate cut,
+active, the N and P selects, SDT, the LVT and SLVT implants, LIG, LISD and V0. These are the base layers, together
+with every cell's place and orientation, the filler cells included, and a metal-only ECO changes none of them.
+Sign-off's ``base_layers`` compares exactly the cells and their places, fill too, which covers every shape drawn
+inside a cell, including the M1 pins and the M2 and V1 that a few cells (SDFHx1, XNOR2x1) draw inside themselves.
+A metal-only ECO may change the signal wires and vias from V1 to V6 and M2 to M7, the signal layers of the router.
+In M1 it draws only the landing pads of new V1 vias on the cells' M1 pins, because signals never route in M1.
+The ECO configurations therefore cannot keep M1 whole with ``[frozen] layers``: tried on a trial ECO, that check
+found 58 new V1 vias, each on a spare's pin. It keeps
+the supply mesh on M5 and M6, the straps on M8 and M9 and the pins. The flow draws no metal fill, so no fill is
+redone after an ECO. The filler cells are base layers and stay where they are.
+
+ECO stage
+~~~~~~~~~
+
+A change after the freeze keeps ``rtl/`` and the flow as they are, so that make still rebuilds the released
+database. The change is a patch in ``eco/`` that make applies to a copy of the RTL, and the copy is synthesised
+with the same script as the release. The ECO stage reads the released routed database, finds the logic of the
+patched netlist that has no equivalent net in the routed design, maps that logic onto the spare kinds, places
+each new cell on the nearest free spare of its kind (a new register on a spare flop of its own domain), cuts the
+spares' tie connections, and routes the changed nets in metal. No cell is added, moved, removed or resized. Each
+grade has its own ECO sign-off configuration with the same locked limits, a ``[frozen]`` table that keeps
+``base_layers``, the pins, the pin order and the outline against the released database, and the resynthesised
+patched netlist as ``files.synth``, so that equivalence proves the change.
+
 Verification
 ------------
 
