@@ -5,13 +5,16 @@ include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/dlur.toml
 SIGNOFF_FAST_CONFIG ?= signoff/dlur_fast.toml
 PYTEST ?= python3 -m pytest -q
 
-.PHONY: help ci model-test check-test bench early signoff signoff-run signoff-run-fast power-mode-b release run-excerpts power-sources cases layout-picture
+.PHONY: help ci model-test check-test bench early signoff signoff-run signoff-run-fast power-mode-b release run-excerpts power-sources cases layout-picture \
+	eco-rehearsal
 
 help:
 	@echo "make ci          checks run on every landing (bench, flow through placement, equivalence, early sign-off)"
@@ -19,6 +22,7 @@ help:
 	@echo "make pnr-place   floorplan, power grid, scan, placement"
 	@echo "make signoff     every level to GDS, the hand-off views, the own checks and the whole sign-off run"
 	@echo "make release     the release bars of both speed grades on the layout of make signoff"
+	@echo "make eco-rehearsal  the ECO in eco/rehearsal on the layout of make signoff, and its sign-off at both grades"
 
 # model and check tests
 model-test:
@@ -87,3 +91,10 @@ layout-picture: $(PNR_BUILD)/final.def flow/floorplan_picture.py
 	$(KLAYOUT) -zz -rd def_file=$< -rd out=$(abspath doc/figures/layout.png) -rd platform=$(PLATFORM_DIR) \
 		-r flow/floorplan_picture.py > $(PNR_BUILD)/layout_picture.log 2>&1 || { tail -5 $(PNR_BUILD)/layout_picture.log; exit 1; }
 	@test -s doc/figures/layout.png
+
+# The rehearsal ECO, outside make signoff: the patched copy, its synthesis, the patch in spare cells, the
+# metal-only layout on the released database, and both grades' sign-off of it.
+eco-rehearsal: eco-synth
+	$(MAKE) --no-print-directory eco-layout
+	$(SIGNOFF) run signoff/dlur_eco.toml
+	$(SIGNOFF) run signoff/dlur_fast_eco.toml
