@@ -912,7 +912,8 @@ paths cannot be made in metal at the fast grade and needs a layout. The units wh
 room: the AHB registers and the fabric side of the crossings run on the 2 ns ``clk_fab``, the timer on ``clk_dfe``
 (1.017 ns, more than 200 ps of slack in mode A), and the crossings are bounded by the faster clock's period with
 most of it to spare. In mode B, where ``clk_core`` runs at 1.356 ns and the bar is +80 ps, a ``clk_dfe`` path of
-the timer with a two-level fix at the reach (about 100 ps) needs 180 ps of slack, which the timer has.
+the timer with a two-level fix at the reach (about 100 ps) needs 180 ps of slack, and the timer's worst path has
++214 ps at SS in mode B in release 2.2.
 
 The islands are placed by the flow stage ``spares`` after global placement. It reads the rows of the floorplan,
 which are cut around the macros and so cover exactly the area where standard cells can stand, samples them every
@@ -978,7 +979,22 @@ each new cell on the nearest free spare of its kind (a new register on a spare f
 spares' tie connections, and routes the changed nets in metal. No cell is added, moved, removed or resized. Each
 grade has its own ECO sign-off configuration with the same locked limits, a ``[frozen]`` table that keeps
 ``base_layers``, the pins, the pin order and the outline against the released database, and the resynthesised
-patched netlist as ``files.synth``, so that equivalence proves the change.
+patched netlist as ``files.synth``, so that equivalence proves the change. The ``[frozen]`` start is the released
+database's DEF, because the sign-off command's reader does not take the layout tool's newer database schema.
+
+The changed logic is found by simulation. Both netlists are simulated in functional mode on the same random
+patterns, with register outputs and input ports shared by name, and every net of the patched netlist is matched to
+a routed net with the same or the complementary response. A register whose next state differs, or that is new, is
+rebuilt from the cheapest matched nets, and the match is checked again on a second, independent set of patterns.
+The cover is mapped onto the spare kinds by the script itself. A new register takes a spare flop of its domain and
+keeps the spare's name, its clock leaf and its place in the scan chain. Its inverted output net takes the
+register's name with ``_n``, by which the crossing entries name it. The stage can also put a spare buffer on the
+longest net of the worst fast grade mode A path, and keeps it only if the routed path gains. A new net gets no
+repair, since that would add or resize cells.
+
+The rehearsal of release 2.2 (Late PRB flags in STATUS, in ``eco/rehearsal``) adds two STATUS bits, ten flops in
+the core and fabric domains and 23 gates, and ``make eco-rehearsal`` rebuilds it on the released database and signs
+it off at both grades. It is not released.
 
 Verification
 ------------

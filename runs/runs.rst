@@ -36,6 +36,7 @@ r25    2.1 testbench changes     bench        n/a        n/a      n/a      n/a  
 r26    2.1, first make signoff   layout check +21.5 ¶¶   0        +17.4    0 **       n/a       50,386      n/a
 r27    2.1, make signoff         sign-off     +48.5 ¶¶¶  0        +15.2    0 (30) **  0         50,325      8,406
 r28    release runs, 2.1         sign-off     +48.5 ¶¶¶  0        +15.2    0 (30) **  0         50,325      8,406
+r29    2.2 spares, 4 layouts     final        +31.2 ††   0        +16.3    0 (33) **  0         52,316      n/a
 ====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
 
 \* the synthesis tool's timing of the whole before any repair, with wires estimated by fan-out.
@@ -48,6 +49,9 @@ layout (stopped by the clock check, 64.0 ps at one tree pin) on release 2.1's. �
 sign-off; the base grade's is +138.9 ps, and both grades ended SIGNOFF PASS.
 ‡ the ECO stage's own timing of the delivered form on its repair's wire estimate; the flow's timing of the same
 layout gives +50.1 ps. ‡‡ router markers of the delivered form; one dropped form left 39,192 (``r16_eco.rst``).
+
+†† the fast grade's mode A in the routed repair stage's own timing of the kept layout 4 (``r29_spare_layouts.rst``);
+its sign-off in the working build reads +36.7 ps (fast) and +122.7 ps (base).
 
 \** no gcell edge is short of real tracks; the number in parentheses counts edges that use part of the 20% routing
 reserve.
@@ -78,6 +82,7 @@ The records below give cause and fix for each run that changed the design or the
    r24_macro_gate_slew
    r25_testbench_2_1
    r27_release_2_1
+   r29_spare_layouts
 
 r08 is the whole sign-off run on commit 6c5ead6, which ended SIGNOFF PASS after the fixes of r06 and r07. Its
 figures are recorded in runs/signoff.csv.
