@@ -93,8 +93,9 @@ layout-picture: $(PNR_BUILD)/final.def flow/floorplan_picture.py
 	@test -s doc/figures/layout.png
 
 # The rehearsal ECO, outside make signoff: the patched copy, its synthesis, the patch in spare cells, the
-# metal-only layout on the released database, and both grades' sign-off of it.
+# metal-only layout on the released database, and both grades' sign-off of it, which records its figures in
+# runs/signoff.csv like the release's runs.
 eco-rehearsal: eco-synth
 	$(MAKE) --no-print-directory eco-layout
-	$(SIGNOFF) run signoff/dlur_eco.toml
-	$(SIGNOFF) run signoff/dlur_fast_eco.toml
+	$(SIGNOFF) run signoff/dlur_eco.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/dlur_fast_eco.toml $(SIGNOFF_ARGS)

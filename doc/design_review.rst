@@ -450,7 +450,7 @@ plusargs.
        the spares pass 2% of the cells, and the trial extrapolated to 8,626.6 of the 8,670 um2 goal.
      - medium
      - The islands are placed with exact distances and counted from the layout (87 islands, 957 cells,
-       144.6 um2, 1.9%). The area goal is judged by sign-off on the release layout.
+       144.6 um2, 1.8%). The area goal is judged by sign-off on the release layout.
      - r30's cell area at both grades, the cell account
    * - W7
      - The ECO configuration named only the resynthesised netlist, so the comparison with the RTL, the bench

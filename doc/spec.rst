@@ -922,7 +922,7 @@ that the others make redundant. The 2.5 um between 17.5 and 20 um leave room for
 eleven cells stand in three rows about 2.2 um wide), for the rows between samples and for legalisation. The cover follows the data flow's area without a separate rule: the band
 under the macro row from the ingress FIFO block in the west to the output controller in the east, the FIFO block's
 channel, and the five channels between the grid macro pairs, each of which takes about five islands in a column.
-Release 2.2 has 87 islands, 957 cells (1.9% of the placed standard cells) and 144.6 um2 of cell area.
+Release 2.2 has 87 islands, 957 cells (1.8% of the 52,316 placed standard cells) and 144.6 um2 of cell area.
 
 Each island's two flops are given to the clock domains in turn, ``clk_fab``, ``clk_core`` and then ``clk_dfe``. Each
 domain takes a free flop in the island that reaches most of its scan flops not yet within 17.5 um of a spare flop
@@ -1127,6 +1127,11 @@ buffers and 387 clock buffers, with 8,372 um2 of standard cells.
 Release 2.1's routed block holds 50,325 standard cells: 40,283 from synthesis (13,018 flops, 124 clock gates) less
 repair's changes to the logic, 1,450 port buffers, 3,578 setup and slew repair buffers, 3,466 hold buffers, 788
 clock gate copies and macro gates, 390 scan enable buffers and 386 clock buffers, with 8,406 um2 of standard cells.
+Release 2.2 adds 957 spare cells in 87 islands. Its routed block holds 52,316 standard cells, 51,359 without the
+spares: 40,283 from synthesis less repair's changes to the logic, 1,450 port buffers, 3,552 setup and slew repair
+buffers, 4,469 hold buffers, 824 clock gate copies and macro gates, 415 scan enable buffers and 452 clock buffers,
+with 8,652 um2 of standard cells, spares included. The planned size of about 50,000 placed cells holds without the
+spares, and the spares come on top of it.
 Six lanes halve the masked rates and the expander rate. In mode B the expander gives 368.64 M PRB/s, 74% of the
 ingress line rate.
 

@@ -44,8 +44,9 @@ check. Layout 4 counts exact distances on every fourth row, which needs 87 islan
 Layout 4's flow timing is 10 ps below release 2.1's in fast mode A, and mode B's worst path is now a ``clk_dfe`` path
 from the prefetch FIFO's read pointer to the output controller at +102.7 ps (release 2.1: +174.9 ps in sign-off).
 The ``clk_dfe`` tree reaches 73 spare flops spread over the die, and the path's launch clock arrives 27 ps after its
-capture clock. The tree stage builds 732 clock buffers where release 2.1 had 386, and copies the clock gates 617
-times where it had 788. Sign-off on layout 4 in the working build (``--only`` every check that reads the layout, base
+capture clock. The clock trees have 452 buffers where release 2.1 had 386, and 824 clock gate copies where it had
+788. ``clk_core``'s skew at SS rose from 42.2 to 58.6 ps, and the hold buffers from 3,466 to 4,469: 2,175 serve the
+macro pins (1,611), 472 the core's registers (228) and 85 the scan inputs behind spare flops. Sign-off on layout 4 in the working build (``--only`` every check that reads the layout, base
 grade, 31 minutes; fast grade timing, 6 minutes):
 
 ============================================ ==================== ====================
@@ -61,7 +62,8 @@ Checks                                       28 passed            23 of 23 that 
 ============================================ ==================== ====================
 
 The cell area is 18.2 um2 under the base grade's goal of 8,670 um2. The spares take 144.6 um2 of the 246.2 um2
-added, and the clock and hold buffers that the spread spare flops need most of the rest.
+added, and the hold and clock buffers that the wider ``clk_core`` skew and the spread spare flops need most of the
+rest.
 
 The own checks on layout 4 found one failure, in the checks themselves: chain 19 failed the scan shift simulation
 with all 128 bits wrong, and the floorplan check said it did not reach ``scan_out[19]``. The routed repair had split
