@@ -37,6 +37,9 @@ r26    2.1, first make signoff   layout check +21.5 ¶¶   0        +17.4    0 *
 r27    2.1, make signoff         sign-off     +48.5 ¶¶¶  0        +15.2    0 (30) **  0         50,325      8,406
 r28    release runs, 2.1         sign-off     +48.5 ¶¶¶  0        +15.2    0 (30) **  0         50,325      8,406
 r29    2.2 spares, 4 layouts     final        +31.2 ††   0        +16.3    0 (33) **  0         52,316      n/a
+r30    2.2, make signoff         sign-off     +36.7 ‡‡‡  0        +15.2    0 (33) **  0         52,316      8,652
+r31    release runs, 2.2         sign-off     +36.7 ‡‡‡  0        +15.2    0 (33) **  0         52,316      8,652
+r32    2.2 ECO rehearsal         sign-off     +36.7 ‡‡‡  0        +15.3    n/a        0         52,316      8,652
 ====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
 
 \* the synthesis tool's timing of the whole before any repair, with wires estimated by fan-out.
@@ -52,6 +55,9 @@ layout gives +50.1 ps. ‡‡ router markers of the delivered form; one dropped 
 
 †† the fast grade's mode A in the routed repair stage's own timing of the kept layout 4 (``r29_spare_layouts.rst``);
 its sign-off in the working build reads +36.7 ps (fast) and +122.7 ps (base).
+
+‡‡‡ the fast grade's mode A in sign-off; the base grade's is +122.7 ps. r30 and r31 give both grades SIGNOFF PASS;
+r32 is the rehearsal ECO's configurations on the same cells (``r32_eco_rehearsal.rst``).
 
 \** no gcell edge is short of real tracks; the number in parentheses counts edges that use part of the 20% routing
 reserve.
@@ -83,6 +89,8 @@ The records below give cause and fix for each run that changed the design or the
    r25_testbench_2_1
    r27_release_2_1
    r29_spare_layouts
+   r30_release_2_2
+   r32_eco_rehearsal
 
 r08 is the whole sign-off run on commit 6c5ead6, which ended SIGNOFF PASS after the fixes of r06 and r07. Its
 figures are recorded in runs/signoff.csv.

@@ -9,12 +9,97 @@ at 737.28 MHz and scan shift at 100 MHz.
 
 ![Floorplan of the routed block](doc/figures/layout.png)
 
-The routed block of release 2.1 (r27, commit `5fb0713`), 254.34 x 169.56 um: the ten 256x128 grid macros along the
+The routed block of release 2.2 (r30, commit `e2bb8ec`), 254.34 x 169.56 um: the ten 256x128 grid macros along the
 north edge in five face-to-face pairs (NR 0 to 6, LTE 0 to 2, light grey), the four two-clock macros of the ingress
 FIFO at the west end (orange), and the standard cells coloured by unit in the order of the data flow: ingress and
 registers (green), expander, writer and bank channels (blue), merger (purple), prefetch FIFO, output and timer
-(ochre), uplink registers (red-orange), and synthesized logic and buffers that no unit name marks (grey). The pale
-red lines are the M8 and M9 power straps. Signal wiring is not drawn.
+(ochre), uplink registers (red-orange), and synthesized logic and buffers that no unit name marks (grey). The 87
+spare islands are the magenta boxes, drawn 1 um larger than they are. The pale red lines are the M8 and M9 power
+straps. Signal wiring is not drawn.
+
+## Release 2.2
+
+Release 2.2 puts spare cells into the layout and adds a metal-only ECO stage, so that a fix found after tape-out
+can go into all eight instances in metal and vias only, on the shared base-layer masks. The RTL, the testbench and
+its cases are release 2.1's. Release 2.1 stays buildable from commit `ca0be70`.
+
+The flow stage `spares` runs after global placement. It covers the placement rows with 87 islands, so that every
+standard cell lies within 20 um of a spare of each kind, and each island holds one LVT INVx2, BUFx4f, NAND2x1,
+NOR2x1, AOI21x1, OAI21x1, XNOR2x1 and AO22x1 (the kit has no 2-input mux), two SDFHx1 and a TIELOx1: 957 cells
+(1.8% of the 52,316 placed standard cells) and 144.6 um2. The reach comes from the wire delay that a fast grade
+mode A path can take (specification, Spare cells and metal-only ECOs). Gate inputs are tied low and outputs open.
+The spare flops are given to `clk_fab`, `clk_core` and `clk_dfe` in turn until each domain's scan flops are
+covered, hang on their domain's tree and sit on its scan chains, never at a chain end. `make spare-reach` holds
+the placed layout to the reach in CI, and the layout checks hold the final one, with a planted fault (one island
+removed). The picture above marks the islands in magenta. A review of the plan (W1 to W10 in
+`doc/design_review.rst`) made the spares LVT, separated the wire's and the gate's share of a fix, gave the flops
+to domains by coverage and kept them off chain ends. The review read a trial layout that had already been run.
+Four more layouts followed (`runs/r29_spare_layouts.rst`).
+
+The ECO stage takes a change as a patch in `eco/` that make applies to a copy of the RTL and bench. The copy is
+synthesised with the release's script and operator choices. `flow/eco_patch.py` finds the changed and new registers
+by simulating the routed and the patched netlists on shared random patterns, reuses every routed net that computes
+the same function, and maps the rest onto the spare kinds. `flow/eco_spares.tcl` places each patch cell on the
+nearest free spare of its kind and domain on the released database, cuts the tie connections, routes the changed
+nets in metal and proves that no cell was added, moved, removed or resized. `make eco-rehearsal` rebuilds the
+rehearsal, two new STATUS bits (Late PRB flags in STATUS, `eco/rehearsal/note.rst`), on release 2.2's database and
+signs it off at both grades. It is not released.
+
+The rehearsal (r32, `runs/r32_eco_rehearsal.rst`) maps STATUS[5] NR_LATE and STATUS[6] LTE_LATE onto 10 spare flops
+(6 on `clk_core` in the grid writer's area, 4 on `clk_fab` near the register block) and 23 spare gates in 13
+islands, and puts one spare buffer on the longest net of the worst fast grade mode A path (through its driver from
++31.2 to +55.3 ps in the stage's timing). It reroutes 80 nets in metal (sign-off's count) with no router marker.
+The stage takes 15 s and the rebuild from the patch 2.2 minutes. The base grade's ECO configuration passed 29 checks,
+`frozen` among them (base layers, pins, pin order and outline unchanged; no cell added, removed, resized or moved),
+with `equiv` and `rtl` proving the change, and failed only `record`, because that run was made without `--record`
+and `runs/signoff.csv` had no row for it; `make eco-rehearsal` now records. The fast grade's ECO configuration, run with `--record`, ended **SIGNOFF PASS** (29 passed, `frozen` 4 of 4 with no cell changed, setup +36.7 ps in mode A at SS, hold +15.3 ps) in 44.2 minutes, and its figures are in `runs/signoff.csv`. The stage could not
+repair the new nets (that would add or resize cells), and 31 of the 34 used spares have a pin beyond the 20 um
+reach.
+
+| Figure | Release 2.1, base (r27) | Release 2.1, fast (r27) | Release 2.2, base (r30) | Release 2.2, fast (r30) | Target of release 2.2 |
+|---|---|---|---|---|---|
+| Sign-off run | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS at each grade |
+| Release run | SIGNOFF PASS, 29 passed, release true | same | SIGNOFF PASS, 29 passed, release true (r31) | SIGNOFF PASS, 29 passed, release true (r31) | release bars met, nothing pending |
+| Setup at SS, mode A / B / shift | +138.9 / +174.9 / +5,334 ps | +48.5 / +174.9 / +5,334 ps | +122.7 / +122.7 / +5,365 ps | +36.7 / +122.7 / +5,365 ps | >= 0, mode B at least +80 ps |
+| Hold at FF / SS, every mode | +15.2 / +42.6 ps | same | +15.2 / +39.6 ps | same | >= 0 |
+| clk_core skew / insertion at SS, modes A and B | 41.9-42.2 / 279.6 ps | same tree | 57.7-58.6 / 297.9 ps | same tree | 80 / 420 ps |
+| Other domains, skew / insertion at SS | clk_dfe 25.8 / 166.2, clk_fab 19.7 / 117.1 ps | same tree | clk_dfe 27.6 / 183.4, clk_fab 19.6 / 112.8 ps | same tree | 80 / 350 ps |
+| Clock tree slew at SS, clock pins / every pin | 42.4 / 56.1 ps | same tree | 42.4 / 52.7 ps | same tree | 60 ps at every pin |
+| Power, sustained mode A / mode B traffic | 46.29 / 45.19 mW | 46.84 / 45.44 mW | 47.01 / 45.87 mW | 47.58 / 46.13 mW | at most 70 mW in mode A at the fast grade |
+| Standard cell area, spares included | 8,405.6 um2 | 8,405.6 um2 | 8,651.8 um2 | 8,651.8 um2 | goals 8,670 (base) and 9,177 um2 (fast) |
+| Placed standard cells, with / without spares | 50,325 | 50,325 | 52,316 / 51,359 | same | planned about 50,000 |
+| Spares | none | none | 87 islands, 957 cells, 144.6 um2 | same | about 1 to 2% of the placed cells |
+| Spare reach, worst cell to its nearest spare of a kind | n/a | n/a | 19.84 um (inverter) | same | 20 um for every kind |
+| SLVT share | 8.9% | 8.9% | 7.5% | 7.5% | at most 28% |
+| IR drop VDD / VSS | 0.86 / 0.83% | 0.87 / 0.83% | 0.97 / 0.87% | 1.03 / 0.90% | 3% per rail |
+| Mux switch, A to B and B to A under traffic, RTL and netlist | 452.0 ps | 407.0 ps | 452.0 ps | 407.0 ps | no phase under 452 / 406.9 ps |
+| Coverage lines / branches; mutants all, control | 99.5 / 99.2%; 28/30, 18/20 | same | 99.5 / 99.2%; 28/30, 18/20 | same | at least 99.5 / 99.1%; 28/30, 18/20 |
+| Control outputs known after reset, from all unknowns | 15 of 15 | same | 15 of 15, RTL and netlist | same netlist | 15 of 15 |
+| Scan chains | 40, at most 338 flops, 12,979 flops | same | 40, at most 341 flops, 12,979 flops and 174 spare flops | same | every register on a chain |
+| DRC, LVS, antennas, uplink stages, LEF abstract, pin order, die | 0, clean, none in the kit, 2, equal to release 1.1's, unchanged | same layout | 0, clean, none in the kit, 2, equal to release 1.1's, unchanged | same layout | unchanged |
+
+The figures come from one whole `make signoff` with its default steps, mode B power included, in a clean checkout
+of commit `e2bb8ec` with an empty build folder (r30, `runs/r30_release_2_2.rst`): synthesis, the layout with the
+spares, the layout checks with the spare reach, the own checks at both grades with their planted faults, the
+hand-off views of both grades with their read-back, the picture, the sign-off runs of both grades and their mode B
+power runs, in 110.7 minutes, part of it beside other runs (r30). The release bars, `make release` on the same layout in the same checkout (r31), ended **SIGNOFF PASS** at both grades (29 passed each, the recorded figures 19 of 19, release true, nothing pending), so release 2.2 is released at both grades. The release runs took 69.1 minutes. `bash .ci/run` with an empty HOME passed on `ef7057a` in 22.4 minutes, beside the release runs and an ECO sign-off run.
+
+The spares cost timing and area beyond their own 144.6 um2. The spare flops spread each tree over the die, and
+`clk_core`'s skew rose from 42 to 59 ps, which took 1,000 more hold buffers (4,469, mostly at the macro pins and the
+core's registers). The fast grade's mode A setup fell from +48.5 to +36.7 ps and mode B's from +174.9 to +122.7 ps,
+whose worst path is now a `clk_dfe` path from the prefetch FIFO's read pointer to the output controller. The cell
+area is 18.2 um2 under the base grade's goal.
+
+Worst setup paths of release 2.2 at SS in the fast grade's mode A (`make path-classes`, r30, the flow's timing of the
+final layout, which reads a few ps below sign-off's):
+
+| Unit and path | Worst slack | Endpoints of the 1,000 worst | Logic depth | Cells / wire / setup and uncertainty |
+|---|---|---|---|---|
+| Merger gain stages | +31.2 ps | 392 | 18.6 | 88 / 1 / 9% |
+| Close order queue (scheduler) | +41.8 ps | 19 | 16.3 | 91 / 0 / 8% |
+| Start offset quotient (expander entry to the writer) | +45.7 ps | 10 | 16.5 | 88 / 0 / 8% |
+| Event counters (32-bit increment) | +51.7 ps | 53 | 21.2 | 90 / 0 / 8% |
+| Bank channels | +59.3 ps | 150 | 5.2 | 83 / 5 / 9% |
 
 ## Release 2.1
 
@@ -252,40 +337,68 @@ exactly). `doc/integration.rst` gives what the chip needs to use them.
 
 ## Targets and measured results
 
-Figures of release 2.1 come from r27 (commit `5fb0713`): the sign-off runs of each grade and the own checks and
-layout checks of the same `make signoff` call, and the mode B power runs beside it. Figures of earlier releases are
+Figures of release 2.2 come from r30 (commit `e2bb8ec`): the sign-off runs of each grade, their mode B power runs
+and the own checks and layout checks of the same `make signoff` call. Figures of earlier releases are
 in their sections above and in `runs/`. Timing, power and IR drop that involve the SRAMs rest on their typical-only
 views and are estimates.
 
 | Target | Limit | Base grade (1105.92 MHz) | Fast grade (1228.8 MHz) | Source | Status |
 |---|---|---|---|---|---|
-| Setup, mode A, SS 0.63 V 100 C | >= 0 at 0.9042 / 0.8138 ns, 30 ps uncertainty | +138.9 ps | +48.5 ps | sign-off slack | met |
-| Setup, mode B, SS | >= 0 at 1.3563 ns, 40 ps; at least +80 ps | +174.9 ps | +174.9 ps | sign-off slack | met |
-| Setup, scan shift, SS | >= 0 at 10 ns | +5,334 ps | +5,334 ps | sign-off slack | met |
-| Hold, SS and FF, every mode | >= 0 with 8 ps | +15.2 ps (FF), +42.6 ps (SS) | +15.2 ps (FF), +42.6 ps (SS) | sign-off slack | met |
+| Setup, mode A, SS 0.63 V 100 C | >= 0 at 0.9042 / 0.8138 ns, 30 ps uncertainty | +122.7 ps | +36.7 ps | sign-off slack | met |
+| Setup, mode B, SS | >= 0 at 1.3563 ns, 40 ps; at least +80 ps | +122.7 ps | +122.7 ps | sign-off slack | met |
+| Setup, scan shift, SS | >= 0 at 10 ns | +5,365 ps | +5,365 ps | sign-off slack | met |
+| Hold, SS and FF, every mode | >= 0 with 8 ps | +15.2 ps (FF), +39.6 ps (SS) | +15.2 ps (FF), +39.6 ps (SS) | sign-off slack | met |
 | Port budgets (west 900 ps, south 460 ps, uplink 510/410 ps) | as the specification | port skew 12.2 ps | port skew 12.2 ps | sign-off sdc, constrained, clocks | met |
 | Uplink, exactly two clk_dfe cycles | 2 stages | 513 of 513 bits | same netlist | own check | met |
 | First output beat after the grant | <= 4 clk_dfe cycles | 2 cycles | 2 cycles | bench goal | met |
 | Ingress at line rate | >= 990 per 1,000 | 1,000 | 1,000 | bench goal (workload) | met |
-| Skew per domain, clk_core in both modes on one tree | <= 80 ps | clk_core 41.9 to 42.2, clk_dfe 25.8, clk_fab 19.7 ps | same tree | own clock check, SS | met |
-| Insertion delay | <= 350 ps, 420 ps for clk_core | clk_core 279.6, clk_dfe 166.2, clk_fab 117.1 ps | same tree | own clock check, SS | met |
-| Clock tree slew, each corner and mode | 60 ps at every pin of the tree | clock pins 42.4 ps, every pin 56.1 ps at SS | same tree | own clock check | met |
+| Skew per domain, clk_core in both modes on one tree | <= 80 ps | clk_core 57.7 to 58.6, clk_dfe 27.6, clk_fab 19.6 ps | same tree | own clock check, SS | met |
+| Insertion delay | <= 350 ps, 420 ps for clk_core | clk_core 297.9, clk_dfe 183.4, clk_fab 112.8 ps | same tree | own clock check, SS | met |
+| Clock tree slew, each corner and mode | 60 ps at every pin of the tree | clock pins 42.4 ps, every pin 52.7 ps at SS | same tree | own clock check | met |
 | Mux switch A to B and B to A under traffic | no clk_core phase under 452 / 406.9 ps, no RE lost or repeated | 452.0 ps, RTL and netlist | 407.0 ps, RTL and netlist | own check, bench | met |
 | Control outputs known after reset (four states) | none unknown | 15 of 15 on RTL and netlist, no flop started known | same netlist | own checks | met |
 | Resets in every cycle of a transfer between clocks, held bits unchanged until taken | no transfer lost, repeated or torn, no port open in reset | reset sweep and crossing assertions pass, 48 of 48 windows | same | bench, own window check | met |
-| SLVT share | <= 28% of cells | 8.9% | same netlist | own check | met |
+| SLVT share | <= 28% of cells | 7.5% | same netlist | own check | met |
 | Outline and starting utilization | 3:2 at 52%, die at most 45,352 um2 | 254.34 x 169.56 um (43,126 um2), 52.3%; outline, pins and straps equal to release 1.1's | same layout | floorplan, own check, hand-off comparison, sign-off goals | met |
 | Signal routing layers | M1 to M7 | M2 to M7 | same layout | sign-off routing | met |
-| Static IR drop per rail | <= 3% | VDD 0.86%, VSS 0.83% | VDD 0.87%, VSS 0.83% | sign-off ir (estimate) | met |
+| Static IR drop per rail | <= 3% | VDD 0.97%, VSS 0.87% | VDD 1.03%, VSS 0.90% | sign-off ir (estimate) | met |
 | DRC, LVS | no error beyond a stock block's | 0, clean | same layout | sign-off drc, lvs | met |
-| Placed cells | planned about 50,000 | 50,325 (40,283 at synthesis) | same layout | sign-off placement | reported |
+| Placed cells | planned about 50,000 | 52,316 with the spares, 51,359 without (40,283 at synthesis) | same layout | sign-off placement, cell account | reported |
 | Coverage, mutants | at least 99.5% / 99.1%; 28/30, 18/20 | 99.5 / 99.2%; 28/30, 18/20 | 99.5 / 99.2%; 28/30, 18/20 | sign-off coverage, mutants | met |
-| Power, sustained mode A workload | at most 70 mW at the fast grade | 46.29 mW | 46.84 mW | sign-off power (estimate) | met |
-| Power, mode B traffic | reported | 45.19 mW | 45.44 mW | sign-off power, mode B run of its own | reported |
-| Standard cell area | at most 8,670 um2 (base goal), 9,177 um2 (fast goal) | 8,405.6 um2 | 8,405.6 um2 | sign-off goals | met |
+| Power, sustained mode A workload | at most 70 mW at the fast grade | 47.01 mW | 47.58 mW | sign-off power (estimate) | met |
+| Power, mode B traffic | reported | 45.87 mW | 46.13 mW | sign-off power, mode B run of its own | reported |
+| Standard cell area | at most 8,670 um2 (base goal), 9,177 um2 (fast goal) | 8,651.8 um2, spares included | 8,651.8 um2 | sign-off goals | met |
+| Spare cells | about 1 to 2% of the placed cells, every cell within 20 um of each kind | 957 cells in 87 islands (1.8%), 144.6 um2, worst 19.84 um | same layout | cell account, own reach check | met |
+| Metal-only ECO rehearsal | SIGNOFF PASS with frozen at each grade | SIGNOFF FAIL on record only (29 passed, frozen passed; run without --record) | SIGNOFF PASS, 29 passed | sign-off runs of the ECO configurations (r32) | met at the fast grade; the base grade's run not repeated with --record |
 
 ## Open points
 
+- The base grade's ECO configuration ended SIGNOFF FAIL on `record` alone (29 passed, `frozen`, `equiv` and `rtl`
+  among them): it ran without `--record`, so `runs/signoff.csv` has no row for `dlur_eco`. `make eco-rehearsal`
+  now passes `--record`, and the fast grade's run made so passed, but the base grade's run was not repeated for
+  lack of time (r32).
+- The plan's review read a trial layout of the plan's first version, which had been run to size the islands, so
+  the review came after that trial and before the release's layouts (r29).
+- The base grade's cell area, 8,651.8 um2, is 18.2 um2 under its goal of 8,670 um2. The spares take 144.6 um2, and
+  the spare flops widen the trees: `clk_core`'s skew rose from 42 to 59 ps and the hold buffers from 3,466 to
+  4,469. The fast grade's mode A setup fell from +48.5 to +36.7 ps and mode B's from +174.9 to +122.7 ps.
+- A fix that adds a level of logic on the fast grade's tightest path classes (merger gain, close order queue,
+  start offset quotient, event counters, bank channels) does not fit their slack in metal (specification, Reach and
+  places). A fix with many gates of one kind reaches past the nearest islands: in the rehearsal 31 of 34 used
+  spares have a pin beyond the 20 um reach, the farthest 59 um. The stage gives new nets no repair.
+- `clk_dfe` takes its spare flops last, and its farthest scan flops (the uplink's first stage) lie 31.5 um from a
+  `clk_dfe` spare flop. The reach check reports the figure per domain and holds only the reach of each kind. The
+  clock mux's 33 flops on `clk_a` and `clk_b` have no spare flop.
+- The ECO's changed logic is found by random simulation, not by a formal cut. The sign-off equivalence of the ECO
+  configurations proves the result, and a wrong match would fail there.
+- The directed run of the rehearsal is an extra bench, since a design description takes twelve runs at most, so
+  the sign-off `bench` and `gatesim` checks do not run it; coverage and mutants do, and it was run by itself on the
+  patched copy at both grades and on the unpatched RTL, where it fails as it should.
+- tool: the ECO configurations' `[frozen]` start is the release's final DEF, because the sign-off command's reader
+  refuses the layout tool's database (schema 0.139 against 0.129). `[frozen] layers` cannot keep M1, since every
+  new connection to a spare lands a V1 via on an M1 pin.
+- `bash .ci/run` took 22.4 minutes on `ef7057a`, beside `make release` and an ECO sign-off run, against the
+  20 minutes that CI aims at; release 2.1's CI took 17.1 minutes alone.
 - Three mutant survivors of the sign-off draw were neither killed nor proved equivalent at the ports (one attempt
   each, `runs/r25_testbench_2_1.rst`). The timer's frame wrap (7) acts only after LTE symbol 139 of a 10 ms frame,
   which takes at least 110 s of one bench run against the 40 s that all runs should take; `make
@@ -332,10 +445,12 @@ views and are estimates.
 | `make pnr-report` | timing of every stage in the six modes of both grades at SS and FF, the cell account and the path classes |
 | `make own-checks` | the project's own checks: scan shift through every chain, outputs known after reset on RTL and netlist, mux switch on RTL and netlist at both grades, timer wrap, SLVT share, starting utilization, uplink stages, reset sweep windows, FIFO resets, the parser's header stop |
 | `make own-checks-faults` | each own check once more on a planted fault, which it must reject |
-| `make layout-checks` | clock skew, insertion, levels and slew per grade, mode and corner, and the chains traced through the final layout |
+| `make layout-checks` | clock skew, insertion, levels and slew per grade, mode and corner, the chains traced through the final layout, and the spare reach |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty and stand-alone constraints of each grade, mode and corner, pin order and scan chains into `build/handoff/`, each read back, and the LEF abstract compared with release 1.1's outline and pins |
 | `make signoff` | all of the above and the whole sign-off runs of both grades and their mode B power runs, step by step with wall times |
 | `make release` | the release bars of both grades on the layout that `make signoff` built |
+| `make spare-reach`, `spare-reach-final` | every standard cell of the placed and the final layout within reach of a spare of each kind |
+| `make eco-rehearsal` | the ECO in `eco/rehearsal` on the layout that `make signoff` built: patched copy, synthesis, patch in spare cells, metal-only layout, and the sign-off runs of both grades' ECO configurations |
 | `make mutant-equiv` | the single-unit mutant equivalence job (`tools/README.rst`) |
 | `make run-excerpts` | excerpts of the last sign-off run for its run record |
 
