@@ -145,17 +145,18 @@ within 8 ``clk_fab`` cycles.
 Drop rules
 ~~~~~~~~~~
 
-Every section is counted exactly once as malformed, range error, not open or accepted, except a header with
-``s_axis_tlast`` high, which is counted as truncated alone. A section truncated after its header is counted as
-truncated as well. Every PRB of an accepted section is either placed or late. The counters are listed in
-`Event counters`_.
+Every section is counted exactly once as malformed, range error, not open or accepted, except a well-formed header
+within range with ``s_axis_tlast`` high, which is counted as truncated alone. A malformed or range-error section is
+never counted as truncated. A section truncated after its header is counted as truncated as well. Every PRB of an
+accepted section is either placed or late. The counters are listed in `Event counters`_.
 
 =============== ======================================================================= ========================
 Outcome         Condition                                                               Counter, per
 =============== ======================================================================= ========================
 malformed       A header field breaks a rule of the header table                        CNT_MALFORMED, section
 range error     Well formed, and startPrbu + numPrbu > 273 (NR) or 100 (LTE)            CNT_RANGE_ERROR, section
-truncated       ``s_axis_tlast`` before the numPrbu-th PRB beat, or on the header       CNT_TRUNCATED, section
+truncated       A well-formed section within range with ``s_axis_tlast`` before the     CNT_TRUNCATED, section
+                numPrbu-th PRB beat, or on the header
 not open        The symbol's slot is not open when the descriptor reaches the writer    CNT_NOT_OPEN, section
 accepted        The slot is open when the descriptor reaches the writer                 CNT_SECTION_ACCEPTED
 late            A PRB of an accepted section reaches the writer after the slot's close  CNT_PRB_LATE, PRB
@@ -215,7 +216,7 @@ it, and the frame pulse sets it to 0 of the new frame, because symbol 0's close 
 is assigned the next symbol of its parity after the last one closed. In steady operation this is n + 2, wrapping
 into the next frame after symbol 279 (NR) or 139 (LTE). After the first frame pulse the slots get symbols 1 and 2,
 and symbol 0 of that first frame is not served. After a core reset the last symbol closed is unknown, and the slots
-stay free until the carrier's next close event.
+stay free until the carrier's next close event or frame pulse.
 
 A section is accepted when its symbol's slot is open for that symbol. Every closed symbol is sent, with zero REs
 where no section wrote. Closed symbols are merged and sent in the order of their close events.
@@ -229,9 +230,8 @@ Reception window
 ~~~~~~~~~~~~~~~~
 
 A section must reach the core between its slot's assignment and its close. The slot for symbol n + 2 is assigned
-once symbol n has been merged and its words cleared, which is at the latest start(n) in mode A and start(n) + 625
-in mode B. At the default CLOSE_LEAD the window is at least 63,375 ``clk_dfe`` cycles (64.5 us) for NR and
-133,519 (135.8 us) for LTE.
+once symbol n has been merged and its words cleared, which is at the latest start(n) in either mode. At the default
+CLOSE_LEAD the window is at least 64,000 ``clk_dfe`` cycles (65.1 us) for NR and 134,144 (136.5 us) for LTE.
 
 Output stream
 -------------
@@ -277,7 +277,8 @@ Bit     Name            Meaning
 
 Bits [0], [3] and [7:4] are constant over a symbol. Bit [1] is set on the first beat only and ``m_axis_tlast`` on
 the last only. Bit [2] is set from the first replaced beat to the last beat of the symbol, so a symbol flushed
-before its grant has it on every beat. Every symbol of a frame has the same mode.
+before its grant has it on every beat. Every symbol of a frame has the same mode, except that a chip reset returns
+the rest of the frame to mode A.
 
 Request and grant
 ~~~~~~~~~~~~~~~~~
@@ -329,8 +330,24 @@ clk_a at 1228.8 MHz         A      19   4/5                 20 to 21
 clk_b at 737.28 MHz         B      18   4/3                 28 to 30
 =========================== ====== ==== =================== =========
 
-These lie within the close lead budget of 47 cycles in mode A and 64 in mode B. A testbench applies the rule at
-the periods at which its own clocks run. The first merge after a mode switch also waits for the clock mux.
+These lie within the close lead budget of 47 cycles in mode A and 64 in mode B.
+
+The first merge after a mode switch also waits for the clock mux. The scheduler holds it for 16 ``clk_core``
+cycles from the switch point, and the mux stops ``clk_core`` from the old source's last edge to the new source's
+first. Between the two first stages then lie 10 cycles of the old source (period T_old) and 27 of the new (T_new),
+plus the phase of the mux's synchroniser on the new source. D therefore lies between
+4 + ceil((10 T_old + 27 T_new) / T_dfe) and 5 + floor((11 T_old + 28 T_new) / T_dfe).
+
+=========================== ============== =========
+Switch                      clk_a          D
+=========================== ============== =========
+A to B                      1105.92 MHz    49 to 52
+B to A                      1105.92 MHz    42 to 44
+A to B                      1228.8 MHz     48 to 51
+B to A                      1228.8 MHz     39 to 42
+=========================== ============== =========
+
+A testbench applies these rules at the periods at which its own clocks run.
 
 Uplink bus
 ----------
@@ -435,7 +452,9 @@ this switch point or at the next one.
 
 The applied mode is held in a register that a core reset alone does not clear. A core reset keeps the mode. It is
 cleared to mode A only by a chip reset, which is the fabric and core resets asserted together. While both are
-asserted, the mux selects ``clk_a`` so that ``clk_core`` runs and the core reset takes effect.
+asserted, the mux selects ``clk_a`` so that ``clk_core`` runs and the core reset takes effect. A core reset before
+the frame's first symbol is merged cancels that frame's switch point. The frame keeps the applied mode, and
+MODE_REQ is taken at the next frame's switch point.
 
 Resets
 ------
@@ -486,6 +505,8 @@ release alike.
 * The section parser drops the section it is receiving. The source must start with a header after the reset.
 * The ingress FIFO is flushed. The section being written by the core loses the PRBs still in the FIFO, and the
   writer ends that section.
+* An AHB transfer whose address phase falls while ``rst_fab_n`` is low is answered OKAY without a wait state and
+  ignored: a write changes nothing and a read returns 0.
 * ``s_axis_tready`` is low from the cycle after assertion until the flush is over and the registered copy is
   released.
 * The core, the grid, the prefetch FIFO, the output, the timer and the uplink are not affected. The applied mode is
@@ -499,6 +520,8 @@ Core reset
 * The expander, the writer, the scheduler, the merger and the bank channels return to idle. Every slot is freed,
   the section under way is dropped, and the symbol being merged is abandoned.
 * The ingress FIFO and the prefetch FIFO are flushed.
+* The section parser ends the section it is receiving, counts it as truncated and discards its remaining beats up
+  to its numPrbu-th PRB beat or the first beat with ``s_axis_tlast`` high.
 * A symbol whose request is already high keeps its request and carrier, and is sent in full after its grant, with
   every beat it lost replaced by zero and ``m_axis_tuser[2]`` set. A symbol being sent goes on to its last beat in
   the same way. A symbol in the prefetch FIFO whose request has not been raised is dropped.
@@ -510,23 +533,25 @@ Core reset
   after the release. It keeps its gains and MODE_REQ and takes the current values within 40 ns of the release.
   Timer events that cross during the reset are dropped. One that crosses in the 16 cycles after it is dropped or
   taken once they have passed.
-* The slots stay free until each carrier's first close event after the sweep, and are then assigned the next two
-  symbols.
+* The slots stay free until the first close event of the carrier or the first frame pulse that the core takes
+  after the reset, also during the sweep, and are assigned the next two symbols once the sweep is done.
 * The fabric registers, the timer, the output controller and the uplink are not affected.
 
 DFE reset
 ~~~~~~~~~
 
-``rst_dfe_n`` is asynchronous. Its assertion and its release are both synchronised into ``clk_dfe``.
+``rst_dfe_n`` is asynchronous. Its assertion and its release are both synchronised into ``clk_dfe``. The rules
+below count ``clk_dfe`` rising edges from the first edge that samples ``rst_dfe_n`` at its new level, which is
+edge 1.
 
-* A symbol being sent ends at once. ``m_axis_tvalid`` is low from the fourth ``clk_dfe`` cycle after the
-  assertion at the latest, and the symbol has no last beat.
-* ``dfe_sym_req`` is low from the fourth cycle after the assertion, and a grant is ignored while the DFE domain is
-  in reset. A grant in the three cycles after the assertion may start a symbol, which the reset then ends.
+* A symbol being sent ends at once. ``m_axis_tvalid`` and ``dfe_sym_req`` are low after edge 4 of the assertion,
+  and the symbol has no last beat.
+* A grant sampled at edges 1 to 3 of the assertion may start a symbol, which the reset then ends. A later grant is
+  ignored while the DFE domain is in reset.
 * The prefetch FIFO is flushed.
 * The timer stops, STATUS.TIMER_LOCKED falls, and frame pulses are ignored until the release. The timer starts
-  again at the first frame pulse after it. The release passes a three-stage synchroniser, so a pulse in the first
-  three ``clk_dfe`` cycles after ``rst_dfe_n`` rises is ignored, and the first pulse that counts is in the fourth.
+  again at the first frame pulse after it. The release passes a three-stage synchroniser, so a frame pulse sampled at
+  edges 1 to 3 of the release is ignored, and the first pulse that counts is the one sampled at edge 4.
 * The core discards all four slots, including a symbol being merged, and sweeps the grid again, with
   ``s_axis_tready`` low during the sweep. The news of the reset crosses into ``clk_core`` first, so STATUS can
   read all clear for about one ``clk_fab`` cycle before SWEEP_BUSY rises, within about 20 ns of the release. The
@@ -559,8 +584,8 @@ Close against a section in flight               PRBs before the close in stream 
 Close against a descriptor                      The section is accepted or not open, in stream order. Free.
 Grant against a core or fabric reset            The request stays up, and the granted symbol is sent in full with
                                                 zero-filled beats flagged.
-Grant against a DFE reset                       A grant within three cycles of the assertion may start a symbol,
-                                                which the reset ends. Later grants are ignored. Free.
+Grant against a DFE reset                       A grant sampled at edges 1 to 3 of the assertion may start a
+                                                symbol, which the reset ends. Later grants are ignored. Free.
 AHB read against a counter update               The event is in this read or the next one, never in both or
                                                 neither. Free.
 AHB write of a gain against a merge             The symbol being merged keeps one gain. Symbols merged 1 us after

@@ -233,9 +233,10 @@ Clears
 
 Every word read is cleared in the next cycle to its bank, so a slot is empty when it is reopened. In mode B the
 merger reads and clears NR words 0 to 317 only. Before it frees the slot it also clears words 318 to 818, which
-carry PRBs 106 to 272 written as out of carrier. These 501 extra clears go in cycles in which the merger is
-stalled by a full prefetch FIFO and after the symbol's last read, at most 501 core cycles after it. The slot is
-freed when the last clear has been written.
+carry PRBs 106 to 272 written as out of carrier. These 501 extra clears run one per core cycle during the 706 guard
+entries (bins 636 to 3459), which read no word, so they are all written before the lower half's first read. The
+merge of a symbol ends with the last read of its lower half, when the clear of that word has been written. The
+merger then finishes the symbol and frees its slot.
 
 Symbol scheduling
 -----------------
@@ -256,7 +257,8 @@ merger (at most two cycles) and a hazard stall.
 Each carrier keeps the number of its last closed symbol. A free slot is assigned the next number of its parity
 after it. This gives n + 2 in steady operation, symbols 1 and 2 after a frame pulse that started the timer, and
 the next symbols after a cut, whatever the state of the merge when the cut came. After a core reset the number is
-unknown and the slots wait for the next close.
+unknown. The slots wait for the carrier's next close or frame pulse that the core takes, also during the sweep,
+and are assigned once the sweep is done.
 
 A frame cut closes every open slot. The merger takes closed symbols in order of their start, NR first on a tie,
 which is the order of their close events.
@@ -278,23 +280,21 @@ Writer drain (32 core cycles)                       29           43
 Merger pipeline and FIFO crossing (6 core + 4 dfe)  10           12
 NR request, grant and first beat (1 + 16 + 4)       21           21
 NR symbol, 2,048 beats (three in four in mode B)    2,048        2,731
-Mode B extra clears after the last NR read          0            625
 LTE merger pipeline (hidden behind NR in mode A)    0            12
 LTE request, grant and first beat                   21           21
 LTE symbol, 1,024 beats                             1,024        1,366
-Total                                               3,160        4,839
+Total                                               3,160        4,214
 =================================================== ============ ============
 
-The extra clears take 501 core cycles (668 dfe cycles) after the last NR read, less the 16 entries (32 beats) of
-NR still queued in the prefetch FIFO. The default CLOSE_LEAD is 6,144 cycles (6.25 us), 27% over mode B's total.
+Mode B's extra clears fall within the guard entries and add nothing. The default CLOSE_LEAD is 6,144 cycles
+(6.25 us), 46% over mode B's total.
 
 Reception window
 ~~~~~~~~~~~~~~~~
 
-The slot of symbol n + 2 opens when symbol n has been merged and cleared, which is at the latest start(n) in mode A
-and start(n) + 625 in mode B, and it closes at start(n + 2) - CLOSE_LEAD. At the default lead the shortest window
-is 2 x 35,072 - 6,144 - 625 = 63,375 cycles (64.5 us) for NR and 2 x 70,144 - 6,144 - 625 = 133,519 cycles
-(135.8 us) for LTE. Sections must arrive within it. A larger lead shortens the window by the same amount.
+The slot of symbol n + 2 opens when symbol n has been merged and cleared, which is at the latest start(n) in both
+modes, and it closes at start(n + 2) - CLOSE_LEAD. At the default lead the shortest window is
+2 x 35,072 - 6,144 = 64,000 cycles (65.1 us) for NR and 2 x 70,144 - 6,144 = 134,144 cycles (136.5 us) for LTE. Sections must arrive within it. A larger lead shortens the window by the same amount.
 
 Prefetch FIFO
 ~~~~~~~~~~~~~
@@ -336,8 +336,9 @@ these steps.
    closed by a cut). The switch point is the cycle in which the next frame's first symbol is ready to merge: it
    heads the close order, it has been closed for two cycles, the writer has drained its slot and the merger is
    idle. In that cycle the scheduler compares the applied mode with the synchronised MODE_REQ, and that value
-   decides the mode of the whole frame. The first symbol is usually NR symbol 1, so the switch point falls within
-   36 ``clk_dfe`` cycles of its close in mode A and 51 in mode B (the first two rows of the close lead table).
+   decides the mode of the whole frame. The first symbol is NR symbol 0 when the frame follows a whole frame, and NR
+   symbol 1 after a frame start or a cut. The switch point falls within 36 ``clk_dfe`` cycles of its close in mode
+   A and 51 in mode B (the first two rows of the close lead table).
 2. If they differ, the merger does not start the next symbol and the writer stops reading the ingress FIFO.
 3. The scheduler changes the applied mode register. The mux stops ``clk_core`` low and starts it again from the
    other source (about 7 ns).
@@ -1030,7 +1031,8 @@ at a fixed ``clk_a`` to ``clk_fab`` phase. The windows were placed once with pro
 pointer signals in a separate harness, so a change of a synchroniser's depth must be followed by placing them again.
 After each reset the run checks the gain and data of a symbol at the output, the counters, the registers and the
 timer lock. Throughout, it checks that no port takes a transfer while the logic behind it is in reset, and that an
-AHB write, an ingress header and a frame pulse offered in the first cycle after each reset are taken.
+AHB write, an ingress header and a frame pulse offered in the first cycle in which the domain is out of reset are
+taken.
 
 The first part (``+sweep=a``) runs in mode A. Besides each reset alone and all three together, it asserts the fabric
 and core resets and the core and DFE resets of each FIFO together, started in every cycle of each pointer and flush
