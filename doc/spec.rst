@@ -389,6 +389,11 @@ value. A reset of one domain alone does not set the handshake's state to a fixed
 handshake under way. From every state the handshake reaches idle through a full flush, and the port stays closed
 until then.
 
+While the ingress FIFO's read side is stopped, the core's ingress path returns to its state between sections. The
+expander clears its half-PRB phase, so a PRB of which it had taken the first half is lost with the entries in the
+FIFO, and the next PRB starts with its first half. The writer ends its section once the entries that left the FIFO
+before the flush have been placed.
+
 Each side of a handshake also sees the other domain's reset, through a two-flop synchroniser of the other domain's
 reset register. While its own reset is asserted and it sees the other side's, a side is in a joint reset. It then
 sets its state to idle, drops any pending flush, and clears its pointer and Gray copy in every cycle. The condition
@@ -1034,15 +1039,23 @@ timer lock. Throughout, it checks that no port takes a transfer while the logic 
 AHB write, an ingress header and a frame pulse offered in the first cycle in which the domain is out of reset are
 taken.
 
-The first part (``+sweep=a``) runs in mode A. Besides each reset alone and all three together, it asserts the fabric
-and core resets and the core and DFE resets of each FIFO together, started in every cycle of each pointer and flush
-transfer of that FIFO, and 116 episodes in which the second reset starts from 4 ns before to 10 ns after the first
-ends, so that one side sees a joint reset and the other does not. The second part (``+sweep=b``) repeats the windows
-in mode B and asserts each reset alone and all three together in every cycle from a close event to the first
-``clk_core`` edge of the new source, in both switch directions. The two parts hold 24 windows with 1,017 reset
-starts. After each episode the sweep also checks the mode bit of ``m_axis_tuser``, STATUS.APPLIED_MODE and
-CNT_MODE_SWITCH, and after every joint reset that STATUS shows no flush after the release. Run on release 1.2's RTL,
-which flushes after a joint reset, the sweep fails only this no-flush check.
+The first part (``+sweep=a``) runs in mode A. It starts with 24 fabric resets against the expander's two halves of a
+PRB. Each sends a 20-PRB section of NR symbol 2 at the line rate and starts the reset in one of 24 consecutive
+``clk_fab`` cycles, from 12 cycles before the edge that takes the section's last beat to 11 after it. A section of
+NR symbol 1 with one to three PRBs under one of three masks follows in the first cycle after the release, and a cut
+sends both symbols, which are checked in every bin. The second section must be placed as sent, and each PRB of the
+first either as sent or not at all, the placed ones a prefix of those taken before the reset. A probe of the
+expander at the base grade found it between the halves of a PRB at four of the starts, and the expander without the
+flush's clear of its half fails the run at exactly those four. Besides each reset alone and all three together, the
+first part asserts the fabric and core resets and the core and DFE resets of each FIFO together, started in every
+cycle of each pointer and flush transfer of that FIFO, and 116 episodes in which the second reset starts from 4 ns
+before to 10 ns after the first ends, so that one side sees a joint reset and the other does not. The second part
+(``+sweep=b``) repeats the windows in mode B and asserts each reset alone and all three together in every cycle from
+a close event to the first ``clk_core`` edge of the new source, in both switch directions. Besides the 24 starts
+against the halves, the two parts hold 24 windows with 1,017 reset starts. After each episode the sweep also checks
+the mode bit of ``m_axis_tuser``, STATUS.APPLIED_MODE and CNT_MODE_SWITCH, and after every joint reset that STATUS
+shows no flush after the release. Run on release 1.2's RTL, which flushes after a joint reset, the sweep fails only
+this no-flush check.
 
 Each crossing that carries held data also checks itself. The configuration and timer-event crossings assert that the
 held register does not change while the request is out, and that it was unchanged over the destination cycle before

@@ -77,6 +77,7 @@ module dlur #(
   logic [7:0]   fifo_free;
   logic         fifo_stopped;
   logic         in_valid;
+  logic         in_flush;
   logic [255:0] in_data;
   logic         in_pop;
   logic         event_malformed;
@@ -252,6 +253,7 @@ module dlur #(
     .read_clk     (clk_core),
     .read_reset   (core_reset),
     .read_request (ingress_read_request),
+    .read_flush   (in_flush),
     .out_valid    (in_valid),
     .out_data     (in_data),
     .out_pop      (in_pop)
@@ -294,6 +296,7 @@ module dlur #(
     .scan_en               (scan_en),
     .rst                   (core_reset),
     .in_valid              (in_valid),
+    .in_flush              (in_flush),
     .in_data               (in_data),
     .in_pop                (in_pop),
     .cfg_mode_req          (cfg_mode_req),

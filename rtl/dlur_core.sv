@@ -8,6 +8,7 @@ module dlur_core
   input  logic         rst,
 
   input  logic         in_valid,
+  input  logic         in_flush,
   input  logic [255:0] in_data,
   output logic         in_pop,
 
@@ -107,6 +108,7 @@ module dlur_core
     .scan_en         (scan_en),
     .rst             (expander_reset),
     .in_valid        (in_valid),
+    .in_flush        (in_flush),
     .in_data         (in_data),
     .in_pop          (in_pop),
     .advance         (advance),
@@ -124,6 +126,7 @@ module dlur_core
   grid_writer u_grid_writer (
     .clk                   (clk),
     .rst                   (writer_reset),
+    .flush                 (in_flush),
     .entry_valid           (entry_valid),
     .entry_descriptor      (entry_descriptor),
     .entry_last            (entry_last),

@@ -3,6 +3,7 @@ module grid_writer
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      flush,
 
   input  logic                      entry_valid,
   input  logic                      entry_descriptor,
@@ -119,6 +120,11 @@ module grid_writer
       section_live     <= setup_accept;
     end
     else if (prb_taken && entry_last) begin
+      section_accepted <= 1'b0;
+      section_live     <= 1'b0;
+    end
+    // an ingress flush ends the section once the entries taken before it are placed
+    else if (flush && !entry_valid) begin
       section_accepted <= 1'b0;
       section_live     <= 1'b0;
     end

@@ -9,6 +9,7 @@ module ingress_fifo (
   input  logic         read_clk,
   input  logic         read_reset,
   output logic         read_request,
+  output logic         read_flush,
   output logic         out_valid,
   output logic [255:0] out_data,
   input  logic         out_pop
@@ -217,6 +218,7 @@ module ingress_fifo (
   // a flush hides the head at once
   assign out_valid = head_valid & ~read_stopped;
   assign out_data = head_data;
+  assign read_flush = read_stopped;
 
   // pointer checks
   // Each side checks once its reset has lasted three cycles, since the start state and the first outputs of

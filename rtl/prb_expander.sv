@@ -8,6 +8,7 @@ module prb_expander
   input  logic         rst,
 
   input  logic         in_valid,
+  input  logic         in_flush,
   input  logic [255:0] in_data,
   output logic         in_pop,
 
@@ -49,13 +50,14 @@ module prb_expander
   assign take            = in_valid & advance & ~block;
 
   // six lanes take a PRB in two halves, the entry leaves with the second
+  // An ingress flush drops a PRB whose first half is already taken, so the next PRB starts with its first half.
   if (HALVES == 1) begin : g_one_pass
     assign phase = 1'b0;
     assign entry_done = 1'b1;
   end
   else begin : g_two_pass
     always_ff @(posedge clk) begin
-      if (rst)
+      if (rst || in_flush)
         phase <= 1'b0;
       else if (take && !head_descriptor)
         phase <= ~phase;

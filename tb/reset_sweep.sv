@@ -43,11 +43,12 @@ module reset_sweep (
   localparam int MUX_SWITCH = 8;
   localparam int JOINT_OFFSET = 9;
   localparam int CORE_RELEASE = 10;
-  localparam int CROSSINGS = 11;
+  localparam int PRB_HALVES = 11;
+  localparam int CROSSINGS = 12;
   localparam string CROSSING_NAMES [CROSSINGS] = '{"configuration", "counters", "timer event", "ingress pointers",
                                                    "prefetch pointers", "flush from core", "flush from fabric",
                                                    "flush from dfe", "mux switch", "joint reset offset",
-                                                   "dfe reset at the core release"};
+                                                   "dfe reset at the core release", "halves of a prb"};
 
   localparam real RESET_NS = 64.0;
 
@@ -128,6 +129,8 @@ module reset_sweep (
   int  cycle_now = 0;
   int  window_now = 0;
   real request_now = 0.0;
+  // The halves episodes place no request, so the window checks leave them out.
+  real last_beat_edge = 0.0;
   real anchor = 0.0;
   int  episodes = 0;
   int  starts [CROSSINGS][COMBOS];
@@ -148,6 +151,11 @@ module reset_sweep (
   function automatic void episode_fail(input string message);
     string crossing;
     crossing = CROSSING_NAMES[crossing_now];
+    if (crossing_now == PRB_HALVES) begin
+      fail($sformatf("%s, fabric reset in cycle %0d, %0.3f ns after the edge at %0.3f ns that took A's last beat: %s",
+                     crossing, cycle_now, start_now, last_beat_edge, message));
+      return;
+    end
     if (WINDOW_SECOND_HALF[window_now])
       crossing = {crossing, " release"};
     fail($sformatf("%s, %s reset in cycle %0d, %0.3f ns after the request at %0.3f ns: %s", crossing,
@@ -462,7 +470,8 @@ module reset_sweep (
   endfunction
 
   // NR section in slot 0 of subframe 0
-  task automatic push_section(input int symbol, input int first, input int count, input int section);
+  task automatic push_section(input int symbol, input int first, input int count, input int section,
+                              input logic [11:0] mask = 12'hFFF);
     logic [255:0] beat;
     beat = '0;
     beat[3:0] = 4'b1001;
@@ -470,7 +479,7 @@ module reset_sweep (
     beat[39:28] = 12'(section);
     beat[48:40] = 9'(first);
     beat[57:49] = 9'(count);
-    beat[69:58] = 12'hFFF;
+    beat[69:58] = mask;
     beat[74:71] = 4'd9;
     beat[78:75] = 4'd1;
     dlur_tb.u_ingress.push(beat, 1'b0);
@@ -1466,6 +1475,216 @@ module reset_sweep (
     expect_counts(1, 1, first_sections + 1, first_sections + 1, 1'b1);
   endtask
 
+  // Section A of NR symbol 2 streams at the line rate, and the fabric reset starts in each cycle from before its
+  // last beat to after the core has taken it whole. A starts at a locked edge, so each step moves the flush by
+  // one clk_fab cycle against the core clock's phase, and at six lanes it finds the expander before, after or
+  // between the two halves of a PRB. Section B of NR symbol 1 is offered in the first cycle after the release,
+  // and a cut sends both symbols, which are checked in every bin.
+  localparam int HALVES_FIRST_CYCLE = -12;
+  localparam int HALVES_LAST_CYCLE = 11;
+  localparam int SECTION_A_FIRST = 150;
+  localparam int SECTION_A_PRBS = 20;
+  localparam int SECTION_B_FIRST = 20;
+  localparam logic [11:0] SECTION_B_MASKS [3] = '{12'hFFF, 12'h5A3, 12'hF06};
+  localparam int SYMBOL_BEATS = 2048;
+  localparam int NR_LOWER_BIN = 2458;
+
+  // B is placed as sent. Each PRB of A is placed whole or not at all, and the placed ones are a prefix of those
+  // that the port took before the reset, because the flush drops the PRBs still in the FIFO.
+  function automatic int check_halves(input int section_a, input int taken_a, input int section_b,
+                                      input int prbs_b, input logic [11:0] mask_b, input logic [15:0] gain,
+                                      output int mismatches);
+    int matching [SECTION_A_PRBS];
+    int zeros [SECTION_A_PRBS];
+    bit reported [3];
+    int placed;
+    bit gap;
+
+    mismatches = 0;
+    reported = '{1'b0, 1'b0, 1'b0};
+    check_count++;
+    if (beat_user.size() < 2 * SYMBOL_BEATS) begin
+      episode_fail($sformatf("%0d beats of NR symbols 1 and 2, expected %0d", beat_user.size(), 2 * SYMBOL_BEATS));
+      mismatches++;
+      return 0;
+    end
+    foreach (matching[i]) begin
+      matching[i] = 0;
+      zeros[i] = 0;
+    end
+
+    for (int beat = 0; beat < 2 * SYMBOL_BEATS; beat++) begin
+      int symbol;
+      logic [7:0] user;
+      symbol = beat < SYMBOL_BEATS ? 1 : 2;
+      user = beat_user[beat];
+      if (user[0] !== 1'b0 || user[2] !== 1'b0 || user[3] !== 1'b0 || user[7:4] !== 4'(symbol)
+          || user[1] !== (beat % SYMBOL_BEATS == 0)) begin
+        if (!reported[0])
+          episode_fail($sformatf("beat %0d of NR symbol %0d has tuser 0x%02h", beat % SYMBOL_BEATS, symbol, user));
+        reported[0] = 1'b1;
+        mismatches++;
+      end
+
+      for (int half = 0; half < 2; half++) begin
+        int bin;
+        int subcarrier;
+        int prb;
+        int re;
+        logic [31:0] got;
+        logic [31:0] expected;
+        bin = 2 * (beat % SYMBOL_BEATS) + half;
+        got = half ? beat_data[beat][63:32] : beat_data[beat][31:0];
+        subcarrier = bin < NR_GUARD_OFFSET ? bin + NR_GUARD_OFFSET : bin >= NR_LOWER_BIN ? bin - NR_LOWER_BIN : -1;
+        prb = subcarrier < 0 ? -1 : subcarrier / 12;
+        re = subcarrier < 0 ? 0 : subcarrier % 12;
+        expected = 32'h0;
+        if (symbol == 1 && prb >= SECTION_B_FIRST && prb < SECTION_B_FIRST + prbs_b && mask_b[re])
+          expected = expected_re(section_b, prb, re, gain);
+
+        // A's PRBs, each RE as sent or zero
+        if (symbol == 2 && prb >= SECTION_A_FIRST && prb < SECTION_A_FIRST + SECTION_A_PRBS) begin
+          if (got === expected_re(section_a, prb, re, gain))
+            matching[prb - SECTION_A_FIRST]++;
+          else if (got === 32'h0)
+            zeros[prb - SECTION_A_FIRST]++;
+          else begin
+            if (!reported[2])
+              episode_fail($sformatf("NR symbol 2 PRB %0d RE %0d is 0x%08h, A sent 0x%08h", prb, re, got,
+                                     expected_re(section_a, prb, re, gain)));
+            reported[2] = 1'b1;
+            mismatches++;
+          end
+        end
+        else if (got !== expected) begin
+          if (!reported[symbol])
+            episode_fail($sformatf("NR symbol %0d bin %0d (PRB %0d RE %0d) is 0x%08h, expected 0x%08h", symbol,
+                                   bin, prb, re, got, expected));
+          reported[symbol] = 1'b1;
+          mismatches++;
+        end
+      end
+    end
+
+    // whole PRBs of A, a prefix of those taken
+    placed = 0;
+    gap = 1'b0;
+    for (int index = 0; index < SECTION_A_PRBS; index++) begin
+      if (matching[index] == 12) begin
+        if (gap || index >= taken_a) begin
+          episode_fail($sformatf("PRB %0d of A placed after a lost one, or beyond the %0d that the port took",
+                                 SECTION_A_FIRST + index, taken_a));
+          mismatches++;
+        end
+        placed++;
+      end
+      else if (zeros[index] == 12)
+        gap = 1'b1;
+      else begin
+        if (matching[index] + zeros[index] == 12)
+          episode_fail($sformatf("PRB %0d of A partly placed (%0d REs of 12)", SECTION_A_FIRST + index,
+                                 matching[index]));
+        mismatches++;
+        gap = 1'b1;
+      end
+    end
+    return placed;
+  endfunction
+
+  task automatic halves_episode(input int cycle);
+    int          beats_before;
+    int          taken;
+    int          section_a;
+    int          section_b;
+    int          prbs_b;
+    logic [11:0] mask_b;
+    int          guard;
+    int          mismatches;
+    logic [31:0] accepted;
+    expected_t   entry;
+
+    begin_episode(PRB_HALVES, FABRIC, cycle);
+    window_now = 0;
+    offer_after_reset = 1'b0;
+    section_a = tag;
+    tag++;
+    section_b = tag;
+    prbs_b = 1 + (cycle - HALVES_FIRST_CYCLE) % 3;
+    mask_b = SECTION_B_MASKS[((cycle - HALVES_FIRST_CYCLE) / 3) % 3];
+
+    // reset in the given cycle after the edge that takes A's last beat
+    start_frame();
+    wait_locked();
+    beats_before = accepted_beats;
+    push_section(2, SECTION_A_FIRST, SECTION_A_PRBS, section_a);
+    wait_taken(beats_before);
+    last_beat_edge = last_accept + SECTION_A_PRBS * period[FABRIC];
+    wait_until(last_beat_edge + cycle * period[FABRIC] + period[FABRIC] / 2.0);
+    taken = accepted_beats - beats_before - 1;
+    check_count++;
+    if (taken != (cycle < 0 ? SECTION_A_PRBS + cycle : SECTION_A_PRBS))
+      episode_fail($sformatf("bench schedule: %0d PRBs of A taken before the reset", taken));
+    hold(FABRIC, 1'b1);
+    start_now = $realtime - last_beat_edge;
+
+    // B in the first cycle after the release
+    wait_until(release_at[FABRIC] + 0.1);
+    push_section(1, SECTION_B_FIRST, prbs_b, section_b, mask_b);
+    if (dlur_tb.u_ingress.tvalid !== 1'b1)
+      dlur_tb.u_ingress.offer_now();
+    recover(1'b1);
+
+    // symbols 1 and 2 after a cut, which the monitor checks for format only, outside the frames of a case
+    entry.frame = 16;
+    entry.mode = 1'b0;
+    entry.offset = -1;
+    entry.kind = 3;
+    entry.prefix_start = 0;
+    entry.prefix_count = 0;
+    entry.zero_fill_ok = 1'b0;
+    entry.droppable = 1'b0;
+    entry.either_mode = 1'b0;
+    entry.alternate_offset = -1;
+    for (int n = 1; n <= 2; n++) begin
+      entry.n = n;
+      dlur_tb.u_monitor.add_expected(1'b0, entry);
+    end
+    #30;
+    cut_and_grant();
+    wait_beats(SYMBOL_BEATS, 3 * SYMBOL_BEATS);
+    guard = 0;
+    while (dfe_sym_req !== 1'b1 && guard < 400) begin
+      @(negedge clk_dfe);
+      guard++;
+    end
+    if (guard >= 400)
+      episode_fail("no request for NR symbol 2");
+    @(negedge clk_dfe);
+    dlur_tb.u_dfe.grant_now();
+    wait_beats(2 * SYMBOL_BEATS, 3 * SYMBOL_BEATS);
+    placed = check_halves(section_a, taken, section_b, prbs_b, mask_b, gain_now, mismatches);
+    $display("reset sweep, halves of a prb: reset in cycle %0d after A's last beat, %0d of %0d PRBs of A placed, %s",
+             cycle, placed, taken, $sformatf("B %0d PRBs under mask 0x%03h, %0d mismatches", prbs_b, mask_b,
+                                             mismatches));
+
+    // A is counted unless none of it reached the writer, B always
+    cleanup();
+    read_value(REG_COUNTERS + 4 * CNT_ACCEPTED, accepted);
+    check_count++;
+    if (accepted != base_accepted + 2 && (accepted != base_accepted + 1 || placed != 0))
+      episode_fail($sformatf("CNT_SECTION_ACCEPTED went from %0d to %0d with %0d PRBs of A placed", base_accepted,
+                             accepted, placed));
+    expect_counts(accepted - base_accepted, accepted - base_accepted, 0, 0, 1'b0);
+  endtask
+
+  task automatic halves_sweep();
+    ensure_mode(1'b0);
+    for (int cycle = HALVES_FIRST_CYCLE; cycle <= HALVES_LAST_CYCLE; cycle++)
+      halves_episode(cycle);
+    probe(1'b0);
+    cleanup();
+  endtask
+
   // Sweeps run from the cycle before the request to the one in which the acknowledge is seen. The reset that
   // requests a flush is already low during the request, so it is not swept there alone. The two domains of a
   // FIFO are also reset together in the windows of that FIFO. Each episode checks the FIFOs after the one before,
@@ -1574,6 +1793,7 @@ module reset_sweep (
       fail("bench: a mux switch window is missing");
 
     if (part != "b") begin
+      halves_sweep();
       for (int window = 0; window < WINDOWS; window++)
         if (!WINDOW_MODE_B[window] && WINDOW_CROSSINGS[window] != MUX_SWITCH)
           sweep(window);
