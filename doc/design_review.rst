@@ -8,9 +8,11 @@ of release 1.1 against the requirements alone, and H1 to H8 from a reading of re
 buffers against the requirements alone, E1 to E5 from a reading of release 1.3's reset change against the
 requirements and the specification alone, and F1 to F9 from a reading of release 2.0's fast grade plan against the
 requirements, the specification and the constraints alone, V1 to V3 from a reading of release 2.1's crossing fix
-and testbench changes against the requirements and the specification alone, and W1 to W10 from a reading of
+and testbench changes against the requirements and the specification alone, W1 to W10 from a reading of
 release 2.2's plan for spare cells and metal-only ECOs against the requirements and the specification alone, with a
-trial layout of the plan's first version for distances. Each fix is part of the specification. Bench runs are named by their
+trial layout of the plan's first version for distances, and X1 to X3 from a reading of release 2.3's ingress flush
+fix, its test and the interface's request delay after a mode switch, with simulations of the RTL and of variants of
+the fix. Each fix is part of the specification. Bench runs are named by their
 plusargs.
 
 .. list-table::
@@ -480,3 +482,27 @@ plusargs.
        fails on any resized spare. The long scan hops stay, since a spare flop hangs on its domain's root net
        and the chains follow the tree.
      - ``make pnr-final`` (the final stage's spare check), ``make spare-reach-final``
+   * - X1
+     - The interface's delay D of the first merge after a mode switch split the path as 10 cycles of the old
+       source and 27 of the new. The scheduler's start register lies one old cycle later, so the split is 11
+       and 26, and three of the four rows were a cycle too wide. A probe measured D = 49 (A to B) and 43 (B to
+       A) at the base grade.
+     - medium
+     - The interface gives 11 T_old + 26 T_new and the rows 49 to 51, 42 to 45, 48 to 50 and 40 to 42.
+     - The probe's run of ``+test=mux_switch`` on the RTL; no bench run checks the rows
+   * - X2
+     - A fix that also dropped the PRB waiting in the expander's output register at the flush, a PRB that had
+       left the FIFO, placed one PRB fewer of the first section at 9 of the 24 starts and still passed, because
+       the test bounds the placed PRBs from above only.
+     - medium
+     - None in the bench. A floor on the placed PRBs needs a bound on the ingress path's latency at the flush,
+       which the interface does not give, and the design's own loss (three PRBs) leaves no margin for one.
+     - Listed as a weakness in the README; the variant's run
+   * - X3
+     - The writer's new clause changes nothing at the ports, since the first entry after a flush is always a
+       descriptor, whose set-up overrides the section state. With the writer held past the flush by a sweep,
+       the clause does not act, and the specification's sentence was inexact for that case.
+     - low
+     - The clause stays, as the interface states that the writer ends the section. The specification gives the
+       held case.
+     - ``+test=reset_sweep +sweep=a`` with the clause removed passes, as expected of a change that no port shows

@@ -332,19 +332,19 @@ clk_b at 737.28 MHz         B      18   4/3                 28 to 30
 
 These lie within the close lead budget of 47 cycles in mode A and 64 in mode B.
 
-The first merge after a mode switch also waits for the clock mux. The scheduler holds it for 16 ``clk_core``
-cycles from the switch point, and the mux stops ``clk_core`` from the old source's last edge to the new source's
-first. Between the two first stages then lie 10 cycles of the old source (period T_old) and 27 of the new (T_new),
-plus the phase of the mux's synchroniser on the new source. D therefore lies between
-4 + ceil((10 T_old + 27 T_new) / T_dfe) and 5 + floor((11 T_old + 28 T_new) / T_dfe).
+The first merge after a mode switch also waits for the clock mux. The scheduler starts it 16 ``clk_core`` cycles
+after the switch point, and the mux stops ``clk_core`` from the old source's last edge to the new source's first.
+Between the two first stages then lie 11 cycles of the old source (period T_old) and 26 of the new (T_new), plus
+the phase of the mux's synchroniser on the new source. D therefore lies between
+4 + ceil((11 T_old + 26 T_new) / T_dfe) and 5 + floor((12 T_old + 27 T_new) / T_dfe).
 
 =========================== ============== =========
 Switch                      clk_a          D
 =========================== ============== =========
-A to B                      1105.92 MHz    49 to 52
-B to A                      1105.92 MHz    42 to 44
-A to B                      1228.8 MHz     48 to 51
-B to A                      1228.8 MHz     39 to 42
+A to B                      1105.92 MHz    49 to 51
+B to A                      1105.92 MHz    42 to 45
+A to B                      1228.8 MHz     48 to 50
+B to A                      1228.8 MHz     40 to 42
 =========================== ============== =========
 
 A testbench applies these rules at the periods at which its own clocks run.

@@ -391,8 +391,10 @@ until then.
 
 While the ingress FIFO's read side is stopped, the core's ingress path returns to its state between sections. The
 expander clears its half-PRB phase, so a PRB of which it had taken the first half is lost with the entries in the
-FIFO, and the next PRB starts with its first half. The writer ends its section once the entries that left the FIFO
-before the flush have been placed.
+FIFO, and the next PRB starts with its first half. While the flush holds, the writer ends its section in the first
+cycle in which no entry that left the FIFO before the flush is waiting. An entry that the bank channels or a sweep
+still hold when the flush ends is placed, and its section then ends at the next descriptor, which is the next
+entry after a flush.
 
 Each side of a handshake also sees the other domain's reset, through a two-flop synchroniser of the other domain's
 reset register. While its own reset is asserted and it sees the other side's, a side is in a joint reset. It then
