@@ -9,13 +9,71 @@ at 737.28 MHz and scan shift at 100 MHz.
 
 ![Floorplan of the routed block](doc/figures/layout.png)
 
-The routed block of release 2.2 (r30, commit `e2bb8ec`), 254.34 x 169.56 um: the ten 256x128 grid macros along the
+The routed block of release 2.3 (r33, commit `92245c7`), 254.34 x 169.56 um: the ten 256x128 grid macros along the
 north edge in five face-to-face pairs (NR 0 to 6, LTE 0 to 2, light grey), the four two-clock macros of the ingress
 FIFO at the west end (orange), and the standard cells coloured by unit in the order of the data flow: ingress and
 registers (green), expander, writer and bank channels (blue), merger (purple), prefetch FIFO, output and timer
 (ochre), uplink registers (red-orange), and synthesized logic and buffers that no unit name marks (grey). The 87
 spare islands are the magenta boxes, drawn 1 um larger than they are. The pale red lines are the M8 and M9 power
 straps. Signal wiring is not drawn.
+
+## Release 2.3
+
+Release 2.3 mends the core's ingress path under a fabric reset. At six lanes the expander takes a PRB in two
+halves. While the ingress FIFO's read side is stopped by a flush, the expander now clears its half-PRB phase, so a
+PRB of which it had taken the first half is lost with the FIFO's entries and the next PRB starts with its first
+half, and the writer ends its section (specification, Resets). The reset sweep's first part starts with 24 fabric
+resets, one in each `clk_fab` cycle around the end of a 20-PRB section, each followed by a section of another
+symbol and checked in every bin (specification, Verification). The interface and the specification now state the
+design's behaviour in eleven places where they were false of it or left a case open, with no RTL change for those.
+The mend went into a new layout, so `rtl/` holds it and the figures below come from one `make signoff`. Release 2.2
+stays buildable from commit `8f973b3`, and its ECO rehearsal (`make eco-rehearsal`, `eco/rehearsal`, r32) ran on
+release 2.2's layout at that commit. The rehearsal's patch still applies to release 2.3's RTL, but the rehearsal
+was not run on release 2.3's layout.
+
+| Figure | Release 2.2, base (r30) | Release 2.2, fast (r30) | Release 2.3, base (r33) | Release 2.3, fast (r33) | Target of release 2.3 |
+|---|---|---|---|---|---|
+| Sign-off run | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS at each grade |
+| Release run | SIGNOFF PASS, 29 passed, release true (r31) | same | SIGNOFF PASS, 29 passed, release true (r34) | SIGNOFF PASS, 29 passed, release true (r34) | release bars met, nothing pending |
+| Setup at SS, mode A / B / shift | +122.7 / +122.7 / +5,365 ps | +36.7 / +122.7 / +5,365 ps | +123.1 / +155.7 / +5,371 ps | +32.7 / +155.7 / +5,371 ps | >= 0, mode B at least +80 ps |
+| Hold at FF / SS, every mode | +15.2 / +39.6 ps | same | +18.3 / +41.6 ps | same | >= 0 |
+| clk_core skew / insertion at SS, modes A and B | 57.7-58.6 / 297.9 ps | same tree | 57.4-57.6 / 300.2 ps | same tree | 80 / 420 ps |
+| Other domains, skew / insertion at SS | clk_dfe 27.6 / 183.4, clk_fab 19.6 / 112.8 ps | same tree | clk_dfe 27.0 / 195.1, clk_fab 22.4 / 118.4 ps | same tree | 80 / 350 ps |
+| Clock tree slew at SS, clock pins / every pin | 42.4 / 52.7 ps | same tree | 41.2 / 52.8 ps | same tree | 60 ps at every pin |
+| Power, sustained mode A / mode B traffic | 47.01 / 45.87 mW | 47.58 / 46.13 mW | 46.89 / 45.78 mW | 47.44 / 46.03 mW | at most 70 mW in mode A at the fast grade |
+| Standard cell area, spares included | 8,651.8 um2 | 8,651.8 um2 | 8,612.6 um2 | 8,612.6 um2 | goals 8,670 (base) and 9,177 um2 (fast) |
+| Placed standard cells, with / without spares | 52,316 / 51,359 | same | 52,134 / 51,177 | same | planned about 50,000 |
+| Hold buffers | 4,469 | same | 3,972 | same | reported |
+| Spare reach, worst cell to its nearest spare of a kind | 19.84 um | same | 19.84 um (inverter) | same | 20 um for every kind |
+| SLVT share | 7.5% | 7.5% | 9.3% | 9.3% | at most 28% |
+| IR drop VDD / VSS | 0.97 / 0.87% | 1.03 / 0.90% | 0.94 / 0.85% | 0.97 / 0.88% | 3% per rail |
+| Mux switch, A to B and B to A under traffic, RTL and netlist | 452.0 ps | 407.0 ps | 452.0 ps | 407.0 ps | no phase under 452 / 406.9 ps |
+| Coverage lines / branches; mutants all, control | 99.5 / 99.2%; 28/30, 18/20 | same | 99.5 / 99.2%; 28/30, 18/20 | same | at least 99.5 / 99.1%; 28/30, 18/20 |
+| Reset sweep windows, own check | 48 of 48 | same | 48 of 48 | same | every window covered |
+| DRC, LVS, antennas, uplink stages, LEF abstract, pin order, die | 0, clean, none in the kit, 2, equal to release 1.1's, unchanged | same layout | 0, clean, none in the kit, 2, equal to release 1.1's, unchanged | same layout | unchanged |
+
+The figures come from one whole `make signoff` with its default steps, mode B power included, in a clean checkout of
+commit `92245c7` with an empty build folder (r33, `runs/r33_release_2_3.rst`), in 165.7 minutes, part of it beside
+`bash .ci/run` and the mode B power runs beside the base grade's release run. Its final DEF is byte for byte the one
+that a working build made from the same RTL before it. The release bars, the two sign-off commands of `make release`
+run in the same checkout and build once `make signoff`'s fast grade run had ended (r34), ended **SIGNOFF PASS** at
+both grades (29 passed each, the recorded figures 19 of 19, goals 5 of 5, release true, nothing pending), so release
+2.3 is released at both grades. The base grade's release run took 50.0 minutes and the fast grade's 47.7. `bash
+.ci/run` with an empty HOME passed on `92245c7` in 26.7 minutes, beside the layout steps and the base grade's
+sign-off run of r33. The commits after `92245c7` change documents and records only.
+
+The new layout moved the fast grade's worst mode A path from the merger to the start offset quotient, which lost
+about 20 ps in the flow's timing (+45.7 to +25.7 ps) for no change of its logic. Worst setup paths of release 2.3
+at SS in the fast grade's mode A (`make path-classes`, r33, the flow's timing of the final layout, which reads a
+few ps below sign-off's +32.7 ps):
+
+| Unit and path | Worst slack | Endpoints of the 1,000 worst | Logic depth | Cells / wire / setup and uncertainty |
+|---|---|---|---|---|
+| Start offset quotient (expander entry to the writer) | +25.7 ps | 8 | 24.8 | 89 / 0 / 8% |
+| Close order queue (scheduler) | +25.8 ps | 21 | 16.9 | 91 / 0 / 8% |
+| Merger gain stages | +30.3 ps | 360 | 17.5 | 88 / 1 / 9% |
+| Event counters (32-bit increment) | +51.9 ps | 65 | 20.6 | 90 / 1 / 8% |
+| Expander lanes | +83.8 ps | 180 | 10.2 | 89 / 1 / 9% |
 
 ## Release 2.2
 
@@ -337,57 +395,65 @@ exactly). `doc/integration.rst` gives what the chip needs to use them.
 
 ## Targets and measured results
 
-Figures of release 2.2 come from r30 (commit `e2bb8ec`): the sign-off runs of each grade, their mode B power runs
+Figures of release 2.3 come from r33 (commit `92245c7`): the sign-off runs of each grade, their mode B power runs
 and the own checks and layout checks of the same `make signoff` call. Figures of earlier releases are
 in their sections above and in `runs/`. Timing, power and IR drop that involve the SRAMs rest on their typical-only
 views and are estimates.
 
 | Target | Limit | Base grade (1105.92 MHz) | Fast grade (1228.8 MHz) | Source | Status |
 |---|---|---|---|---|---|
-| Setup, mode A, SS 0.63 V 100 C | >= 0 at 0.9042 / 0.8138 ns, 30 ps uncertainty | +122.7 ps | +36.7 ps | sign-off slack | met |
-| Setup, mode B, SS | >= 0 at 1.3563 ns, 40 ps; at least +80 ps | +122.7 ps | +122.7 ps | sign-off slack | met |
-| Setup, scan shift, SS | >= 0 at 10 ns | +5,365 ps | +5,365 ps | sign-off slack | met |
-| Hold, SS and FF, every mode | >= 0 with 8 ps | +15.2 ps (FF), +39.6 ps (SS) | +15.2 ps (FF), +39.6 ps (SS) | sign-off slack | met |
-| Port budgets (west 900 ps, south 460 ps, uplink 510/410 ps) | as the specification | port skew 12.2 ps | port skew 12.2 ps | sign-off sdc, constrained, clocks | met |
+| Setup, mode A, SS 0.63 V 100 C | >= 0 at 0.9042 / 0.8138 ns, 30 ps uncertainty | +123.1 ps | +32.7 ps | sign-off slack | met |
+| Setup, mode B, SS | >= 0 at 1.3563 ns, 40 ps; at least +80 ps | +155.7 ps | +155.7 ps | sign-off slack | met |
+| Setup, scan shift, SS | >= 0 at 10 ns | +5,371 ps | +5,371 ps | sign-off slack | met |
+| Hold, SS and FF, every mode | >= 0 with 8 ps | +18.3 ps (FF), +41.6 ps (SS) | +18.3 ps (FF), +41.6 ps (SS) | sign-off slack | met |
+| Port budgets (west 900 ps, south 460 ps, uplink 510/410 ps) | as the specification | port register skew at most 8.0 ps | same | sign-off sdc, constrained, clocks | met |
 | Uplink, exactly two clk_dfe cycles | 2 stages | 513 of 513 bits | same netlist | own check | met |
 | First output beat after the grant | <= 4 clk_dfe cycles | 2 cycles | 2 cycles | bench goal | met |
 | Ingress at line rate | >= 990 per 1,000 | 1,000 | 1,000 | bench goal (workload) | met |
-| Skew per domain, clk_core in both modes on one tree | <= 80 ps | clk_core 57.7 to 58.6, clk_dfe 27.6, clk_fab 19.6 ps | same tree | own clock check, SS | met |
-| Insertion delay | <= 350 ps, 420 ps for clk_core | clk_core 297.9, clk_dfe 183.4, clk_fab 112.8 ps | same tree | own clock check, SS | met |
-| Clock tree slew, each corner and mode | 60 ps at every pin of the tree | clock pins 42.4 ps, every pin 52.7 ps at SS | same tree | own clock check | met |
+| Skew per domain, clk_core in both modes on one tree | <= 80 ps | clk_core 57.4 to 57.6, clk_dfe 27.0, clk_fab 22.4 ps | same tree | own clock check, SS | met |
+| Insertion delay | <= 350 ps, 420 ps for clk_core | clk_core 300.2, clk_dfe 195.1, clk_fab 118.4 ps | same tree | own clock check, SS | met |
+| Clock tree slew, each corner and mode | 60 ps at every pin of the tree | clock pins 41.2 ps, every pin 52.8 ps at SS | same tree | own clock check | met |
 | Mux switch A to B and B to A under traffic | no clk_core phase under 452 / 406.9 ps, no RE lost or repeated | 452.0 ps, RTL and netlist | 407.0 ps, RTL and netlist | own check, bench | met |
 | Control outputs known after reset (four states) | none unknown | 15 of 15 on RTL and netlist, no flop started known | same netlist | own checks | met |
-| Resets in every cycle of a transfer between clocks, held bits unchanged until taken | no transfer lost, repeated or torn, no port open in reset | reset sweep and crossing assertions pass, 48 of 48 windows | same | bench, own window check | met |
-| SLVT share | <= 28% of cells | 7.5% | same netlist | own check | met |
-| Outline and starting utilization | 3:2 at 52%, die at most 45,352 um2 | 254.34 x 169.56 um (43,126 um2), 52.3%; outline, pins and straps equal to release 1.1's | same layout | floorplan, own check, hand-off comparison, sign-off goals | met |
+| Resets in every cycle of a transfer between clocks, held bits unchanged until taken | no transfer lost, repeated or torn, no port open in reset | reset sweep (24 starts against the two halves of a PRB among them) and crossing assertions pass, 48 of 48 windows | same | bench, own window check | met |
+| SLVT share | <= 28% of cells | 9.3% | same netlist | own check | met |
+| Outline and starting utilization | 3:2 at 52%, die at most 45,352 um2 | 254.34 x 169.56 um (43,126 um2), 52.4%; outline, pins and straps equal to release 1.1's | same layout | floorplan, own check, hand-off comparison, sign-off goals | met |
 | Signal routing layers | M1 to M7 | M2 to M7 | same layout | sign-off routing | met |
-| Static IR drop per rail | <= 3% | VDD 0.97%, VSS 0.87% | VDD 1.03%, VSS 0.90% | sign-off ir (estimate) | met |
+| Static IR drop per rail | <= 3% | VDD 0.94%, VSS 0.85% | VDD 0.97%, VSS 0.88% | sign-off ir (estimate) | met |
 | DRC, LVS | no error beyond a stock block's | 0, clean | same layout | sign-off drc, lvs | met |
-| Placed cells | planned about 50,000 | 52,316 with the spares, 51,359 without (40,283 at synthesis) | same layout | sign-off placement, cell account | reported |
+| Placed cells | planned about 50,000 | 52,134 with the spares, 51,177 without (40,885 at synthesis) | same layout | sign-off placement, cell account | reported |
 | Coverage, mutants | at least 99.5% / 99.1%; 28/30, 18/20 | 99.5 / 99.2%; 28/30, 18/20 | 99.5 / 99.2%; 28/30, 18/20 | sign-off coverage, mutants | met |
-| Power, sustained mode A workload | at most 70 mW at the fast grade | 47.01 mW | 47.58 mW | sign-off power (estimate) | met |
-| Power, mode B traffic | reported | 45.87 mW | 46.13 mW | sign-off power, mode B run of its own | reported |
-| Standard cell area | at most 8,670 um2 (base goal), 9,177 um2 (fast goal) | 8,651.8 um2, spares included | 8,651.8 um2 | sign-off goals | met |
+| Power, sustained mode A workload | at most 70 mW at the fast grade | 46.89 mW | 47.44 mW | sign-off power (estimate) | met |
+| Power, mode B traffic | reported | 45.78 mW | 46.03 mW | sign-off power, mode B run of its own | reported |
+| Standard cell area | at most 8,670 um2 (base goal), 9,177 um2 (fast goal) | 8,612.6 um2, spares included | 8,612.6 um2 | sign-off goals | met |
 | Spare cells | about 1 to 2% of the placed cells, every cell within 20 um of each kind | 957 cells in 87 islands (1.8%), 144.6 um2, worst 19.84 um | same layout | cell account, own reach check | met |
-| Metal-only ECO rehearsal | SIGNOFF PASS with frozen at each grade | SIGNOFF FAIL on record only (29 passed, frozen passed; run without --record) | SIGNOFF PASS, 29 passed | sign-off runs of the ECO configurations (r32) | met at the fast grade; the base grade's run not repeated with --record |
+| Metal-only ECO rehearsal | SIGNOFF PASS with frozen at each grade | release 2.2 (r32, `8f973b3`): SIGNOFF FAIL on record only (29 passed, frozen passed; run without --record) | release 2.2 (r32): SIGNOFF PASS, 29 passed | sign-off runs of the ECO configurations | release 2.2 only; not run on release 2.3's layout |
 
 ## Open points
 
-- The base grade's ECO configuration ended SIGNOFF FAIL on `record` alone (29 passed, `frozen`, `equiv` and `rtl`
+- The halves test of the reset sweep bounds the placed PRBs of the first section from above only. A variant of
+  the mend that also drops the PRB waiting in the expander's output register at the flush, which had left the FIFO,
+  passes it (review finding X2). A floor needs a bound on the ingress path's latency at the flush, which the
+  interface does not give. The test's starts find the expander between the halves at four of 24 starts at the base
+  grade's periods, and another set of periods could find it at none; no port shows whether a start hit.
+- The writer's new end of a section under a flush changes nothing at the ports, since the first entry after a
+  flush is always a descriptor, and no test can see it (X3). It stays because the interface states that the
+  writer ends the section.
+- The ECO rehearsal ran on release 2.2's layout at commit `8f973b3` (r32) and was not run on release 2.3's. There
+  the base grade's ECO configuration ended SIGNOFF FAIL on `record` alone (29 passed, `frozen`, `equiv` and `rtl`
   among them): it ran without `--record`, so `runs/signoff.csv` has no row for `dlur_eco`. `make eco-rehearsal`
-  now passes `--record`, and the fast grade's run made so passed, but the base grade's run was not repeated for
-  lack of time (r32).
+  now passes `--record`, and the fast grade's run made so passed, but the base grade's run was not repeated.
 - The plan's review read a trial layout of the plan's first version, which had been run to size the islands, so
   the review came after that trial and before the release's layouts (r29).
-- The base grade's cell area, 8,651.8 um2, is 18.2 um2 under its goal of 8,670 um2. The spares take 144.6 um2, and
-  the spare flops widen the trees: `clk_core`'s skew rose from 42 to 59 ps and the hold buffers from 3,466 to
-  4,469. The fast grade's mode A setup fell from +48.5 to +36.7 ps and mode B's from +174.9 to +122.7 ps.
+- The base grade's cell area, 8,612.6 um2, is 57.4 um2 under its goal of 8,670 um2. The spares take 144.6 um2, and
+  the spare flops widen the trees: `clk_core`'s skew is 57.4 ps against 42 ps in release 2.1. The fast grade's
+  mode A setup is +32.7 ps, against +48.5 ps in release 2.1.
 - A fix that adds a level of logic on the fast grade's tightest path classes (merger gain, close order queue,
   start offset quotient, event counters, bank channels) does not fit their slack in metal (specification, Reach and
   places). A fix with many gates of one kind reaches past the nearest islands: in the rehearsal 31 of 34 used
   spares have a pin beyond the 20 um reach, the farthest 59 um. The stage gives new nets no repair.
-- `clk_dfe` takes its spare flops last, and its farthest scan flops (the uplink's first stage) lie 31.5 um from a
-  `clk_dfe` spare flop. The reach check reports the figure per domain and holds only the reach of each kind. The
+- `clk_dfe` takes its spare flops last, and its farthest scan flops (the uplink's first stage) lie 53.4 um from a
+  `clk_dfe` spare flop in release 2.3 (31.5 um in release 2.2). The reach check reports the figure per domain and holds only the reach of each kind. The
   clock mux's 33 flops on `clk_a` and `clk_b` have no spare flop.
 - The ECO's changed logic is found by random simulation, not by a formal cut. The sign-off equivalence of the ECO
   configurations proves the result, and a wrong match would fail there.
@@ -396,9 +462,11 @@ views and are estimates.
   patched copy at both grades and on the unpatched RTL, where it fails as it should.
 - tool: the ECO configurations' `[frozen]` start is the release's final DEF, because the sign-off command's reader
   refuses the layout tool's database (schema 0.139 against 0.129). `[frozen] layers` cannot keep M1, since every
-  new connection to a spare lands a V1 via on an M1 pin.
-- `bash .ci/run` took 22.4 minutes on `ef7057a`, beside `make release` and an ECO sign-off run, against the
-  20 minutes that CI aims at; release 2.1's CI took 17.1 minutes alone.
+  new connection to a spare lands a V1 via on an M1 pin. The reader was tried again in release 2.3 and still
+  refuses the database (schema 0.139 > 0.129).
+- `bash .ci/run` took 26.7 minutes on `92245c7`, beside the layout steps and the base grade's sign-off run of
+  `make signoff`, against the 20 minutes that CI aims at; release 2.1's CI took 17.1 minutes alone. It was not
+  timed alone in this release.
 - Three mutant survivors of the sign-off draw were neither killed nor proved equivalent at the ports (one attempt
   each, `runs/r25_testbench_2_1.rst`). The timer's frame wrap (7) acts only after LTE symbol 139 of a 10 ms frame,
   which takes at least 110 s of one bench run against the 40 s that all runs should take; `make
@@ -416,7 +484,7 @@ views and are estimates.
   start. The counter windows' spread of two `clk_fab` edges was seen to hold at 0.8138, 0.859 and 0.9042 ns only.
 - The `mux_switch` run's fabric reset ends after the latest switch point at every period tried, so only the
   "mode from before the reset" outcome is exercised; the other two branches of its check never run there.
-- The twelve bench runs take 62 to 85 s together on this machine, as release 2.0's did, against the 40 s that the
+- The twelve bench runs take 82 to 111 s together on this machine, against the 40 s that the
   sign-off command recommends for the netlist and mutant runs; the command notes it and passes.
 - A timer event that crosses in the 16 `clk_core` cycles after a core reset is dropped or taken after them,
   depending on the request's level; the specification and interface say so, and no port shows which.
