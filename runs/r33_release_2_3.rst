@@ -127,3 +127,11 @@ within their bounds:
    SIGNOFF PASS dlur_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Both report release true with nothing pending. The base grade's run took 2,998 s and the fast grade's 2,862 s.
+
+Not run or not checked
+----------------------
+
+The ECO rehearsal (``make eco-rehearsal``) and ``make mutant-equiv`` were not run on release 2.3. CI was not timed
+alone. No bench run checks the request delay after a mode switch or puts a floor on the PRBs that a fabric reset
+may drop (review findings X1 and X2). The writer's flush clause has no effect at the ports (X3), and its RTL comment
+is looser than the specification's sentence.

@@ -439,6 +439,11 @@ views and are estimates.
 - The writer's new end of a section under a flush changes nothing at the ports, since the first entry after a
   flush is always a descriptor, and no test can see it (X3). It stays because the interface states that the
   writer ends the section.
+- The interface's request delay of the first merge after a mode switch (four rows of D) rests on the RTL's cycle
+  count and a review probe that measured 49 (A to B) and 43 (B to A) at the base grade. No bench run checks it.
+- The grid writer's comment on the flush clause says the section ends once the entries taken before the flush are
+  placed. With the writer held past the flush, it ends at the next descriptor instead, as the specification gives.
+  The comment was left as it is, so that the RTL did not change after r33.
 - The ECO rehearsal ran on release 2.2's layout at commit `8f973b3` (r32) and was not run on release 2.3's. There
   the base grade's ECO configuration ended SIGNOFF FAIL on `record` alone (29 passed, `frozen`, `equiv` and `rtl`
   among them): it ran without `--record`, so `runs/signoff.csv` has no row for `dlur_eco`. `make eco-rehearsal`
