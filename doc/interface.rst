@@ -452,9 +452,9 @@ this switch point or at the next one.
 
 The applied mode is held in a register that a core reset alone does not clear. A core reset keeps the mode. It is
 cleared to mode A only by a chip reset, which is the fabric and core resets asserted together. While both are
-asserted, the mux selects ``clk_a`` so that ``clk_core`` runs and the core reset takes effect. A core reset before
-the frame's first symbol is merged cancels that frame's switch point. The frame keeps the applied mode, and
-MODE_REQ is taken at the next frame's switch point.
+asserted, the mux selects ``clk_a`` so that ``clk_core`` runs and the core reset takes effect. A core reset after
+the frame pulse or the close of symbol 0 that begins a frame, and before the frame's first symbol is merged, cancels
+that frame's switch point. The frame keeps the applied mode, and MODE_REQ is taken at the next frame's switch point.
 
 Resets
 ------
