@@ -1021,7 +1021,8 @@ Run                      What it checks
                          and a full ingress FIFO in mode B
 ``close_sweep``          A close at every offset across a section, then the next symbol of that slot
 ``mux_switch``           Switches from A to B and back under ingress traffic, then a fabric reset at a switch point,
-                         whose frame may take either mode
+                         whose frame may take either mode, then switches in both directions with the ingress port
+                         taking a beat in every ``clk_fab`` cycle through the switch point and the mux's stop
 ``resets``               Each reset alone and together at random points in traffic, twice from random start states
 ``errors``               Malformed, truncated, out-of-range and late sections against the counters
 ``ahb_uplink``           Registers, a fabric reset with an access in its first cycle, the uplink bus

@@ -183,18 +183,34 @@ module prefetch_fifo (
 
   assign read_checking = read_reset_cycles == 2'd3;
 
+  // clock edges of each side
+  logic [4:0] write_edges = 5'd0;
+  logic [4:0] read_edges = 5'd0;
+
+  always_ff @(posedge write_clk) begin
+    write_edges <= write_edges + 5'd1;
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_edges <= read_edges + 5'd1;
+  end
+
   // A pointer changes by more than one Gray step only while the other side is stopped. A running side sees the
-  // other pointer move forward by at most three entries per cycle, so a cleared pointer never reaches it before
-  // it has settled.
+  // other pointer advance by at most one entry per edge of the other clock in the interval that its synchroniser
+  // sampled two and three cycles back, plus one for the order of coincident edges, and a larger step is a cleared
+  // pointer that reached it. Edges are counted, not cycles, because clk_core stops during a mux switch.
   write_jump_when_stopped: assert property (@(posedge write_clk) $past(write_checking, 2) !== 1'b1 || read_checking !== 1'b1
     || $past(read_stopped) || ((write_gray ^ $past(write_gray)) & 5'((write_gray ^ $past(write_gray)) - 5'd1)) == 5'd0);
   read_jump_when_stopped: assert property (@(posedge read_clk) $past(read_checking, 2) !== 1'b1 || write_checking !== 1'b1
     || $past(write_stopped) || ((read_gray ^ $past(read_gray)) & 5'((read_gray ^ $past(read_gray)) - 5'd1)) == 5'd0);
   write_pointer_settled: assert property (@(posedge read_clk) $past(read_checking) !== 1'b1 || write_checking !== 1'b1
-    || read_stopped || 5'(write_pointer_seen - $past(write_pointer_seen)) <= 5'd3);
+    || read_stopped || 5'(write_pointer_seen - $past(write_pointer_seen))
+    <= 5'($past(write_edges, 2) - $past(write_edges, 3)) + 5'd1);
   read_pointer_settled: assert property (@(posedge write_clk) $past(write_checking, 2) !== 1'b1 || read_checking !== 1'b1
-    || write_stopped || (5'(read_pointer_seen - $past(read_pointer_seen)) <= 5'd3
-    && 5'($past(read_pointer_seen) - $past(read_pointer_seen, 2)) <= 5'd3));
+    || write_stopped || (5'(read_pointer_seen - $past(read_pointer_seen))
+    <= 5'($past(read_edges, 2) - $past(read_edges, 3)) + 5'd1
+    && 5'($past(read_pointer_seen) - $past(read_pointer_seen, 2))
+    <= 5'($past(read_edges, 3) - $past(read_edges, 4)) + 5'd1));
   head_held: assert property (@(posedge read_clk) $past(read_checking) !== 1'b1 || write_checking !== 1'b1 || !head_valid
     || read_pointer != $past(read_pointer) || head_entry === $past(head_entry));
 

@@ -891,6 +891,60 @@ module dlur_tb;
     switch_beats[frame] = u_ingress.total_beats - first;
   endtask
 
+  // In a streaming frame the ingress port must take a beat in every clk_fab cycle from shortly before the close of
+  // the frame's first NR symbol to its request, so that the fabric side writes the ingress FIFO while the mux
+  // stops clk_core. A full FIFO would hold the port and leave the stop without writes.
+  localparam int STREAM_WATCH_AHEAD = 32;
+  localparam int STREAM_FRAMES = 60;
+  bit stream_watching = 1'b0;
+  int stream_frame = 0;
+  int stream_cycles [16] = '{default: 0};
+  int stream_beats [16] = '{default: 0};
+
+  always @(posedge clk_fab)
+    if (stream_watching) begin
+      stream_cycles[stream_frame] <= stream_cycles[stream_frame] + 1;
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+        stream_beats[stream_frame] <= stream_beats[stream_frame] + 1;
+    end
+
+  function automatic bit streaming_frame(input int frame);
+    return config_words[10][4] === 1'b1 && frame < 16 && config_words[STREAM_FRAMES][frame] === 1'b1;
+  endfunction
+
+  task automatic watch_stream(input int frame);
+    wait_frame(frame);
+    wait_dfe_cycle(close_cycle(frame, 1'b0, 1) - STREAM_WATCH_AHEAD);
+    stream_frame = frame;
+    stream_watching = 1'b1;
+    while (dfe_sym_req !== 1'b1)
+      @(posedge clk_dfe);
+    stream_watching = 1'b0;
+  endtask
+
+  task automatic check_streams();
+    int streamed [2];
+    streamed = '{0, 0};
+    for (int frame = 1; frame < frames && frame < 16; frame++) begin
+      if (!streaming_frame(frame))
+        continue;
+      $display("streaming frame %0d, mode %0d after %0d: %0d ingress beats in %0d clk_fab cycles up to the request",
+               frame, u_monitor.frame_mode[frame], u_monitor.frame_mode[frame - 1], stream_beats[frame],
+               stream_cycles[frame]);
+      check_count++;
+      if (stream_cycles[frame] < STREAM_WATCH_AHEAD / 2 || stream_beats[frame] != stream_cycles[frame])
+        fail($sformatf("frame %0d: the ingress port took %0d beats in %0d clk_fab cycles around the switch",
+                       frame, stream_beats[frame], stream_cycles[frame]));
+      else if (u_monitor.frame_mode[frame] >= 0 && u_monitor.frame_mode[frame - 1] >= 0
+               && u_monitor.frame_mode[frame] != u_monitor.frame_mode[frame - 1])
+        streamed[u_monitor.frame_mode[frame]]++;
+    end
+    check_count++;
+    if (streamed[1] == 0 || streamed[0] == 0)
+      fail($sformatf("%0d switches from A to B and %0d from B to A with the ingress at the line rate",
+                     streamed[1], streamed[0]));
+  endtask
+
   task automatic test_mux_switch();
     int a_to_b;
     int b_to_a;
@@ -902,6 +956,9 @@ module dlur_tb;
         fabric_reset_over_close(mode_b_reset_frame(), mode_b_reset_symbol());
       for (int frame = 1; frame < frames && frame < 16; frame++)
         watch_switch_point(frame);
+      for (int frame = 1; frame < frames && frame < 16; frame++)
+        if (streaming_frame(frame))
+          watch_stream(frame);
     join
     if (mode_b_reset_frame() >= 0)
       check_mode_b_reset_close(mode_b_reset_frame(), mode_b_reset_symbol());
@@ -938,6 +995,8 @@ module dlur_tb;
         fail($sformatf("frame %0d merged in mode %0d with the fabric reset released %0.1f ns after its first close (%s)",
                        frame, u_monitor.frame_mode[frame], fabric_release_ns - switch_close_ns[frame], modes));
     end
+    if (config_words[10][4])
+      check_streams();
   endtask
 
   task automatic test_errors();

@@ -113,6 +113,7 @@ class Run:
         self.alternate_modes = list(modes)
         # frame and NR symbol of a fabric reset over a close in mode B
         self.mode_b_reset = None
+        self.stream_frames = []
 
     def symbols(self, frame, carrier):
         if (frame, carrier) in self.symbol_lists:
@@ -167,12 +168,18 @@ class Run:
 
 
 # flags: 1 the ingress FIFO fills, 2 bubbles in the first frame, 4 the request after an uncontended close is
-# timed, 8 a fabric reset around the first NR close of the free frame
+# timed, 8 a fabric reset around the first NR close of the free frame, 16 frames that stream through the switch
 TIMED_CLOSES = 4
 FABRIC_RESET_AT_CLOSE = 8
+STREAM_SWITCHES = 16
 SWITCH_TRAFFIC_AHEAD = 150
-# config word of the counter bounds that hold when the free frame takes its alternate mode
+# Streams out of mode A start 1,000 clk_dfe cycles before the close. Out of mode B the expander is slower than
+# the line, so the stream starts 700 cycles before it to keep the ingress FIFO from filling before the mux stops.
+STREAM_AHEAD = (1000, 700)
+# config word of the counter bounds that hold when the free frame takes its alternate mode, and of the
+# streaming frames
 ALTERNATE_BOUNDS = 56
+STREAM_FRAMES = 60
 
 
 def build_runs():
@@ -251,17 +258,27 @@ def build_runs():
     # mux_switch: A to B and B to A under traffic, a fabric reset over the close of NR symbol 2 in mode B, then a
     # fabric reset at the switch point of a frame that asks for B. The last reset asks for A, so that frame is
     # merged in A or B.
-    run = Run("mux_switch", 4, [0, 1, 0, 1], seed=53)
-    run.flags |= FABRIC_RESET_AT_CLOSE
+    # Frames 4 to 6 then stream two full NR sections of symbol 2 at the line rate through the switch point and the
+    # mux's stop. Frame 4 switches from B to A only if frame 3 took B, frames 5 and 6 switch whichever it took.
+    # Frame 5's close lead moves its stop to a phase of clk_fab at which four beats are written during the stop
+    # at the base grade.
+    modes = [0, 1, 0, 1, 0, 1, 0]
+    run = Run("mux_switch", len(modes), modes, seed=53, lead=[CLOSE_LEAD] * 5 + [6156, CLOSE_LEAD])
+    run.flags |= FABRIC_RESET_AT_CLOSE | STREAM_SWITCHES
     run.mode_b_reset = (1, 2)
     run.free_frame = 3
-    run.alternate_modes = [0, 1, 0, 0]
+    run.alternate_modes = [0, 1, 0, 0, 0, 1, 0]
+    run.stream_frames = [4, 5, 6]
     for frame in range(run.frames):
         for carrier in (0, 1):
             for n in run.symbols(frame, carrier):
                 if frame in (1, 2) and carrier == 0 and n == 2:
                     # sent from just before the close of the frame's first symbol, where the switch is decided
                     run.cover(frame, carrier, n, pieces=3, send=SEND_AT, time=run.close(0, 1) - SWITCH_TRAFFIC_AHEAD)
+                elif frame in run.stream_frames and carrier == 0 and n == 2:
+                    at = run.close(0, 1, frame) - STREAM_AHEAD[run.modes[frame - 1]]
+                    for mask in (0xFFF, 0x5A5):
+                        run.add(frame, Section(0, 2, 0, NR_PRBS, mask, None, send=SEND_AT, time=at))
                 else:
                     run.cover(frame, carrier, n, pieces=run.random.choice([1, 2, 3]))
     runs.append(run)
@@ -474,6 +491,9 @@ def generate(model, run, folder):
     if run.free_frame is not None:
         config += [0] * (ALTERNATE_BOUNDS - len(config))
         config += [run.alternate_bounds[name][end] for name in ("out_of_carrier", "mode_switch") for end in (0, 1)]
+    if run.stream_frames:
+        config += [0] * (STREAM_FRAMES - len(config))
+        config.append(sum(1 << frame for frame in run.stream_frames))
     write(os.path.join(folder, "config.hex"), comment, ["%08x" % value for value in config])
     write(os.path.join(folder, "sections.hex"), comment, section_lines)
     write(os.path.join(folder, "beats.hex"), comment, ["%01x%064x" % beat for beat in run.beats])
@@ -569,6 +589,10 @@ def counters(run):
                 bounds[name] = (least, most)
     if run.flags & 1:
         low["ingress_full"] = 1
+        high["ingress_full"] = UNBOUNDED
+    # Out of mode B the stream still runs after the first merge in mode A has started. The merger's priority on the
+    # grid banks can then hold the writer below the line rate, so the ingress FIFO may fill after the request.
+    if run.stream_frames:
         high["ingress_full"] = UNBOUNDED
 
     # the resets run clears counters on the way, so the bench checks only what it can follow
