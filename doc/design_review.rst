@@ -12,7 +12,8 @@ and testbench changes against the requirements and the specification alone, W1 t
 release 2.2's plan for spare cells and metal-only ECOs against the requirements and the specification alone, with a
 trial layout of the plan's first version for distances, and X1 to X3 from a reading of release 2.3's ingress flush
 fix, its test and the interface's request delay after a mode switch, with simulations of the RTL and of variants of
-the fix. Each fix is part of the specification. Bench runs are named by their
+the fix, and Y1 and Y2 from a reading of release 2.3.1's FIFO pointer checks, with probes of both FIFOs through
+the clock mux and the resets. Each fix is part of the specification. Bench runs are named by their
 plusargs.
 
 .. list-table::
@@ -506,3 +507,23 @@ plusargs.
      - The clause stays, as the interface states that the writer ends the section. The specification gives the
        held case.
      - ``+test=reset_sweep +sweep=a`` with the clause removed passes, as expected of a change that no port shows
+   * - Y1
+     - The pointer checks' bound is one entry above the other clock's edges in the sampled interval, so it is
+       looser than the former constant of three in places: 4 for the ingress read pointer when a ``clk_fab``
+       cycle holds three ``clk_core`` edges at the fast grade, and 4 to 8 on the sample after a mux stop. An
+       ingress read pointer cleared from 252 under a running write side passes ``read_pointer_settled`` at the
+       fast grade, where the former check failed.
+     - low
+     - None. Without the extra entry the check rests on the simulator's order of a gated clock's edge against a
+       coincident edge of the other clock: a probe that delays ``clk_core`` within the time step made the tight
+       bound fail 15 to 17 times a run on legal traffic. The jump assertions still fire on such a clear.
+     - Probes of both FIFOs through the clock mux, resets and scan shift at both grades; listed in the README
+   * - Y2
+     - The comment over the pointer checks gave the interval as the edges between the two samples, while the
+       two-stage synchroniser shifts it to the edges two and three samples back (a probe counting the edges
+       between the samples failed 18 to 21 times a run after stops), and gave the bound as the reason why a
+       cleared pointer never reaches a running side.
+     - low
+     - The comment names the shifted interval and says that a larger step is a cleared pointer that reached the
+       running side.
+     - Reading of ``rtl/ingress_fifo.sv`` and ``rtl/prefetch_fifo.sv``

@@ -42,6 +42,7 @@ r31    release runs, 2.2         sign-off     +36.7 ‡‡‡  0        +15.2   
 r32    2.2 ECO rehearsal         sign-off     +36.7 ‡‡‡  0        +15.3    n/a        0         52,316      8,652
 r33    2.3, make signoff         sign-off     +32.7 §§§  0        +18.3    0 (39) **  0         52,134      8,613
 r34    release runs, 2.3         sign-off     +32.7 §§§  0        +18.3    0 (39) **  0         52,134      8,613
+r35    2.3.1, make signoff       sign-off     +32.7 ¶¶¶¶ 0        +18.3    0 (39) **  0         52,134      8,613
 ====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
 
 \* the synthesis tool's timing of the whole before any repair, with wires estimated by fan-out.
@@ -63,6 +64,9 @@ r32 is the rehearsal ECO's configurations on the same cells (``r32_eco_rehearsal
 
 §§§ the fast grade's mode A in sign-off; the base grade's is +123.1 ps. r33 gives both grades SIGNOFF PASS; r34
 gives the release runs of both grades SIGNOFF PASS, release true (``r33_release_2_3.rst``).
+
+¶¶¶¶ the fast grade's mode A in sign-off; the base grade's is +123.1 ps. r35 runs release 2.3's netlist and layout,
+byte for byte, against release 2.3.1's RTL and bench, and gives both grades SIGNOFF PASS (``r35_release_2_3_1.rst``).
 
 \** no gcell edge is short of real tracks; the number in parentheses counts edges that use part of the 20% routing
 reserve.
@@ -97,6 +101,7 @@ The records below give cause and fix for each run that changed the design or the
    r30_release_2_2
    r32_eco_rehearsal
    r33_release_2_3
+   r35_release_2_3_1
 
 r08 is the whole sign-off run on commit 6c5ead6, which ended SIGNOFF PASS after the fixes of r06 and r07. Its
 figures are recorded in runs/signoff.csv.

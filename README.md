@@ -9,13 +9,43 @@ at 737.28 MHz and scan shift at 100 MHz.
 
 ![Floorplan of the routed block](doc/figures/layout.png)
 
-The routed block of release 2.3 (r33, commit `92245c7`), 254.34 x 169.56 um: the ten 256x128 grid macros along the
-north edge in five face-to-face pairs (NR 0 to 6, LTE 0 to 2, light grey), the four two-clock macros of the ingress
-FIFO at the west end (orange), and the standard cells coloured by unit in the order of the data flow: ingress and
-registers (green), expander, writer and bank channels (blue), merger (purple), prefetch FIFO, output and timer
-(ochre), uplink registers (red-orange), and synthesized logic and buffers that no unit name marks (grey). The 87
-spare islands are the magenta boxes, drawn 1 um larger than they are. The pale red lines are the M8 and M9 power
-straps. Signal wiring is not drawn.
+The routed block of releases 2.3 and 2.3.1 (r35, commit `231c298`, the same layout as r33's), 254.34 x 169.56 um:
+the ten 256x128 grid macros along the north edge in five face-to-face pairs (NR 0 to 6, LTE 0 to 2, light grey), the
+four two-clock macros of the ingress FIFO at the west end (orange), and the standard cells coloured by unit in the
+order of the data flow: ingress and registers (green), expander, writer and bank channels (blue), merger (purple),
+prefetch FIFO, output and timer (ochre), uplink registers (red-orange), and synthesized logic and buffers that no
+unit name marks (grey). The 87 spare islands are the magenta boxes, drawn 1 um larger than they are. The pale red
+lines are the M8 and M9 power straps. Signal wiring is not drawn.
+
+## Release 2.3.1
+
+Release 2.3.1 corrects the pointer checks of the two-clock FIFOs. These are simulation assertions, not logic of
+the netlist. Each check now allows the pointer seen by one side to advance by one entry for each edge of the
+other side's clock in the interval that its synchroniser sampled, plus one. The checks therefore hold while
+`clk_core` stops in a mux switch and the other clock runs on, and they still fail when a cleared pointer reaches
+a running side. The `mux_switch` bench run has three more frames. In each of them, two full NR sections stream at
+the line rate through the switch point and the mux's stop, and the bench checks that the ingress port took a beat
+in every `clk_fab` cycle of that span, in both directions. The interface now says that a core reset cancels a
+frame's switch point only when it comes after the frame pulse or the close of symbol 0 that begins the frame
+(interface, Mode switch).
+
+The synthesized netlist is byte for byte release 2.3's, and so are the final DEF (sha256 `164bf378...`) and every
+hand-off view but the GDS, whose records equal release 2.3's except the date stamps of the library and its cells.
+The layout figures of release 2.3 therefore stand. One `make signoff` at commit `231c298`
+(r35) repeated them at both grades against the changed RTL and bench.
+
+| Figure | Release 2.3 (r33, commit `92245c7`) | Release 2.3.1 (r35, commit `231c298`) |
+|---|---|---|
+| Synthesized netlist, final DEF and hand-off views | | byte for byte release 2.3's, the GDS but for its date stamps |
+| Sign-off run, base / fast grade | SIGNOFF PASS, 28 passed / SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed / SIGNOFF PASS, 28 passed |
+| Release run, both grades | SIGNOFF PASS, 29 passed, release true (r34) | not run at `231c298` |
+| Figures of the sign-off reports | as in the table below | equal to r33's, except line coverage 99.54% (99.53%) and the bench's run times |
+| `mux_switch` bench run | 4 frames, 335 us simulated, 6.2 s | 7 frames, 579 us simulated, 11.0 s |
+| The twelve bench runs on the RTL, base grade | 95 s | 114 s |
+| Mutants, all / control | 28/30, 18/20, survivors 7, 29, 93 and 103 | the same draw and survivors |
+| `bash .ci/run`, empty HOME | passed, 26.7 min beside the layout steps | passed, 33.2 min beside the layout steps and a sign-off run |
+
+The figures of release 2.3 below hold for release 2.3.1.
 
 ## Release 2.3
 
@@ -60,7 +90,7 @@ run in the same checkout and build once `make signoff`'s fast grade run had ende
 both grades (29 passed each, the recorded figures 19 of 19, goals 5 of 5, release true, nothing pending), so release
 2.3 is released at both grades. The base grade's release run took 50.0 minutes and the fast grade's 47.7. `bash
 .ci/run` with an empty HOME passed on `92245c7` in 26.7 minutes, beside the layout steps and the base grade's
-sign-off run of r33. The commits after `92245c7` change documents and records only.
+sign-off run of r33. The commits after `92245c7` up to `d2a763d` change documents and records only.
 
 The new layout moved the fast grade's worst mode A path from the merger to the start offset quotient, which lost
 about 20 ps in the flow's timing (+45.7 to +25.7 ps) for no change of its logic. Worst setup paths of release 2.3
@@ -395,8 +425,9 @@ exactly). `doc/integration.rst` gives what the chip needs to use them.
 
 ## Targets and measured results
 
-Figures of release 2.3 come from r33 (commit `92245c7`): the sign-off runs of each grade, their mode B power runs
-and the own checks and layout checks of the same `make signoff` call. Figures of earlier releases are
+Figures of release 2.3.1 come from r35 (commit `231c298`): the sign-off runs of each grade, their mode B power
+runs and the own checks and layout checks of the same `make signoff` call. They equal r33's (release 2.3, commit
+`92245c7`), since the netlist and the layout are the same. Figures of earlier releases are
 in their sections above and in `runs/`. Timing, power and IR drop that involve the SRAMs rest on their typical-only
 views and are estimates.
 
@@ -443,7 +474,7 @@ views and are estimates.
   count and a review probe that measured 49 (A to B) and 43 (B to A) at the base grade. No bench run checks it.
 - The grid writer's comment on the flush clause says the section ends once the entries taken before the flush are
   placed. With the writer held past the flush, it ends at the next descriptor instead, as the specification gives.
-  The comment was left as it is, so that the RTL did not change after r33.
+  The comment was not changed in release 2.3 or 2.3.1.
 - The ECO rehearsal ran on release 2.2's layout at commit `8f973b3` (r32) and was not run on release 2.3's. There
   the base grade's ECO configuration ended SIGNOFF FAIL on `record` alone (29 passed, `frozen`, `equiv` and `rtl`
   among them): it ran without `--record`, so `runs/signoff.csv` has no row for `dlur_eco`. `make eco-rehearsal`
@@ -467,11 +498,11 @@ views and are estimates.
   patched copy at both grades and on the unpatched RTL, where it fails as it should.
 - tool: the ECO configurations' `[frozen]` start is the release's final DEF, because the sign-off command's reader
   refuses the layout tool's database (schema 0.139 against 0.129). `[frozen] layers` cannot keep M1, since every
-  new connection to a spare lands a V1 via on an M1 pin. The reader was tried again in release 2.3 and still
-  refuses the database (schema 0.139 > 0.129).
-- `bash .ci/run` took 26.7 minutes on `92245c7`, beside the layout steps and the base grade's sign-off run of
-  `make signoff`, against the 20 minutes that CI aims at; release 2.1's CI took 17.1 minutes alone. It was not
-  timed alone in this release.
+  new connection to a spare lands a V1 via on an M1 pin. The reader was tried again in releases 2.3 and 2.3.1,
+  with a `[frozen]` start on the final database, and still refuses it (schema 0.139 > 0.129).
+- `bash .ci/run` took 33.2 minutes on `231c298`, beside the layout steps and the base grade's sign-off run of
+  `make signoff`, against the 20 minutes that CI aims at (26.7 minutes on `92245c7`, also beside such a run).
+  Release 2.1's CI took 17.1 minutes alone. It was not timed alone in releases 2.3 or 2.3.1.
 - Three mutant survivors of the sign-off draw were neither killed nor proved equivalent at the ports (one attempt
   each, `runs/r25_testbench_2_1.rst`). The timer's frame wrap (7) acts only after LTE symbol 139 of a 10 ms frame,
   which takes at least 110 s of one bench run against the 40 s that all runs should take; `make
@@ -483,14 +514,29 @@ views and are estimates.
   never changes data rests on reading the RTL and two runs with the mutant, not on a proof. The merger's idle term
   (29) stays proved equivalent by `make mutant-equiv`. The draw still reaches 28/30 and 18/20 at both grades.
 - The crossing assertions run in the RTL's bench runs only: the netlists have none of their signals. They look back
-  one destination cycle, and the FIFO checks miss a clear from a pointer within three entries of zero.
+  one destination cycle. The FIFO pointer checks miss a clear from a pointer that lies within one entry more than
+  the other clock's edges in the sampled interval of zero: one to four entries while both clocks run, and up to
+  eight on the sample after a mux stop (review finding Y1).
+- In the four-state simulator the counters that arm the FIFO pointer assertions start unknown in a bench run and
+  stay so, and the assertions check nothing there. A copy of the RTL whose ingress `write_pointer_settled` fails
+  whenever it is armed passed `make own-check-mux-rtl`. The sign-off bench checks them, since its simulator starts
+  every register at a known or random value.
+- The `mux_switch` run's streaming switches trip the former pointer check only at the base grade, and only in frame
+  5's A to B switch, whose close lead was picked for that phase of `clk_fab` against the stop. A B to A switch
+  stops `clk_core` for 2.6 to 3.2 ns and cannot take the four writes that trip it, and at the fast grade no close
+  lead tried gave a stop long enough. No port shows whether a later change of clocks or latencies keeps the phase.
+- No bench run drains the prefetch FIFO while `clk_core` is stopped, since after a cut it is empty at the switch.
+  The prefetch side of release 2.3.1's check fix rests on a scratch probe of the FIFO and the review.
+- The `mux_switch` run has no upper bound on CNT_INGRESS_FULL, because out of mode B the streaming frames fill the
+  ingress FIFO after the request. Its first four frames are therefore no longer held to a FIFO that never fills.
 - In the reset sweep's counter window in mode B (13), the chip reset returns `clk_core` to `clk_a` while the
   sweep steps the core resets by `clk_b`'s period, so not every `clk_core` cycle of that transfer gets a core reset
   start. The counter windows' spread of two `clk_fab` edges was seen to hold at 0.8138, 0.859 and 0.9042 ns only.
 - The `mux_switch` run's fabric reset ends after the latest switch point at every period tried, so only the
   "mode from before the reset" outcome is exercised; the other two branches of its check never run there.
-- The twelve bench runs take 82 to 111 s together on this machine, against the 40 s that the
-  sign-off command recommends for the netlist and mutant runs; the command notes it and passes.
+- The twelve bench runs take 114 to 129 s together on this machine (82 to 111 s before the `mux_switch` run's
+  streaming frames), against the 40 s that the sign-off command recommends for the netlist and mutant runs; the
+  command notes it and passes.
 - A timer event that crosses in the 16 `clk_core` cycles after a core reset is dropped or taken after them,
   depending on the request's level; the specification and interface say so, and no port shows which.
 - Records r13 and r14, and the README text of releases 1.1 to 1.3, took the setup repair's rebuilt cones for buffer
