@@ -50,6 +50,17 @@ prints:
    streaming frame 6, mode 0 after 1: 38 ingress beats in 38 clk_fab cycles up to the request
    BENCH PASS
 
+The bench's check of the stream was run once on a bad case, a scratch copy of the case whose streams out of mode B
+start 1,000 cycles ahead like those out of mode A, so that the ingress FIFO fills before the stop (four-state
+simulator, base grade):
+
+::
+
+   MISMATCH frame 4: the ingress port took 22 beats in 38 clk_fab cycles around the switch
+   MISMATCH frame 6: the ingress port took 22 beats in 38 clk_fab cycles around the switch
+   MISMATCH 1 switches from A to B and 0 from B to A with the ingress at the line rate
+   BENCH FAIL 3 mismatches
+
 A review of the new assertions (Y1 and Y2 in ``doc/design_review.rst``) ran probes of both FIFOs through the clock
 mux and its reset synchronisers. These covered both grades, both modes, stops in both directions, line-rate
 ingress, DFE drains, each reset alone and together, chip resets in mode B and scan shift. The new assertions did not
