@@ -31,8 +31,10 @@ frame's switch point only when it comes after the frame pulse or the close of sy
 
 The synthesized netlist is byte for byte release 2.3's, and so are the final DEF (sha256 `164bf378...`) and every
 hand-off view but the GDS, whose records equal release 2.3's except the date stamps of the library and its cells.
-The layout figures of release 2.3 therefore stand. One `make signoff` at commit `231c298`
-(r35) repeated them at both grades against the changed RTL and bench.
+The layout figures of release 2.3 therefore stand. One `make signoff` at commit `231c298` (r35) repeated them at
+both grades against the changed RTL and bench. No ECO was needed, since the layout that it rebuilt is release 2.3's.
+The ECO rehearsal's patches still apply to release 2.3.1's RTL and bench (`git apply --check`), and the rehearsal
+was last run on release 2.2's layout at commit `8f973b3` (r32).
 
 | Figure | Release 2.3 (r33, commit `92245c7`) | Release 2.3.1 (r35, commit `231c298`) |
 |---|---|---|
