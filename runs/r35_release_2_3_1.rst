@@ -131,6 +131,20 @@ RTL bench runs                      95 s                   114 s                
 The mutant draw and its survivors are those of release 2.3 (7 and 29 of all, 93 and 103 of control). ``bash
 .ci/run`` with an empty HOME passed on ``231c298`` in 33.2 minutes beside this run's steps.
 
+r36: release runs
+-----------------
+
+The two sign-off commands of ``make release`` ran in the same checkout and build after the mode B power runs had
+ended, one after the other. Both ended with the recorded figures within their bounds:
+
+::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dlur: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dlur_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both report release true with nothing pending. The base grade's run took 3,434 s and the fast grade's 3,519 s.
+
 Not run or not checked
 ----------------------
 

@@ -43,6 +43,7 @@ r32    2.2 ECO rehearsal         sign-off     +36.7 ‡‡‡  0        +15.3   
 r33    2.3, make signoff         sign-off     +32.7 §§§  0        +18.3    0 (39) **  0         52,134      8,613
 r34    release runs, 2.3         sign-off     +32.7 §§§  0        +18.3    0 (39) **  0         52,134      8,613
 r35    2.3.1, make signoff       sign-off     +32.7 ¶¶¶¶ 0        +18.3    0 (39) **  0         52,134      8,613
+r36    release runs, 2.3.1       sign-off     +32.7 ¶¶¶¶ 0        +18.3    0 (39) **  0         52,134      8,613
 ====== ========================= ============ ========== ======== ======== ========== ========= =========== ============
 
 \* the synthesis tool's timing of the whole before any repair, with wires estimated by fan-out.
@@ -66,7 +67,8 @@ r32 is the rehearsal ECO's configurations on the same cells (``r32_eco_rehearsal
 gives the release runs of both grades SIGNOFF PASS, release true (``r33_release_2_3.rst``).
 
 ¶¶¶¶ the fast grade's mode A in sign-off; the base grade's is +123.1 ps. r35 runs release 2.3's netlist and layout,
-byte for byte, against release 2.3.1's RTL and bench, and gives both grades SIGNOFF PASS (``r35_release_2_3_1.rst``).
+byte for byte, against release 2.3.1's RTL and bench, and gives both grades SIGNOFF PASS; r36 gives the release runs
+of both grades SIGNOFF PASS, release true (``r35_release_2_3_1.rst``).
 
 \** no gcell edge is short of real tracks; the number in parentheses counts edges that use part of the 20% routing
 reserve.

@@ -32,15 +32,17 @@ frame's switch point only when it comes after the frame pulse or the close of sy
 The synthesized netlist is byte for byte release 2.3's, and so are the final DEF (sha256 `164bf378...`) and every
 hand-off view but the GDS, whose records equal release 2.3's except the date stamps of the library and its cells.
 The layout figures of release 2.3 therefore stand. One `make signoff` at commit `231c298` (r35) repeated them at
-both grades against the changed RTL and bench. No ECO was needed, since the layout that it rebuilt is release 2.3's.
-The ECO rehearsal's patches still apply to release 2.3.1's RTL and bench (`git apply --check`), and the rehearsal
-was last run on release 2.2's layout at commit `8f973b3` (r32).
+both grades against the changed RTL and bench, and the two sign-off commands of `make release` then ended SIGNOFF
+PASS at both grades with release true and nothing pending (r36), so release 2.3.1 is released at both grades. No ECO
+was needed, since the layout that it rebuilt is release 2.3's. The ECO rehearsal's patches still apply to release
+2.3.1's RTL and bench (`git apply --check`), and the rehearsal was last run on release 2.2's layout at commit
+`8f973b3` (r32).
 
 | Figure | Release 2.3 (r33, commit `92245c7`) | Release 2.3.1 (r35, commit `231c298`) |
 |---|---|---|
 | Synthesized netlist, final DEF and hand-off views | | byte for byte release 2.3's, the GDS but for its date stamps |
 | Sign-off run, base / fast grade | SIGNOFF PASS, 28 passed / SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed / SIGNOFF PASS, 28 passed |
-| Release run, both grades | SIGNOFF PASS, 29 passed, release true (r34) | not run at `231c298` |
+| Release run, both grades | SIGNOFF PASS, 29 passed, release true (r34) | SIGNOFF PASS, 29 passed, release true (r36) |
 | Figures of the sign-off reports | as in the table below | equal to r33's, except line coverage 99.54% (99.53%) and the bench's run times |
 | `mux_switch` bench run | 4 frames, 335 us simulated, 6.2 s | 7 frames, 579 us simulated, 11.0 s |
 | The twelve bench runs on the RTL, base grade | 95 s | 114 s |
